@@ -1,0 +1,415 @@
+Bellbird-RLC interface
+======================
+
+Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell group of 256 bearers. It stores SDU payload as it arrives on the ingress stream, cuts RLC AMD PDUs out of it on each MAC grant, and holds every byte until a status PDU from the peer acknowledges it. This document is the behaviour seen at the ports and registers. The plan (doc/plan.rst) gives the implementation.
+
+Byte order is the same on every stream: byte 0 of a beat is ``tdata[7:0]``, and a field of several bytes in a PDU is sent most significant byte first, as in TS 38.322. All ports are synchronous to the clock given in the table, sampled on its rising edge.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 850 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``ul_clk``
+     - in
+     - 1
+     -
+     - uplink clock, 491.52 MHz, asynchronous to ``clk``
+   * - ``ul_rst_n``
+     - in
+     - 1
+     - async
+     - uplink reset, active low
+   * - ``in_tvalid``, ``in_tready``, ``in_tlast``
+     - in, out, in
+     - 1
+     - clk
+     - ingress AXI4-Stream handshake and packet end
+   * - ``in_tdata``, ``in_tkeep``
+     - in
+     - 128, 16
+     - clk
+     - ingress beat and byte enables
+   * - ``gnt_valid``, ``gnt_ready``
+     - in, out
+     - 1
+     - clk
+     - grant handshake; ``gnt_ready`` is a register output
+   * - ``gnt_bytes``
+     - in
+     - 16
+     - clk
+     - byte budget of the grant
+   * - ``gnt_bearer``
+     - in
+     - 32
+     - clk
+     - up to four bearers in priority order, bearer i in bits [8i+7:8i]
+   * - ``gnt_count``
+     - in
+     - 3
+     - clk
+     - number of valid bearers, 0 to 4 (5 to 7 are taken as 4)
+   * - ``out_tvalid``, ``out_tready``, ``out_tlast``
+     - out, in, out
+     - 1
+     - clk
+     - output AXI4-Stream handshake; ``out_tlast`` ends each PDU
+   * - ``out_tdata``, ``out_tkeep``, ``out_tuser``
+     - out
+     - 128, 16, 16
+     - clk
+     - output beat, byte enables and side band
+   * - ``st_tvalid``, ``st_tready``, ``st_tlast``
+     - in, out, in
+     - 1
+     - ul_clk
+     - status stream handshake and packet end
+   * - ``st_tdata``
+     - in
+     - 64
+     - ul_clk
+     - status stream word
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - in, in, in, out, in
+     - 1
+     - tck
+     - IEEE 1149.1 test access port; ``trst_n`` is asynchronous
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - clk
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - clk
+     - scan chain inputs and outputs; the RTL drives ``scan_out`` low, and chains are stitched in the layout
+
+In functional operation ``scan_en`` and ``test_mode`` are low.
+
+Ingress
+-------
+
+Every ingress packet starts with a header beat, followed by the payload beats. ``in_tlast`` marks the last beat of the packet. The payload of ``C`` bytes takes ``ceil(C/16)`` beats, byte ``k`` of the payload in byte ``k mod 16`` of beat ``k/16``. ``in_tkeep`` is ignored on the header beat and on all payload beats but the last, whose enabled bytes must be the first ``C mod 16`` (all 16 when that is 0).
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [1:0]
+     - kind
+     - 0 SDU, 1 REFILL, 2 CONFIG, 3 reserved
+   * - [7:2]
+     - reserved
+     - ignored
+   * - [15:8]
+     - bearer
+     - bearer number, 0 to 255
+   * - [31:16]
+     - count
+     - payload bytes in this packet; 0 for CONFIG
+   * - [47:32]
+     - length
+     - SDU only: total length of the SDU in bytes, 1 to 9000
+   * - [63:48]
+     - reserved
+     - ignored
+   * - [95:64]
+     - config
+     - CONFIG only: the configuration word
+   * - [127:96]
+     - reserved
+     - ignored
+
+An SDU packet opens a new SDU of ``length`` bytes and carries its first ``count`` bytes. A REFILL packet carries the next ``count`` bytes of the bearer's open SDU. A CONFIG packet has no payload beats (``in_tlast`` is set on its header beat) and writes the bearer's configuration word.
+
+Every SDU or REFILL packet of an SDU but its last carries a multiple of 32 bytes, so an SDU's bytes are stored in 32-byte pieces that start at SO 0, 32, 64 and so on. The packet that completes the SDU may carry any count.
+
+A packet is rejected when any of these holds. A rejected packet is consumed up to ``in_tlast``, stores nothing, and sets the sticky flag ``INGRESS_REJECT`` (see Diagnostic register).
+
+* kind 3;
+* SDU or REFILL for a disabled bearer;
+* SDU with ``length`` of 0 or over 9000, ``count`` of 0, ``count`` over ``length``, or ``count`` below ``length`` and not a multiple of 32;
+* SDU while the bearer already has an open SDU;
+* REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
+* a beat count that disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list.
+
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). When no block is free, ``in_tready`` stays low until one is freed, so a full pool stalls the stream and drops nothing. A piece is visible to grants only once both of its stored beats are written.
+
+Configuration word
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [0]
+     - enable
+     - bearer is established
+   * - [1]
+     - sn18
+     - 0: 12-bit SN, 1: 18-bit SN
+   * - [15:8]
+     - poll_pdu
+     - pollPDU, in PDUs; 0 is infinity
+   * - [23:16]
+     - poll_byte
+     - pollByte, in units of 1024 bytes; 0 is infinity
+   * - others
+     - reserved
+     - stored, no effect
+
+After a core reset every bearer is disabled with all fields 0. A CONFIG that changes ``enable`` or ``sn18`` re-establishes the bearer (TS 38.322, section 5.1.2): its stored pieces, open SDU and retransmission entries are released, its state is cleared (TX_NEXT, TX_NEXT_ACK and the poll counters to 0), and then the new word takes effect. A CONFIG that changes only the poll fields keeps the bearer's data. A re-establishment waits while a grant is serving that bearer, and later packets wait behind it.
+
+Grant
+-----
+
+A grant is taken on a rising edge with ``gnt_valid`` and ``gnt_ready`` both high. ``gnt_ready`` is low during reset, during the reset sweep, from MBIST start to the next core reset, and while the block cannot promise the first output beat of a new grant within 12 cycles.
+
+The grant's bearers are served in order, each until the remaining budget ``R`` (starting at ``gnt_bytes``) is too small for its next PDU or it has nothing left to send. A bearer that is disabled or has nothing to send is skipped. A bearer may appear more than once in a grant; a later appearance finds what is left.
+
+For each bearer, retransmissions come first, in the order their ranges were posted, then new data in SN and SO order.
+
+AMD PDU header
+~~~~~~~~~~~~~~
+
+The header is that of TS 38.322, section 6.2.2.4. Its length ``H`` is 2 bytes with 12-bit SNs and 3 with 18-bit SNs, plus 2 for the SO field when the segment does not start at SO 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SN length
+     - byte 0
+     - byte 1
+     - byte 2
+   * - 12
+     - D/C=1, P, SI[1:0], SN[11:8]
+     - SN[7:0]
+     - SO[15:8], SO[7:0] follow when present
+   * - 18
+     - D/C=1, P, SI[1:0], R=0, R=0, SN[17:16]
+     - SN[15:8]
+     - SN[7:0], then SO[15:8], SO[7:0] when present
+
+SI is 00 for a complete SDU, 01 for a first segment, 10 for a last segment and 11 for a middle segment.
+
+Segment cut
+~~~~~~~~~~~
+
+Let the next bytes to send for a bearer be SO ``S`` to ``E`` (inclusive) of SDU SN with total length ``L``. The PDU carries ``P = min(E - S + 1, R - H)`` bytes, from SO ``S``. No PDU is made when ``R < H + 1``: the bearer is then done for this grant, and the next bearer is tried with the same ``R``. ``R`` falls by ``H + P``.
+
+For a retransmission entry ``S`` to ``E`` is its range. An entry that is not consumed whole keeps its remaining range at the head of the bearer's retransmission queue. An entry whose SN lies below TX_NEXT_ACK when it is served is dropped without sending anything.
+
+For new data ``S`` is the SO of the next unsent byte and ``E`` is the last byte of the SDU that has been stored. When the SDU is still open, sending stops at its stored end, and the bearer is done for this grant. TX_NEXT advances when the PDU that carries an SDU's last byte is made.
+
+Poll bit
+~~~~~~~~
+
+Each bearer counts PDU_WITHOUT_POLL and BYTE_WITHOUT_POLL (TS 38.322, section 5.3.3.2). A PDU of new data adds 1 and its payload bytes to them. P is set in a PDU when, after it, the bearer's retransmission queue and its unsent new data are both empty, or when it carries new data and PDU_WITHOUT_POLL has reached poll_pdu or BYTE_WITHOUT_POLL has reached 1024 times poll_byte (a field of 0 never triggers). Setting P clears both counters. Both saturate at their width (8 and 20 bits).
+
+Output
+------
+
+Every PDU starts on a new beat, with its header in byte 0 onward and the payload straight after it. All beats of a PDU but the last carry 16 bytes, and ``out_tkeep`` of the last enables its first bytes only. ``out_tlast`` is set on the last beat of each PDU.
+
+.. list-table:: ``out_tuser``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [7:0]
+     - bearer
+     - bearer of the PDU; 0 on an empty beat
+   * - [8]
+     - grant_end
+     - last beat of the grant
+   * - [9]
+     - first
+     - first beat of a PDU
+   * - [10]
+     - retx
+     - the PDU is a retransmission
+   * - [15:11]
+     - reserved
+     - 0
+
+Every grant is answered, in the order taken. Its beats come without gaps while ``out_tready`` is high, apart from the cycles between its PDUs that the plan allows for. Its last beat has ``grant_end`` set. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero.
+
+``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
+
+Status stream
+-------------
+
+Status PDUs arrive on ``ul_clk``. Each is preceded by a header word: ``st_tdata[7:0]`` is the bearer and ``st_tdata[23:8]`` the PDU's byte count ``N`` (1 or more); other bits are ignored. The PDU's bytes follow in ``ceil(N/8)`` words, byte ``k`` in bits ``[8(k mod 8)+7 : 8(k mod 8)]`` of word ``k/8``. ``st_tlast`` marks the last word of the PDU.
+
+When ``st_tlast`` arrives before ``ceil(N/8)`` words, the PDU is padded with zero bytes to ``N``; when it has not arrived after them, the further words are discarded up to ``st_tlast``. Either sets the sticky flag ``STATUS_FRAMING``. The next word after ``st_tlast`` is always a header.
+
+The STATUS PDU format is that of TS 38.322, section 6.2.2.5, with the bearer's SN length. Its fields are byte aligned: the D/C, CPT, ACK_SN and E1 fields take 3 bytes, each NACK_SN with E1, E2 and E3 takes 2 bytes (12-bit SN) or 3 (18-bit), SOstart and SOend 4 bytes together, and NACK range 1 byte.
+
+A STATUS PDU is discarded whole, with the sticky flag ``STATUS_MALFORMED``, when D/C is 1, CPT is not 000, the bearer is disabled, or a field runs past ``N``. Bytes after the last field (E1 = 0) are ignored.
+
+Handling
+~~~~~~~~
+
+Let the highest sent SN be TX_NEXT when the SDU at TX_NEXT has had bytes sent, and TX_NEXT - 1 otherwise. All SN comparisons are modulo the SN space, relative to TX_NEXT_ACK.
+
+* A STATUS PDU whose ACK_SN lies outside TX_NEXT_ACK to the highest sent SN plus one is ignored whole, with the sticky flag ``STATUS_STALE``.
+* Each NACK, and each SN of a NACK range, names SDU bytes SOstart to SOend (0 to the SDU's end when E2 is 0; SOend 0xFFFF is the SDU's last byte). A NACK_SN outside TX_NEXT_ACK to the highest sent SN is ignored. The range is cut to the bytes that have been sent, so no unsent byte is ever posted, and a range that is then empty is ignored. The range is posted to the bearer's retransmission queue unless a retransmission of the same SN starting at the same 32-byte piece is already pending (TS 38.322, section 5.3.2).
+* When the retransmission list (256 entries in all) is full, the NACK is dropped and the sticky flag ``RETX_FULL`` is set. The peer repeats it in its next report.
+* When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the first NACK_SN that lay in the window, or ACK_SN when there was none. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged.
+
+Posting and release wait while a grant is serving the bearer.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - payload bank
+     - builder reads and packer writes in one cycle
+     - reads go first; a write waits at most 4 cycles. A piece joins its queue only after its writes, so a grant never reads a block ahead of its write.
+   * - state row of a bearer
+     - a grant's read and a packer append, status update or re-establishment of the same bearer
+     - every update is an atomic read-modify-write of the row. The grant's read goes first and sees every update already applied. An SDU stored after the grant's read is sent by a later grant; the order is then free. A status update and its releases for that bearer wait until the grant has finished with it.
+   * - descriptor pool
+     - grant walk, packer allocate and link, parser walk and release
+     - the grant's walk goes first. A released block can be allocated again at once, but never before its bearer's entries below TX_NEXT_ACK stop being served.
+   * - retransmission list
+     - grant pops, parser posts
+     - pops go first. Entries of one bearer are served in posting order.
+   * - status FIFO
+     - 64 words between ``ul_clk`` and ``clk``
+     - ``st_tready`` falls when it is full; words are never lost.
+   * - two grants
+     - a grant taken while the previous still produces beats
+     - grants are answered strictly in order.
+   * - a CONFIG and data of the same bearer
+     - in ingress order
+     - packets act in the order received.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset held low for at least two cycles of its clock takes effect; logic leaves reset two cycles after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` (core)
+     - Clears every core register. The block then sweeps its state and configuration memories and builds its free lists, which takes at most 300 cycles of ``clk``. ``in_tready`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too (synchronized to ``ul_clk``). Every bearer is disabled and every byte stored before the reset is lost. Output beats not yet sent are lost. The status FIFO is emptied on both sides, and the uplink side discards words up to the next ``st_tlast``.
+   * - ``ul_rst_n`` (uplink)
+     - Empties the status FIFO on both sides. The core side drops the STATUS PDU it was reading, with no effect on any bearer. ``st_tready`` is low during the reset and for 4 cycles of ``ul_clk`` after it. The uplink side then discards words up to the next ``st_tlast``, so framing restarts on a header.
+   * - ``trst_n`` (TAP)
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running MBIST stops, and the functional ports stay closed until the next core reset.
+
+No port accepts a transfer while the logic behind it is in reset or sweeping. A PDU may be sent in the first cycle that each ready allows after a reset.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Capture-IR loads 0001. Unused codes select BYPASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 1111
+     - BYPASS
+     - 1 bit, captures 0
+   * - 0001
+     - IDCODE
+     - 32 bits, captures the parameter ``IDCODE`` (bit 0 is 1)
+   * - 0010
+     - MBIST_CTRL
+     - 2 bits: [0] start, [1] reserved. Update-DR with bit 0 set starts MBIST
+   * - 0011
+     - MBIST_STATUS
+     - 12 bits: [0] done, [1] running, [11:2] fail flags of the ten macros
+   * - 0100
+     - DIAG
+     - 8 bits of sticky flags, captured; writes are ignored
+
+.. list-table:: MBIST fail flags, MBIST_STATUS bits
+   :header-rows: 1
+
+   * - bit
+     - macro
+   * - 2 to 5
+     - ``u_bank0`` to ``u_bank3``
+   * - 6, 7
+     - ``u_desc0``, ``u_desc1``
+   * - 8
+     - ``u_state_ram``
+   * - 9
+     - ``u_config_ram``
+   * - 10
+     - ``u_retx_ram``
+   * - 11
+     - ``u_fifo_ram``
+
+MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
+
+Diagnostic register
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - ``INGRESS_REJECT``
+     - an ingress packet was rejected
+   * - 1
+     - ``STATUS_FRAMING``
+     - a status PDU was padded or cut
+   * - 2
+     - ``STATUS_MALFORMED``
+     - a STATUS PDU was discarded as malformed
+   * - 3
+     - ``STATUS_STALE``
+     - a STATUS PDU's ACK_SN lay outside the window
+   * - 4
+     - ``RETX_FULL``
+     - a NACK was dropped on a full retransmission list
+   * - 7:5
+     - reserved
+     - 0
+
+The flags are set in their own clock domain, read through synchronizers on ``tck``, and cleared by the core reset (bit 1 also by the uplink reset).
+
+Scan
+----
+
+With ``test_mode`` high, every ``clk`` and ``ul_clk`` flip-flop but the synchronizers' first stages is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge while ``scan_en`` is high. ``test_mode`` forces the reset synchronizers' outputs to follow ``rst_n`` and ``ul_rst_n``, sets the FIFO clock switch to ``ul_clk``, and holds the TAP's MBIST controls inactive. Chain lengths and order are in the chain definition files handed to the test group.
