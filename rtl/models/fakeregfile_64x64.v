@@ -1,0 +1,33 @@
+// Simulation model of the kit's fakeregfile_64x64, with one write and one read port.
+module fakeregfile_64x64 (
+  input  wire        wclk,
+  input  wire        wen_in,
+  input  wire [5:0]  waddr_in,
+  input  wire [63:0] wdata_in,
+  input  wire [63:0] wmask_in,
+  input  wire        rclk,
+  input  wire        ren_in,
+  input  wire [5:0]  raddr_in,
+  output reg  [63:0] rdata_out
+);
+
+  reg [63:0] mem [0:63];
+
+  // WRITE PORT
+  // A set bit of wmask_in writes its bit of the word.
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // READ PORT
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= {64{1'bx}};
+    end
+  end
+
+endmodule
