@@ -1,0 +1,253 @@
+// Payload banks with the packer's write buffer and the builders' read ports.
+module payload_store #(
+  parameter int BUILDERS = 2
+) (
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+
+  // Writes from the packer
+  input  logic                               wr_valid,
+  output logic                               wr_ready,
+  input  logic [9:0]                         wr_beat,
+  input  logic [127:0]                       wr_data,
+  output logic                               wr_done,
+  output logic [9:0]                         wr_done_beat,
+
+  // Builder read ports
+  input  logic [BUILDERS-1:0][1:0]           rd_en,
+  input  logic [BUILDERS-1:0][1:0][9:0]      rd_beat,
+  output logic [BUILDERS-1:0][1:0][127:0]    rd_data,
+
+  // Plan stream hold for a write that has waited too long
+  output logic                               write_hold,
+
+  // MBIST
+  input  bellbird_pkg::bist_cmd_t            bist_cmd_bank [4],
+  output logic [3:0]                         bist_fail_bank
+);
+
+  // A write that has waited this many cycles holds the plan stream, so that the
+  // next cycle has no reads and the write lands after at most four cycles of waiting.
+  localparam int HOLD_AGE = 3;
+
+  // BANK READS
+  // Builders read in the cycle after they take a plan and plans are taken one per
+  // cycle, so at most one port reads a bank in any cycle.
+  logic [3:0]      bank_read;
+  logic [3:0][7:0] bank_read_row;
+
+  always_comb begin
+    bank_read     = '0;
+    bank_read_row = '0;
+    for (int i = 0; i < BUILDERS; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        if (rd_en[i][p]) begin
+          bank_read[rd_beat[i][p][1:0]]     = 1'b1;
+          bank_read_row[rd_beat[i][p][1:0]] = rd_beat[i][p][9:2];
+        end
+      end
+    end
+  end
+
+  // WRITE BUFFER
+  // Two entries in a ring; the head is the oldest write and the only one that
+  // competes for its bank, so writes land in the order the packer gave them.
+  logic [1:0]        buffer_valid;
+  logic [1:0][9:0]   buffer_beat;
+  logic [1:0][127:0] buffer_data;
+  logic [1:0][2:0]   buffer_age;
+  logic              head;
+  logic              tail;
+  logic              accept;
+  logic [1:0]        entry_land;
+  logic              land;
+  logic [9:0]        head_beat;
+
+  assign wr_ready  = !buffer_valid[tail];
+  assign accept    = wr_valid & wr_ready;
+  assign head_beat = buffer_beat[head];
+
+  // Both entries look at their banks, so that the head pointer only gates the result
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      entry_land[k] = buffer_valid[k] & (head == 1'(k)) & !bank_read[buffer_beat[k][1:0]];
+  end
+
+  assign land = entry_land != 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_valid <= '0;
+      head         <= 1'b0;
+      tail         <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        if (accept && tail == 1'(k))
+          buffer_valid[k] <= 1'b1;
+        else if (land && head == 1'(k))
+          buffer_valid[k] <= 1'b0;
+      end
+      if (accept)
+        tail <= !tail;
+      if (land)
+        head <= !head;
+    end
+  end
+
+  // The write data mux has its own copy of the head pointer, so that the bank
+  // enables do not wait behind a select that fans out to 128 bits.
+  logic         data_head;
+  logic [127:0] head_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      data_head <= 1'b0;
+    else if (land)
+      data_head <= !data_head;
+  end
+
+  assign head_data = buffer_data[data_head];
+
+  // Buffer clock
+  logic buffer_clock_en;
+  logic buffer_gclk;
+
+  assign buffer_clock_en = accept;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (buffer_clock_en),
+    .test_en (scan_en),
+    .gclk    (buffer_gclk)
+  );
+
+  always_ff @(posedge buffer_gclk) begin
+    buffer_beat[tail] <= wr_beat;
+    buffer_data[tail] <= wr_data;
+  end
+
+  // Wait
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (accept && tail == 1'(k))
+        buffer_age[k] <= 3'd0;
+      else if (buffer_age[k] != 3'd7)
+        buffer_age[k] <= buffer_age[k] + 3'd1;
+    end
+  end
+
+  always_comb begin
+    write_hold = 1'b0;
+    for (int k = 0; k < 2; k++)
+      if (buffer_valid[k] && buffer_age[k] >= 3'(HOLD_AGE))
+        write_hold = 1'b1;
+  end
+
+  // Landed writes
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      wr_done <= 1'b0;
+    else
+      wr_done <= land;
+  end
+
+  always_ff @(posedge clk) begin
+    if (land)
+      wr_done_beat <= head_beat;
+  end
+
+  // BANK PINS
+  logic [3:0]        bank_ce;
+  logic [3:0]        bank_we;
+  logic [3:0][7:0]   bank_addr;
+  logic [127:0]      bank_rdata [4];
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      bank_we[n]   = (entry_land[0] && buffer_beat[0][1:0] == 2'(n))
+                   | (entry_land[1] && buffer_beat[1][1:0] == 2'(n));
+      bank_ce[n]   = bank_read[n] | bank_we[n];
+      bank_addr[n] = bank_read[n] ? bank_read_row[n] : head_beat[9:2];
+    end
+  end
+
+  // One MBIST stage for every 60 um from the controller at the south-west corner
+  ram_256x128 #(.BIST_STAGES(1)) u_bank0 (
+    .clk       (clk),
+    .ce        (bank_ce[0]),
+    .we        (bank_we[0]),
+    .addr      (bank_addr[0]),
+    .wdata     (head_data),
+    .rdata     (bank_rdata[0]),
+    .bist_cmd  (bist_cmd_bank[0]),
+    .bist_fail (bist_fail_bank[0])
+  );
+
+  ram_256x128 #(.BIST_STAGES(2)) u_bank1 (
+    .clk       (clk),
+    .ce        (bank_ce[1]),
+    .we        (bank_we[1]),
+    .addr      (bank_addr[1]),
+    .wdata     (head_data),
+    .rdata     (bank_rdata[1]),
+    .bist_cmd  (bist_cmd_bank[1]),
+    .bist_fail (bist_fail_bank[1])
+  );
+
+  ram_256x128 #(.BIST_STAGES(2)) u_bank2 (
+    .clk       (clk),
+    .ce        (bank_ce[2]),
+    .we        (bank_we[2]),
+    .addr      (bank_addr[2]),
+    .wdata     (head_data),
+    .rdata     (bank_rdata[2]),
+    .bist_cmd  (bist_cmd_bank[2]),
+    .bist_fail (bist_fail_bank[2])
+  );
+
+  ram_256x128 #(.BIST_STAGES(3)) u_bank3 (
+    .clk       (clk),
+    .ce        (bank_ce[3]),
+    .we        (bank_we[3]),
+    .addr      (bank_addr[3]),
+    .wdata     (head_data),
+    .rdata     (bank_rdata[3]),
+    .bist_cmd  (bist_cmd_bank[3]),
+    .bist_fail (bist_fail_bank[3])
+  );
+
+  // CROSSBAR
+  // The bank each port read is registered with the read, and the macro's output
+  // goes through the port's mux to the builder's crossbar register unregistered.
+  logic [BUILDERS-1:0][1:0][1:0] port_bank;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < BUILDERS; i++)
+      for (int p = 0; p < 2; p++)
+        if (rd_en[i][p])
+          port_bank[i][p] <= rd_beat[i][p][1:0];
+  end
+
+  always_comb begin
+    for (int i = 0; i < BUILDERS; i++)
+      for (int p = 0; p < 2; p++)
+        rd_data[i][p] = bank_rdata[port_bank[i][p]];
+  end
+
+  // CHECKS
+  logic [3:0][2 * BUILDERS - 1:0] bank_readers;
+
+  always_comb begin
+    bank_readers = '0;
+    for (int i = 0; i < BUILDERS; i++)
+      for (int p = 0; p < 2; p++)
+        bank_readers[rd_beat[i][p][1:0]][2 * i + p] = rd_en[i][p];
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_check
+    a_one_reader: assert property (@(posedge clk) disable iff (!rst_n)
+      (bank_readers[n] & (bank_readers[n] - 1'b1)) == '0);
+  end
+
+endmodule
