@@ -1,0 +1,30 @@
+# SETTINGS
+FLOW_THREADS ?= 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+SS_LIBS = $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(foreach m,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(LIB_DIR)/$(m).lib)
+
+# SYNTHESIS
+# $(call run_synthesis,OUT_DIR,SDC,FILE_LIST)
+run_synthesis = FLOW_THREADS=$(FLOW_THREADS) gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3)
+
+# LAYOUT
+# $(call run_layout,SCRIPT,LOG): every stage stops where a constraint matches nothing or a step guesses.
+# STA-1010 (no common period of ul_clk and tck) is let pass: every path between the two is bounded by
+# set_max_delay -ignore_clock_latency and has no hold check, so no edge pair is needed.
+run_layout = laypnr --no-guess --allow STA-1010 -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+
+# EQUIVALENCE
+# $(call equivalence_reference,OUT,FILE_LIST): the RTL as word-level cells, without the scan outputs.
+equivalence_reference = gatesyn ref --top bellbird $(foreach l,$(SS_LIBS) $(MACRO_LIBS),--lib $(l)) \
+	--remove-port scan_out --threads $(FLOW_THREADS) --findings $(1).findings -o $(1) -f $(2)
+# $(call run_equivalence,FOLDER): run inside the real folder, with its inputs one folder below.
+run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+EQUIVALENCE_JOB = tools/eqcheck.yaml.in
+
+# SIMULATION
+# $(call run_simulation,FILE_LIST,TOP,SEED)
+run_simulation = poppy sim -f $(1) --top $(2) --seed $(3)
