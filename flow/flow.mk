@@ -1,0 +1,122 @@
+ifndef run_layout
+include tools/tools.mk
+endif
+
+FLOW_DIR = build/flow
+RTL_LIST = $(FLOW_DIR)/rtl.f
+SDC_FILES = $(wildcard constraints/*.sdc)
+SETUP = flow/setup.tcl $(SDC_FILES)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
+RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+.PHONY: synth floorplan place flow-ci flow-checks flow-checks-fail flow-pictures check-floorplan check-floorplan-fails \
+	equivalence signoff-early FORCE
+
+synth: $(FLOW_DIR)/synth/bellbird.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/6_placed.def
+flow-ci: flow-checks equivalence signoff-early check-floorplan
+
+# STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: each stamp holds the hash of
+# its stage's inputs and is rewritten only when that hash changes.
+$(FLOW_DIR)/stamps/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(RTL_LIST): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(FLOW_DIR)/stamps/synth.sha: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+$(FLOW_DIR)/synth/bellbird.v: $(FLOW_DIR)/stamps/synth.sha
+	@mkdir -p $(@D)
+	$(call run_synthesis,$(FLOW_DIR)/synth,constraints/func.sdc,$(RTL_LIST)) > $(FLOW_DIR)/synth/synth.log 2>&1
+	@grep FLOW-040 $(FLOW_DIR)/synth/synth.log
+
+# LAYOUT STAGES
+$(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/synth/bellbird.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	$(FLOW_ENV) FLOW_NETLIST=$(FLOW_DIR)/synth/bellbird.v $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
+
+$(FLOW_DIR)/stamps/scan.sha: $(FLOW_DIR)/1_floorplan.odb $(SETUP) flow/scan_swap.tcl flow/scan_clock.tcl
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/stamps/scan.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/1_floorplan.odb $(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/logs/2_scan.log)
+
+$(FLOW_DIR)/stamps/global.sha: $(FLOW_DIR)/2_scan.odb $(SETUP) flow/place.tcl
+$(FLOW_DIR)/3_global.odb: $(FLOW_DIR)/stamps/global.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/2_scan.odb FLOW_STEP=global $(call run_layout,flow/place.tcl,$(FLOW_DIR)/logs/3_global.log)
+
+$(FLOW_DIR)/stamps/stitched.sha: $(FLOW_DIR)/3_global.odb $(SETUP) flow/scan_stitch.tcl flow/scan_clock.tcl
+$(FLOW_DIR)/4_stitched.odb: $(FLOW_DIR)/stamps/stitched.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/3_global.odb $(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/logs/4_stitched.log)
+
+$(FLOW_DIR)/stamps/repaired.sha: $(FLOW_DIR)/4_stitched.odb $(SETUP) flow/place.tcl
+$(FLOW_DIR)/5_repaired.odb: $(FLOW_DIR)/stamps/repaired.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/4_stitched.odb FLOW_STEP=repair $(call run_layout,flow/place.tcl,$(FLOW_DIR)/logs/5_repaired.log)
+
+$(FLOW_DIR)/stamps/placed.sha: $(FLOW_DIR)/5_repaired.odb $(SETUP) flow/place.tcl
+$(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/6_placed.v &: $(FLOW_DIR)/stamps/placed.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/5_repaired.odb FLOW_STEP=detail $(call run_layout,flow/place.tcl,$(FLOW_DIR)/logs/6_placed.log)
+
+# CHECKS
+flow-checks: $(FLOW_DIR)/6_placed.odb
+	$(FLOW_ENV) FLOW_IN_DB=$< $(call run_layout,flow/checks.tcl,$(FLOW_DIR)/logs/checks.log)
+	@grep -A20 "^FLOW CHECK" $(FLOW_DIR)/logs/checks.log
+
+# Each of the four faults must stop the checks: an unconstrained output, a macro moved onto another,
+# an open supply pin and an SDC name that matches nothing.
+FAULT_MESSAGES = output:spare_output macro:overlaps supply:is.not.on.its.supply
+flow-checks-fail: $(FLOW_DIR)/6_placed.odb
+	@for pair in $(FAULT_MESSAGES); do \
+	    fault=$${pair%%:*}; message=$${pair#*:}; \
+	    $(FLOW_ENV) FLOW_IN_DB=$< FLOW_OUT_DB=$(FLOW_DIR)/broken_$$fault.odb FLOW_FAULT=$$fault \
+	        $(call run_layout,tests/cases/break_layout.tcl,$(FLOW_DIR)/logs/broken_$$fault.log) || exit 1; \
+	    if $(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/broken_$$fault.odb \
+	        $(call run_layout,flow/checks.tcl,$(FLOW_DIR)/logs/checks_$$fault.log); then \
+	        echo "flow checks passed the $$fault fault"; exit 1; fi; \
+	    grep -q "$$message" $(FLOW_DIR)/logs/checks_$$fault.log || { echo "no '$$message' for the $$fault fault"; exit 1; }; \
+	    echo "flow checks caught the $$fault fault"; \
+	done
+	@if $(FLOW_ENV) FLOW_IN_DB=$< FLOW_SDC=tests/cases/unmatched.sdc \
+	    $(call run_layout,flow/checks.tcl,$(FLOW_DIR)/logs/checks_unmatched.log); then \
+	    echo "flow checks passed an SDC name that matches nothing"; exit 1; fi
+	@grep -q "no_such_register" $(FLOW_DIR)/logs/checks_unmatched.log
+	@echo "flow checks caught the SDC name that matches nothing"
+
+# EQUIVALENCE
+# The checker refuses paths through links, and build is one, so it runs in the resolved folder.
+EQUIVALENCE_DIR = $(FLOW_DIR)/equivalence
+equivalence: $(FLOW_DIR)/6_placed.v $(FLOW_DIR)/synth/bellbird.v
+	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
+	$(call equivalence_reference,$(EQUIVALENCE_DIR)/in/ref.v,$(RTL_LIST))
+	python3 scripts/remove_ports.py scan_out < $(FLOW_DIR)/6_placed.v > $(EQUIVALENCE_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/synth/hints $(EQUIVALENCE_DIR)/in/hints
+	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(SS_LIBS) $(MACRO_LIBS),'$(l)'))|' \
+	    -e 's|@THREADS@|$(FLOW_THREADS)|' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
+	$(call run_equivalence,$(realpath $(FLOW_DIR))/equivalence) || { tail -20 $(realpath $(FLOW_DIR))/equivalence/eqcheck.log; exit 1; }
+	@tail -3 $(EQUIVALENCE_DIR)/eqcheck.log
+comma = ,
+
+# SIGN-OFF BEFORE ROUTING
+SIGNOFF_CONFIG = signoff/bellbird.toml
+signoff-early: $(FLOW_DIR)/6_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff-early -j $(FLOW_THREADS)
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(FLOW_DIR)/6_placed.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/6_placed.def
+
+# The bad case must be caught, or this target fails.
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; \
+	then echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan caught the bad floorplan"; fi
+
+# PICTURES
+flow-pictures: $(FLOW_DIR)/6_placed.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PLACED=doc/img/placed.png PICTURE_DENSITY=doc/img/density.png \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/pictures.log 2>&1
