@@ -153,7 +153,7 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
 * a beat count that disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). When no block is free, ``in_tready`` stays low until one is freed, so a full pool stalls the stream and drops nothing. A piece is visible to grants only once both of its stored beats are written.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) when its header is taken, so its REFILLs always find blocks. While fewer unreserved blocks are free than a new SDU needs, ``in_tready`` stays low on its header until enough are released, so a full pool stalls the stream and drops nothing, and open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -255,7 +255,7 @@ Every PDU starts on a new beat, with its header in byte 0 onward and the payload
      - reserved
      - 0
 
-Every grant is answered, in the order taken. Its beats come without gaps while ``out_tready`` is high, apart from the cycles between its PDUs that the plan allows for. Its last beat has ``grant_end`` set. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero.
+Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited 4 cycles takes one cycle from the builders), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero.
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 
@@ -276,11 +276,13 @@ Handling
 Let the highest sent SN be TX_NEXT when the SDU at TX_NEXT has had bytes sent, and TX_NEXT - 1 otherwise. All SN comparisons are modulo the SN space, relative to TX_NEXT_ACK.
 
 * A STATUS PDU whose ACK_SN lies outside TX_NEXT_ACK to the highest sent SN plus one is ignored whole, with the sticky flag ``STATUS_STALE``.
-* Each NACK, and each SN of a NACK range, names SDU bytes SOstart to SOend (0 to the SDU's end when E2 is 0; SOend 0xFFFF is the SDU's last byte). A NACK_SN outside TX_NEXT_ACK to the highest sent SN is ignored. The range is cut to the bytes that have been sent, so no unsent byte is ever posted, and a range that is then empty is ignored. The range is posted to the bearer's retransmission queue unless a retransmission of the same SN starting at the same 32-byte piece is already pending (TS 38.322, section 5.3.2).
+* A NACK names SDU bytes SOstart to SOend of NACK_SN (the whole SDU when E2 is 0; SOend 0xFFFF is the SDU's last byte). With a NACK range of ``n`` SNs, as in TS 38.322, SOstart applies to the first SN, SOend to the last, and every SN between is named whole. Each SN is handled alone below. An SN outside TX_NEXT_ACK to the highest sent SN is ignored. The range is cut to the bytes that have been sent, so no unsent byte is ever posted, and a range that is then empty is ignored. The range is posted to the bearer's retransmission queue unless a retransmission of the same SN starting at the same 32-byte piece is already pending (TS 38.322, section 5.3.2).
 * When the retransmission list (256 entries in all) is full, the NACK is dropped and the sticky flag ``RETX_FULL`` is set. The peer repeats it in its next report.
-* When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the first NACK_SN that lay in the window, or ACK_SN when there was none. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged.
+* When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the lowest NACKed SN that lay in the window, or ACK_SN when there was none, but never more than TX_NEXT while the SDU at TX_NEXT is partly sent. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged. A partly sent SDU is therefore never released.
 
 Posting and release wait while a grant is serving the bearer.
+
+A STATUS PDU that the peer made before a re-establishment of the bearer must not reach the block after it, since its SNs name the old SDUs. The SoC's re-establishment procedure (TS 38.322, section 5.1.2) discards such reports on both sides; the block cannot tell them apart.
 
 Ordering where requests meet
 ----------------------------
