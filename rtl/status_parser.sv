@@ -1,0 +1,994 @@
+// Decodes STATUS PDUs, posts NACKed byte ranges for retransmission and releases acknowledged pieces.
+module status_parser (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // Status FIFO read side
+  input  logic                 fifo_valid,
+  output logic                 fifo_ready,
+  input  logic [63:0]          fifo_data,
+  input  logic                 fifo_flush,
+
+  // Bearer state operations
+  output logic                 op_valid,
+  input  logic                 op_ready,
+  output logic [2:0]           op_code,
+  output logic [7:0]           op_bearer,
+  output logic [127:0]         op_arg,
+  output logic [3:0]           op_flags,
+  input  logic                 resp_valid,
+  input  logic                 resp_ok,
+  input  logic [127:0]         resp_row,
+  input  logic [31:0]          resp_cfg,
+
+  // Descriptor pool
+  output logic                 pool_req,
+  output logic                 pool_follow,
+  output logic [8:0]           pool_idx,
+  input  logic                 pool_gnt,
+  input  logic                 pool_rd_valid,
+  input  logic [8:0]           pool_rd_idx,
+  input  logic [63:0]          pool_rd_data,
+  output logic                 free_valid,
+  output logic [8:0]           free_idx,
+  output logic                 nack_set_valid,
+  output logic [8:0]           nack_set_idx,
+  output logic                 nack_clear_valid,
+  output logic [8:0]           nack_clear_idx,
+  output logic [8:0]           nack_query_idx,
+  input  logic                 nack_query,
+
+  // Retransmission list
+  output logic                 rx_op_valid,
+  input  logic                 rx_op_ready,
+  output logic [1:0]           rx_op_code,
+  output logic [7:0]           rx_op_idx,
+  output logic [63:0]          rx_op_data,
+  input  logic                 rx_resp_valid,
+  input  logic [63:0]          rx_resp_data,
+  input  logic                 rx_alloc_valid,
+  input  logic [7:0]           rx_alloc_idx,
+  output logic                 rx_alloc_take,
+  input  logic                 rx_list_full,
+  output logic                 rx_free_valid,
+  output logic [7:0]           rx_free_idx,
+
+  // Bearer locks shared with the packer
+  output logic                 status_busy,
+  output logic                 release_busy,
+  output logic [7:0]           status_bearer,
+  input  logic                 config_lock,
+  input  logic [7:0]           config_bearer,
+  input  logic                 link_lock,
+  input  logic [7:0]           link_bearer,
+
+  output logic                 diag_status_malformed,
+  output logic                 diag_status_stale,
+  output logic                 diag_retx_full
+);
+
+  // OPERATION CODES
+  localparam logic [2:0] OP_PEEK    = 3'd0;
+  localparam logic [2:0] OP_TXACK   = 3'd3;
+  localparam logic [2:0] OP_POST    = 3'd4;
+  localparam logic [2:0] OP_RELEASE = 3'd5;
+  localparam logic [2:0] OP_DROP    = 3'd7;
+
+  localparam logic [1:0] RX_READ  = 2'd0;
+  localparam logic [1:0] RX_WRITE = 2'd1;
+  localparam logic [1:0] RX_LINK  = 2'd2;
+
+  // ROW FIELDS
+  typedef struct packed {
+    logic        reserved;
+    logic [19:0] byte_without_poll;
+    logic [7:0]  pdu_without_poll;
+    logic [7:0]  r_tail;
+    logic [7:0]  r_head;
+    logic        r_valid;
+    logic        open;
+    logic [15:0] new_so;
+    logic [8:0]  next_new;
+    logic [8:0]  tail;
+    logic [8:0]  head;
+    logic        q_valid;
+    logic        partial;
+    logic [17:0] tx_next_ack;
+    logic [17:0] tx_next;
+  } row_t;
+
+  typedef enum logic [5:0] {
+    T_HEADER,
+    T_LOCK,
+    T_PEEK,
+    T_PEEK_WAIT,
+    T_PREP,
+    T_ACK0,
+    T_ACK1,
+    T_ACK2,
+    T_ACK_CHECK,
+    T_NACK0,
+    T_NACK1,
+    T_NACK2,
+    T_SO0,
+    T_SO1,
+    T_SO2,
+    T_SO3,
+    T_RANGE,
+    T_POST_START,
+    T_WINDOW,
+    T_WALK_START,
+    T_WALK_READ,
+    T_WALK_WAIT,
+    T_WALK_EVAL,
+    T_CLIP,
+    T_ALLOC,
+    T_WRITE_PREV,
+    T_SET,
+    T_POST_NEXT,
+    T_NEXT_NACK,
+    T_COMMIT,
+    T_LINK,
+    T_LINK_WAIT,
+    T_POST,
+    T_POST_WAIT,
+    T_TXACK,
+    T_TXACK_WAIT,
+    T_REL_LOCK,
+    T_PURGE_PEEK,
+    T_PURGE_PEEK_WAIT,
+    T_PURGE_READ,
+    T_PURGE_WAIT,
+    T_PURGE_DROP,
+    T_PURGE_DROP_WAIT,
+    T_REL_RUN,
+    T_REL_OP,
+    T_REL_OP_WAIT,
+    T_DONE,
+    T_ABORT,
+    T_ABORT_READ,
+    T_ABORT_WAIT,
+    T_ABORT_LAST
+  } state_t;
+
+  state_t state;
+
+  // CLOCK GATE
+  logic gclk;
+  logic clock_en;
+
+  assign clock_en = (state != T_HEADER) | fifo_valid | fifo_flush | !rst_n;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .en      (clock_en),
+    .test_en (scan_en),
+    .gclk    (gclk)
+  );
+
+  // PDU FRAMING
+  logic [7:0]   bearer;
+  logic [15:0]  pdu_bytes;
+  logic [13:0]  words_total;
+  logic [13:0]  words_read;
+  logic [15:0]  bytes_read;
+  logic [63:0]  word_q;
+  logic         word_valid;
+  logic [2:0]   byte_pos;
+  logic         cut_short;     // the FIFO was flushed under this PDU
+
+  // BEARER VIEW
+  row_t         row;
+  logic         enable;
+  logic         sn18;
+  logic [17:0]  sn_mask;
+  logic [17:0]  sent_limit;    // distance of the highest sent SN plus one
+  logic [17:0]  next_dist;     // distance of TX_NEXT
+
+  assign sn_mask = sn18 ? 18'h3ffff : 18'h00fff;
+
+  // FIELDS
+  logic [17:0]  ack_sn;
+  logic [17:0]  nack_sn;
+  logic         e1;
+  logic         e2;
+  logic         e3;
+  logic [15:0]  so_start;
+  logic [15:0]  so_end;
+  logic [7:0]   nack_range;
+  logic         first_valid;
+  logic [17:0]  first_sn;
+
+  // POSTING
+  logic [17:0]  post_sn;
+  logic [8:0]   post_left;
+  logic         post_full;      // every byte of the SDU has been sent
+  logic [8:0]   cursor;
+  logic         cursor_valid;
+  logic [63:0]  cursor_desc;
+  logic [15:0]  clip_end;
+  logic [7:0]   new_idx;
+
+  // CHAIN OF NEW ENTRIES, LINKED TO THE BEARER'S QUEUE AT THE END
+  logic         chain_valid;
+  logic [7:0]   chain_head;
+  logic         pend_valid;
+  logic [7:0]   pend_idx;
+  logic [63:0]  pend_entry;
+  logic         parked_valid;
+  logic [7:0]   parked_idx;
+  logic [7:0]   abort_cursor;
+
+  // STALE ENTRIES AT THE QUEUE HEAD
+  logic [7:0]   purge_head;
+  logic [7:0]   purge_next;
+  logic [17:0]  purge_age;
+  logic         purge_stale;
+
+  // RELEASE
+  logic [17:0]  new_ack;
+  logic [8:0]   rel_next;
+  logic [8:0]   rel_head;
+  logic         rel_stop;
+  logic         rel_all;
+  logic         rel_any;
+  logic         rel_granted;
+  logic [1:0]   rel_inflight;
+  logic         rel_arrival;
+  logic         rel_stop_now;
+
+  // BYTE READER
+  logic [7:0]   byte_data;
+  logic         byte_ready;
+  logic         bytes_gone;
+  logic         byte_state;
+  logic         byte_take;
+  logic         draining;
+  logic         posting;
+
+  assign byte_data  = word_q[8 * byte_pos +: 8];
+  assign byte_ready = word_valid && bytes_read < pdu_bytes;
+  assign bytes_gone = !word_valid && (bytes_read >= pdu_bytes || words_read == words_total);
+  assign byte_state = (state == T_ACK0) || (state == T_ACK1) || (state == T_ACK2)
+                      || (state == T_NACK0) || (state == T_NACK1) || (state == T_NACK2)
+                      || (state == T_SO0) || (state == T_SO1) || (state == T_SO2) || (state == T_SO3)
+                      || (state == T_RANGE);
+  assign byte_take  = byte_state && byte_ready;
+  assign posting    = (state >= T_POST_START) && (state <= T_NEXT_NACK);
+  assign draining   = !byte_state && state != T_HEADER && state != T_LOCK && state != T_PEEK
+                      && state != T_PEEK_WAIT && state != T_PREP && !posting;
+
+  always_comb begin
+    fifo_ready = 1'b0;
+    if (state == T_HEADER) begin
+      fifo_ready = 1'b1;
+    end else if (!word_valid && words_read != words_total && (byte_state || draining)) begin
+      fifo_ready = 1'b1;
+    end
+  end
+
+  // WINDOW ARITHMETIC
+  function automatic logic [17:0] distance(input logic [17:0] sn, input logic [17:0] base, input logic [17:0] mask);
+    return (sn - base) & mask;
+  endfunction
+
+  logic [17:0] ack_dist;
+  logic [17:0] post_dist;
+  logic [17:0] cursor_dist;
+  logic [15:0] piece_last;
+  logic [15:0] piece_first;
+  logic        piece_sdu_last;
+  logic [15:0] sent_end;
+  logic [15:0] want_end;
+  logic [17:0] rel_age;
+  logic        rel_below;
+
+  assign ack_dist       = distance(ack_sn, row.tx_next_ack, sn_mask);
+  assign post_dist      = distance(post_sn, row.tx_next_ack, sn_mask);
+  assign cursor_dist    = distance(cursor_desc[17:0], row.tx_next_ack, sn_mask);
+  assign piece_first    = {cursor_desc[42:32], 5'd0};
+  assign piece_last     = {cursor_desc[42:32], cursor_desc[31:27]};
+  assign piece_sdu_last = (piece_last + 16'd1 == cursor_desc[58:43]);
+  assign sent_end       = post_full ? cursor_desc[58:43] : row.new_so;
+  assign want_end       = (!e2 || so_end == 16'hffff) ? cursor_desc[58:43] - 16'd1 : so_end;
+  assign rel_age        = distance(new_ack, pool_rd_data[17:0], sn_mask);
+  assign rel_below      = (rel_age != 18'd0) && !(sn18 ? rel_age[17] : rel_age[11]);
+  assign purge_age      = distance(new_ack, rx_resp_data[17:0], sn_mask);
+  assign purge_stale    = (purge_age != 18'd0) && !(sn18 ? purge_age[17] : purge_age[11]);
+
+  logic [15:0] start_so;
+
+  assign start_so = e2 ? so_start : 16'd0;
+
+  // BEARER STATE PORT
+  row_t op_row;
+
+  always_comb begin
+    op_row = '0;
+    op_valid  = 1'b0;
+    op_code   = OP_PEEK;
+    op_bearer = bearer;
+    op_flags  = 4'd0;
+    case (state)
+      T_PEEK: begin
+        op_valid = 1'b1;
+      end
+      T_POST: begin
+        op_valid      = 1'b1;
+        op_code       = OP_POST;
+        op_row.r_head = chain_head;
+        op_row.r_tail = pend_idx;
+      end
+      T_TXACK: begin
+        op_valid           = 1'b1;
+        op_code            = OP_TXACK;
+        op_row.tx_next_ack = new_ack;
+      end
+      T_PURGE_PEEK: begin
+        op_valid = 1'b1;
+      end
+      T_PURGE_DROP: begin
+        op_valid      = 1'b1;
+        op_code       = OP_DROP;
+        op_row.r_head = purge_head;
+        op_row.r_tail = purge_next;
+      end
+      T_REL_OP: begin
+        op_valid    = 1'b1;
+        op_code     = OP_RELEASE;
+        op_row.head = rel_all ? rel_next : rel_head;
+        op_row.tail = row.tail;
+        op_flags[3] = rel_all;
+      end
+      default: begin
+      end
+    endcase
+    op_arg = op_row;
+  end
+
+
+  // POOL PORT
+  // Releases follow the queue one piece per cycle through the pool's next pointer; reads
+  // issued past the last released piece are dropped when they return.
+  assign rel_arrival  = (state == T_REL_RUN) && pool_rd_valid && !rel_stop;
+  assign rel_stop_now = rel_stop || (rel_arrival && (!rel_below || pool_rd_idx == row.tail));
+
+  always_comb begin
+    pool_req    = 1'b0;
+    pool_follow = 1'b0;
+    pool_idx    = cursor;
+    if (state == T_WALK_READ) begin
+      pool_req = 1'b1;
+    end else if (state == T_REL_RUN && !rel_stop_now) begin
+      if (rel_granted) begin
+        pool_req    = 1'b1;
+        pool_follow = 1'b1;
+      end else if (rel_inflight == 2'(rel_arrival)) begin
+        pool_req = 1'b1;
+        pool_idx = rel_arrival ? pool_rd_data[26:18] : rel_next;
+      end
+    end
+  end
+
+  assign free_valid     = rel_arrival && rel_below;
+  assign free_idx       = pool_rd_idx;
+  assign nack_query_idx = cursor;
+  assign nack_set_valid = (state == T_SET);
+  assign nack_set_idx   = cursor;
+
+  // RETRANSMISSION LIST PORT
+  always_comb begin
+    rx_op_valid      = 1'b0;
+    rx_op_code       = RX_WRITE;
+    rx_op_idx        = pend_idx;
+    rx_op_data       = {pend_entry[63:56], new_idx, pend_entry[47:0]};
+    rx_free_valid    = 1'b0;
+    rx_free_idx      = parked_idx;
+    nack_clear_valid = 1'b0;
+    nack_clear_idx   = pend_entry[26:18];
+    case (state)
+      T_WRITE_PREV: begin
+        rx_op_valid = pend_valid;
+      end
+      T_COMMIT: begin
+        rx_op_valid = pend_valid;
+        rx_op_data  = pend_entry;
+      end
+      T_LINK: begin
+        rx_op_valid = chain_valid && row.r_valid;
+        rx_op_code  = RX_LINK;
+        rx_op_idx   = row.r_tail;
+        rx_op_data  = {8'd0, chain_head, 48'd0};
+      end
+      T_DONE: begin
+        rx_free_valid = parked_valid;
+      end
+      T_PURGE_READ: begin
+        rx_op_valid = 1'b1;
+        rx_op_code  = RX_READ;
+        rx_op_idx   = purge_head;
+      end
+      T_PURGE_DROP_WAIT: begin
+        rx_free_valid = resp_valid && resp_ok;
+        rx_free_idx   = purge_head;
+      end
+      T_ABORT_READ: begin
+        rx_op_valid = 1'b1;
+        rx_op_code  = RX_READ;
+        rx_op_idx   = abort_cursor;
+      end
+      T_ABORT_WAIT: begin
+        rx_free_valid    = rx_resp_valid;
+        rx_free_idx      = abort_cursor;
+        nack_clear_valid = rx_resp_valid;
+        nack_clear_idx   = rx_resp_data[26:18];
+      end
+      T_ABORT_LAST: begin
+        rx_free_valid    = pend_valid || parked_valid;
+        rx_free_idx      = pend_valid ? pend_idx : parked_idx;
+        nack_clear_valid = pend_valid;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign rx_alloc_take = (state == T_ALLOC) && !rx_list_full && rx_alloc_valid;
+
+  // LOCK
+  assign status_bearer = bearer;
+
+  // STATE MACHINE
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      state                 <= T_HEADER;
+      status_busy           <= 1'b0;
+      release_busy          <= 1'b0;
+      word_valid            <= 1'b0;
+      words_read            <= 14'd0;
+      words_total           <= 14'd0;
+      cut_short             <= 1'b0;
+      diag_status_malformed <= 1'b0;
+      diag_status_stale     <= 1'b0;
+      diag_retx_full        <= 1'b0;
+    end else begin
+      // Byte reader
+      if (fifo_ready && fifo_valid && state != T_HEADER) begin
+        words_read <= words_read + 14'd1;
+        word_q     <= fifo_data;
+        word_valid <= byte_state;
+        byte_pos   <= 3'd0;
+      end else if (byte_take) begin
+        bytes_read <= bytes_read + 16'd1;
+        byte_pos   <= byte_pos + 3'd1;
+        if (byte_pos == 3'd7 || bytes_read + 16'd1 >= pdu_bytes) begin
+          word_valid <= 1'b0;
+        end
+      end
+
+      // A flush empties the FIFO under a PDU that is still arriving.
+      if (fifo_flush && state != T_HEADER) begin
+        if (words_read != words_total) begin
+          cut_short <= 1'b1;
+        end
+        words_read <= words_total;
+      end
+
+      case (state)
+        T_HEADER: begin
+          if (fifo_valid && !fifo_flush) begin
+            bearer       <= fifo_data[7:0];
+            pdu_bytes    <= fifo_data[23:8];
+            words_total  <= 14'((fifo_data[23:8] + 16'd7) >> 3);
+            words_read   <= 14'd0;
+            bytes_read   <= 16'd0;
+            word_valid   <= 1'b0;
+            cut_short    <= 1'b0;
+            first_valid  <= 1'b0;
+            chain_valid  <= 1'b0;
+            pend_valid   <= 1'b0;
+            parked_valid <= 1'b0;
+            cursor_valid <= 1'b0;
+            state        <= T_LOCK;
+          end
+        end
+
+        T_LOCK: begin
+          if (!(config_lock && config_bearer == bearer)) begin
+            status_busy <= 1'b1;
+            state       <= T_PEEK;
+          end
+        end
+
+        T_PEEK: begin
+          if (op_ready) begin
+            state <= T_PEEK_WAIT;
+          end
+        end
+
+        T_PEEK_WAIT: begin
+          if (resp_valid) begin
+            row    <= resp_row;
+            enable <= resp_cfg[0];
+            sn18   <= resp_cfg[1];
+            state  <= T_PREP;
+          end
+        end
+
+        T_PREP: begin
+          sent_limit <= distance(row.partial ? row.tx_next + 18'd1 : row.tx_next, row.tx_next_ack, sn_mask);
+          next_dist  <= distance(row.tx_next, row.tx_next_ack, sn_mask);
+          if (!enable) begin
+            diag_status_malformed <= !cut_short;
+            state                 <= T_DONE;
+          end else begin
+            state <= T_ACK0;
+          end
+        end
+
+        T_ACK0: begin
+          if (byte_take) begin
+            if (byte_data[7:4] != 4'd0) begin
+              diag_status_malformed <= 1'b1;
+              state                 <= T_DONE;
+            end else begin
+              ack_sn <= sn18 ? {byte_data[3:0], 14'd0} : {6'd0, byte_data[3:0], 8'd0};
+              state  <= T_ACK1;
+            end
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_ACK1: begin
+          if (byte_take) begin
+            if (sn18) begin
+              ack_sn[13:6] <= byte_data;
+            end else begin
+              ack_sn[7:0] <= byte_data;
+            end
+            state <= T_ACK2;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_ACK2: begin
+          if (byte_take) begin
+            if (sn18) begin
+              ack_sn[5:0] <= byte_data[7:2];
+              e1          <= byte_data[1];
+            end else begin
+              e1 <= byte_data[7];
+            end
+            state <= T_ACK_CHECK;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_ACK_CHECK: begin
+          if (ack_dist > sent_limit) begin
+            diag_status_stale <= 1'b1;
+            state             <= T_DONE;
+          end else if (e1) begin
+            state <= T_NACK0;
+          end else begin
+            new_ack <= ack_sn;
+            state   <= T_TXACK;
+          end
+        end
+
+        T_NACK0: begin
+          if (byte_take) begin
+            nack_sn <= sn18 ? {byte_data, 10'd0} : {6'd0, byte_data, 4'd0};
+            state   <= T_NACK1;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_NACK1: begin
+          if (byte_take) begin
+            if (sn18) begin
+              nack_sn[9:2] <= byte_data;
+              state        <= T_NACK2;
+            end else begin
+              nack_sn[3:0] <= byte_data[7:4];
+              e1           <= byte_data[3];
+              e2           <= byte_data[2];
+              e3           <= byte_data[1];
+              state        <= byte_data[2] ? T_SO0 : (byte_data[1] ? T_RANGE : T_POST_START);
+            end
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_NACK2: begin
+          if (byte_take) begin
+            nack_sn[1:0] <= byte_data[7:6];
+            e1           <= byte_data[5];
+            e2           <= byte_data[4];
+            e3           <= byte_data[3];
+            state        <= byte_data[4] ? T_SO0 : (byte_data[3] ? T_RANGE : T_POST_START);
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_SO0: begin
+          if (byte_take) begin
+            so_start[15:8] <= byte_data;
+            state          <= T_SO1;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_SO1: begin
+          if (byte_take) begin
+            so_start[7:0] <= byte_data;
+            state         <= T_SO2;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_SO2: begin
+          if (byte_take) begin
+            so_end[15:8] <= byte_data;
+            state        <= T_SO3;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_SO3: begin
+          if (byte_take) begin
+            so_end[7:0] <= byte_data;
+            state       <= e3 ? T_RANGE : T_POST_START;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_RANGE: begin
+          if (byte_take) begin
+            nack_range <= byte_data;
+            state      <= T_POST_START;
+          end else if (bytes_gone) begin
+            state <= T_ABORT;
+          end
+        end
+
+        T_POST_START: begin
+          post_sn   <= nack_sn;
+          post_left <= e3 ? {1'b0, nack_range} : 9'd1;
+          state     <= (e3 && nack_range == 8'd0) ? T_NEXT_NACK : T_WINDOW;
+        end
+
+        T_WINDOW: begin
+          post_full <= post_dist < next_dist;
+          if (post_dist < sent_limit) begin
+            if (!first_valid) begin
+              first_valid <= 1'b1;
+              first_sn    <= post_sn;
+            end
+            state <= T_WALK_START;
+          end else begin
+            state <= T_POST_NEXT;
+          end
+        end
+
+        T_WALK_START: begin
+          if (!row.q_valid) begin
+            state <= T_POST_NEXT;
+          end else if (cursor_valid && cursor_dist <= post_dist && piece_first <= start_so) begin
+            state <= T_WALK_EVAL;
+          end else begin
+            cursor <= row.head;
+            state  <= T_WALK_READ;
+          end
+        end
+
+        T_WALK_READ: begin
+          if (pool_gnt) begin
+            state <= T_WALK_WAIT;
+          end
+        end
+
+        T_WALK_WAIT: begin
+          if (pool_rd_valid) begin
+            cursor_desc  <= pool_rd_data;
+            cursor_valid <= 1'b1;
+            state        <= T_WALK_EVAL;
+          end
+        end
+
+        T_WALK_EVAL: begin
+          if (cursor_dist < post_dist || (cursor_dist == post_dist && start_so > piece_last)) begin
+            if (cursor == row.tail || (cursor_dist == post_dist && piece_sdu_last)) begin
+              state <= T_POST_NEXT;
+            end else begin
+              cursor <= cursor_desc[26:18];
+              state  <= T_WALK_READ;
+            end
+          end else if (cursor_dist > post_dist) begin
+            state <= T_POST_NEXT;
+          end else begin
+            clip_end <= (want_end < sent_end - 16'd1) ? want_end : sent_end - 16'd1;
+            state    <= T_CLIP;
+          end
+        end
+
+        T_CLIP: begin
+          if (sent_end == 16'd0 || start_so > clip_end || nack_query) begin
+            state <= T_POST_NEXT;
+          end else begin
+            state <= T_ALLOC;
+          end
+        end
+
+        T_ALLOC: begin
+          if (rx_list_full) begin
+            diag_retx_full <= 1'b1;
+            state          <= T_POST_NEXT;
+          end else if (rx_alloc_valid) begin
+            // The old queue tail may be freed by a grant meanwhile; it is parked so that
+            // its late link can never land on an entry of this chain.
+            if (row.r_valid && rx_alloc_idx == row.r_tail && !parked_valid) begin
+              parked_valid <= 1'b1;
+              parked_idx   <= rx_alloc_idx;
+            end else begin
+              new_idx <= rx_alloc_idx;
+              state   <= T_WRITE_PREV;
+            end
+          end
+        end
+
+        T_WRITE_PREV: begin
+          if (!pend_valid || rx_op_ready) begin
+            state <= T_SET;
+          end
+        end
+
+        T_SET: begin
+          pend_valid        <= 1'b1;
+          pend_idx          <= new_idx;
+          pend_entry        <= '0;
+          pend_entry[17:0]  <= post_sn;
+          pend_entry[26:18] <= cursor;
+          pend_entry[31:27] <= start_so[4:0];
+          pend_entry[47:32] <= clip_end;
+          if (!chain_valid) begin
+            chain_valid <= 1'b1;
+            chain_head  <= new_idx;
+          end
+          state <= T_POST_NEXT;
+        end
+
+        T_POST_NEXT: begin
+          post_sn   <= (post_sn + 18'd1) & sn_mask;
+          post_left <= post_left - 9'd1;
+          state     <= (post_left > 9'd1) ? T_WINDOW : T_NEXT_NACK;
+        end
+
+        // Without new entries the commit goes straight to TX_NEXT_ACK.
+        T_NEXT_NACK: begin
+          new_ack <= first_valid ? first_sn : ack_sn;
+          if (e1) begin
+            state <= T_NACK0;
+          end else begin
+            state <= chain_valid ? T_COMMIT : T_TXACK;
+          end
+        end
+
+        T_COMMIT: begin
+          if (!pend_valid || rx_op_ready) begin
+            state <= T_LINK;
+          end
+        end
+
+        T_LINK: begin
+          if (!chain_valid) begin
+            state <= T_TXACK;
+          end else if (!row.r_valid) begin
+            state <= T_POST;
+          end else if (rx_op_ready) begin
+            state <= T_LINK_WAIT;
+          end
+        end
+
+        T_LINK_WAIT: begin
+          if (rx_resp_valid) begin
+            state <= T_POST;
+          end
+        end
+
+        T_POST: begin
+          if (op_ready) begin
+            state <= T_POST_WAIT;
+          end
+        end
+
+        T_POST_WAIT: begin
+          if (resp_valid) begin
+            state <= resp_ok ? T_TXACK : T_POST;
+          end
+        end
+
+        T_TXACK: begin
+          rel_next     <= row.head;
+          rel_stop     <= 1'b0;
+          rel_all      <= 1'b0;
+          rel_any      <= 1'b0;
+          rel_granted  <= 1'b0;
+          rel_inflight <= 2'd0;
+          if (op_ready) begin
+            state <= T_TXACK_WAIT;
+          end
+        end
+
+        T_TXACK_WAIT: begin
+          if (resp_valid) begin
+            if (!resp_ok) begin
+              state <= T_TXACK;
+            end else if (link_lock && link_bearer == bearer) begin
+              state <= T_REL_LOCK;
+            end else begin
+              release_busy <= 1'b1;
+              if (row.r_valid || chain_valid) begin
+                state <= T_PURGE_PEEK;
+              end else begin
+                state <= row.q_valid ? T_REL_RUN : T_DONE;
+              end
+            end
+          end
+        end
+
+        // Appends stop while pieces are released. One made earlier in this PDU has already
+        // linked the tail that the release walk stops at.
+        T_REL_LOCK: begin
+          if (!(link_lock && link_bearer == bearer)) begin
+            release_busy <= 1'b1;
+            if (row.r_valid || chain_valid) begin
+              state <= T_PURGE_PEEK;
+            end else begin
+              state <= row.q_valid ? T_REL_RUN : T_DONE;
+            end
+          end
+        end
+
+        // Entries at the head that the new TX_NEXT_ACK made stale are removed now, so
+        // that a grant does not spend its first cycles dropping them.
+        T_PURGE_PEEK: begin
+          if (op_ready) begin
+            state <= T_PURGE_PEEK_WAIT;
+          end
+        end
+
+        T_PURGE_PEEK_WAIT: begin
+          if (resp_valid) begin
+            purge_head <= resp_row[90:83];
+            if (resp_row[82]) begin
+              state <= T_PURGE_READ;
+            end else begin
+              state <= row.q_valid ? T_REL_RUN : T_DONE;
+            end
+          end
+        end
+
+        T_PURGE_READ: begin
+          if (rx_op_ready) begin
+            state <= T_PURGE_WAIT;
+          end
+        end
+
+        T_PURGE_WAIT: begin
+          if (rx_resp_valid) begin
+            purge_next <= rx_resp_data[55:48];
+            if (purge_stale) begin
+              state <= T_PURGE_DROP;
+            end else begin
+              state <= row.q_valid ? T_REL_RUN : T_DONE;
+            end
+          end
+        end
+
+        T_PURGE_DROP: begin
+          if (op_ready) begin
+            state <= T_PURGE_DROP_WAIT;
+          end
+        end
+
+        T_PURGE_DROP_WAIT: begin
+          if (resp_valid) begin
+            state <= T_PURGE_PEEK;
+          end
+        end
+
+        T_REL_RUN: begin
+          rel_granted  <= pool_req && pool_gnt;
+          rel_inflight <= rel_inflight + 2'(pool_req && pool_gnt) - 2'(pool_rd_valid);
+          if (rel_arrival) begin
+            if (rel_below) begin
+              rel_any  <= 1'b1;
+              rel_next <= pool_rd_data[26:18];
+              if (pool_rd_idx == row.tail) begin
+                rel_stop <= 1'b1;
+                rel_all  <= 1'b1;
+              end
+            end else begin
+              rel_stop <= 1'b1;
+              rel_head <= pool_rd_idx;
+            end
+          end
+          if (rel_stop && rel_inflight == 2'd0) begin
+            state <= rel_any ? T_REL_OP : T_DONE;
+          end
+        end
+
+        T_REL_OP: begin
+          if (op_ready) begin
+            state <= T_REL_OP_WAIT;
+          end
+        end
+
+        T_REL_OP_WAIT: begin
+          if (resp_valid) begin
+            state <= resp_ok ? T_DONE : T_REL_OP;
+          end
+        end
+
+        T_DONE: begin
+          // Bytes after the last field are dropped with the rest of the PDU.
+          parked_valid <= 1'b0;
+          word_valid   <= 1'b0;
+          if (words_read == words_total && !word_valid) begin
+            status_busy  <= 1'b0;
+            release_busy <= 1'b0;
+            state        <= T_HEADER;
+          end
+        end
+
+        T_ABORT: begin
+          // Entries of this PDU go back, and their NACK flags with them.
+          if (!cut_short) begin
+            diag_status_malformed <= 1'b1;
+          end
+          abort_cursor <= chain_head;
+          state        <= (chain_valid && chain_head != pend_idx) ? T_ABORT_READ : T_ABORT_LAST;
+        end
+
+        T_ABORT_READ: begin
+          if (rx_op_ready) begin
+            state <= T_ABORT_WAIT;
+          end
+        end
+
+        T_ABORT_WAIT: begin
+          if (rx_resp_valid) begin
+            abort_cursor <= rx_resp_data[55:48];
+            state        <= (rx_resp_data[55:48] == pend_idx) ? T_ABORT_LAST : T_ABORT_READ;
+          end
+        end
+
+        T_ABORT_LAST: begin
+          if (pend_valid) begin
+            pend_valid <= 1'b0;
+          end else begin
+            parked_valid <= 1'b0;
+            state        <= T_DONE;
+          end
+        end
+
+        default: begin
+          state <= T_HEADER;
+        end
+      endcase
+    end
+  end
+
+endmodule
