@@ -54,12 +54,15 @@ output_pct = [0, 30]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
 
 # The kit's model of this register file has the wrong ports.
 [[macro]]

@@ -1,0 +1,39 @@
+# TOOLS, FLOW AND MODELS
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF_CONFIG = signoff/bellbird.toml
+SIGNOFF_JOBS ?= 8
+TEST ?= workload
+SEED ?= 1
+
+.PHONY: ci bench bench-ci sim sims signoff signoff-only clean
+
+# CONTINUOUS INTEGRATION
+# The bench and mutants on the RTL, then the flow through placement with its checks.
+ci: bench-ci flow-ci check-floorplan-fails flow-checks-fail
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
+
+bench-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci
+
+# SIMULATION
+# One run of the top-level testbench in the four-state simulator, e.g. make sim TEST=retx SEED=2
+build/sim/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' rtl/bellbird_pkg.sv $(filter-out rtl/bellbird_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	    $(sort $(wildcard rtl/models/*.v)) $(SIM_CELLS) tb/bellbird_ref.sv tb/bellbird_tb.sv > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+sim: build/sim/files.f
+	$(call run_simulation,build/sim/files.f,bellbird_tb,$(SEED)) +test=$(TEST) +seed=$(SEED)
+
+# SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*

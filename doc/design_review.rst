@@ -1,0 +1,79 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and the protocol models added the cases marked M.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 33 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 1,500-byte SDU in 47 pieces under a 2,000-byte grant: the first beat's SI and P bit depend on piece 47, or on a REFILL that has not arrived.
+     - high
+     - The SDU header carries the total length and every descriptor stores it, so each piece knows whether it ends the SDU.
+     - ``test=grants``: grants ending at, one byte before and one byte after an SDU's end, and a grant reaching into an SDU that awaits its REFILL
+   * - R2
+     - An SDU of 100 bytes then a REFILL of 100: one output beat needs three stored blocks, and a builder reads two.
+     - high
+     - Every packet of an SDU but its last carries a multiple of 32 bytes; others are rejected and flagged.
+     - ``test=ingress``: refills at every legal length and an illegal one
+   * - R3
+     - With every macro read registered, the descriptor chase takes two cycles a piece, so 100-byte SDUs reach only 0.875 beats a cycle.
+     - high
+     - The pool's next pointer feeds its own address in the same cycle, and the scheduler has first claim on the pool.
+     - ``test=workload`` (``out_beats_per_kcycle`` at least 950) and ``test=small`` (reported)
+   * - R4
+     - A packer update of the same bearer delays the state read by two cycles (13), and three empty leading bearers cost three state reads (14), while ``gnt_ready`` cannot refuse such grants.
+     - high
+     - Pending bits in flip-flops skip empty bearers; the scheduler's reads go first on the state, retransmission and pool ports; updates are owner-masked and atomic, so its read never waits.
+     - ``test=grants``: four-bearer grants with empty leading bearers and grants colliding with packer and parser updates; every run checks 12 cycles
+   * - R5
+     - Status A NACKs SN 5 (served), B repeats it, C acknowledges SN 12 and frees the piece, which bearer 9 then takes; the next grant of bearer 3 sends bearer 9's bytes.
+     - high
+     - Entries keep their SN and are dropped when served below TX_NEXT_ACK; out-of-window ACK_SN and NACK_SN are ignored; a pending range is not posted twice; releases wait while the scheduler holds the bearer.
+     - ``test=retx``: this sequence, a NACK for an unsent SN, and an ACK while the NACKed piece is served
+   * - R6
+     - A core reset in mid-PDU leaves the uplink writing, and the new parser takes word 11 as a header; a status PDU right after reset reads an unswept row.
+     - high
+     - After a coupled reset the uplink side discards to ``st_tlast``; length mismatches are padded or cut and flagged; ``st_tready`` stays low until the sweep is done.
+     - ``test=resets``: each reset alone in mid-PDU and an access in the first cycle each ready allows
+   * - R7
+     - The FIFO's write-clock switch takes cycles, so its first March writes get no edge; with ``ul_clk`` stopped it never completes; after done or a TAP reset the ports reopen over March data.
+     - high
+     - ``ul_clk`` runs in MBIST; the FIFO's March starts on the switch's done flag; every ready stays low from MBIST start until the next core-reset sweep.
+     - ``test=mbist``: MBIST to done with no fails, and a TAP reset in mid-run followed by traffic that waits for a core reset
+   * - R8
+     - A CONFIG disables a bearer holding 300 pieces and 200 entries, which are lost; a change from 12- to 18-bit SNs turns a wrapped window into 258,059 SNs.
+     - high
+     - Such a CONFIG re-establishes the bearer, releasing its pieces and entries and clearing its row; a full retransmission list drops the NACK.
+     - ``test=config``: disable and re-size under traffic, and a status flood that fills the list
+   * - R9
+     - A 16-byte SDU waits in the write buffer while builders stream from its bank; its queue append finishes and a grant reads the block before the write lands.
+     - high
+     - A piece joins its queue only after both bank writes retire, and a write waits at most 4 cycles.
+     - ``test=ingress``: an SDU written while builders stream from its banks, then granted at once
+   * - R10
+     - A tree with west port registers 40 ps early and east ones 40 ps late meets the 80 ps skew budget and fails 363 port paths.
+     - medium
+     - Port registers are held within 25 ps of the mean arrival, and their leaves are trimmed after the tree.
+     - the clock tree run's port-register report (not yet run)
+   * - R11
+     - Four banks in a 73 um third left 3 um channels, B0 and B1 over 70 um from the builders, and the trunk's end inside a bank.
+     - medium
+     - Two back-to-back bank pairs with the builders in a 45 um centre channel, and the trunk ending there off every macro.
+     - the first placement's picture and density map (doc/img)
+   * - R12
+     - The plan said the kit ships no Liberty for the 64x64 register file.
+     - low
+     - It ships one with the LEF's pins; only its Verilog model is wrong, and the project writes its own.
+     - the ``macros`` check of the sign-off run
+   * - S1
+     - Bearer 4, SN 5 of 1,500 bytes: bytes 0-499 and 500-999 go out, the first is lost; the peer sends ACK_SN 6 with NACKs for 0-499 and 1000-65535. Posting both would retransmit unsent bytes, free every piece of SN 5 on the next ACK while the next-new pointer still names one, and send another bearer's payload.
+     - high
+     - NACK ranges are cut to the bytes that have been sent; ACK_SN may reach the highest sent SN plus one, so a partly sent SDU is never released.
+     - ``test=retx``

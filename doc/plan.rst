@@ -1,0 +1,383 @@
+Bellbird-RLC plan
+=================
+
+Bellbird-RLC is one slice of the baseband SoC's RLC transmitter. It holds SDU payload for 256 acknowledged-mode bearers, cuts RLC AMD PDUs from it on each MAC grant, and keeps every byte until a status PDU from the peer acknowledges it. The SoC carries four slices, one per cell group. The block is implemented flat as the level ``bellbird`` on ASAP7, with a core clock of 850 MHz at the SS corner (0.63 V, 100 C).
+
+The behaviour at the ports is specified in doc/interface.rst. This plan covers how the block is built: its units, memories, pipelines, clocks, floorplan, clock tree, power grid and test.
+
+Data flow
+---------
+
+Ingress packets arrive on the west edge as a 128-bit AXI4-Stream. The packer decodes each header beat, allocates one 32-byte block per piece of an SDU, writes the block's two beats to the payload banks and writes the piece's descriptor. Block ``b`` is stored beats ``2b`` and ``2b+1``, held in banks ``{b[0],0}`` and ``{b[0],1}`` at row ``b[8:1]``. Descriptor ``b`` owns block ``b``, so descriptors and payload come from one free list of 512.
+
+Every SDU or REFILL packet but an SDU's last carries a multiple of 32 bytes. Every piece therefore starts at an SO that is a multiple of 32, and any 16-byte output window spans at most two stored beats, which always lie in different banks.
+
+A grant on the east edge carries a byte budget and up to four bearers. The scheduler serves each bearer's retransmission queue before its new data, cuts segments to fit, and issues one beat plan per output beat. The builders read the one or two stored beats of each plan, rotate them under the header and SO, and the output stage sends the beats in order.
+
+Status PDUs arrive on the north edge on the uplink clock and cross to the core clock through a two-clock FIFO built around the 64x64 register file. The parser decodes them, posts NACKed byte ranges to the retransmission list, advances TX_NEXT_ACK and releases acknowledged pieces.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - role
+   * - ``ingress_packer``
+     - clk
+     - header decode and checks, block allocation, bank writes, descriptor write, queue append after the writes retire, CONFIG writes and re-establishment requests
+   * - ``payload_store``
+     - clk
+     - four bank wrappers, write buffer, bank arbiter (reads first, writes wait at most 4 cycles), one read port per builder
+   * - ``descriptor_pool``
+     - clk
+     - two 256x64 wrappers, the free list of 512 blocks, read and write arbitration with the scheduler first
+   * - ``bearer_state``
+     - clk
+     - state and configuration RAMs and their only writer; atomic read-modify-write of a row, the per-bearer hold, pending bits, reset sweep
+   * - ``grant_scheduler``
+     - clk
+     - grant accept, retransmission first, segment cut, poll bit, beat plans
+   * - ``pdu_builder`` (``BUILDERS`` copies)
+     - clk
+     - stored-beat reads, crossbar register, byte rotator, header and SO merge
+   * - ``output_stage``
+     - clk
+     - beat order across builders, output register, backpressure
+   * - ``status_ingress``
+     - ul_clk
+     - status stream accept and framing, FIFO write
+   * - ``status_fifo``
+     - ul_clk, clk
+     - two-clock FIFO around the 64x64 register file, Gray pointers, reset coupling, write-clock switch
+   * - ``status_parser``
+     - clk
+     - STATUS decode, window checks, NACK posting, TX_NEXT_ACK update, piece release
+   * - ``retx_list``
+     - clk
+     - 256x64 wrapper, free list of entries, per-bearer linking
+   * - ``mbist_ctrl``
+     - clk
+     - March C- on all ten macros at speed, fail flags, port lock
+   * - ``jtag_tap``
+     - tck
+     - IEEE 1149.1 controller, IR, BYPASS, IDCODE, MBIST and diagnostic registers
+
+The builder count is the top's parameter ``BUILDERS``. It is 2 as planned, so that two builders producing a beat every other cycle sustain one output beat per cycle. The count at the first synthesis is recorded in runs/.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_bank0`` to ``u_bank3``
+     - fakeram_256x128
+     - 16.72 x 84
+     - payload, 1,024 beats of 16 bytes
+   * - ``u_desc0``, ``u_desc1``
+     - fakeram_256x64
+     - 16.72 x 42
+     - descriptors; index bit 0 selects the macro
+   * - ``u_state_ram``
+     - fakeram_256x128
+     - 16.72 x 84
+     - per-bearer state word
+   * - ``u_config_ram``
+     - fakeram7_256x32
+     - 8.36 x 42
+     - per-bearer configuration word
+   * - ``u_retx_ram``
+     - fakeram_256x64
+     - 16.72 x 42
+     - retransmission entries
+   * - ``u_fifo_ram``
+     - fakeregfile_64x64
+     - 8.36 x 28
+     - status words, written on ``ul_clk`` and read on ``clk``
+
+The fakeram macros are single-port with a 218 ps read and 50 ps of setup and hold. None has a write mask, so every partial update of a state row, descriptor or retransmission entry is a read-modify-write. Their views are typical only, so their timing carries a 10% derate and every figure that rests on them is an estimate. The kit's Verilog models of the fakeram OR a write into the old word, and the fakeregfile model has the wrong ports, so the project keeps its own models in rtl/models/.
+
+Memory words
+~~~~~~~~~~~~
+
+.. list-table:: Descriptor, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [17:0]
+     - SN of the SDU
+   * - [26:18]
+     - next piece of the bearer's queue
+   * - [31:27]
+     - piece length minus 1
+   * - [42:32]
+     - SO of the piece's first byte, divided by 32
+   * - [58:43]
+     - SDU total length
+   * - [63:59]
+     - 0
+
+A piece is its SDU's last when its SO plus its length equals the total, so neither a last flag nor the SDU's end needs a walk. This answers the first-beat problem of the design review (R1): the first beat of a PDU already knows its SI and P bit.
+
+.. list-table:: Retransmission entry, 64 bits
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [17:0]
+     - SN
+   * - [26:18]
+     - piece that holds the first byte of the range
+   * - [31:27]
+     - offset of the first byte in that piece
+   * - [47:32]
+     - last byte of the range (inclusive, already cut to sent bytes)
+   * - [55:48]
+     - next entry of the bearer's queue
+   * - [63:56]
+     - 0
+
+The state word holds TX_NEXT and TX_NEXT_ACK (18 bits each), a flag that the SDU at TX_NEXT is partly sent, the piece queue's valid flag, head, next-new and tail pointers (9 bits each), the SO of the next new byte (16), the open-SDU flag, the retransmission queue's valid flag, head and tail (8 bits each), and the saturating counters PDU_WITHOUT_POLL (8) and BYTE_WITHOUT_POLL (20). That is 127 bits with 18-bit SNs. The next SN to assign is the tail descriptor's SN plus one, which the packer reads anyway when it links a new piece, so it needs no field.
+
+Per-bearer "retransmission pending" and "new data pending" bits (512 flip-flops) let the scheduler skip empty bearers without reading their state. A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting.
+
+Atomic updates
+~~~~~~~~~~~~~~
+
+Every change to a state row is one operation of the read-modify-write pipeline in ``bearer_state``. Each field has one owner: the packer owns the tail and open flag, the scheduler TX_NEXT, the next-new pointer and SO, the poll counters and the retransmission head, and the parser TX_NEXT_ACK, the queue head and the retransmission tail. An operation changes only its owner's fields, and operations on one row are serialized with forwarding. The scheduler's read therefore never waits for another unit's update in flight, and no update is lost.
+
+The scheduler holds a bearer from its state read to its last operation on it. The parser posts and releases nothing for a held bearer, and a re-establishment waits too. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
+
+Scheduler pipeline
+~~~~~~~~~~~~~~~~~~
+
+The path from a grant to its first output beat is, in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - new data
+     - retransmission
+   * - grant register
+     - 1
+     - 1
+   * - state read and register
+     - 2
+     - 2
+   * - retransmission entry read and register
+     -
+     - 2
+   * - descriptor read and register
+     - 2
+     - 2
+   * - segment cut
+     - 1
+     - 1
+   * - bank read into the crossbar register
+     - 1
+     - 1
+   * - rotate and header merge
+     - 1
+     - 1
+   * - output register
+     - 1
+     - 1
+   * - total
+     - 9
+     - 11
+
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. It rises only when the scheduler is idle and every plan of the previous grant has been handed to the builders, so every grant it accepts meets the bound.
+
+The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
+
+Builders and banks
+~~~~~~~~~~~~~~~~~~
+
+Builder ``i`` takes output beats ``i``, ``i+N``, ``i+2N`` and so on. The two stored beats of a plan always lie in different banks, and the two builders read in alternate cycles, so builder reads never collide. A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. Writes use the banks that no read uses in that cycle, and a write that has waited 4 cycles takes its bank ahead of a read, stalling that builder for one cycle.
+
+Status parser
+~~~~~~~~~~~~~
+
+The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - note
+   * - ``clk``
+     - ``clk``, southwest corner
+     - 1.176 ns
+     - core, 850 MHz
+   * - ``ul_clk``
+     - ``ul_clk``, north edge
+     - 2.034 ns
+     - uplink, 491.52 MHz, asynchronous
+   * - ``tck``
+     - ``tck``, south edge
+     - 20 ns
+     - TAP, asynchronous to both
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. In scan shift ``clk`` and ``ul_clk`` run at 10 ns.
+
+Each clock has its own active-low reset. Core and uplink logic reset synchronously from a two-stage reset synchronizer, because ASAP7's scan flip-flops have no asynchronous reset. The TAP keeps the asynchronous TRST of IEEE 1149.1 and is not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+     - what it times
+   * - ``func``
+     - 0
+     - 0
+     - all at speed
+     - function
+   * - ``shift``
+     - 1
+     - 1
+     - clk, ul_clk at 10 ns
+     - scan chains, hold across tree branches
+   * - ``capture``
+     - 0
+     - 1
+     - clk, ul_clk at speed
+     - launch and capture at speed
+   * - ``mbist``
+     - 0
+     - 0
+     - clk, ul_clk at speed
+     - BIST to every macro; the FIFO's write clock is ``clk``
+
+The FIFO macro's write clock comes from a glitch-free clock switch that selects ``clk`` only in MBIST. The switch needs both clocks running, so ``ul_clk`` runs in MBIST, and the FIFO's March elements start on the switch's done flag (R7). From MBIST start until the next core-reset sweep every functional ready stays low, because the macros hold March data.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - what
+     - scheme
+   * - ``ul_clk``
+     - ``clk``
+     - FIFO write pointer
+     - Gray code through two-stage synchronizers
+   * - ``clk``
+     - ``ul_clk``
+     - FIFO read pointer
+     - Gray code through two-stage synchronizers
+   * - ``clk``
+     - ``ul_clk``
+     - sweep done and MBIST lock (``st_tready`` gate)
+     - two-stage synchronizer
+   * - each domain
+     - the other
+     - reset coupling of the FIFO
+     - two-stage synchronizer
+   * - ``ul_clk``
+     - ``clk``
+     - FIFO read data
+     - qualified by the synchronized write pointer
+   * - ``tck``
+     - ``clk``
+     - MBIST start
+     - two-stage synchronizer
+   * - ``clk``, ``ul_clk``
+     - ``tck``
+     - MBIST done, running, fail flags and diagnostic flags
+     - two-stage synchronizers on quasi-static levels
+
+Timing budgets
+--------------
+
+* Every macro read but the pool's next pointer is registered before further logic.
+* A bank read (218 ps, 240 with derate) reaches the builder's crossbar register over at most about 40 um. The builders sit in the centre channel, between the two bank pairs, for this reason.
+* Port delays count from the mean clock arrival at the registers. The ingress inputs have 470 ps, the grant and output-ready inputs 530 ps and the status inputs 910 ps of the uplink period, and every output has 590 ps. That leaves 706, 646, 1,124 and 586 ps of the periods, less the 3% setup uncertainty and derates, for the first or last stage of logic. Every port is registered next to its pins.
+* Port registers sit within 25 ps of their clock's mean arrival at SS and FF, inside sign-off's 30 ps (R10).
+* Placed timing at SS with scan flip-flops, clock gates, 5% OCV and uncertainty must be within 5% of the period (59 ps) before routing work starts.
+* Cells are RVT by default. LVT serves the clock tree and paths that RVT cannot close, and SLVT only where LVT cannot, up to 25% of cells.
+
+Floorplan
+---------
+
+The die is about 1.6:1, long east-west, sized for 54% utilization (cells, taps and macros over the core) from the first scan netlist. The macros take 9,714 um2 (five 256x128 at 1,404.5, three 256x64 at 702.2, the 256x32 at 351.1 and the register file at 234.1). With the first estimate of 6,500 um2 of cells, the core is (9,714 + 6,500) / 0.54 = 30,030 um2, or 219 x 137 um at 1.6:1. The flow computes the outline from the synthesized netlist's area by the same formula.
+
+* The banks stand flush with the south edge as two back-to-back pairs with a channel of about 45 um between them. B0 (R0) faces the packer to the west, B1 and B2 (MY and R0) face the centre channel, and B3 (MY) faces east. The builders, crossbar and scheduler fill the centre channel, so B1 and B2 are read straight across and B0 and B3 across one macro.
+* The descriptor macros, the retransmission list and the configuration RAM stand along the north edge above the bank pairs, their pins facing the west region, the centre channel or the east region.
+* The state RAM stands flush with the north edge in the east region, pins west, beside the scheduler's end of the centre channel. The status FIFO stands at the north edge near the status pins, with the parser south of it.
+* The TAP, the MBIST controller and the scan ports sit at the southwest, beside the clock pin. MBIST commands reach each wrapper through one pipeline register per 60 um.
+* Every macro is flush with a core edge or has 14 um of rows beside it, so that every row gets taps. Channels that face macro pins keep rows for the hold buffers that fakeram inputs need.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - west
+     - ingress, ``rst_n``
+   * - east
+     - grant, output
+   * - north
+     - status, ``ul_clk``, ``ul_rst_n``
+   * - south
+     - TAP, scan, ``clk`` at the southwest corner
+
+Clock tree
+----------
+
+The SoC's clock spine ends at the southwest corner, so the far sinks lie about 360 um away (the core's width plus its height). A hand-placed trunk of large buffers on M6 and M7, at double width and spacing, runs from the pin up the west region and along the gap above the banks to a tap in the centre channel. The tree builder works below it with a bounded skew, and no trunk buffer stands over a macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget (ps)
+   * - trunk, pin to centre tap
+     - 120
+   * - tree below the taps
+     - 200
+   * - margin to the 350 ps insertion limit
+     - 30
+   * - skew limit
+     - 80
+
+Port registers at the west and east edges get their leaves trimmed after the tree, ahead of timing repair, so that they sit within 25 ps of the mean arrival. Clock gates (ASAP7 ICG, test enable on ``scan_en``) gate the packer, each builder, the parser, the retransmission list, MBIST and the TAP's data registers.
+
+Power grid
+----------
+
+M1 rails, straps on M2, M5, M6 and M7, and a mesh on M8 and M9 fed from bumps on a 50 um pitch (VDD and VSS in a checkerboard, a 16 um pad each). Each macro gets M5 straps over its M4 pins. Signals use M1 to M7 only.
+
+The limit is 3% static drop per rail at 1.25 times the sustained full-load power, with each 256x128 at 3 mW and the other macros at 2 mW. Static drop scales with current, so sign-off holds the drop at the workload's own power to 3% / 1.25 = 2.4%. We share that out by layer: 1.0% from the bumps through the M9 and M8 mesh, 0.8% through the M7 to M5 straps and vias, and 0.6% in the M2 straps and M1 rails to the cells.
+
+Test
+----
+
+* Full scan on the ``clk`` and ``ul_clk`` flip-flops, 16 chains balanced to within 1% and ordered by placement after the first global placement. Scan ports are on the south edge.
+* A lockup latch (DLLx1) stands wherever a chain passes between clocks or between the first-level branches of the core tree.
+* The TAP is IEEE 1149.1 on ``tck``, with BYPASS, IDCODE, MBIST_CTRL, MBIST_STATUS and DIAG. MBIST starts from MBIST_CTRL through a synchronizer, runs March C- on all ten macros in parallel at 850 MHz, and reports done and ten fail flags through MBIST_STATUS.
+* During scan the tester holds ``trst_n`` low and ``test_mode`` high. During MBIST the functional ports are not ready, and a core reset follows before traffic.
+
+Verification
+------------
+
+The specification (doc/interface.rst and this plan) and a SystemVerilog reference model come before the RTL. The ARQ message protocol and the state pipeline are model-checked in Murphi (doc/protocol_models.rst). The self-checking top-level testbench is written from the specification, not from the RTL, and its runs are listed in tests/README.rst. Its workload run is the sustained full load: at least 16 bearers with SDUs of 40 to 1,500 bytes, grants of 1,000 to 9,000 bytes, ``out_tready`` high and status reports returning. It prints ``FIGURE out_beats_per_kcycle N``, and every run prints ``FIGURE grant_latency_cycles N``.
