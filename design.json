@@ -75,6 +75,7 @@
    "+test=workload",
    "+test=small",
    "+test=backpressure",
+   "+test=backpressure +seed=2",
    "+test=retx",
    "+test=status",
    "+test=ingress",
