@@ -15,7 +15,10 @@ run_synthesis = FLOW_THREADS=$(FLOW_THREADS) gatesyn --run-record $(1)/synth.run
 # $(call run_layout,SCRIPT,LOG): every stage stops where a constraint matches nothing or a step guesses.
 # STA-1010 (no common period of ul_clk and tck) is let pass: every path between the two is bounded by
 # set_max_delay -ignore_clock_latency and has no hold check, so no edge pair is needed.
-run_layout = laypnr --no-guess --allow STA-1010 -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+# STA-1122 is let pass too: the kit's RVT FF library of simple cells gives XOR2 and XNOR2 an extra
+# unconditional non-unate arc beside the conditional arcs that the SS library has, and only that extra
+# arc is dropped.
+run_layout = laypnr --no-guess --allow STA-1010,STA-1122 -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
 # EQUIVALENCE
 # $(call equivalence_reference,OUT,FILE_LIST): the RTL as word-level cells, without the scan outputs.
