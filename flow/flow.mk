@@ -9,12 +9,15 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place flow-ci flow-checks flow-checks-fail flow-pictures check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place clock global-route route clock-report clock-report-fails flow-ci flow-checks flow-checks-fail flow-pictures check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_placed.def
+clock: $(FLOW_DIR)/7_clock.odb
+global-route: $(FLOW_DIR)/8_global.odb
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 flow-ci: flow-checks equivalence signoff-early check-floorplan
 
 # STAMPS
@@ -62,6 +65,40 @@ $(FLOW_DIR)/5_repaired.odb: $(FLOW_DIR)/stamps/repaired.sha
 $(FLOW_DIR)/stamps/placed.sha: $(FLOW_DIR)/5_repaired.odb $(SETUP) flow/place.tcl
 $(FLOW_DIR)/6_placed.odb $(FLOW_DIR)/6_placed.def $(FLOW_DIR)/6_placed.v &: $(FLOW_DIR)/stamps/placed.sha
 	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/5_repaired.odb FLOW_STEP=detail $(call run_layout,flow/place.tcl,$(FLOW_DIR)/logs/6_placed.log)
+
+$(FLOW_DIR)/stamps/clock.sha: $(FLOW_DIR)/6_placed.odb $(SETUP) flow/clock.tcl flow/clock_arrival.tcl
+$(FLOW_DIR)/7_clock.odb: $(FLOW_DIR)/stamps/clock.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/6_placed.odb $(call run_layout,flow/clock.tcl,$(FLOW_DIR)/logs/7_clock.log)
+
+$(FLOW_DIR)/stamps/global_route.sha: $(FLOW_DIR)/7_clock.odb $(SETUP) flow/route.tcl
+$(FLOW_DIR)/8_global.odb: $(FLOW_DIR)/stamps/global_route.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/7_clock.odb FLOW_STEP=global $(call run_layout,flow/route.tcl,$(FLOW_DIR)/logs/8_global.log)
+
+$(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/8_global.odb $(SETUP) flow/route.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/stamps/route.sha
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/8_global.odb FLOW_STEP=detail $(call run_layout,flow/route.tcl,$(FLOW_DIR)/logs/9_route.log)
+
+# GDS
+# The macros have no layout in the kit, so they stay empty cells of the stream.
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd empty='fake.*' -r flow/gds_merge.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail $(FLOW_DIR)/logs/gds.log; exit 1; }
+
+# CLOCK REPORT
+# Insertion, skew and port registers against the specification's limits at SS and FF. The failing case
+# tightens the skew limit to 5 ps, which no tree meets, and must be caught.
+CLOCK_DB ?= $(FLOW_DIR)/7_clock.odb
+clock-report: $(CLOCK_DB)
+	$(FLOW_ENV) FLOW_IN_DB=$< $(call run_layout,scripts/clock_report.tcl,$(FLOW_DIR)/logs/clock_report.log) \
+	    || { grep -A40 "^CLOCK REPORT" $(FLOW_DIR)/logs/clock_report.log; exit 1; }
+	@grep -A40 "^CLOCK REPORT" $(FLOW_DIR)/logs/clock_report.log
+
+clock-report-fails: $(CLOCK_DB)
+	@if $(FLOW_ENV) FLOW_IN_DB=$< CLOCK_SKEW_LIMIT=5 \
+	    $(call run_layout,scripts/clock_report.tcl,$(FLOW_DIR)/logs/clock_report_fails.log); then \
+	    echo "clock report passed a skew limit of 5 ps"; exit 1; fi
+	@grep -q "MISS.*skew" $(FLOW_DIR)/logs/clock_report_fails.log || { echo "no skew miss in the report"; exit 1; }
+	@echo "clock report caught the 5 ps skew limit"
 
 # CHECKS
 flow-checks: $(FLOW_DIR)/6_placed.odb

@@ -10,15 +10,34 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64}
     read_lef $platform/lef/$macro.lef
 }
 
-foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
+# A stage that repairs hold sets flow_corners to {SS FF} before sourcing this file; the others time SS.
+if {![info exists flow_corners]} { set flow_corners SS }
+if {[llength $flow_corners] > 1} { define_corners {*}[string tolower $flow_corners] }
+foreach corner $flow_corners {
+    set scene [expr {[llength $flow_corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$scene $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    # The macros have typical views only. A library name is read once, so a second corner reads a
+    # run-time copy under its own name.
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+        set view $platform/lib/NLDM/$macro.lib
+        if {$corner ne [lindex $flow_corners 0]} {
+            file mkdir $flow_dir/libs
+            set source [open $view]
+            set text [read $source]
+            close $source
+            set view $flow_dir/libs/${macro}_$corner.lib
+            set copy [open $view w]
+            puts -nonewline $copy [regsub "library\\($macro\\)" $text "library(${macro}_$corner)"]
+            close $copy
+        }
+        read_liberty {*}$scene $view
+    }
 }
 
 # DESIGN
