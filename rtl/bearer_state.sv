@@ -9,8 +9,8 @@ module bearer_state (
   input  logic [7:0]                      sch_rd_bearer,
   output logic [127:0]                    sch_row,
   output logic [31:0]                     sch_cfg,
-  input  logic [1:0]                      hold_valid,
-  input  logic [1:0][7:0]                 hold_bearer,
+  input  logic [2:0]                      hold_valid,
+  input  logic [2:0][7:0]                 hold_bearer,
 
   // Operation ports: 0 scheduler, 1 packer, 2 parser
   input  logic [2:0]                      op_valid,
@@ -27,8 +27,8 @@ module bearer_state (
   output logic [31:0]                     resp_cfg,
 
   // Pending flags
-  output logic [255:0]                    new_pending,
-  output logic [255:0]                    retx_pending,
+  output logic [255:0]                    any_pending,
+  output logic [255:0][1:0]               pdu_least,     // {sn18, SO field} of the next PDU's header
 
   // MBIST
   input  bellbird_pkg::bist_cmd_t         bist_cmd_state,
@@ -219,6 +219,8 @@ module bearer_state (
   end
 
   // STAGE 2: FORWARD AND APPLY
+  logic [255:0] new_pending;
+  logic [255:0] retx_pending;
   row_t        fwd_row;
   logic [31:0] fwd_cfg;
   row_t        arg_row;
@@ -247,23 +249,18 @@ module bearer_state (
 
   always_comb begin
     held = 1'b0;
-    for (int h = 0; h < 2; h++) begin
+    for (int h = 0; h < 3; h++) begin
       if (hold_valid[h] && hold_bearer[h] == p2_bearer) begin
         held = 1'b1;
       end
     end
-    if (sch_rd_valid && sch_rd_bearer == p2_bearer) begin
-      held = 1'b1;
-    end
   end
 
-  logic [17:0] next_age;
-  logic        next_behind;
+  logic release_match;
 
-  assign arg_row     = row_t'(p2_arg);
-  assign next_age    = (fwd_row.tx_next_ack - fwd_row.tx_next) & (fwd_cfg[1] ? 18'h3ffff : 18'h00fff);
-  assign next_behind = (next_age != 18'd0) && !(fwd_cfg[1] ? next_age[17] : next_age[11]);
-  assign reestablish = (p2_cfg_arg[1:0] != fwd_cfg[1:0]);
+  assign arg_row       = row_t'(p2_arg);
+  assign reestablish   = (p2_cfg_arg[1:0] != fwd_cfg[1:0]);
+  assign release_match = fwd_row.q_valid && (fwd_row.head == p2_aux[8:0]);
 
   always_comb begin
     new_row      = fwd_row;
@@ -320,8 +317,10 @@ module bearer_state (
         end
       end
       OP_RELEASE: begin
+        // The parser walked from the head given in aux to the last piece in next_new. Nothing
+        // changes unless that head is still the head, and only then does the parser free them.
         aborted = held;
-        // The walk stopped at the tail it saw; pieces appended since stay in the queue.
+        writes  = release_match;
         if (p2_flags[3] && fwd_row.tail == arg_row.tail) begin
           new_row.q_valid = 1'b0;
           new_row.open    = 1'b0;
@@ -330,12 +329,10 @@ module bearer_state (
         end else begin
           new_row.head = arg_row.head;
         end
-        // An acknowledgement of a partly sent SDU moves the send position to the new head.
-        if (next_behind) begin
+        // A fully sent piece that is released takes the send position to its successor.
+        if (fwd_row.next_new == arg_row.next_new) begin
           new_row.next_new = arg_row.head;
           new_row.new_so   = 16'd0;
-          new_row.tx_next  = fwd_row.tx_next_ack;
-          new_row.partial  = 1'b0;
         end
       end
       OP_CONFIG: begin
@@ -450,14 +447,43 @@ module bearer_state (
   end
 
   // PENDING FLAGS
+  // The flags of an operation are registered and written in the next cycle. Operations
+  // reach the apply stage at least two cycles apart, so the next one reads them written.
+  logic       upd_valid;
+  logic [7:0] upd_bearer;
+  logic       upd_set_new;
+  logic       upd_new;
+  logic       upd_retx;
+  logic [1:0] upd_least;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+    end else begin
+      upd_valid <= p2_move && writes && !aborted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_bearer  <= p2_bearer;
+    upd_set_new <= set_new_flag;
+    upd_new     <= new_flag;
+    upd_retx    <= new_row.r_valid;
+    upd_least   <= {new_cfg[1], !new_row.r_valid && (new_row.new_so != 16'd0)};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       new_pending  <= '0;
       retx_pending <= '0;
-    end else if (p2_move && writes && !aborted) begin
-      retx_pending[p2_bearer] <= new_row.r_valid;
-      if (set_new_flag) begin
-        new_pending[p2_bearer] <= new_flag;
+      any_pending  <= '0;
+      pdu_least    <= '0;
+    end else if (upd_valid) begin
+      retx_pending[upd_bearer] <= upd_retx;
+      any_pending[upd_bearer]  <= upd_retx | (upd_set_new ? upd_new : new_pending[upd_bearer]);
+      pdu_least[upd_bearer]    <= upd_least;
+      if (upd_set_new) begin
+        new_pending[upd_bearer] <= upd_new;
       end
     end
   end

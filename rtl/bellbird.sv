@@ -119,14 +119,14 @@ module bellbird #(
 
   // BEARER STATE
   logic                 sweep_done;
-  logic [255:0]         new_pending;
-  logic [255:0]         retx_pending;
+  logic [255:0]         any_pending;
+  logic [255:0][1:0]    pdu_least;
   logic                 st_rd_valid;
   logic [7:0]           st_rd_bearer;
   logic [127:0]         st_row;
   logic [31:0]          st_cfg;
-  logic [1:0]           hold_valid;
-  logic [1:0][7:0]      hold_bearer;
+  logic [2:0]           hold_valid;
+  logic [2:0][7:0]      hold_bearer;
   logic [2:0]           op_valid;
   logic [2:0]           op_ready;
   logic [2:0][2:0]      op_code;
@@ -162,8 +162,8 @@ module bellbird #(
     .resp_ok          (op_resp_ok),
     .resp_row         (op_resp_row),
     .resp_cfg         (op_resp_cfg),
-    .new_pending      (new_pending),
-    .retx_pending     (retx_pending),
+    .any_pending      (any_pending),
+    .pdu_least        (pdu_least),
     .bist_cmd_state   (bist_cmd[6]),
     .bist_fail_state  (bist_fail[6]),
     .bist_cmd_config  (bist_cmd[7]),
@@ -173,6 +173,7 @@ module bellbird #(
   // DESCRIPTOR POOL
   logic                 walk_en;
   logic                 walk_start;
+  logic                 walk_spare;
   logic [8:0]           walk_start_idx;
   logic                 walk_data_valid;
   logic [8:0]           walk_idx;
@@ -194,6 +195,7 @@ module bellbird #(
   logic                 block_valid;
   logic [8:0]           block_idx;
   logic                 block_take;
+  logic [9:0]           free_count;
   logic                 pk_block_free;
   logic [8:0]           pk_block_free_idx;
   logic                 ps_block_free;
@@ -218,6 +220,7 @@ module bellbird #(
     .rst_n               (core_rst_n),
     .walk_en             (walk_en),
     .walk_start          (walk_start),
+    .walk_spare          (walk_spare),
     .walk_start_idx      (walk_start_idx),
     .walk_data_valid     (walk_data_valid),
     .walk_idx            (walk_idx),
@@ -239,6 +242,7 @@ module bellbird #(
     .alloc_valid         (block_valid),
     .alloc_idx           (block_idx),
     .alloc_take          (block_take),
+    .free_count          (free_count),
     .pk_free_valid       (pk_block_free),
     .pk_free_idx         (pk_block_free_idx),
     .ps_free_valid       (ps_block_free),
@@ -328,8 +332,8 @@ module bellbird #(
     .gnt_bytes        (gnt_bytes),
     .gnt_bearer       (gnt_bearer),
     .gnt_count        (gnt_count),
-    .new_pending      (new_pending),
-    .retx_pending     (retx_pending),
+    .pending          (any_pending),
+    .pdu_least        (pdu_least),
     .st_rd_valid      (st_rd_valid),
     .st_rd_bearer     (st_rd_bearer),
     .st_row           (st_row),
@@ -356,6 +360,7 @@ module bellbird #(
     .rx_free_idx      (sch_entry_free_idx),
     .walk_en          (walk_en),
     .walk_start       (walk_start),
+    .walk_spare       (walk_spare),
     .walk_start_idx   (walk_start_idx),
     .walk_data_valid  (walk_data_valid),
     .walk_idx         (walk_idx),
@@ -397,7 +402,6 @@ module bellbird #(
     .in_tvalid           (in_tvalid),
     .in_tready           (in_tready),
     .in_tdata            (in_tdata),
-    .in_tkeep            (in_tkeep),
     .in_tlast            (in_tlast),
     .wr_valid            (wr_valid),
     .wr_ready            (wr_ready),
@@ -426,6 +430,7 @@ module bellbird #(
     .alloc_valid         (block_valid),
     .alloc_idx           (block_idx),
     .alloc_take          (block_take),
+    .free_count          (free_count),
     .free_valid          (pk_block_free),
     .free_idx            (pk_block_free_idx),
     .rx_op_valid         (rx_op_valid[2]),
@@ -494,7 +499,6 @@ module bellbird #(
     .bist_fail       (bist_fail[9])
   );
 
-  assign op_aux[2] = 18'd0;
   assign op_cfg[2] = 32'd0;
 
   status_parser u_parser (
@@ -511,6 +515,7 @@ module bellbird #(
     .op_bearer             (op_bearer[2]),
     .op_arg                (op_arg[2]),
     .op_flags              (op_flags[2]),
+    .op_aux                (op_aux[2]),
     .resp_valid            (op_resp_valid[2]),
     .resp_ok               (op_resp_ok),
     .resp_row              (op_resp_row),

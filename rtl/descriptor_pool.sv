@@ -6,6 +6,7 @@ module descriptor_pool (
   // Scheduler walk; the next pointer of the last read addresses the macro unless a start is given
   input  logic                     walk_en,
   input  logic                     walk_start,
+  input  logic                     walk_spare,      // a follow read may be refused; the walk reads again later
   input  logic [8:0]               walk_start_idx,
   output logic                     walk_data_valid,
   output logic [8:0]               walk_idx,
@@ -33,6 +34,7 @@ module descriptor_pool (
   output logic                     alloc_valid,
   output logic [8:0]               alloc_idx,
   input  logic                     alloc_take,
+  output logic [9:0]               free_count,
   input  logic                     pk_free_valid,
   input  logic [8:0]               pk_free_idx,
   input  logic                     ps_free_valid,
@@ -58,6 +60,7 @@ module descriptor_pool (
   // WALK ADDRESS
   logic [63:0] rdata [2];
   logic [8:0]  walk_addr;
+  logic        walk_go;
 
   assign walk_desc = walk_idx[0] ? rdata[1] : rdata[0];
   assign walk_addr = walk_start ? walk_start_idx : walk_desc[26:18];
@@ -66,31 +69,32 @@ module descriptor_pool (
     if (!rst_n) begin
       walk_data_valid <= 1'b0;
     end else begin
-      walk_data_valid <= walk_en;
+      walk_data_valid <= walk_go;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_en) begin
+    if (walk_go) begin
       walk_idx <= walk_addr;
     end
   end
 
   // CLIENT GRANTS
-  // A walk read from a given index owns only its own macro; one that follows a next pointer
-  // owns both. Otherwise the packer comes first in its macro, then the parser. A parser read
-  // that follows a next pointer finds its macro from the macro output, like the walk.
-  logic       walk_known;
-  logic       walk_both;
+  // The walk comes first in the macro it reads. A read that follows a next pointer finds
+  // its macro from the pointer in the macro output, so these grants are decided late in
+  // the cycle. The parser comes next, since the release of acknowledged pieces bounds the
+  // ingress rate, and the packer last; its descriptor writes wait in a queue.
+  logic       walk_macro;
   logic       ps_macro;
   logic [8:0] ps_addr;
 
-  assign walk_known = walk_en & walk_start;
-  assign walk_both  = walk_en & !walk_start;
-  assign ps_addr    = ps_follow ? (ps_macro ? rdata[1][26:18] : rdata[0][26:18]) : ps_idx;
-  assign pk_gnt     = pk_req & !walk_both & !(walk_known & (walk_start_idx[0] == pk_idx[0]));
-  assign ps_gnt     = ps_req & !walk_both & !(walk_known & (walk_start_idx[0] == ps_addr[0]))
-                      & !(pk_gnt & (pk_idx[0] == ps_addr[0]));
+  // A spare follow read of the walk yields its macro to a parser follow read.
+  assign walk_macro    = walk_addr[0];
+  assign ps_addr       = ps_follow ? (ps_macro ? rdata[1][26:18] : rdata[0][26:18]) : ps_idx;
+  assign walk_go       = walk_en & !(walk_spare & !walk_start & ps_req & ps_follow & (walk_macro == ps_addr[0]));
+  assign ps_gnt        = ps_req & !(walk_go & (walk_macro == ps_addr[0]));
+  assign pk_gnt        = pk_req & !(walk_go & (walk_macro == pk_idx[0]))
+                         & !(ps_gnt & (ps_addr[0] == pk_idx[0]));
 
   // MACRO PINS
   logic [1:0]       ram_ce;
@@ -102,15 +106,15 @@ module descriptor_pool (
       ram_ce[m]   = 1'b0;
       ram_we[m]   = 1'b0;
       ram_addr[m] = walk_addr[8:1];
-      if (walk_en && walk_addr[0] == 1'(m)) begin
+      if (walk_go && walk_macro == 1'(m)) begin
         ram_ce[m] = 1'b1;
+      end else if (ps_gnt && ps_addr[0] == 1'(m)) begin
+        ram_ce[m]   = 1'b1;
+        ram_addr[m] = ps_addr[8:1];
       end else if (pk_gnt && pk_idx[0] == 1'(m)) begin
         ram_ce[m]   = 1'b1;
         ram_we[m]   = pk_we;
         ram_addr[m] = pk_idx[8:1];
-      end else if (ps_gnt && ps_addr[0] == 1'(m)) begin
-        ram_ce[m]   = 1'b1;
-        ram_addr[m] = ps_addr[8:1];
       end
     end
   end
@@ -178,17 +182,36 @@ module descriptor_pool (
   end
 
   // FREE LIST
-  // Sixteen groups of 32 blocks. The first group with a free block is registered, and the
-  // next cycle takes the lowest free block of that group. A group emptied by the take just
-  // before gives one idle cycle.
-  logic [511:0]     free_map;
-  logic [15:0]      group_free;
-  logic [3:0]       scan_group;
-  logic             scan_ok;
-  logic [31:0]      scan_word;
-  logic [4:0]       scan_bit;
-  logic             scan_hit;
-  logic             take_new;
+  // A packer free is registered once before it reaches the map.
+  logic         pk_free_q;
+  logic [8:0]   pk_free_idx_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_free_q <= 1'b0;
+    end else begin
+      pk_free_q <= pk_free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pk_free_idx_q <= pk_free_idx;
+  end
+
+  // Sixteen groups of 32 blocks. The first group with a free block is registered one-hot,
+  // and the next cycle takes the lowest free block of that group. A group emptied by the
+  // take just before gives one idle cycle.
+  logic [511:0] free_map;
+  logic [511:0] take_mask;
+  logic [15:0]  group_free;
+  logic [15:0]  scan_group;
+  logic         scan_ok;
+  logic [31:0]  scan_word;
+  logic [31:0]  scan_pick;
+  logic         scan_hit;
+  logic [3:0]   group_code;
+  logic [4:0]   pick_code;
+  logic         take_new;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
@@ -199,32 +222,39 @@ module descriptor_pool (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_ok    <= 1'b0;
-      scan_group <= 4'd0;
+      scan_group <= 16'd0;
     end else begin
       scan_ok    <= |group_free;
-      scan_group <= 4'd0;
-      for (int g = 15; g >= 0; g--) begin
-        if (group_free[g]) begin
-          scan_group <= 4'(g);
-        end
-      end
+      scan_group <= group_free & (~group_free + 16'd1);
     end
   end
-
-  assign scan_word = free_map[32 * scan_group +: 32];
 
   always_comb begin
-    scan_hit = 1'b0;
-    scan_bit = 5'd0;
-    for (int b = 31; b >= 0; b--) begin
-      if (scan_word[b]) begin
-        scan_hit = 1'b1;
-        scan_bit = 5'(b);
+    scan_word  = 32'd0;
+    group_code = 4'd0;
+    for (int g = 0; g < 16; g++) begin
+      if (scan_group[g]) begin
+        scan_word  = scan_word | free_map[32 * g +: 32];
+        group_code = group_code | 4'(g);
       end
     end
   end
 
-  assign take_new = scan_ok & scan_hit & (!alloc_valid | alloc_take);
+  assign scan_pick = scan_word & (~scan_word + 32'd1);
+  assign scan_hit  = |scan_word;
+  assign take_new  = scan_ok & scan_hit & (!alloc_valid | alloc_take);
+
+  always_comb begin
+    pick_code = 5'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (scan_pick[b]) begin
+        pick_code = pick_code | 5'(b);
+      end
+    end
+    for (int g = 0; g < 16; g++) begin
+      take_mask[32 * g +: 32] = (take_new && scan_group[g]) ? scan_pick : 32'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,7 +268,7 @@ module descriptor_pool (
 
   always_ff @(posedge clk) begin
     if (take_new) begin
-      alloc_idx <= {scan_group, scan_bit};
+      alloc_idx <= {group_code, pick_code};
     end
   end
 
@@ -246,11 +276,9 @@ module descriptor_pool (
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      if (take_new) begin
-        free_map[{scan_group, scan_bit}] <= 1'b0;
-      end
-      if (pk_free_valid) begin
-        free_map[pk_free_idx] <= 1'b1;
+      free_map <= free_map & ~take_mask;
+      if (pk_free_q) begin
+        free_map[pk_free_idx_q] <= 1'b1;
       end
       if (ps_free_valid) begin
         free_map[ps_free_idx] <= 1'b1;
@@ -258,31 +286,43 @@ module descriptor_pool (
     end
   end
 
+  // Free blocks, counting the one held ready for the packer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 10'd512;
+    end else begin
+      free_count <= free_count + 10'(pk_free_q) + 10'(ps_free_valid) - 10'(alloc_take);
+    end
+  end
+
   // PENDING NACK FLAGS
-  // A freed piece loses its flag, so a reused block never inherits one.
+  // Updates are registered once before they reach the map. A freed piece loses its flag,
+  // so a reused block never inherits one.
   logic [511:0] nack_map;
+  logic [5:0]       upd_valid;
+  logic [5:0][8:0]  upd_idx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 6'd0;
+    end else begin
+      upd_valid <= {ps_free_valid, pk_free_valid, ps_nack_clear_valid, nack_clear_valid,
+                    nack_move_valid, nack_set_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    upd_idx <= {ps_free_idx, pk_free_idx, ps_nack_clear_idx, nack_clear_idx, nack_move_idx, nack_set_idx};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nack_map <= '0;
     end else begin
-      if (nack_set_valid) begin
-        nack_map[nack_set_idx] <= 1'b1;
-      end
-      if (nack_move_valid) begin
-        nack_map[nack_move_idx] <= 1'b1;
-      end
-      if (nack_clear_valid) begin
-        nack_map[nack_clear_idx] <= 1'b0;
-      end
-      if (ps_nack_clear_valid) begin
-        nack_map[ps_nack_clear_idx] <= 1'b0;
-      end
-      if (pk_free_valid) begin
-        nack_map[pk_free_idx] <= 1'b0;
-      end
-      if (ps_free_valid) begin
-        nack_map[ps_free_idx] <= 1'b0;
+      for (int u = 0; u < 6; u++) begin
+        if (upd_valid[u]) begin
+          nack_map[upd_idx[u]] <= (u < 2);
+        end
       end
     end
   end

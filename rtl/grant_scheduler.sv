@@ -13,16 +13,16 @@ module grant_scheduler (
   input  logic [2:0]                 gnt_count,
 
   // Pending flags
-  input  logic [255:0]               new_pending,
-  input  logic [255:0]               retx_pending,
+  input  logic [255:0]               pending,
+  input  logic [255:0][1:0]          pdu_least,
 
   // Bearer state reads, hold and final operation
   output logic                       st_rd_valid,
   output logic [7:0]                 st_rd_bearer,
   input  logic [127:0]               st_row,
   input  logic [31:0]                st_cfg,
-  output logic [1:0]                 hold_valid,
-  output logic [1:0][7:0]            hold_bearer,
+  output logic [2:0]                 hold_valid,
+  output logic [2:0][7:0]            hold_bearer,
   output logic                       st_op_valid,
   input  logic                       st_op_ready,
   output logic [7:0]                 st_op_bearer,
@@ -47,6 +47,7 @@ module grant_scheduler (
   // Descriptor walk and NACK flags
   output logic                       walk_en,
   output logic                       walk_start,
+  output logic                       walk_spare,
   output logic [8:0]                 walk_start_idx,
   input  logic                       walk_data_valid,
   input  logic [8:0]                 walk_idx,
@@ -111,8 +112,36 @@ module grant_scheduler (
   logic             grant_sent;
   logic             grant_end_sent;
   logic             take_grant;
+  logic             spec;
+  logic             spec_miss;
 
-  assign take_grant = gnt_valid & gnt_ready;
+  // GRANT INPUT REGISTERS
+  // The pins are registered as they are; the grant is taken in the cycle after its edge.
+  logic             gq_valid;
+  logic             gq_ready;
+  logic [15:0]      gq_bytes;
+  logic [31:0]      gq_bearer;
+  logic [2:0]       gq_count;
+  logic [2:0]       gq_list_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gq_valid <= 1'b0;
+      gq_ready <= 1'b0;
+    end else begin
+      gq_valid <= gnt_valid;
+      gq_ready <= gnt_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    gq_bytes  <= gnt_bytes;
+    gq_bearer <= gnt_bearer;
+    gq_count  <= gnt_count;
+  end
+
+  assign take_grant    = gq_valid & gq_ready;
+  assign gq_list_count = (gq_count > 3'd4) ? 3'd4 : gq_count;
 
   // BEARER REGISTERS
   logic [7:0]   bearer;
@@ -193,6 +222,9 @@ module grant_scheduler (
   // HOLD SLOTS
   logic              slot_busy;
   logic [7:0]        slot_bearer;
+  logic              look_valid;      // the next candidate's row was read one cycle behind
+  logic [7:0]        look_bearer;
+  logic [1:0]        look_pos;
   logic              release_busy;
   logic [7:0]        release_bearer;
 
@@ -200,6 +232,8 @@ module grant_scheduler (
   assign hold_bearer[0] = slot_bearer;
   assign hold_valid[1]  = release_busy;
   assign hold_bearer[1] = release_bearer;
+  assign hold_valid[2]  = look_valid;
+  assign hold_bearer[2] = look_bearer;
 
   // PLAN OUTPUT AND HELD LAST BEAT
   beat_plan_t        plan_q;
@@ -231,10 +265,57 @@ module grant_scheduler (
   logic [1:0] found_pos;
   logic       pick_blocked;
 
+  // A bearer is a candidate only if its next PDU can fit: bearer_state keeps the SN
+  // length and whether the next PDU carries an SO, so that a bearer with too little budget
+  // is passed over without a read.
+  logic [3:0] take_ge;           // grant budget at least 3, 4, 5, 6
+  logic [3:0] budget_ge;
+
+  assign take_ge   = {gq_bytes >= 16'd6, gq_bytes >= 16'd5, gq_bytes >= 16'd4, gq_bytes >= 16'd3};
+  assign budget_ge = {remain >= 16'd6, remain >= 16'd5, remain >= 16'd4, remain >= 16'd3};
+
+  function automatic logic fits_least(input logic [1:0] least, input logic [3:0] ge);
+    return ge[{least[0], least[1]}];
+  endfunction
+
+  // The pending bits of the grant's bearers are registered before they steer the state
+  // read. A bit set in the last cycle is seen one cycle late, which only means that data
+  // stored in that cycle waits for a later grant.
+  logic [3:0]      pend_q;
+  logic [3:0]      take_raw;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      pend_q[i] <= (state == S_IDLE) ? take_raw[i] : (pending[list[i]] && fits_least(pdu_least[list[i]], budget_ge));
+    end
+  end
+
+  // At the take, the first pending bearer of the grant is looked up straight from the
+  // pending flags, so that its row is read in that cycle.
+  logic [3:0] take_pend;
+  logic [1:0] take_pos;
+  logic       take_hit;
+
+  always_comb begin
+    take_hit = 1'b0;
+    take_pos = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      take_raw[i]  = pending[gq_bearer[8 * i +: 8]] && fits_least(pdu_least[gq_bearer[8 * i +: 8]], take_ge);
+      take_pend[i] = take_raw[i] && (3'(i) < gq_list_count);
+      if (take_pend[i]) begin
+        take_hit = 1'b1;
+        take_pos = 2'(i);
+      end
+    end
+  end
+
+  logic spec_hit;
+
+  assign spec_miss = spec & !spec_hit;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate[i] = (3'(i) >= list_next) && (3'(i) < list_count)
-                     && (new_pending[list[i]] || retx_pending[list[i]]);
+      candidate[i] = (3'(i) >= list_next) && (3'(i) < list_count) && pend_q[i];
     end
     found     = 1'b0;
     found_pos = 2'd0;
@@ -250,6 +331,55 @@ module grant_scheduler (
 
   // CUT
   // Payload P = min(E - S + 1, R - H), with the budget left for the next PDU in the same cycle.
+  // R - H is taken from registers that follow the budget a cycle behind; a cut never comes
+  // in the cycle after the budget or the SN length changed.
+  logic [16:0]  room_plain_q;
+  logic [16:0]  room_so_q;
+  logic [16:0]  room_plain_q3;    // and what must be left for a further PDU
+  logic [16:0]  room_so_q3;
+  logic [16:0]  room_plain_q6;
+  logic [16:0]  room_so_q6;
+  logic [16:0]  room_plain_qb1;
+  logic [16:0]  room_so_qb1;
+  logic [16:0]  room_plain_qb3;
+  logic [16:0]  room_so_qb3;
+  logic         cut_so_field;
+
+  always_ff @(posedge clk) begin
+    room_plain_q   <= {1'b0, remain} - 17'(base_len);
+    room_so_q      <= {1'b0, remain} - 17'(base_len) - 17'd2;
+    room_plain_q3  <= {1'b0, remain} - 17'(base_len) - 17'd3;
+    room_so_q3     <= {1'b0, remain} - 17'(base_len) - 17'd5;
+    room_plain_q6  <= {1'b0, remain} - 17'(base_len) - 17'd6;
+    room_so_q6     <= {1'b0, remain} - 17'(base_len) - 17'd8;
+    room_plain_qb1 <= {1'b0, remain} - 17'(base_len) - 17'(base_len) - 17'd1;
+    room_so_qb1    <= {1'b0, remain} - 17'(base_len) - 17'(base_len) - 17'd3;
+    room_plain_qb3 <= {1'b0, remain} - 17'(base_len) - 17'(base_len) - 17'd3;
+    room_so_qb3    <= {1'b0, remain} - 17'(base_len) - 17'(base_len) - 17'd5;
+  end
+
+  // Limit of the next cut, set in the cycle before it. For new data it is the SO at which the
+  // budget ends (R - H + S); for a retransmission it is E + 1 - off - (R - H), for both header
+  // lengths, to be compared with the SO of the piece that arrives in the cut cycle.
+  logic signed [17:0] lim_q;
+  logic signed [17:0] lim_so_q;
+
+  function automatic logic signed [17:0] new_limit(input logic [15:0] budget, input logic [2:0] base,
+                                                   input logic [15:0] so);
+    return $signed({2'b00, budget}) - $signed(18'(base)) - ((so != 16'd0) ? 18'sd2 : 18'sd0)
+           + $signed({2'b00, so});
+  endfunction
+
+  function automatic logic signed [17:0] retx_limit(input logic [16:0] room, input logic [15:0] so_end,
+                                                    input logic [4:0] off);
+    return $signed({2'b00, so_end}) + 18'sd1 - $signed({13'd0, off}) - $signed({room[16], room});
+  endfunction
+
+  // The payload fits a budget that is not negative
+  function automatic logic fits(input logic [16:0] avail, input logic [16:0] room);
+    return !room[16] && (avail[15:0] <= room[15:0]);
+  endfunction
+
   logic [8:0]   head_idx;
   logic [15:0]  head_total;
   logic         head_is_tail_sdu;
@@ -258,7 +388,8 @@ module grant_scheduler (
   logic [2:0]   cut_hlen;
   logic [16:0]  cut_room;
   logic [16:0]  cut_avail;
-  logic [16:0]  cut_diff;
+  logic signed [17:0] cut_limit;
+  logic signed [17:0] cut_after;
   logic         cut_none;
   logic         cut_whole;
   logic [15:0]  cut_pay;
@@ -269,6 +400,9 @@ module grant_scheduler (
   logic [7:0]   cut_pdu_count;
   logic [19:0]  cut_byte_count;
   logic [20:0]  cut_byte_sum;
+  logic         bc_add;           // the last cut counts in PDU_ and BYTE_WITHOUT_POLL
+  logic         bc_clear;         // the last cut set the poll bit
+  logic [15:0]  bc_pay;
   logic         cut_trigger;
   logic         cut_empty_after;
   logic [4:0]   cut_first_room;
@@ -277,11 +411,15 @@ module grant_scheduler (
   logic [39:0]  cut_hdr;
   logic         cut_spill;
   logic [17:0]  cut_sn;
+  logic [4:0]   cut_so_low;
+  logic         so_field_q;       // the next PDU's header has the SO field
+  logic [4:0]   so_low_q;         // the next PDU's SO within its block
 
   assign head_idx         = piece_idx[0];
   assign head_total       = piece_total[0];
   assign head_is_tail_sdu = (piece_sn[0] == tail_sn);
   assign cut_sn           = pdu_retx ? entry_sn : piece_sn[0];
+  assign cut_so_low       = so_low_q;
 
   always_comb begin
     if (pdu_retx) begin
@@ -291,16 +429,25 @@ module grant_scheduler (
       cut_so  = new_start;
       cut_end = head_is_tail_sdu ? tail_end : head_total;
     end
-    cut_hlen    = base_len + ((cut_so != 16'd0) ? 3'd2 : 3'd0);
-    cut_room    = {1'b0, remain} - 17'(cut_hlen);
-    cut_avail   = {1'b0, cut_end} - {1'b0, cut_so};
-    cut_diff    = cut_room - cut_avail;
-    cut_none    = cut_room[16] || cut_room == 17'd0;
-    cut_whole   = !cut_diff[16];
+    cut_so_field = so_field_q;
+    cut_hlen     = base_len + (cut_so_field ? 3'd2 : 3'd0);
+    cut_room     = cut_so_field ? room_so_q : room_plain_q;
+    cut_avail    = {1'b0, cut_end} - {1'b0, cut_so};
+    cut_none     = cut_room[16] || cut_room == 17'd0;
+    // Whole when E + 1 - S <= R - H, compared against the registered limit
+    if (pdu_retx) begin
+      cut_limit = cut_so_field ? lim_so_q : lim_q;
+      cut_whole = cut_limit <= $signed({2'b00, piece_lastbyte[0][15:5], 5'd0});
+      cut_after = $signed({2'b00, piece_lastbyte[0][15:5], 5'd0}) - cut_limit;
+    end else begin
+      cut_limit = lim_q;
+      cut_whole = $signed({2'b00, cut_end}) <= cut_limit;
+      cut_after = cut_limit - $signed({2'b00, cut_end});
+    end
     cut_pay     = cut_whole ? cut_avail[15:0] : cut_room[15:0];
-    cut_remain  = cut_whole ? cut_diff[15:0] : 16'd0;
+    cut_remain  = cut_whole ? cut_after[15:0] : 16'd0;
     cut_sdu_end = cut_whole && (cut_end == head_total);
-    cut_si      = {cut_so != 16'd0, !cut_sdu_end};
+    cut_si      = {cut_so_field, !cut_sdu_end};
   end
 
   // Poll counters
@@ -316,7 +463,7 @@ module grant_scheduler (
 
   always_comb begin
     cut_pdu_count  = (pdu_count == 8'hff) ? 8'hff : pdu_count + 8'd1;
-    cut_byte_sum   = {1'b0, byte_count} + {5'd0, cut_pay};
+    cut_byte_sum   = {1'b0, byte_count} + {5'd0, bc_pay};
     cut_byte_count = cut_byte_sum[20] ? 20'hfffff : cut_byte_sum[19:0];
     // The byte trigger compares both payload candidates with the bytes left before the
     // threshold, so that it does not wait for the payload select.
@@ -343,11 +490,23 @@ module grant_scheduler (
   end
 
   // First beat
+  // The candidates are formed in parallel and the whole flag only selects among them.
+  logic [15:0] cut_next_so;       // SO after the first beat
+  logic [15:0] cut_next_left;     // payload after the first beat
+
   always_comb begin
     cut_first_room = 5'd16 - 5'(cut_hlen);
-    cut_single     = (cut_pay <= 16'(cut_first_room));
-    cut_first_pay  = cut_single ? cut_pay[4:0] : cut_first_room;
+    cut_single     = cut_whole ? (cut_avail <= 17'(cut_first_room)) : (cut_room <= 17'(cut_first_room));
+    cut_first_pay  = cut_single ? (cut_whole ? cut_avail[4:0] : cut_room[4:0]) : cut_first_room;
     cut_spill      = (5'(cut_so[3:0]) + cut_first_pay) > 5'd16;
+    if (!cut_single) begin
+      cut_next_so = cut_so + 16'(cut_first_room);
+    end else if (cut_whole) begin
+      cut_next_so = cut_end;
+    end else begin
+      cut_next_so = cut_so + cut_room[15:0];
+    end
+    cut_next_left = cut_whole ? (cut_end - cut_so - 16'(cut_first_room)) : (cut_room[15:0] - 16'(cut_first_room));
   end
 
   // LATER BEATS
@@ -363,6 +522,14 @@ module grant_scheduler (
     emit_so_next   = pdu_so + 16'(emit_pay);
   end
 
+  // Smallest PDU of a bearer whose row has just been read: a retransmission may start at
+  // SO 0, new data starts at the row's SO.
+  logic        row_skip;
+  logic [4:0]  row_least;
+
+  assign row_least = (st_cfg[1] ? 5'd4 : 5'd3) + ((!st_row[82] && st_row[80:65] != 16'd0) ? 5'd2 : 5'd0);
+  assign row_skip  = !st_cfg[0] || grant_end_sent || (remain < 16'(row_least));
+
   // GRANT END DECISION
   // The last beat of a PDU carries grant_end, so it waits when the rest of the grant is unknown.
   logic [3:0] later_certain;
@@ -371,17 +538,57 @@ module grant_scheduler (
   logic       here_possible;
   logic       more_certain;
   logic       end_certain;
-  logic [15:0] decide_remain;
+  logic       rem_ge3;
+  logic       rem_ge6;
+  logic       rem_gb1;          // room for a header and one byte
+  logic       rem_gb3;
   logic       decide_single;
   logic       decide_whole;
   logic       decide_sdu_end;
   logic       decide_more_sdu;
 
+  // In the cut the budget left is compared through the payload against registered budgets,
+  // so that no subtraction of the cut lies before the comparisons.
   assign decide_single   = (state == S_CUT);
-  assign decide_remain   = decide_single ? cut_remain : remain;
   assign decide_whole    = decide_single ? cut_whole : pdu_whole;
   assign decide_sdu_end  = decide_single ? cut_sdu_end : pdu_sdu_end;
   assign decide_more_sdu = decide_single ? !head_is_tail_sdu : pdu_more_sdu;
+
+  // The row read ahead stays in the row register: a later PDU of that bearer needs at
+  // least its smallest header and one byte.
+  logic        rem_look;
+  logic [4:0]  look_least;
+  logic [16:0] room_look_plain_q;
+  logic [16:0] room_look_so_q;
+
+  assign look_least = row_least;
+
+  always_ff @(posedge clk) begin
+    room_look_plain_q <= {1'b0, remain} - 17'(base_len) - 17'(look_least);
+    room_look_so_q    <= {1'b0, remain} - 17'(base_len) - 17'd2 - 17'(look_least);
+  end
+
+  always_comb begin
+    if (decide_single && !cut_none) begin
+      rem_look = cut_whole && fits(cut_avail, cut_so_field ? room_look_so_q : room_look_plain_q);
+    end else begin
+      rem_look = (remain >= 16'(look_least));
+    end
+  end
+
+  always_comb begin
+    if (decide_single) begin
+      rem_ge3 = cut_whole && fits(cut_avail, cut_so_field ? room_so_q3 : room_plain_q3);
+      rem_ge6 = cut_whole && fits(cut_avail, cut_so_field ? room_so_q6 : room_plain_q6);
+      rem_gb1 = cut_whole && fits(cut_avail, cut_so_field ? room_so_qb1 : room_plain_qb1);
+      rem_gb3 = cut_whole && fits(cut_avail, cut_so_field ? room_so_qb3 : room_plain_qb3);
+    end else begin
+      rem_ge3 = (remain >= 16'd3);
+      rem_ge6 = (remain >= 16'd6);
+      rem_gb1 = (remain >= 16'(base_len) + 16'd1);
+      rem_gb3 = (remain >= 16'(base_len) + 16'd3);
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -392,12 +599,14 @@ module grant_scheduler (
           was_served = 1'b1;
         end
       end
-      later_certain[i]  = (3'(i) >= list_next) && (3'(i) < list_count) && !was_served
-                          && (new_pending[list[i]] || retx_pending[list[i]]) && (decide_remain >= 16'd6);
+      later_certain[i]  = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
+                           || (look_valid && look_pos == 2'(i)))
+                          && pend_q[i] && rem_ge6;
       // A bearer already served in this grant sends nothing more in it: data stored since
       // then waits for a later grant.
-      later_possible[i] = (3'(i) >= list_next) && (3'(i) < list_count) && !was_served
-                          && (new_pending[list[i]] || retx_pending[list[i]]);
+      later_possible[i] = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
+                           || (look_valid && look_pos == 2'(i) && rem_look))
+                          && pend_q[i];
     end
   end
 
@@ -406,16 +615,14 @@ module grant_scheduler (
       // A later entry is only stale when an acknowledgement overtook it, so the first beat
       // of a grant takes it as sent rather than wait; a wrong guess ends the grant with an
       // empty beat.
-      here_certain  = decide_whole && (new_unsent || (!entry_last && !grant_sent))
-                      && (decide_remain >= 16'(base_len) + 16'd3);
-      here_possible = decide_whole && (!entry_last
-                      || (new_unsent && (decide_remain >= 16'(base_len) + 16'd1)));
+      here_certain  = decide_whole && (new_unsent || (!entry_last && !grant_sent)) && rem_gb3;
+      here_possible = decide_whole && (!entry_last || (new_unsent && rem_gb1));
     end else begin
-      here_certain  = decide_sdu_end && decide_more_sdu && (decide_remain >= 16'(base_len) + 16'd1);
+      here_certain  = decide_sdu_end && decide_more_sdu && rem_gb1;
       here_possible = here_certain;
     end
-    more_certain = (decide_remain >= 16'd3) && (here_certain || (|later_certain));
-    end_certain  = (decide_remain < 16'd3) || (!here_possible && !(|later_possible));
+    more_certain = rem_ge3 && (here_certain || (|later_certain));
+    end_certain  = !rem_ge3 || (!here_possible && !(|later_possible));
   end
 
   // BEAT BUILD
@@ -424,9 +631,30 @@ module grant_scheduler (
   logic beat_is_last;
 
   // A beat that runs into the next piece names it through the head's next pointer.
-  assign cut_go  = (state == S_CUT) && (piece_count != 3'd0) && !cut_none && !grant_end_sent
+  // A beat of new data that can reach past a short last piece after the head takes that
+  // piece out of the queue with the head, so it waits until that piece has arrived. A
+  // retransmission needs no wait, as the queue is walked afresh after each entry.
+  logic       head_ready;
+  logic [4:0] beat_so;
+  logic [4:0] head_left;
+  logic [5:0] reach;
+  logic        head_short;
+  logic       to_end;
+
+  assign beat_so    = (state == S_CUT) ? so_low_q : pdu_so[4:0];
+  assign head_left  = piece_lastbyte[0][4:0] - beat_so;
+  // A full head piece is followed by a short last piece when the SDU ends 1 to 15 bytes
+  // into the next block.
+  assign head_short = (piece_total[0][15:5] == piece_lastbyte[0][15:5] + 11'd1)
+                      && (piece_total[0][4:0] != 5'd0) && !piece_total[0][4]
+                      && (piece_lastbyte[0][4:0] == 5'd31);
+  assign reach      = {1'b0, head_left} + {2'd0, piece_total[0][3:0]};
+  assign to_end     = !pdu_retx && ((state == S_CUT) || pdu_sdu_end);
+  assign head_ready = (piece_count != 3'd0)
+                      && !(head_short && (reach <= 6'd15) && to_end && (piece_count == 3'd1));
+  assign cut_go  = (state == S_CUT) && head_ready && !cut_none && !grant_end_sent
                    && out_free && !held_valid;
-  assign emit_go = (state == S_EMIT) && (piece_count != 3'd0) && out_free && !held_valid;
+  assign emit_go = (state == S_EMIT) && head_ready && out_free && !held_valid;
 
   always_comb begin
     beat         = '0;
@@ -464,16 +692,38 @@ module grant_scheduler (
 
   // Piece pops: the head leaves once the next payload byte lies past it. A short last
   // piece of an SDU can end in the same beat as the piece before it, so two may leave.
-  logic [15:0] pop_so;
+  // For the first beat the pop is decided without the payload sum: the beat passes the
+  // head when the payload, the first beat's room and the budget all pass it. The head
+  // holds cut_so, so the gaps are offsets within a block.
+  logic [5:0]  head_gap;        // head bytes from cut_so on, minus one
+  logic [6:0]  head_gap2;
+  logic        end_past;        // the PDU's range reaches the head's end; new data always does
+  logic        end_past2;
+  logic        cut_pop;
+  logic        cut_pop2;
+  logic        emit_pop;
+  logic        emit_pop2;
 
-  assign pop_so = cut_go ? cut_so + 16'(cut_first_pay) : emit_so_next;
+  assign head_gap  = {1'b0, piece_lastbyte[0][4:0]} - {1'b0, cut_so_low};
+  assign head_gap2 = {1'b0, head_gap} + {2'd0, piece_lastbyte[1][4:0]} + 7'd1;
+  assign end_past  = !pdu_retx || (entry_end > piece_lastbyte[0]);
+  assign end_past2 = !pdu_retx || (entry_end > piece_lastbyte[1]);
+
+  always_comb begin
+    cut_pop   = (cut_first_room > head_gap[4:0]) && end_past
+                && !cut_room[16] && ((cut_room[15:5] != 11'd0) || (cut_room[4:0] > head_gap[4:0]));
+    cut_pop2  = ({2'd0, cut_first_room} > head_gap2) && end_past2
+                && !cut_room[16] && ((cut_room[15:6] != 10'd0) || ({1'b0, cut_room[5:0]} > head_gap2));
+    emit_pop  = emit_so_next > piece_lastbyte[0];
+    emit_pop2 = emit_so_next > piece_lastbyte[1];
+  end
 
   always_comb begin
     piece_pop  = 1'b0;
     piece_pop2 = 1'b0;
     if (cut_go || emit_go) begin
-      piece_pop  = pop_so > piece_lastbyte[0];
-      piece_pop2 = piece_pop && piece_count >= 3'd2 && pop_so > piece_lastbyte[1]
+      piece_pop  = cut_go ? cut_pop : emit_pop;
+      piece_pop2 = piece_pop && piece_count >= 3'd2 && (cut_go ? cut_pop2 : emit_pop2)
                    && piece_sn[1] == piece_sn[0];
     end else if (state == S_NEW_CHECK && piece_count != 3'd0) begin
       piece_pop = (new_so > piece_lastbyte[0]) && (head_idx != walk_stop);
@@ -490,14 +740,7 @@ module grant_scheduler (
   assign fire_wanted = (state == S_CUT && piece_count != 3'd0 && !cut_none && !grant_end_sent)
                        || (state == S_EMIT && piece_count != 3'd0);
 
-  always_comb begin
-    later_any = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (later_possible[i]) begin
-        later_any = 1'b1;
-      end
-    end
-  end
+  assign later_any = |later_possible;
 
   assign end_now = (state == S_END)
                    || (state == S_CUT && piece_count != 3'd0 && cut_none && !later_any && !grant_end_sent);
@@ -544,16 +787,17 @@ module grant_scheduler (
     end
   end
 
+  // Both registers take every beat; plan_valid and held_valid tell which one holds it.
   always_ff @(posedge clk) begin
     if (held_release) begin
       plan_q         <= held_q;
       plan_q.user[8] <= held_end;
-    end else if (beat_fire && !beat_to_held) begin
+    end else if (beat_fire) begin
       plan_q <= beat;
     end else if (extra_fire) begin
       plan_q <= extra_beat;
     end
-    if (beat_to_held) begin
+    if (beat_fire) begin
       held_q <= beat;
     end
   end
@@ -573,6 +817,9 @@ module grant_scheduler (
     walk_start     = fsm_walk | walk_again;
     walk_start_idx = fsm_walk ? fsm_walk_idx : walk_resume;
   end
+
+  // With two pieces queued a refused follow read costs no beat.
+  assign walk_spare = (piece_count >= 3'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -609,6 +856,7 @@ module grant_scheduler (
     end
   end
 
+
   always_ff @(posedge clk) begin
     tail_end <= tail_last + 16'd1;
   end
@@ -616,6 +864,7 @@ module grant_scheduler (
   assign new_unsent = q_valid && !(next_new == tail && new_so == tail_end);
 
   // Piece queue, head in slot 0
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       piece_count <= 3'd0;
@@ -678,20 +927,37 @@ module grant_scheduler (
     fsm_walk_idx  = tail;
     st_rd_valid   = 1'b0;
     st_rd_bearer  = list[found_pos];
+    if (state == S_IDLE) begin
+      st_rd_bearer = gq_bearer[8 * take_pos +: 8];
+    end
     rx_rd_valid   = 1'b0;
     rx_rd_idx     = r_head;
     rx_free_valid = 1'b0;
     rx_free_idx   = entry_idx;
     case (state)
-      S_PICK: begin
-        st_rd_valid = found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent;
+      // The first bearer's row is read at once; its pending bit, seen a cycle later, may
+      // call the read off.
+      S_IDLE: begin
+        st_rd_valid = take_grant && (gq_list_count != 3'd0) && (gq_bytes >= 16'd3);
       end
+      S_PICK: begin
+        st_rd_valid = !look_valid && found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent;
+      end
+      // The next candidate's row is read one cycle behind, in case this bearer has
+      // nothing that fits.
+      S_ROW1: begin
+        st_rd_valid = found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent
+                      && (spec_miss || list[found_pos] != bearer);
+      end
+      // A bearer whose next PDU cannot fit is left at once, with no operation, and the next
+      // bearer's row is read in the same cycle.
       S_ROW2: begin
-        rx_rd_valid   = st_row[82] && st_cfg[0];
+        rx_rd_valid   = st_row[82] && st_cfg[0] && !row_skip;
         rx_rd_idx     = st_row[90:83];
-        fsm_walk      = st_row[37] && st_cfg[0];
+        fsm_walk      = st_row[37] && st_cfg[0] && !row_skip;
         fsm_walk_tail = 1'b1;
         fsm_walk_idx  = st_row[55:47];
+        st_rd_valid   = row_skip && found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent;
       end
       S_RETX_WAIT: begin
         if (rx_rd_done && entry_stale) begin
@@ -741,7 +1007,7 @@ module grant_scheduler (
 
   assign rx_op_valid = (state == S_UPDATE);
   assign rx_op_idx   = entry_idx;
-  assign rx_op_data  = {32'd0, pdu_so[4:0], after_piece_q, 18'd0};
+  assign rx_op_data  = {7'd0, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
 
   // Final state operation
   row_t final_row;
@@ -767,7 +1033,7 @@ module grant_scheduler (
   // A grant is taken only when its first bearer cannot find its row still being written.
   logic ready_next;
 
-  assign ready_next = sweep_done && !mbist_lock && (!release_busy || st_resp_valid) && !slot_busy;
+  assign ready_next = sweep_done && !mbist_lock && (!release_busy || st_resp_valid) && !slot_busy && !look_valid;
 
   // STATE MACHINE
   always_ff @(posedge clk) begin
@@ -778,6 +1044,9 @@ module grant_scheduler (
       release_busy   <= 1'b0;
       grant_sent     <= 1'b0;
       grant_end_sent <= 1'b0;
+      look_valid     <= 1'b0;
+      bc_add         <= 1'b0;
+      bc_clear       <= 1'b0;
     end else begin
       // Hold slots
       if (st_resp_valid) begin
@@ -798,23 +1067,56 @@ module grant_scheduler (
 
       gnt_ready <= 1'b0;
 
+      // The poll counters follow a cut one cycle later; the next cut is two cycles away.
+      bc_add   <= 1'b0;
+      bc_clear <= 1'b0;
+      if (bc_clear) begin
+        pdu_count  <= 8'd0;
+        byte_count <= 20'd0;
+      end else if (bc_add) begin
+        pdu_count  <= cut_pdu_count;
+        byte_count <= cut_byte_count;
+      end
+
       case (state)
+        // The ready register falls on the edge after it was high, so that a grant taken
+        // there is seen in its input registers before ready can rise again.
         S_IDLE: begin
-          gnt_ready <= !take_grant && ready_next;
+          gnt_ready <= !take_grant && !gnt_ready && ready_next;
+          spec      <= 1'b0;
           if (take_grant) begin
-            remain         <= gnt_bytes;
-            list           <= gnt_bearer;
-            list_count     <= (gnt_count > 3'd4) ? 3'd4 : gnt_count;
+            remain         <= gq_bytes;
+            list           <= gq_bearer;
+            list_count     <= gq_list_count;
             list_next      <= 3'd0;
             served         <= 4'd0;
             grant_sent     <= 1'b0;
             grant_end_sent <= 1'b0;
             state          <= S_PICK;
+            if (st_rd_valid) begin
+              bearer           <= st_rd_bearer;
+              list_next        <= 3'(take_pos) + 3'd1;
+              served           <= 4'd0;
+              served[take_pos] <= 1'b1;
+              spec             <= 1'b1;
+              spec_hit         <= take_hit;
+              state            <= S_ROW1;
+            end
           end
         end
 
         S_PICK: begin
-          if (st_rd_valid) begin
+          look_valid <= 1'b0;
+          if (look_valid) begin
+            if (remain >= 16'd3 && !grant_end_sent) begin
+              bearer      <= look_bearer;
+              slot_busy   <= 1'b1;
+              slot_bearer <= look_bearer;
+              state       <= S_ROW2;
+            end else begin
+              state <= S_END;
+            end
+          end else if (st_rd_valid) begin
             bearer            <= st_rd_bearer;
             list_next         <= 3'(found_pos) + 3'd1;
             served[found_pos] <= 1'b1;
@@ -825,7 +1127,25 @@ module grant_scheduler (
         end
 
         S_ROW1: begin
-          state <= S_ROW2;
+          spec <= 1'b0;
+          if (!spec_miss) begin
+            state <= S_ROW2;
+          end else if (st_rd_valid) begin
+            bearer            <= st_rd_bearer;
+            list_next         <= 3'(found_pos) + 3'd1;
+            served[found_pos] <= 1'b1;
+          end else begin
+            slot_busy <= 1'b0;
+            state     <= S_END;
+          end
+          if (!spec_miss && st_rd_valid && st_rd_bearer != bearer) begin
+            look_valid        <= 1'b1;
+            look_bearer       <= st_rd_bearer;
+            look_pos          <= found_pos;
+            list_next         <= 3'(found_pos) + 3'd1;
+            served[found_pos] <= 1'b1;
+            slot_bearer       <= slot_bearer;
+          end
         end
 
         S_ROW2: begin
@@ -849,18 +1169,50 @@ module grant_scheduler (
           all_sent    <= !st_row[37] || !st_cfg[0];
           walk_stop   <= st_row[55:47];
           pdu_retx    <= 1'b1;
-          if (!st_cfg[0]) begin
-            state <= S_FINAL;
-          end else if (st_row[82]) begin
-            state <= S_RETX_WAIT;
+          look_valid  <= 1'b0;
+          if (row_skip && look_valid) begin
+            // The row read one cycle behind arrives now; the one after it is read.
+            bearer      <= look_bearer;
+            slot_bearer <= look_bearer;
+            state       <= S_ROW2;
+            if (st_rd_valid) begin
+              look_valid        <= 1'b1;
+              look_bearer       <= st_rd_bearer;
+              look_pos          <= found_pos;
+              list_next         <= 3'(found_pos) + 3'd1;
+              served[found_pos] <= 1'b1;
+            end
+          end else if (row_skip) begin
+            if (st_rd_valid) begin
+              bearer            <= st_rd_bearer;
+              list_next         <= 3'(found_pos) + 3'd1;
+              served[found_pos] <= 1'b1;
+              state             <= S_ROW1;
+            end else begin
+              slot_busy <= 1'b0;
+              state     <= (!found || remain < 16'd3 || grant_end_sent) ? S_END : S_PICK;
+            end
           end else begin
-            state <= S_NEW_START;
+            // This bearer goes on. A row read behind it stays in the row register, held,
+            // and is taken up when this bearer is done.
+            look_valid <= look_valid;
+            if (!st_cfg[0]) begin
+              state <= S_FINAL;
+            end else if (st_row[82]) begin
+              state <= S_RETX_WAIT;
+            end else begin
+              state <= S_NEW_START;
+            end
           end
         end
 
         // The entry is used in the cycle its read data is registered
         S_RETX_WAIT: begin
           if (rx_rd_done) begin
+            lim_q      <= retx_limit(room_plain_q, rx_rd_data[47:32], rx_rd_data[31:27]);
+            so_field_q <= rx_rd_data[56];
+            so_low_q   <= rx_rd_data[31:27];
+            lim_so_q   <= retx_limit(room_so_q, rx_rd_data[47:32], rx_rd_data[31:27]);
             entry_idx  <= r_head;
             entry_sn   <= rx_rd_data[17:0];
             entry_desc <= rx_rd_data[26:18];
@@ -885,8 +1237,10 @@ module grant_scheduler (
         end
 
         S_NEW_START: begin
-          pdu_retx  <= 1'b0;
-          new_start <= new_so;
+          pdu_retx     <= 1'b0;
+          new_start    <= new_so;
+          so_field_q   <= (new_so != 16'd0);
+          so_low_q     <= 5'(new_so);
           if (fsm_walk) begin
             state <= S_NEW_CHECK;
           end else begin
@@ -901,10 +1255,16 @@ module grant_scheduler (
                 all_sent <= 1'b1;
                 state    <= S_FINAL;
               end else begin
-                new_start <= (new_so == head_total) ? 16'd0 : new_so;
-                state     <= S_CUT;
+                new_start    <= (new_so == head_total) ? 16'd0 : new_so;
+                so_field_q   <= (new_so != head_total) && (new_so != 16'd0);
+                so_low_q     <= 5'((new_so == head_total) ? 16'd0 : new_so);
+                lim_q        <= new_limit(remain, base_len, (new_so == head_total) ? 16'd0 : new_so);
+                lim_so_q     <= new_limit(remain, base_len, (new_so == head_total) ? 16'd0 : new_so);
+                state        <= S_CUT;
               end
             end else begin
+              lim_q    <= new_limit(remain, base_len, new_so);
+              lim_so_q <= new_limit(remain, base_len, new_so);
               state <= S_CUT;
             end
           end
@@ -916,18 +1276,14 @@ module grant_scheduler (
           end else if (cut_go) begin
             remain       <= cut_remain;
             pdu_sn       <= cut_sn;
-            pdu_so       <= cut_so + 16'(cut_first_pay);
-            pdu_left     <= cut_pay - 16'(cut_first_pay);
+            pdu_so       <= cut_next_so;
+            pdu_left     <= cut_single ? 16'd0 : cut_next_left;
             pdu_whole    <= cut_whole;
             pdu_sdu_end  <= cut_sdu_end;
             pdu_more_sdu <= !head_is_tail_sdu;
-            if (cut_poll) begin
-              pdu_count  <= 8'd0;
-              byte_count <= 20'd0;
-            end else if (!pdu_retx) begin
-              pdu_count  <= cut_pdu_count;
-              byte_count <= cut_byte_count;
-            end
+            bc_clear <= cut_poll;
+            bc_add   <= !cut_poll && !pdu_retx;
+            bc_pay   <= cut_pay;
             state <= cut_single ? S_AFTER : S_EMIT;
           end
         end
@@ -968,10 +1324,14 @@ module grant_scheduler (
                 all_sent <= 1'b1;
                 state    <= S_FINAL;
               end else begin
-                next_new  <= popped_next;
-                new_so    <= 16'd0;
-                new_start <= 16'd0;
-                state     <= (remain >= 16'(base_len) + 16'd1 && !grant_end_sent) ? S_CUT : S_FINAL;
+                next_new     <= popped_next;
+                new_so       <= 16'd0;
+                new_start    <= 16'd0;
+                so_field_q   <= 1'b0;
+                so_low_q     <= 5'd0;
+                lim_q        <= new_limit(remain, base_len, 16'd0);
+                lim_so_q     <= new_limit(remain, base_len, 16'd0);
+                state        <= (remain >= 16'(base_len) + 16'd1 && !grant_end_sent) ? S_CUT : S_FINAL;
               end
             end else begin
               tx_next <= pdu_sn;

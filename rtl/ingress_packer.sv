@@ -10,7 +10,6 @@ module ingress_packer (
   input  logic                 in_tvalid,
   output logic                 in_tready,
   input  logic [127:0]         in_tdata,
-  input  logic [15:0]          in_tkeep,
   input  logic                 in_tlast,
 
   // Payload store
@@ -45,6 +44,7 @@ module ingress_packer (
   input  logic                 alloc_valid,
   input  logic [8:0]           alloc_idx,
   output logic                 alloc_take,
+  input  logic [9:0]           free_count,
   output logic                 free_valid,
   output logic [8:0]           free_idx,
 
@@ -75,6 +75,7 @@ module ingress_packer (
   localparam logic [2:0] OP_CONFIG = 3'd6;
 
   localparam logic [1:0] KIND_SDU    = 2'd0;
+  localparam logic [1:0] KIND_REFILL = 2'd1;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
 
   localparam int CACHE = 16;
@@ -119,7 +120,8 @@ module ingress_packer (
     K_CONFIG_WAIT,
     K_RETX_READ,
     K_RETX_WAIT,
-    K_UNLOCK
+    K_UNLOCK,
+    K_LOAD
   } state_t;
 
   typedef enum logic [3:0] {
@@ -138,6 +140,201 @@ module ingress_packer (
 
   state_t      state;
   link_state_t link_state;
+
+  // INPUT REGISTERS
+  // The pins go straight into registers. A buffer of four beats behind them lets in_tready
+  // come from a register and still take a beat every cycle within a packet. At a packet's
+  // end in_tready falls, the next header is read from the input registers while it waits
+  // on the pins, and in_tready rises to take it only when the blocks of an SDU header are
+  // reserved. The end of a packet is foreseen from its count, and where count and in_tlast
+  // disagree the beats are taken one at a time until in_tlast is seen.
+  localparam int DEPTH = 4;
+
+  typedef enum logic [2:0] {
+    P_HEAD,       // next beat on the pins is a header, in_tready low
+    P_TAKE,       // in_tready high for the header
+    P_BODY,       // payload beats of known number
+    P_WATCH,      // payload of unknown length
+    P_BLIND       // a header may have been taken after an early in_tlast
+  } pin_state_t;
+
+  logic                    pin_valid;
+  logic                    pin_ready;
+  logic [127:0]            pin_data;
+  logic                    pin_last;
+  logic [DEPTH-1:0][127:0] buf_data;
+  logic [DEPTH-1:0]        buf_last;
+  logic [1:0]              buf_wr;
+  logic [1:0]              buf_rd;
+  logic [2:0]              buf_count;
+  logic [2:0]              buf_next;
+  logic                    buf_push;
+  logic                    buf_pop;
+  logic                    hd_valid;
+  logic                    hd_ready;
+  logic [127:0]            hd_data;
+  logic                    hd_last;
+  logic                    ports_open;
+  pin_state_t              pin_state;
+  logic [9:0]              pin_left;       // payload beats not yet seen taken
+  logic [9:0]              pin_known;
+  logic                    pin_take;       // a beat was taken at the last edge
+  logic                    pin_room;
+  logic [1:0]              hdr_kind;
+  logic [15:0]             hdr_length;
+  logic [9:0]              hdr_beats;
+  logic                    hdr_body;       // payload beats of known number follow
+  logic                    hdr_reserve;
+  logic [9:0]              hdr_need;
+  logic                    hdr_fits;
+  logic                    pin_reserve;
+  logic [9:0]              pin_need;
+  logic [10:0]             unreserved;
+  logic [9:0]              reserved;       // blocks promised to SDUs and not yet allocated
+  logic [9:0]              add_q;
+  logic [9:0]              sub_q;
+
+  assign unreserved = {1'b0, free_count} - {1'b0, reserved};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_ready <= 1'b0;
+    end else begin
+      pin_valid <= in_tvalid;
+      pin_ready <= in_tready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_data <= in_tdata;
+    pin_last <= in_tlast;
+  end
+
+  assign buf_push = pin_valid & pin_ready;
+  assign hd_valid = (buf_count != 3'd0);
+  assign hd_data  = buf_data[buf_rd];
+  assign hd_last  = buf_last[buf_rd];
+  assign buf_pop  = hd_valid & hd_ready;
+  assign buf_next = buf_count + 3'(buf_push) - 3'(buf_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buf_wr    <= 2'd0;
+      buf_rd    <= 2'd0;
+      buf_count <= 3'd0;
+    end else begin
+      if (buf_push) begin
+        buf_wr <= buf_wr + 2'd1;
+      end
+      if (buf_pop) begin
+        buf_rd <= buf_rd + 2'd1;
+      end
+      buf_count <= buf_next;
+    end
+  end
+
+  // Header on the input registers
+  assign hdr_kind    = pin_data[1:0];
+  assign hdr_length  = pin_data[47:32];
+  assign hdr_beats   = 10'((pin_data[31:16] + 16'd15) >> 4);
+  assign hdr_body    = !pin_last && (hdr_kind == KIND_SDU || hdr_kind == KIND_REFILL) && (pin_data[31:16] != 16'd0);
+  assign hdr_reserve = (hdr_kind == KIND_SDU) && (hdr_length != 16'd0) && (hdr_length <= 16'd9000);
+  assign hdr_need    = 10'((hdr_length + 16'd31) >> 5);
+  assign hdr_fits    = !unreserved[10] && (unreserved[9:0] >= hdr_need);
+
+  assign pin_take  = pin_valid & pin_ready;
+  assign pin_known = pin_left - 10'(pin_take);
+  // Room for the beat that may be taken at this edge and for one more
+  assign pin_room  = ports_open && (buf_next + 3'(in_tready) <= 3'(DEPTH - 1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_state   <= P_HEAD;
+      pin_left    <= 10'd0;
+      in_tready   <= 1'b0;
+      pin_reserve <= 1'b0;
+    end else begin
+      pin_reserve <= 1'b0;
+      case (pin_state)
+        P_HEAD: begin
+          in_tready <= 1'b0;
+          if (pin_valid && !pin_ready && pin_room && (!hdr_reserve || hdr_fits)) begin
+            in_tready   <= 1'b1;
+            pin_reserve <= hdr_reserve;
+            pin_state   <= P_TAKE;
+          end
+        end
+
+        // The header is taken at this edge, as the stream must hold it until then; its take
+        // is seen in the input registers at the next edge and counted with the payload.
+        P_TAKE: begin
+          pin_left <= hdr_beats + 10'd1;
+          if (pin_last) begin
+            in_tready <= 1'b0;
+            pin_state <= P_HEAD;
+          end else begin
+            in_tready <= pin_room;
+            pin_state <= hdr_body ? P_BODY : P_WATCH;
+          end
+        end
+
+        P_BODY: begin
+          pin_left <= pin_known;
+          if (pin_take && pin_last && pin_known != 10'd0) begin
+            in_tready <= 1'b0;
+            pin_state <= in_tready ? P_BLIND : P_HEAD;
+          end else if (pin_known == 10'd0) begin
+            in_tready <= 1'b0;
+            pin_state <= pin_last ? P_HEAD : P_WATCH;
+          end else begin
+            in_tready <= pin_room && (pin_known - 10'(in_tready) != 10'd0);
+          end
+        end
+
+        P_WATCH: begin
+          if (pin_take && pin_last) begin
+            in_tready <= 1'b0;
+            pin_state <= P_HEAD;
+          end else begin
+            in_tready <= !in_tready && pin_room;
+          end
+        end
+
+        // A header taken without a look is reserved at once, fit or not.
+        P_BLIND: begin
+          in_tready <= 1'b0;
+          pin_left  <= hdr_beats;
+          if (!pin_take) begin
+            pin_state <= P_HEAD;
+          end else begin
+            pin_reserve <= hdr_reserve;
+            if (pin_last) begin
+              pin_state <= P_HEAD;
+            end else begin
+              pin_state <= hdr_body ? P_BODY : P_WATCH;
+            end
+          end
+        end
+
+        default: begin
+          in_tready <= 1'b0;
+          pin_state <= P_HEAD;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_need <= hdr_need;
+  end
+
+  always_ff @(posedge clk) begin
+    if (buf_push) begin
+      buf_data[buf_wr] <= pin_data;
+      buf_last[buf_wr] <= pin_last;
+    end
+  end
 
   // HEADER
   logic [1:0]   kind;
@@ -172,15 +369,14 @@ module ingress_packer (
   logic [3:0]              cache_victim;
   logic                    hit;
   logic [3:0]              hit_way;
-  logic [7:0]              lookup_bearer;
-
-  assign lookup_bearer = (state == K_HEADER) ? in_tdata[15:8] : bearer;
+  logic                    hit_q;
+  logic [3:0]              hit_way_q;
 
   always_comb begin
     hit     = 1'b0;
     hit_way = 4'd0;
     for (int w = 0; w < CACHE; w++) begin
-      if (cache_valid[w] && cache_bearer[w] == lookup_bearer) begin
+      if (cache_valid[w] && cache_bearer[w] == hd_data[15:8]) begin
         hit     = 1'b1;
         hit_way = 4'(w);
       end
@@ -201,6 +397,9 @@ module ingress_packer (
   logic [8:0]   first_block;
   logic [8:0]   last_block;
   logic [9:0]   pieces_written;
+  logic [9:0]   pieces_taken;   // blocks allocated to this packet
+  logic [9:0]   pkt_need;       // blocks reserved by this SDU packet
+  logic [15:0]  pkt_end;        // SO after the packet's last byte
   logic         bad_count;
   logic         packet_tag;
 
@@ -209,10 +408,20 @@ module ingress_packer (
   logic [9:0]   writes_landed;
 
   // Descriptor write buffer
-  logic         desc_pending;
-  logic         desc_tag;
-  logic [8:0]   desc_idx;
-  logic [63:0]  desc_word;
+  // Descriptor write queue, head in slot 0
+  logic [1:0]        descq_valid;
+  logic [1:0]        descq_tag;
+  logic [1:0][8:0]   descq_idx;
+  logic [1:0][63:0]  descq_word;
+  logic              desc_pending;
+  logic              desc_any;
+  logic [8:0]        desc_idx;
+  logic [63:0]       desc_word;
+
+  assign desc_pending = descq_valid[0];
+  assign desc_any     = |descq_valid;
+  assign desc_idx     = descq_idx[0];
+  assign desc_word    = descq_word[0];
 
   // Freeing walk
   logic [8:0]   free_cursor;
@@ -238,16 +447,29 @@ module ingress_packer (
   logic         link_free;
 
   assign link_free    = !link_valid || (link_state == L_UNLOCK);
+
+  // HAND-OFF
+  // A stored packet goes to the linker with its last beat, or from K_HANDOFF while the
+  // linker is still busy with the one before.
+  logic       last_beat;
+  logic       hand_now;
+  logic       hand_go;
+  logic [8:0] hand_first;
+  logic [8:0] hand_last;
+  logic [9:0] hand_mark;
   assign link_pending = link_mark - writes_landed;
-  assign link_landed  = (link_pending == 10'd0 || link_pending[9]) && !(desc_pending && desc_tag == link_tag);
+
+  assign link_landed  = (link_pending == 10'd0 || link_pending[9])
+                        && !(descq_valid[0] && descq_tag[0] == link_tag)
+                        && !(descq_valid[1] && descq_tag[1] == link_tag);
 
   // CLOCK GATE
   logic gclk;
   logic clock_en;
   logic idle;
 
-  assign idle     = (state == K_HEADER) && (link_state == L_IDLE) && !link_valid && !desc_pending
-                    && !in_tvalid && !wr_done;
+  assign idle     = (state == K_HEADER) && (link_state == L_IDLE) && !link_valid && !desc_any
+                    && !hd_valid && !wr_done && !pin_reserve && (add_q == 10'd0) && (sub_q == 10'd0);
   assign clock_en = !idle || !rst_n;
 
   clock_gate u_clock_gate (
@@ -261,15 +483,18 @@ module ingress_packer (
   logic [15:0]  missing;
   logic         sdu_ok;
   logic         refill_ok;
+  logic [9:0]   need;
+  logic         reserved_sdu;     // the input side reserved blocks for this header
 
-  assign missing   = tail_total - tail_end;
+  assign missing      = tail_total - tail_end;
+  assign need         = 10'((length + 16'd31) >> 5);
+  assign reserved_sdu = (kind == KIND_SDU) && (length != 16'd0) && (length <= 16'd9000);
   assign sdu_ok    = enable && !open && length != 16'd0 && length <= 16'd9000 && count != 16'd0
                      && count <= length && (count == length || count[4:0] == 5'd0);
   assign refill_ok = enable && open && q_valid && count != 16'd0 && count <= missing
                      && (count == missing || count[4:0] == 5'd0);
 
   // INGRESS HANDSHAKE
-  logic         ports_open;
   logic         piece_start;
   logic         piece_end;
   logic         more_pieces;
@@ -284,10 +509,12 @@ module ingress_packer (
   assign piece_end   = half || (bytes_left <= 16'd16);
   assign more_pieces = bytes_left > 16'd16;
   assign desc_write  = desc_pending && pool_gnt;
-  assign desc_free   = !desc_pending || desc_write;
+  // A full queue takes no piece even in the cycle of a write, so that the stream does not
+  // wait on the pool grant.
+  assign desc_free   = !descq_valid[1];
 
   always_comb begin
-    beat_ok = desc_free;
+    beat_ok = !piece_end || desc_free;
     if (piece_start && !have_block) begin
       beat_ok = beat_ok && alloc_valid;
     end
@@ -297,19 +524,19 @@ module ingress_packer (
   end
 
   always_comb begin
-    in_tready = 1'b0;
+    hd_ready = 1'b0;
     case (state)
-      K_HEADER:  in_tready = ports_open;
-      K_DATA:    in_tready = (beat_ok && wr_ready) || bad_count;
-      K_DISCARD: in_tready = 1'b1;
-      default:   in_tready = 1'b0;
+      K_HEADER:  hd_ready = 1'b1;
+      K_DATA:    hd_ready = (beat_ok && wr_ready) || bad_count;
+      K_DISCARD: hd_ready = 1'b1;
+      default:   hd_ready = 1'b0;
     endcase
   end
 
-  assign beat_take  = (state == K_DATA) && in_tvalid && in_tready && !bad_count;
-  assign wr_valid   = (state == K_DATA) && in_tvalid && !bad_count && beat_ok;
+  assign beat_take  = (state == K_DATA) && hd_valid && hd_ready && !bad_count;
+  assign wr_valid   = (state == K_DATA) && hd_valid && !bad_count && beat_ok;
   assign wr_beat    = {(piece_start && !have_block) ? alloc_idx : block, half};
-  assign wr_data    = in_tdata;
+  assign wr_data    = hd_data;
   assign alloc_take = beat_take && ((piece_start && !have_block) || (piece_end && more_pieces));
 
   // Piece descriptor at the end of each piece
@@ -329,18 +556,24 @@ module ingress_packer (
     piece_desc[58:43] = total;
   end
 
+  assign last_beat  = beat_take && (beats_left == 10'd1) && hd_last;
+  assign hand_now   = last_beat && link_free;
+  assign hand_go    = hand_now || ((state == K_HANDOFF) && link_free);
+  assign hand_first = (state == K_DATA && pieces_written == 10'd0) ? piece_block : first_block;
+  assign hand_last  = (state == K_DATA) ? piece_block : last_block;
+  assign hand_mark  = writes_issued + 10'(state == K_DATA);
+
   // POOL PORT
   // Descriptor writes come first, as the stream waits on them, then the linker, then the
   // front's reads.
   logic pool_owner_link;
   logic link_pool_use;
 
-  function automatic logic link_pool();
-    return (link_state == L_READ) || (link_state == L_WRITE);
-  endfunction
+  logic link_pool;
 
-  assign link_pool_use = !desc_pending && link_pool();
-  assign front_pool    = !desc_pending && !link_pool() && ((state == K_TAIL) || (state == K_FREE_READ));
+  assign link_pool     = (link_state == L_READ) || (link_state == L_WRITE);
+  assign link_pool_use = !desc_pending && link_pool;
+  assign front_pool    = !desc_pending && !link_pool && ((state == K_TAIL) || (state == K_FREE_READ));
 
   always_comb begin
     pool_req   = 1'b0;
@@ -470,22 +703,93 @@ module ingress_packer (
     end
   end
 
-  // DESCRIPTOR BUFFER
+  // RESERVATION
+  // An SDU reserves all its blocks when its header is taken, and every allocation uses one
+  // up. A rejected SDU gives back what it did not use, a rejected REFILL takes back what it
+  // used, and a re-establishment gives back what the open SDU still had.
+  logic       drain_go;
+  logic       reest_last;
+  logic       reject_return;
+  logic [9:0] reserve_add;
+  logic [9:0] reserve_sub;
+  logic [9:0] open_unused;
+
+  assign drain_go    = (state == K_DRAIN) && (writes_landed == writes_issued) && !desc_any
+                       && (link_state == L_IDLE) && !link_valid;
+  assign reest_last  = (state == K_FREE_WAIT) && (kind == KIND_CONFIG) && pool_rd_valid && !pool_owner_link
+                       && (free_cursor == free_last) && old_row.open;
+  assign open_unused = 10'((pool_rd_data[58:43] + 16'd31) >> 5) - 10'(pool_rd_data[42:32]) - 10'd1;
+
+  always_comb begin
+    reserve_add = pin_reserve ? pin_need : 10'd0;
+    reserve_sub = 10'(alloc_take);
+    if (reject_return) begin
+      reserve_sub = need;
+    end
+    if (drain_go && kind == KIND_SDU) begin
+      reserve_sub = pkt_need - pieces_taken;
+    end
+    if (drain_go && kind != KIND_SDU) begin
+      reserve_add = reserve_add + pieces_taken;
+    end
+    if (reest_last) begin
+      reserve_sub = open_unused;
+    end
+  end
+
+  // The changes reach the count one cycle late. Header checks are further apart than
+  // that, and a late allocation or return only makes the count look fuller.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      desc_pending <= 1'b0;
-    end else if (beat_take && piece_end) begin
-      desc_pending <= 1'b1;
-    end else if (desc_write) begin
-      desc_pending <= 1'b0;
+      add_q    <= 10'd0;
+      sub_q    <= 10'd0;
+      reserved <= 10'd0;
+    end else begin
+      add_q    <= reserve_add;
+      sub_q    <= reserve_sub;
+      reserved <= reserved + add_q - sub_q;
+    end
+  end
+
+  // A rejected SDU header returns its blocks in the cycle after its check.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      reject_return <= 1'b0;
+    end else begin
+      reject_return <= (state == K_CHECK) && reserved_sdu && !(sdu_ok && !header_last);
+    end
+  end
+
+  // DESCRIPTOR BUFFER
+  logic       desc_push;
+  logic [1:0] desc_after;       // slots still full after this cycle's write
+  logic       desc_slot;
+
+  assign desc_push  = beat_take && piece_end;
+  assign desc_after = desc_write ? {1'b0, descq_valid[1]} : descq_valid;
+  assign desc_slot  = desc_after[0];
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      descq_valid <= 2'd0;
+    end else begin
+      descq_valid <= desc_after;
+      if (desc_push) begin
+        descq_valid[desc_slot] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (beat_take && piece_end) begin
-      desc_idx  <= piece_block;
-      desc_word <= piece_desc;
-      desc_tag  <= packet_tag;
+    if (desc_write) begin
+      descq_idx[0]  <= descq_idx[1];
+      descq_word[0] <= descq_word[1];
+      descq_tag[0]  <= descq_tag[1];
+    end
+    if (desc_push) begin
+      descq_idx[desc_slot]  <= piece_block;
+      descq_word[desc_slot] <= piece_desc;
+      descq_tag[desc_slot]  <= packet_tag;
     end
   end
 
@@ -500,41 +804,42 @@ module ingress_packer (
     end else begin
       case (state)
         K_HEADER: begin
-          if (in_tvalid && in_tready) begin
-            kind        <= in_tdata[1:0];
-            bearer      <= in_tdata[15:8];
-            count       <= in_tdata[31:16];
-            length      <= in_tdata[47:32];
-            config_word <= in_tdata[95:64];
-            header_last <= in_tlast;
+          if (hd_valid) begin
+            kind        <= hd_data[1:0];
+            bearer      <= hd_data[15:8];
+            count       <= hd_data[31:16];
+            length      <= hd_data[47:32];
+            config_word <= hd_data[95:64];
+            header_last <= hd_last;
             bad_count   <= 1'b0;
-            if (in_tdata[1:0] == 2'd3) begin
+            hit_q       <= hit;
+            hit_way_q   <= hit_way;
+            if (hd_data[1:0] == 2'd3) begin
               diag_ingress_reject <= 1'b1;
-              state               <= in_tlast ? K_HEADER : K_DISCARD;
-            end else if (in_tdata[1:0] == KIND_CONFIG) begin
-              if (hit) begin
-                cache_valid[hit_way] <= 1'b0;
-              end
-              if (in_tlast) begin
+              state               <= hd_last ? K_HEADER : K_DISCARD;
+            end else if (hd_data[1:0] == KIND_CONFIG) begin
+              if (hd_last) begin
                 state <= K_LINKER_WAIT;
               end else begin
                 diag_ingress_reject <= 1'b1;
                 state               <= K_DISCARD;
               end
-            end else if (hit) begin
-              // A recent packet of this bearer: it is enabled, and its last SDU is known.
-              enable     <= 1'b1;
-              sn18       <= cache_sn18[hit_way];
-              q_valid    <= 1'b1;
-              open       <= cache_open[hit_way];
-              tail_sn    <= cache_sn[hit_way];
-              tail_end   <= cache_end[hit_way];
-              tail_total <= cache_total[hit_way];
-              state      <= K_CHECK;
             end else begin
-              state <= K_PEEK;
+              state <= K_LOAD;
             end
           end
+        end
+
+        // A recent packet of this bearer: it is enabled, and its last SDU is known.
+        K_LOAD: begin
+          enable     <= 1'b1;
+          sn18       <= cache_sn18[hit_way_q];
+          q_valid    <= 1'b1;
+          open       <= cache_open[hit_way_q];
+          tail_sn    <= cache_sn[hit_way_q];
+          tail_end   <= cache_end[hit_way_q];
+          tail_total <= cache_total[hit_way_q];
+          state      <= hit_q ? K_CHECK : K_PEEK;
         end
 
         K_PEEK: begin
@@ -570,13 +875,14 @@ module ingress_packer (
           end
         end
 
-        K_CHECK: begin
+              K_CHECK: begin
           pieces_written <= 10'd0;
+          pieces_taken   <= 10'd0;
           have_block     <= 1'b0;
           half           <= 1'b0;
           bytes_left     <= count;
           beats_left     <= 10'((count + 16'd15) >> 4);
-          packet_tag     <= !packet_tag;
+          pkt_end        <= ((kind == KIND_SDU) ? 16'd0 : tail_end) + count;
           if (kind == KIND_SDU) begin
             sn         <= q_valid ? ((tail_sn + 18'd1) & (sn18 ? 18'h3ffff : 18'h00fff)) : tx_next;
             total      <= length;
@@ -595,7 +901,9 @@ module ingress_packer (
               diag_ingress_reject <= 1'b1;
               state               <= K_HEADER;
             end else begin
-              state <= K_DATA;
+              packet_tag <= !packet_tag;
+              pkt_need   <= need;
+              state      <= K_DATA;
             end
           end else begin
             diag_ingress_reject <= 1'b1;
@@ -604,16 +912,19 @@ module ingress_packer (
         end
 
         K_DATA: begin
-          if (in_tvalid && in_tready) begin
+          if (hd_valid && hd_ready) begin
             if (bad_count) begin
               // Late in_tlast: the pieces go back once the packet has ended
-              if (in_tlast) begin
+              if (hd_last) begin
                 state <= K_DRAIN;
               end
             end else begin
               beats_left <= beats_left - 10'd1;
               half       <= !half;
               bytes_left <= (bytes_left > 16'd16) ? bytes_left - 16'd16 : 16'd0;
+              if (alloc_take) begin
+                pieces_taken <= pieces_taken + 10'd1;
+              end
               if (piece_start && !have_block) begin
                 have_block <= 1'b1;
                 block      <= alloc_idx;
@@ -633,12 +944,12 @@ module ingress_packer (
                 end
               end
               if (beats_left == 10'd1) begin
-                if (in_tlast) begin
-                  state <= K_HANDOFF;
+                if (hd_last) begin
+                  state <= hand_now ? K_HEADER : K_HANDOFF;
                 end else begin
                   bad_count <= 1'b1;
                 end
-              end else if (in_tlast) begin
+              end else if (hd_last) begin
                 bad_count <= 1'b1;
                 state     <= K_DRAIN;
               end
@@ -647,36 +958,21 @@ module ingress_packer (
         end
 
         K_HANDOFF: begin
-          // The stored packet goes to the linker, and the bearer's entry remembers it.
           if (link_free) begin
             state <= K_HEADER;
-            if (hit) begin
-              cache_sn[hit_way]    <= sn;
-              cache_open[hit_way]  <= open_after;
-              cache_total[hit_way] <= total;
-              cache_end[hit_way]   <= first_so + count;
-            end else begin
-              cache_valid[cache_victim]  <= 1'b1;
-              cache_bearer[cache_victim] <= bearer;
-              cache_sn[cache_victim]     <= sn;
-              cache_open[cache_victim]   <= open_after;
-              cache_total[cache_victim]  <= total;
-              cache_end[cache_victim]    <= first_so + count;
-              cache_sn18[cache_victim]   <= sn18;
-              cache_victim               <= cache_victim + 4'd1;
-            end
           end
         end
 
+
         K_DISCARD: begin
-          if (in_tvalid && in_tlast) begin
+          if (hd_valid && hd_last) begin
             state <= K_HEADER;
           end
         end
 
         K_DRAIN: begin
           // Every bank write of the packet has landed before its pieces are freed.
-          if (writes_landed == writes_issued && !desc_pending && link_state == L_IDLE && !link_valid) begin
+          if (drain_go) begin
             diag_ingress_reject <= 1'b1;
             free_cursor         <= first_block;
             free_left           <= pieces_written;
@@ -685,8 +981,12 @@ module ingress_packer (
           end
         end
 
+        // A CONFIG drops the bearer's recent entry.
         K_LINKER_WAIT: begin
-          if (!link_valid && link_state == L_IDLE && !desc_pending) begin
+          if (hit_q) begin
+            cache_valid[hit_way_q] <= 1'b0;
+          end
+          if (!link_valid && link_state == L_IDLE && !desc_any) begin
             state <= K_LOCK;
           end
         end
@@ -769,6 +1069,25 @@ module ingress_packer (
           state <= K_HEADER;
         end
       endcase
+
+      // The bearer's entry remembers the stored packet.
+      if (hand_go) begin
+        if (hit_q) begin
+          cache_sn[hit_way_q]    <= sn;
+          cache_open[hit_way_q]  <= open_after;
+          cache_total[hit_way_q] <= total;
+          cache_end[hit_way_q]   <= pkt_end;
+        end else begin
+          cache_valid[cache_victim]  <= 1'b1;
+          cache_bearer[cache_victim] <= bearer;
+          cache_sn[cache_victim]     <= sn;
+          cache_open[cache_victim]   <= open_after;
+          cache_total[cache_victim]  <= total;
+          cache_end[cache_victim]    <= pkt_end;
+          cache_sn18[cache_victim]   <= sn18;
+          cache_victim               <= cache_victim + 4'd1;
+        end
+      end
     end
   end
 
@@ -778,13 +1097,13 @@ module ingress_packer (
       link_state <= L_IDLE;
       link_valid <= 1'b0;
     end else begin
-      if (state == K_HANDOFF && link_free) begin
+      if (hand_go) begin
         link_valid    <= 1'b1;
         link_bearer   <= bearer;
         link_tag      <= packet_tag;
-        link_mark     <= writes_issued;
-        link_first    <= first_block;
-        link_last     <= last_block;
+        link_mark     <= hand_mark;
+        link_first    <= hand_first;
+        link_last     <= hand_last;
         link_first_so <= first_so;
         link_open     <= open_after;
       end
@@ -856,7 +1175,7 @@ module ingress_packer (
 
         // A packet waiting at the hand-off is taken in the same cycle.
         L_UNLOCK: begin
-          if (state == K_HANDOFF) begin
+          if (hand_go) begin
             link_state <= L_LANDED;
           end else begin
             link_valid <= 1'b0;

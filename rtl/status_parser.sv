@@ -17,6 +17,7 @@ module status_parser (
   output logic [7:0]           op_bearer,
   output logic [127:0]         op_arg,
   output logic [3:0]           op_flags,
+  output logic [17:0]          op_aux,
   input  logic                 resp_valid,
   input  logic                 resp_ok,
   input  logic [127:0]         resp_row,
@@ -107,7 +108,6 @@ module status_parser (
     T_ACK0,
     T_ACK1,
     T_ACK2,
-    T_ACK_CHECK,
     T_NACK0,
     T_NACK1,
     T_NACK2,
@@ -116,6 +116,8 @@ module status_parser (
     T_SO2,
     T_SO3,
     T_RANGE,
+    T_ACK_CHECK,
+    T_ACK_DECIDE,
     T_POST_START,
     T_WINDOW,
     T_WALK_START,
@@ -155,10 +157,11 @@ module status_parser (
   state_t state;
 
   // CLOCK GATE
-  logic gclk;
-  logic clock_en;
+  logic       gclk;
+  logic       clock_en;
+  logic [5:0] rel_ok;        // released pieces not yet freed
 
-  assign clock_en = (state != T_HEADER) | fifo_valid | fifo_flush | !rst_n;
+  assign clock_en = (state != T_HEADER) | (rel_ok != 6'd0) | free_valid | fifo_valid | fifo_flush | !rst_n;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -203,6 +206,8 @@ module status_parser (
   // POSTING
   logic [17:0]  post_sn;
   logic [8:0]   post_left;
+  logic [17:0]  post_dist_q;    // distance of post_sn, set with it
+  logic         post_first;     // first SN of the NACK range: SOstart applies
   logic         post_full;      // every byte of the SDU has been sent
   logic [8:0]   cursor;
   logic         cursor_valid;
@@ -227,12 +232,22 @@ module status_parser (
   logic         purge_stale;
 
   // RELEASE
-  logic [17:0]  new_ack;
-  logic [8:0]   rel_next;
-  logic [8:0]   rel_head;
-  logic         rel_stop;
-  logic         rel_all;
-  logic         rel_any;
+  // Pieces are released in batches: the walk collects them, the state operation checks the
+  // head it reads against the first of them and moves it, and only then are they freed, one
+  // per cycle while the walk collects the next batch.
+  localparam int BATCH = 16;
+
+  logic [17:0]      new_ack;
+  logic [8:0]       rel_next;      // successor of the last piece collected
+  logic [8:0]       rel_last;
+  logic [31:0][8:0] rel_list;
+  logic [4:0]       rel_base;      // first piece of the batch
+  logic [4:0]       rel_count;
+  logic [4:0]       rel_rd;        // next piece to free
+  logic             rel_room;
+  logic             rel_stop;
+  logic             rel_pause;     // batch full, the walk goes on after its operation
+  logic             rel_all;
   logic         rel_granted;
   logic [1:0]   rel_inflight;
   logic         rel_arrival;
@@ -250,10 +265,7 @@ module status_parser (
   assign byte_data  = word_q[8 * byte_pos +: 8];
   assign byte_ready = word_valid && bytes_read < pdu_bytes;
   assign bytes_gone = !word_valid && (bytes_read >= pdu_bytes || words_read == words_total);
-  assign byte_state = (state == T_ACK0) || (state == T_ACK1) || (state == T_ACK2)
-                      || (state == T_NACK0) || (state == T_NACK1) || (state == T_NACK2)
-                      || (state == T_SO0) || (state == T_SO1) || (state == T_SO2) || (state == T_SO3)
-                      || (state == T_RANGE);
+  assign byte_state = (state >= T_ACK0) && (state <= T_RANGE);
   assign byte_take  = byte_state && byte_ready;
   assign posting    = (state >= T_POST_START) && (state <= T_NEXT_NACK);
   assign draining   = !byte_state && state != T_HEADER && state != T_LOCK && state != T_PEEK
@@ -285,21 +297,30 @@ module status_parser (
   logic        rel_below;
 
   assign ack_dist       = distance(ack_sn, row.tx_next_ack, sn_mask);
-  assign post_dist      = distance(post_sn, row.tx_next_ack, sn_mask);
+  assign post_dist      = post_dist_q;
   assign cursor_dist    = distance(cursor_desc[17:0], row.tx_next_ack, sn_mask);
   assign piece_first    = {cursor_desc[42:32], 5'd0};
   assign piece_last     = {cursor_desc[42:32], cursor_desc[31:27]};
   assign piece_sdu_last = (piece_last + 16'd1 == cursor_desc[58:43]);
   assign sent_end       = post_full ? cursor_desc[58:43] : row.new_so;
-  assign want_end       = (!e2 || so_end == 16'hffff) ? cursor_desc[58:43] - 16'd1 : so_end;
+  assign want_end       = (!e2 || post_left != 9'd1 || so_end == 16'hffff) ? cursor_desc[58:43] - 16'd1 : so_end;
   assign rel_age        = distance(new_ack, pool_rd_data[17:0], sn_mask);
   assign rel_below      = (rel_age != 18'd0) && !(sn18 ? rel_age[17] : rel_age[11]);
   assign purge_age      = distance(new_ack, rx_resp_data[17:0], sn_mask);
   assign purge_stale    = (purge_age != 18'd0) && !(sn18 ? purge_age[17] : purge_age[11]);
 
   logic [15:0] start_so;
+  logic [17:0] ack_pick;
+  logic        ack_cap;          // ACK_SN lies past a partly sent TX_NEXT
+  logic        ack_stale;
+  logic        first_cap;
+  logic [17:0] ack_capped;
 
-  assign start_so = e2 ? so_start : 16'd0;
+  // New TX_NEXT_ACK: the first NACK in the window, else ACK_SN, but never past a partly sent TX_NEXT
+  assign ack_pick   = first_valid ? first_sn : ack_sn;
+  assign ack_capped = (row.partial && (first_valid ? first_cap : ack_cap)) ? row.tx_next : ack_pick;
+
+  assign start_so = (e2 && post_first) ? so_start : 16'd0;
 
   // BEARER STATE PORT
   row_t op_row;
@@ -310,6 +331,7 @@ module status_parser (
     op_code   = OP_PEEK;
     op_bearer = bearer;
     op_flags  = 4'd0;
+    op_aux    = {9'd0, rel_list[rel_base]};
     case (state)
       T_PEEK: begin
         op_valid = 1'b1;
@@ -337,9 +359,10 @@ module status_parser (
       T_REL_OP: begin
         op_valid    = 1'b1;
         op_code     = OP_RELEASE;
-        op_row.head = rel_all ? rel_next : rel_head;
-        op_row.tail = row.tail;
-        op_flags[3] = rel_all;
+        op_row.head     = rel_next;
+        op_row.tail     = row.tail;
+        op_row.next_new = rel_last;
+        op_flags[3]     = rel_all;
       end
       default: begin
       end
@@ -351,8 +374,10 @@ module status_parser (
   // POOL PORT
   // Releases follow the queue one piece per cycle through the pool's next pointer; reads
   // issued past the last released piece are dropped when they return.
-  assign rel_arrival  = (state == T_REL_RUN) && pool_rd_valid && !rel_stop;
-  assign rel_stop_now = rel_stop || (rel_arrival && (!rel_below || pool_rd_idx == row.tail));
+  assign rel_arrival  = (state == T_REL_RUN) && pool_rd_valid && !rel_stop && !rel_pause;
+  // Reads past the last released piece are not held back; they are dropped when they return.
+  assign rel_stop_now = rel_stop || rel_pause || !rel_room;
+  assign rel_room     = (rel_ok + 6'(rel_count) + 6'(rel_inflight)) < 6'd29;
 
   always_comb begin
     pool_req    = 1'b0;
@@ -371,8 +396,22 @@ module status_parser (
     end
   end
 
-  assign free_valid     = rel_arrival && rel_below;
-  assign free_idx       = pool_rd_idx;
+  // Frees leave through registers
+  logic rel_free;
+
+  assign rel_free = (rel_ok != 6'd0);
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= rel_free;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    free_idx <= rel_list[rel_rd];
+  end
   assign nack_query_idx = cursor;
   assign nack_set_valid = (state == T_SET);
   assign nack_set_idx   = cursor;
@@ -435,6 +474,23 @@ module status_parser (
   end
 
   assign rx_alloc_take = (state == T_ALLOC) && !rx_list_full && rx_alloc_valid;
+
+  // Frees of released pieces
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rel_rd   <= 5'd0;
+      rel_ok   <= 6'd0;
+      rel_base <= 5'd0;
+    end else begin
+      rel_rd <= rel_rd + 5'(rel_free);
+      if (state == T_REL_OP_WAIT && resp_valid && resp_ok && resp_row[46:38] == rel_list[rel_base]) begin
+        rel_base <= rel_base + rel_count;
+      end
+      rel_ok <= rel_ok - 6'(rel_free)
+                + ((state == T_REL_OP_WAIT && resp_valid && resp_ok && resp_row[46:38] == rel_list[rel_base])
+                   ? 6'(rel_count) : 6'd0);
+    end
+  end
 
   // LOCK
   assign status_bearer = bearer;
@@ -517,7 +573,6 @@ module status_parser (
         end
 
         T_PREP: begin
-          sent_limit <= distance(row.partial ? row.tx_next + 18'd1 : row.tx_next, row.tx_next_ack, sn_mask);
           next_dist  <= distance(row.tx_next, row.tx_next_ack, sn_mask);
           if (!enable) begin
             diag_status_malformed <= !cut_short;
@@ -527,7 +582,9 @@ module status_parser (
           end
         end
 
+        // The window's end follows TX_NEXT; it is first needed three bytes on.
         T_ACK0: begin
+          sent_limit <= (next_dist + 18'(row.partial)) & sn_mask;
           if (byte_take) begin
             if (byte_data[7:4] != 4'd0) begin
               diag_status_malformed <= 1'b1;
@@ -569,14 +626,17 @@ module status_parser (
         end
 
         T_ACK_CHECK: begin
-          if (ack_dist > sent_limit) begin
+          ack_cap    <= ack_dist > next_dist;
+          ack_stale  <= ack_dist > sent_limit;
+          state      <= T_ACK_DECIDE;
+        end
+
+        T_ACK_DECIDE: begin
+          if (ack_stale) begin
             diag_status_stale <= 1'b1;
             state             <= T_DONE;
-          end else if (e1) begin
-            state <= T_NACK0;
           end else begin
-            new_ack <= ack_sn;
-            state   <= T_TXACK;
+            state <= e1 ? T_NACK0 : T_NEXT_NACK;
           end
         end
 
@@ -664,18 +724,16 @@ module status_parser (
         end
 
         T_POST_START: begin
-          post_sn   <= nack_sn;
-          post_left <= e3 ? {1'b0, nack_range} : 9'd1;
+          post_sn     <= nack_sn;
+          post_dist_q <= distance(nack_sn, row.tx_next_ack, sn_mask);
+          post_first  <= 1'b1;
+          post_left  <= e3 ? {1'b0, nack_range} : 9'd1;
           state     <= (e3 && nack_range == 8'd0) ? T_NEXT_NACK : T_WINDOW;
         end
 
         T_WINDOW: begin
           post_full <= post_dist < next_dist;
           if (post_dist < sent_limit) begin
-            if (!first_valid) begin
-              first_valid <= 1'b1;
-              first_sn    <= post_sn;
-            end
             state <= T_WALK_START;
           end else begin
             state <= T_POST_NEXT;
@@ -683,6 +741,11 @@ module status_parser (
         end
 
         T_WALK_START: begin
+          if (!first_valid) begin
+            first_valid <= 1'b1;
+            first_sn    <= post_sn;
+            first_cap   <= post_dist > next_dist;
+          end
           if (!row.q_valid) begin
             state <= T_POST_NEXT;
           end else if (cursor_valid && cursor_dist <= post_dist && piece_first <= start_so) begin
@@ -762,6 +825,7 @@ module status_parser (
           pend_entry[26:18] <= cursor;
           pend_entry[31:27] <= start_so[4:0];
           pend_entry[47:32] <= clip_end;
+          pend_entry[56]    <= (start_so != 16'd0);
           if (!chain_valid) begin
             chain_valid <= 1'b1;
             chain_head  <= new_idx;
@@ -770,14 +834,16 @@ module status_parser (
         end
 
         T_POST_NEXT: begin
-          post_sn   <= (post_sn + 18'd1) & sn_mask;
-          post_left <= post_left - 9'd1;
+          post_sn     <= (post_sn + 18'd1) & sn_mask;
+          post_dist_q <= (post_dist_q + 18'd1) & sn_mask;
+          post_first  <= 1'b0;
+          post_left  <= post_left - 9'd1;
           state     <= (post_left > 9'd1) ? T_WINDOW : T_NEXT_NACK;
         end
 
         // Without new entries the commit goes straight to TX_NEXT_ACK.
         T_NEXT_NACK: begin
-          new_ack <= first_valid ? first_sn : ack_sn;
+          new_ack <= ack_capped;
           if (e1) begin
             state <= T_NACK0;
           end else begin
@@ -821,9 +887,10 @@ module status_parser (
 
         T_TXACK: begin
           rel_next     <= row.head;
+          rel_count    <= 5'd0;
           rel_stop     <= 1'b0;
+          rel_pause    <= 1'b0;
           rel_all      <= 1'b0;
-          rel_any      <= 1'b0;
           rel_granted  <= 1'b0;
           rel_inflight <= 2'd0;
           if (op_ready) begin
@@ -914,19 +981,22 @@ module status_parser (
           rel_inflight <= rel_inflight + 2'(pool_req && pool_gnt) - 2'(pool_rd_valid);
           if (rel_arrival) begin
             if (rel_below) begin
-              rel_any  <= 1'b1;
-              rel_next <= pool_rd_data[26:18];
+              rel_list[rel_base + rel_count] <= pool_rd_idx;
+              rel_count                <= rel_count + 5'd1;
+              rel_last                 <= pool_rd_idx;
+              rel_next                 <= pool_rd_data[26:18];
               if (pool_rd_idx == row.tail) begin
                 rel_stop <= 1'b1;
                 rel_all  <= 1'b1;
+              end else if (rel_count == 5'(BATCH - 1)) begin
+                rel_pause <= 1'b1;
               end
             end else begin
               rel_stop <= 1'b1;
-              rel_head <= pool_rd_idx;
             end
           end
-          if (rel_stop && rel_inflight == 2'd0) begin
-            state <= rel_any ? T_REL_OP : T_DONE;
+          if ((rel_stop || rel_pause) && rel_inflight == 2'd0) begin
+            state <= (rel_count != 5'd0) ? T_REL_OP : T_DONE;
           end
         end
 
@@ -936,9 +1006,20 @@ module status_parser (
           end
         end
 
+        // The pieces are freed only when the operation found the batch's first piece at the head.
         T_REL_OP_WAIT: begin
           if (resp_valid) begin
-            state <= resp_ok ? T_DONE : T_REL_OP;
+            if (!resp_ok) begin
+              state <= T_REL_OP;
+            end else if (resp_row[46:38] != rel_list[rel_base]) begin
+              rel_count <= 5'd0;
+              state     <= T_DONE;
+            end else begin
+              rel_count   <= 5'd0;
+              rel_pause   <= 1'b0;
+              rel_granted <= 1'b0;
+              state       <= rel_stop ? T_DONE : T_REL_RUN;
+            end
           end
         end
 
