@@ -82,7 +82,8 @@
    "+test=grants",
    "+test=resets",
    "+test=mbist",
-   "+test=config"
+   "+test=config",
+   "+test=wrap"
   ]
  },
  "spec": "doc/interface.rst",
