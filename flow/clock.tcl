@@ -148,8 +148,10 @@ detailed_placement
 foreach inst $trunk { $inst setPlacementStatus FIRM }
 
 # TRUNK ROUTING RULE
-# Double width and spacing on M6 and M7, the layers that the trunk is held to.
-create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 *2 M8:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
+# Double spacing on M6 and M7, the layers that the trunk is held to. The trunk keeps the layers' own
+# width, because their width tables skip double width (0.064 um) and the router would draw such a wire
+# at the least width without the rule's spacing.
+create_ndr -name clock_trunk -width {M1:Pad *1} -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers M6-M7 [$net getName]
@@ -178,19 +180,27 @@ foreach net [clock_nets $tap_net 0] {
     set arrival [middle [clock_latency [$driver getName]/Y clk rise ss]]
     lappend feeds [list $net {*}[$driver getLocation] $arrival]
 }
+
+proc nearest_feed {feeds x y target radius} {
+    set best {}
+    foreach feed $feeds {
+        lassign $feed net feed_x feed_y arrival
+        if {abs($feed_x - $x) + abs($feed_y - $y) > $radius * $::dbu} continue
+        set miss [expr {abs($arrival - $target)}]
+        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss $arrival] }
+    }
+    return $best
+}
+
 set macro_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffers {}
 foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    foreach feed $feeds {
-        lassign $feed net feed_x feed_y arrival
-        if {abs($feed_x - $x) + abs($feed_y - $y) > 40 * $dbu} continue
-        set miss [expr {abs($arrival + $buffer_delay - $mean)}]
-        if {$best eq "" || $miss < [lindex $best 1]} { set best [list $net $miss] }
-    }
-    if {$best eq ""} { error "clock: no tree net within 40 um of [[$iterm getInst] getName]" }
+    set best [nearest_feed $feeds $x $y [expr {$mean - $buffer_delay}] 40]
+    if {$best eq ""} { set best [nearest_feed $feeds $x $y [expr {$mean - $buffer_delay}] 100] }
+    if {$best eq ""} { error "clock: no tree net within 100 um of [[$iterm getInst] getName]" }
     set name clock_macro_$index
     set inst [odb::dbInst_create $block $macro_master $name]
     $inst setLocation [expr {[$box xMin] - 2 * $dbu}] $y
@@ -199,11 +209,44 @@ foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
     set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $net
     $iterm connect $net
+    dict set macro_buffers $name [list $iterm [lindex $best 2]]
     puts [format "CLOCK %s/%s on %s, fed from %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         $name [[lindex $best 0] getName]]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# MACRO FEEDS BY ARRIVAL
+# In the far corners every net within 40 um can be a late leaf. A macro more than 20 ps from the mean
+# is fed again from a net up to 100 um away, aimed by the delay that its own buffer and feed wire were
+# seen to add.
+set macro_limit 20.0
+for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    dict for {name entry} $macro_buffers {
+        lassign $entry iterm feed_arrival
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set offset [expr {[middle [clock_latency $pin clk rise ss]] - $mean}]
+        if {abs($offset) <= $macro_limit} continue
+        set inst [$block findInst $name]
+        set best [nearest_feed $feeds {*}[$inst getLocation] [expr {$feed_arrival - $offset}] 100]
+        set input [$inst findITerm A]
+        if {$best eq "" || [lindex $best 0] eq [$input getNet]} continue
+        $input disconnect
+        $input connect [lindex $best 0]
+        dict set macro_buffers $name [list $iterm [lindex $best 2]]
+        incr moved
+        puts [format "CLOCK round %d: %s at %+.1f ps from the mean, now fed from %s" $round $pin $offset \
+            [[lindex $best 0] getName]]
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+dict for {name entry} $macro_buffers {
+    set iterm [lindex $entry 0]
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "CLOCK %s at %+.1f ps from the mean" $pin [expr {[middle [clock_latency $pin clk rise ss]] - $mean}]]
+}
 
 # PORT REGISTER LEAVES
 # Registers on port paths must sit within 25 ps of their clock's mean arrival at SS and FF; the trim

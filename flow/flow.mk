@@ -9,7 +9,7 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place clock global-route route clock-report clock-report-fails flow-ci flow-checks flow-checks-fail flow-pictures check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place clock global-route route clock-report clock-report-fails flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
@@ -157,3 +157,7 @@ check-floorplan-fails:
 flow-pictures: $(FLOW_DIR)/6_placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PLACED=doc/img/placed.png PICTURE_DENSITY=doc/img/density.png \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/pictures.log 2>&1
+
+route-picture: $(FLOW_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_ROUTED=doc/img/routed.png \
+	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1

@@ -24,20 +24,24 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL LAYOUTS
-# Each cell that the DEF places takes its layout from the kit's GDS; the DEF's own shapes stay.
+# Each cell that the DEF places takes its layout from the kit's GDS; the DEF's own shapes stay, and so
+# do its vias, which the reader makes into cells named VIA_*. A cell without layout is left empty
+# rather than holding its LEF abstract, whose obstructions would cover its pins.
 library = pya.Layout()
 for path in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     library.read(path)
 placed = {layout.cell(index).name for index in top.each_child_cell()}
 missing = []
 for name in sorted(placed):
+    if name.startswith("VIA_"):
+        continue
     cell = layout.cell(name)
     source = library.cell(name)
+    cell.clear()
     if source is None:
         if not re.fullmatch(empty, name):
             missing.append(name)
         continue
-    cell.clear()
     cell.copy_tree(source)
 if missing:
     print("gds_merge: no layout for " + " ".join(missing))

@@ -1,10 +1,25 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,util_pct,note
-place-1,2026-12-20,973af34,synthesis,,,,,,,,,scan swap stopped: an RTL clock gate of the FIFO clock switch has its test enable on test_mode
-place-2,2026-12-20,973af34,placed,-43.6,-88.1,24.0,,,,,55,ul_clk and tck met; rst_n to st_tready through a 353 ps reset port delay missed the clk bound
-place-3,2026-12-20,973af34,placed,-11.9,-11.9,22.2,,,,,55,reset port delay only in shift; one miss on a scan input behind a lockup latch clocked by tck
-place-4,2026-12-20,973af34,placed,17.7,0.0,24.4,,,6816,43797,55,TAP flops kept off the chains; 16 chains of 549-550 with 3 lockup latches
-flow-ci-1,2026-12-20,973af34,placed,17.7,0.0,24.4,,,6816,43797,55,whole flow-ci in 11 min 32 s on 8 threads: checks and equivalence passed; early sign-off PARTIAL with lock placement exceptions constrained sdc passed; floorplan check failed on a scan_en leaf of 81 pins against a limit of 64 that was then set to 128
+place-1,2026-12-20,973af34 with an unfinished core,synthesis,,,,,,,,,scan swap stopped: an RTL clock gate of the FIFO clock switch has its test enable on test_mode
+place-2,2026-12-20,973af34 with an unfinished core,placed,-43.6,-88.1,24.0,,,,,55,ul_clk and tck met; rst_n to st_tready through a 353 ps reset port delay missed the clk bound
+place-3,2026-12-20,973af34 with an unfinished core,placed,-11.9,-11.9,22.2,,,,,55,reset port delay only in shift; one miss on a scan input behind a lockup latch clocked by tck
+place-4,2026-12-20,973af34 with an unfinished core,placed,17.7,0.0,24.4,,,6816,43797,55,TAP flops kept off the chains; 16 chains of 549-550 with 3 lockup latches
+flow-ci-1,2026-12-20,973af34 with an unfinished core,placed,17.7,0.0,24.4,,,6816,43797,55,whole flow-ci in 11 min 32 s on 8 threads: checks and equivalence passed; early sign-off PARTIAL with lock placement exceptions constrained sdc passed; floorplan check failed on a scan_en leaf of 81 pins against a limit of 64 that was then set to 128
 clock-1,2026-12-20,ff8ddb7,clock,,,,,,,,,trunk of 5 BUFx16f to a tap in the centre channel and the tree built on the tap net and every gated net (-clk_nets): gated branches unbalanced and 269 to 545 ps at SS (skew 277 ps); dropped
 clock-2,2026-12-20,ff8ddb7,clock,,,,,,,,,trunk held by dont_touch and the tree built from the clock with gated branches balanced: registers 50 ps apart at SS; macros hung on leaf nets came 20 to 40 ps late and insertion read 383 ps
 clock-3,2026-12-20,ff8ddb7,clock,9.3,0.0,5.3,,,,,,4 trunk stages; macros on their own buffers fed by arrival; SS insertion 367.5 ps (late with derate) against 350 and skew 53.1 ps; FF 225.4 and 33.4 ps; port registers within 13.6 ps of the mean
 groute-3,2026-12-20,ff8ddb7,global route,,,,13,,,,,13 gcell edges over the adjusted capacity (0 short of tracks) near the bank row's east pair; stage stopped and detailed routing not started
+clock-4,2026-12-20,e7d843e,clock,7.0,0.0,5.0,,,,,,macros more than 20 ps from the registers' mean fed again from a tree net up to 100 um away: state RAM from +43.8 to +10.1 ps; SS insertion 341.7 ps and skew 29.5 ps; FF 209.2 and 17.7 ps; clock report passed
+groute-4,2026-12-20,e7d843e,global route,,,,2,,,,,reserve 0.25 on M2-M3 and 0.15 on M4-M7: the gap above the east bank pair routed; 2 edges over on M6 over the desc1 corner beside its pin edge; stage stopped
+groute-5,2026-12-20,e7d843e,global route,,,,2,,,,,trial from the floorplan with 60% partial blockages over the gaps above the banks in global placement: same 2 edges at the desc1 corner and path-delay setup -1.8 ps after the tree; dropped
+groute-6,2026-12-20,e7d843e,global route,15.3,0.0,7.5,0,,,,,M6 reserve 0.10: no edge over capacity; the stage had stopped on the stale report of groute-4 until it removed the old report before routing
+route-1,2026-12-20,e7d843e,detailed route,,,,0,0,,,,router clean after 6 passes in 12 s; stopped on the trunk's double-width rule drawn at least width without its spacing (DRT-9973) and on the unheld metal density rules (DRT-9890)
+groute-7,2026-12-20,e7d843e,global route,20.9,0.0,7.5,0,,,,,on clock-5 (trunk rule at the layers' width with double spacing; clock figures as clock-4): no edge over capacity
+route-2,2026-12-20,e7d843e,detailed route,,,,0,0,,,,stopped on ANT-9700 (the kit's LEF has no antenna rules); let pass
+route-3,2026-12-20,e7d843e,detailed route,,,,0,0,,,,fill stopped with no LVT filler (DPL-0050); LVT fillers listed
+route-4,2026-12-20,e7d843e,detailed route,,,,0,0,,,,final DEF and database written; timing read no parasitics (STA-9772) until extraction used -for_timing
+route-5,2026-12-20,e7d843e,routed,28.1,0.0,-0.2,0,0,7124,46902,55.6,routed and filled (444994 fillers); GDS merge mended for the DEF's via cells; sign-off slack failed in shift capture and mbist and 6 pins over the slew limit; placement macros grid routing drc lvs passed; power and ir stopped on the bench's scan_out check
+place-5,2026-12-20,700fea9,placed,49.2,0.0,-3.9,,,9755,61723,55.2,three builders and the second core pass: 58358 cells from synthesis; core 238.9 x 149.0 um; 16 chains of 783-784 with 3 lockup latches; hold on ideal clocks before the tree; 8.5% LVT and no SLVT
+flow-ci-2,2026-12-20,700fea9,placed,49.2,0.0,-3.9,,,9755,61723,55.2,whole flow-ci in 14 min 46 s on 6 threads: checks and equivalence passed; early sign-off PARTIAL with lock placement exceptions constrained sdc passed; floorplan check 563 passed and the bad case caught
+groute-8,2026-12-20,e7d843e,global route,19.1,0.0,8.3,0,,,,,slew and load repaired with case analysis lifted (12 buffers in 5 nets) ahead of timing repair; clock report on global routes: SS insertion 346.6 ps and skew 34.3 ps
+route-6,2026-12-20,e7d843e,routed,24.1,0.0,5.6,0,0,7139,47126,55.6,router clean after 7 passes in 20 s; 444507 fillers; GDS merged; slack from the flow's own extraction
+signoff-6,2026-12-20,e7d843e,sign-off,-43.9,,-132.8,,0,7139,47126,55.6,whole run on route-6 in 59 min: func met at SS TT and FF (setup +38.0 and hold +7.6 ps); status FIFO misses in shift hold (-132.8) mbist hold (-66.7) and capture setup from rst_n (-43.9); no port buffers; power and ir stopped on the bench's scan_out check; drc lvs routing clocks and sdc passed
