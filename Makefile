@@ -1,3 +1,7 @@
+# INSTALLED FLOW
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # TOOLS, FLOW AND MODELS
 include tools/tools.mk
 include flow/flow.mk

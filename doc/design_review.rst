@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and the protocol models added the cases marked M.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +61,12 @@ The plan was reviewed against the requirements before design work began, by revi
      - A tree with west port registers 40 ps early and east ones 40 ps late meets the 80 ps skew budget and fails 363 port paths.
      - medium
      - Port registers are held within 25 ps of the mean arrival, and their leaves are trimmed after the tree.
-     - the clock tree run's port-register report (not yet run)
+     - the clock report of runs clock-3 and clock-4 (runs/clock-tree-trial.rst, on an earlier netlist): port registers within 13.6 ps at SS and 9.7 ps at FF
    * - R11
      - Four banks in a 73 um third left 3 um channels, B0 and B1 over 70 um from the builders, and the trunk's end inside a bank.
      - medium
      - Two back-to-back bank pairs with the builders in a 45 um centre channel, and the trunk ending there off every macro.
-     - the first placement's picture and density map (doc/img)
+     - the placement pictures (doc/img, run place-5) and global routing without overflow (run groute-6, runs/route-trial.rst)
    * - R12
      - The plan said the kit ships no Liberty for the 64x64 register file.
      - low
@@ -77,3 +77,33 @@ The plan was reviewed against the requirements before design work began, by revi
      - high
      - NACK ranges are cut to the bytes that have been sent; ACK_SN may reach the highest sent SN plus one, so a partly sent SDU is never released.
      - ``test=retx``
+   * - M1
+     - NACK_SN 0 with a range of 2 and SO 0 to 15: read as SO 0 to 15 of both SNs, bytes 16 on of SN 0 are never resent.
+     - high
+     - SOstart applies to the range's first SN and SOend to its last; SNs between are whole (TS 38.322).
+     - ``test=retx`` (NACK ranges of 2 and 3 SNs), ``test=wrap``
+   * - M2
+     - An ACK_SN one past a partly sent SDU releases it while next-new still names one of its pieces.
+     - high
+     - TX_NEXT_ACK never passes TX_NEXT while that SDU is partly sent; the lowest NACKed SN is taken.
+     - ``test=retx`` (ACK_SN past a partly sent SDU, with the pool full)
+   * - M3
+     - A retransmission cut at a piece end moves its remainder to the next piece, and the old piece's NACK mark stays set with no entry behind it: every later NACK of it is dropped as a duplicate.
+     - high
+     - The mark moves with the entry's remainder.
+     - ``test=retx`` (a cut retransmission lost and NACKed again)
+   * - M4
+     - A grant reads an empty row, the packer appends to the empty queue, and the grant's last write puts back the old next-new pointer.
+     - high
+     - The scheduler's last write carries next-new and its SO only when it sent new data.
+     - ``test=retx`` (SDUs stored from 12 cycles before to 12 after the grant)
+   * - M5
+     - A grant stops at the end of the tail piece while a new piece is appended; the old tail is acknowledged and released, and next-new names a freed block.
+     - high
+     - Releasing the piece that next-new names moves next-new to its successor.
+     - ``test=retx`` (an SDU appended 8 cycles either side of the grant's end, then its block reused)
+   * - M6
+     - Open SDUs of several bearers fill the pool; each REFILL needs a block, none is released, and ``in_tready`` stays low for ever.
+     - high
+     - An SDU reserves blocks for its whole length at its header, and waits there until they are free.
+     - ``test=ingress`` (two open SDUs filled through their reservations with every other block used)

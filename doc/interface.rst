@@ -100,7 +100,7 @@ Ports
      - in, out
      - 16
      - clk
-     - scan chain inputs and outputs; the RTL drives ``scan_out`` low, and chains are stitched in the layout
+     - scan chain inputs and outputs; chains are stitched in the layout, so ``scan_out`` carries the last flip-flop of each chain and is undefined outside scan shift (the RTL drives it low)
 
 In functional operation ``scan_en`` and ``test_mode`` are low.
 

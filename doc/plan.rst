@@ -65,7 +65,7 @@ Units
      - tck
      - IEEE 1149.1 controller, IR, BYPASS, IDCODE, MBIST and diagnostic registers
 
-The builder count is the top's parameter ``BUILDERS``. It is 2 as planned, so that two builders producing a beat every other cycle sustain one output beat per cycle. The count at the first synthesis is recorded in runs/.
+The builder count is the top's parameter ``BUILDERS``. Two builders, each producing a beat every other cycle, already sustain one output beat per cycle. The count was set once, at the first synthesis of the complete RTL, to the value whose cell count lay nearest 50,000: 42,036, 46,051 and 48,606 cells for one, two and three builders, so ``BUILDERS`` is 3 (runs/sizing.rst). Each builder then has three cycles per beat.
 
 Memories
 --------
@@ -142,17 +142,71 @@ A piece is its SDU's last when its SO plus its length equals the total, so neith
      - last byte of the range (inclusive, already cut to sent bytes)
    * - [55:48]
      - next entry of the bearer's queue
-   * - [63:56]
+   * - [56]
+     - the range starts past SO 0, so its first PDU carries the SO field
+   * - [63:57]
      - 0
 
-The state word holds TX_NEXT and TX_NEXT_ACK (18 bits each), a flag that the SDU at TX_NEXT is partly sent, the piece queue's valid flag, head, next-new and tail pointers (9 bits each), the SO of the next new byte (16), the open-SDU flag, the retransmission queue's valid flag, head and tail (8 bits each), and the saturating counters PDU_WITHOUT_POLL (8) and BYTE_WITHOUT_POLL (20). That is 127 bits with 18-bit SNs. The next SN to assign is the tail descriptor's SN plus one, which the packer reads anyway when it links a new piece, so it needs no field.
+.. list-table:: State word, 128 bits
+   :header-rows: 1
 
-Per-bearer "retransmission pending" and "new data pending" bits (512 flip-flops) let the scheduler skip empty bearers without reading their state. A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting.
+   * - bits
+     - field
+     - owner
+   * - [17:0]
+     - TX_NEXT, SN of the first SDU with an unsent byte
+     - scheduler
+   * - [35:18]
+     - TX_NEXT_ACK
+     - parser
+   * - [36]
+     - the SDU at TX_NEXT is partly sent
+     - scheduler
+   * - [37]
+     - the piece queue is not empty
+     - packer sets, parser clears
+   * - [46:38]
+     - head, the oldest piece not released
+     - parser
+   * - [55:47]
+     - tail, the newest piece
+     - packer
+   * - [64:56]
+     - next-new, the piece of the next unsent byte
+     - scheduler
+   * - [80:65]
+     - SO of the next unsent byte
+     - scheduler
+   * - [81]
+     - the tail SDU is open (awaits a REFILL)
+     - packer
+   * - [82]
+     - the retransmission queue is not empty
+     - parser sets, scheduler clears
+   * - [90:83]
+     - retransmission queue head
+     - scheduler
+   * - [98:91]
+     - retransmission queue tail
+     - parser
+   * - [106:99]
+     - PDU_WITHOUT_POLL
+     - scheduler
+   * - [126:107]
+     - BYTE_WITHOUT_POLL
+     - scheduler
+   * - [127]
+     - 0
+     -
+
+The next SN to assign is the tail descriptor's SN plus one, which the packer knows when it links a new piece, so it needs no field. A re-establishment or the reset sweep clears the whole row.
+
+Per-bearer "retransmission pending" and "new data pending" bits, a combined "anything pending" bit and a two-bit code of the smallest header that the bearer's next PDU can have (SN length and SO field) live in flip-flops, so the scheduler skips an empty bearer, or one whose next PDU cannot fit the remaining budget, without reading its state. A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting.
 
 Atomic updates
 ~~~~~~~~~~~~~~
 
-Every change to a state row is one operation of the read-modify-write pipeline in ``bearer_state``. Each field has one owner: the packer owns the tail and open flag, the scheduler TX_NEXT, the next-new pointer and SO, the poll counters and the retransmission head, and the parser TX_NEXT_ACK, the queue head and the retransmission tail. An operation changes only its owner's fields, and operations on one row are serialized with forwarding. The scheduler's read therefore never waits for another unit's update in flight, and no update is lost.
+Every change to a state row is one operation of the read-modify-write pipeline in ``bearer_state``: read the row, apply the operation, write it back. Operations on one row are serialized, and each sees the writes before it through forwarding. An operation changes only its owner's fields (see the table above), so the scheduler's read never waits for another unit's update in flight, and no update is lost. The operations are APPEND (packer), SCHED (the scheduler's last write for a bearer in a grant), TXACK, POST, RELEASE and DROP (parser), CONFIG (packer, with re-establishment) and PEEK (a read without a change). The retransmission list has its own atomic READ, WRITE, LINK and UPDATE operations on its entries, so a partly sent entry and a parser link on the same entry cannot clobber each other.
 
 The scheduler holds a bearer from its state read to its last operation on it. The parser posts and releases nothing for a held bearer, and a re-establishment waits too. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
 
@@ -179,21 +233,24 @@ The path from a grant to its first output beat is, in cycles:
    * - descriptor read and register
      - 2
      - 2
-   * - segment cut
+   * - segment cut into the plan register
+     - 1
+     - 1
+   * - plan taken by a builder
      - 1
      - 1
    * - bank read into the crossbar register
      - 1
      - 1
-   * - rotate and header merge
+   * - rotate and header merge into the beat register
      - 1
      - 1
    * - output register
      - 1
      - 1
    * - total
-     - 9
-     - 11
+     - 10
+     - 12
 
 The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. It rises only when the scheduler is idle and every plan of the previous grant has been handed to the builders, so every grant it accepts meets the bound.
 
@@ -202,12 +259,14 @@ The scheduler follows a queue one piece per cycle. The pool's next pointer goes 
 Builders and banks
 ~~~~~~~~~~~~~~~~~~
 
-Builder ``i`` takes output beats ``i``, ``i+N``, ``i+2N`` and so on. The two stored beats of a plan always lie in different banks, and the two builders read in alternate cycles, so builder reads never collide. A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. Writes use the banks that no read uses in that cycle, and a write that has waited 4 cycles takes its bank ahead of a read, stalling that builder for one cycle.
+Builder ``i`` takes output beats ``i``, ``i+N``, ``i+2N`` and so on, from plans that the output stage hands out round-robin, one a cycle. A builder reads the banks only in the cycle after it takes a plan, so two builders never read in the same cycle, and the two stored beats of one plan always lie in different banks (their half bits differ). Reads therefore never collide. A stored beat that the previous plan also named is taken from that builder's crossbar register instead of the bank, which removes about 40% of the bank reads of a stream.
+
+A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. The payload store keeps the packer's writes in order in a two-entry buffer and lands the oldest one in any cycle in which no read uses its bank. A write that has waited 3 cycles holds the next plan back for one cycle, so it lands by its fourth cycle and no builder ever stalls mid-beat. The gap this leaves in the output stream may fall inside a PDU.
 
 Status parser
 ~~~~~~~~~~~~~
 
-The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
+The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. Releases go in batches of up to 16: the walk collects the pieces, one state operation checks the head that it reads itself and moves it past the batch, and then the pieces return to the free list, so two batches can never free one piece twice. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
 
 Clocks, resets and modes
 ------------------------
@@ -311,7 +370,7 @@ Timing budgets
 
 * Every macro read but the pool's next pointer is registered before further logic.
 * A bank read (218 ps, 240 with derate) reaches the builder's crossbar register over at most about 40 um. The builders sit in the centre channel, between the two bank pairs, for this reason.
-* Port delays count from the mean clock arrival at the registers. The ingress inputs have 470 ps, the grant and output-ready inputs 530 ps and the status inputs 910 ps of the uplink period, and every output has 590 ps. That leaves 706, 646, 1,124 and 586 ps of the periods, less the 3% setup uncertainty and derates, for the first or last stage of logic. Every port is registered next to its pins.
+* Port delays count from the mean clock arrival at the registers. The ingress inputs have 470 ps, the grant and output-ready inputs 530 ps and the status inputs 910 ps of the uplink period, and every output has 590 ps. That leaves 706, 646, 1,124 and 586 ps of the periods, less the 3% setup uncertainty and derates, for the first or last stage of logic. The ingress and grant inputs go into registers next to their pins (the packer keeps a 4-beat buffer behind them), and ``in_tready``, ``gnt_ready`` and every output come from registers. ``out_tready`` alone steers logic directly, the hold of the output register and its skid queue, within its 646 ps.
 * Port registers sit within 25 ps of their clock's mean arrival at SS and FF, inside sign-off's 30 ps (R10).
 * Placed timing at SS with scan flip-flops, clock gates, 5% OCV and uncertainty must be within 5% of the period (59 ps) before routing work starts.
 * Cells are RVT by default. LVT serves the clock tree and paths that RVT cannot close, and SLVT only where LVT cannot, up to 25% of cells.
@@ -344,7 +403,7 @@ The die is about 1.6:1, long east-west, sized for 54% utilization (cells, taps a
 Clock tree
 ----------
 
-The SoC's clock spine ends at the southwest corner, so the far sinks lie about 360 um away (the core's width plus its height). A hand-placed trunk of large buffers on M6 and M7, at double width and spacing, runs from the pin up the west region and along the gap above the banks to a tap in the centre channel. The tree builder works below it with a bounded skew, and no trunk buffer stands over a macro.
+The SoC's clock spine ends at the southwest corner, so the far sinks lie about 360 um away (the core's width plus its height). A hand-placed trunk of large buffers on M6 and M7, at double spacing, runs from the pin up the west region and along the gap above the banks to a tap in the centre channel. The tree builder works below it with a bounded skew, and no trunk buffer stands over a macro. The kit's width table for M6 and M7 allows no double-width wire, so the trunk keeps the layers' width and takes double spacing against crosstalk.
 
 .. list-table::
    :header-rows: 1
