@@ -13,8 +13,8 @@ The picture is the placed design of run place-5 (commit 700fea9), before the clo
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | placed WNS +49.2 ps, TNS 0, func, ideal clocks | place-5, 700fea9 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | bench, b3d9cad |
-| sustained output | at least 950 beats per 1,000 cycles | 692 (open) | ``test=workload``, b3d9cad |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | bench, c09f230 |
+| sustained output | at least 950 beats per 1,000 cycles | 692 (open) | `test=workload`, c09f230 |
 | utilization | 54% at the first scan netlist | 54% at the floorplan, 55.2% placed | place-5 |
 | outline | about 1.6:1, long east-west | core 238.9 x 149.0 um (1.60:1), die 243.2 x 153.4 um | place-5 |
 | scan chains | 16, within 1% | 783 to 784 flip-flops, 3 lockup latches | place-5 |
@@ -22,7 +22,7 @@ The picture is the placed design of run place-5 (commit 700fea9), before the clo
 | insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 29.5 ps at SS on an earlier netlist | clock-4, e7d843e |
 | port registers | within 25 ps of the mean arrival | within 13.6 ps on an earlier netlist | clock-3, ff8ddb7 |
 | static IR drop | 2.4% at the workload's power | not yet run | |
-| mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 19 of 20 | b3d9cad |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | c09f230 |
 
 The cell count at the first synthesis set the builder count to three (runs/sizing.rst); the current RTL synthesizes to 58,358 cells.
 
@@ -51,11 +51,10 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 
 ## Closed and open
 
-Closed: the specification and review table, the protocol models, the RTL at full size with three builders, the testbench (12 runs, all passing, every grant within 12 cycles), the constraints of the four modes, synthesis, and the flow through detailed placement with scan chains, equivalence and the early sign-off passing.
+Closed: the specification and review table, the protocol models, the RTL at full size with three builders, the testbench (12 runs, all passing, every grant within 12 cycles, 26 of 30 mutants and 19 of 20 in control logic caught), the constraints of the four modes, synthesis, and the flow through detailed placement with scan chains, equivalence and the early sign-off passing.
 
 Open, each in signoff/pending or below:
 
 - the sustained output rate (692 of 950 beats per 1,000 cycles);
-- 10 of the 30 drawn mutants survive;
 - the clock tree, routing, GDS and the whole sign-off run on this netlist (the stages exist and ran on an earlier netlist), with IR drop, crossings and hold at FF;
 - coverage, which joins CI at RTL freeze.
