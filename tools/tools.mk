@@ -25,7 +25,7 @@ run_layout = laypnr --no-guess --allow STA-1010,STA-1122 -threads $(FLOW_THREADS
 equivalence_reference = gatesyn ref --top bellbird $(foreach l,$(SS_LIBS) $(MACRO_LIBS),--lib $(l)) \
 	--remove-port scan_out --threads $(FLOW_THREADS) --findings $(1).findings -o $(1) -f $(2)
 # $(call run_equivalence,FOLDER): run inside the real folder, with its inputs one folder below.
-run_equivalence = cd $(1) && eqcheck --config job.yaml > eqcheck.log 2>&1
+run_equivalence = cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1
 EQUIVALENCE_JOB = tools/eqcheck.yaml.in
 
 # SIMULATION
