@@ -135,8 +135,8 @@ equivalence: $(FLOW_DIR)/6_placed.v $(FLOW_DIR)/synth/bellbird.v
 	cp -r $(FLOW_DIR)/synth/hints $(EQUIVALENCE_DIR)/in/hints
 	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(SS_LIBS) $(MACRO_LIBS),'$(l)'))|' \
 	    -e 's|@THREADS@|$(FLOW_THREADS)|' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
-	$(call run_equivalence,$(realpath $(FLOW_DIR))/equivalence) || { tail -20 $(realpath $(FLOW_DIR))/equivalence/eqcheck.log; exit 1; }
-	@tail -3 $(EQUIVALENCE_DIR)/eqcheck.log
+	$(call run_equivalence,$(realpath $(FLOW_DIR))/equivalence) || { tail -20 $(realpath $(FLOW_DIR))/equivalence/equivalence.log; exit 1; }
+	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log
 comma = ,
 
 # SIGN-OFF BEFORE ROUTING
