@@ -1,12 +1,36 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 source flow/clock_arrival.tcl
-check_run placement
+# The test modes are timed beside func after the tree. Their first set_mode drops the constraints read
+# so far (STA-3451), which are read again for func, and commands that name no scene take each mode's
+# first (STA-1556); every report below names its scene.
+check_run -allow {STA-3451 STA-1556} placement
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
+
+# PORT BUFFERS
+# Every input and output gets a buffer beside its pin, ahead of the tree. The clock pins are passed
+# over, and the reset nets are held so that each reset pin keeps its own net. Scan enable and test
+# mode are under case analysis, which buffer_ports skips, so they get their buffers by insert_buffer.
+set reset_nets [get_nets -of_objects [get_ports {rst_n ul_rst_n trst_n}]]
+set_dont_touch $reset_nets
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+unset_dont_touch $reset_nets
+foreach port {scan_en test_mode} {
+    set pins {}
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name ${port}_port -net_name ${port}_port
+}
+detailed_placement
+foreach port {rst_n ul_rst_n trst_n scan_en test_mode} {
+    set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { [[$iterm getInst] getMaster] getName }]
+    puts "CLOCK port $port drives [join $loads {, }]"
+}
 
 # CLOCK NETWORK
 # Every net from a clock source through buffers, inverters, clock gates and the FIFO's clock switch.
@@ -298,22 +322,45 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # TIMING AFTER THE TREE
-# Port delays follow the registers' mean arrival once the tree exists, so the SDC is read again.
+# Port delays follow the registers' mean arrival once the tree exists, so the SDC is read again. Shift
+# and MBIST are repaired with func, each as a mode of its own at SS and FF: shift times the chains and
+# the Gray pointers into their synchronizers for hold, and in MBIST the FIFO RAM's write port runs on
+# clk. Func keeps the scenes ss and ff.
 set ::clock_tree_built 1
+set libraries [lmap library [get_libs *] { get_name $library }]
+set_mode func
 read_sdc constraints/func.sdc
-foreach corner {ss ff} {
-    puts "CLOCK before repair, $corner"
-    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
+foreach mode {shift mbist} {
+    set_mode $mode
+    define_scene ${mode}_ss -mode $mode -liberty [lsearch -all -inline -not $libraries *_FF*]
+    define_scene ${mode}_ff -mode $mode -liberty [lsearch -all -inline $libraries *_FF*]
+    read_sdc constraints/$mode.sdc
+}
+set_mode func
+set scenes {ss ff shift_ss shift_ff mbist_ss mbist_ff}
+foreach scene $scenes {
+    puts "CLOCK before repair, $scene"
+    report_check_types -scenes $scene -max_delay -min_delay -format slack_only
 }
 repair_timing -setup_margin 0 -hold_margin 5
+detailed_placement
+
+# SECOND HOLD PASS
+# After legalization and a new estimate, hold in shift and MBIST at FF read -67 and -25 ps where the
+# repair had ended at +5 ps. A second pass on hold alone closes them and leaves func as it was.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
 write_db $flow_dir/7_clock.odb
+foreach scene $scenes {
+    puts "CLOCK after repair, $scene"
+    report_check_types -scenes $scene -max_delay -min_delay -format slack_only
+}
 foreach corner {ss ff} {
     report_clock_latency -scenes $corner
-    report_check_types -scenes $corner -max_delay -min_delay -format slack_only
     report_checks -scenes $corner -path_delay max -group_path_count 5 > $flow_dir/reports/7_clock_${corner}_setup.rpt
     report_checks -scenes $corner -path_delay min -group_path_count 5 > $flow_dir/reports/7_clock_${corner}_hold.rpt
 }

@@ -210,3 +210,199 @@ Not done
 - Metal fill: the kit's density rules on M5 and above are neither held nor checked.
 - The insertion at SS on global routes leaves 3.4 ps to the limit; the three-builder netlist will
   need the same clock report.
+
+Three-builder netlist (clock-6 to route-8)
+------------------------------------------
+
+These runs took place-5 (commit 2c62947, 61,723 placed cells, 12,421 clock sinks on ``clk``)
+through the clock stage, global and detailed routing and the GDS merge on 8 threads. Clock-6 to
+route-7 ran the scripts as they stood. Clock-7 to route-8 added port buffers and hold repair in the
+shift and MBIST modes to the clock stage. Each full pass took under 6 minutes.
+
+Clock report
+~~~~~~~~~~~~
+
+The clock report fails in both runs, on the insertion at SS alone::
+
+    clock   corner  sinks  insertion earliest   latest    skew    mean  ports worst_port
+    clk     ss      12421      416.1    338.6    386.2    47.7   348.5   5863      +14.9
+    clk     ff      12421      252.5    205.2    235.1    29.8   214.1   5863      +10.0
+    MISS clk ss insertion 416.1 ps, limit 350
+
+The core is now 238.9 x 149.0 um, so the trunk is 233.5 um long and takes five buffers where
+place-4 needed four, and the tree below the tap serves 43% more sinks. The registers' mean at SS
+moved from 297.2 to 348.5 ps. In clock-7 the tree came out at 393.2 ps of insertion and 38.4 ps of
+skew. The same report on the global routes of groute-9 gave the figures of clock-6 unchanged. The
+state RAM was again the one macro fed a second time, and all ten macros end within 20 ps of the
+mean.
+
+Reset bypass in the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path in func after the tree is a port-to-port path under the reset's bound of one core
+period. It starts at the ``rst_n`` pin and ends at ``st_tready``, with the registers' mean arrival
+(about 380 ps at SS) as its input delay::
+
+    fail output_setup/func/SS: -0.039921 ns (at least 0), rst_n to st_tready; 1 of 182 endpoints miss
+
+Synthesis built the core reset synchronizer's test bypass (``test_mode ? rst_n : stage_q[1]``) as an
+OA222 (``_078459_``) that also carries the consensus term ``!rst_n | !stage_q[1]``. With
+``test_mode`` held at 0 the pin is logically out of the function, but case analysis cannot remove the
+term, so the timer and the crossing check see ``rst_n`` reach 5,623 flip-flops and clock-gate enables
+in func. The same path gives the capture miss (-57.5 ps). The mend belongs to synthesis or the RTL,
+which should build the bypass as a mux whose select blocks the pin. The uplink and TAP resets pass
+the crossing check.
+
+Crossings and structure
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Entries were added to the sign-off configuration for the three lockup latches
+(``scan_lockup_*``), for ``in_tkeep`` as an unread input, and for every crossing. The synchronized
+crossings are the status FIFO's Gray pointers and open flag, the clock switch's handshake, the
+TAP's MBIST request and enable into ``clk``, the MBIST acknowledge and status into ``tck`` and the
+diagnostic flags into ``tck``. Four entries are taken on their reasons alone:
+
+- the resets in shift, capture and MBIST (scheme other), since test mode bypasses the synchronizers
+  in scan and the pins are held deasserted during MBIST;
+- the MBIST command pipe into the FIFO RAM's write pins in func and capture (static), where the
+  pipe's enable stays low;
+- the FIFO's own write registers into those pins in MBIST (static), where the MBIST inputs are
+  selected and the FIFO takes no writes;
+- ``u_status_in.wake_q[1]`` into ``scan_out[15]`` outside shift (other). This uplink register ends
+  chain 15, and the port carries data only in shift.
+
+.. list-table:: Crossings and structure
+   :header-rows: 1
+
+   * - Run
+     - Structure
+     - Crossings
+   * - route-7, no entries
+     - fail: 3 latches, 16 unread inputs
+     - fail: about 5,900 unlisted crossings in each of func, capture and MBIST
+   * - route-7, with the entries
+     - pass, 7 of 7
+     - fail, 15 of 16: reset/rst_n, from the bypass term above
+   * - route-8, with the entries
+     - pass, 7 of 7
+     - fail, 15 of 16: reset/rst_n, as on route-7
+
+Port buffers and test-mode hold (clock-7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock stage now buffers every input and output before the tree (248 input and 182 output
+buffers). The clock pins and the reset nets are left alone, and ``scan_en`` and ``test_mode``, which
+``buffer_ports`` skips under case analysis, get a buffer each by ``insert_buffer``. After the tree,
+shift and MBIST are set up as timing modes of their own at SS and FF beside func, and one
+``repair_timing`` covers all six scenes. It inserted 2,893 hold buffers, where the func-only repair
+of clock-6 inserted 2,157.
+
+The repair reported a final hold slack of +5 ps, but after legalization and a new estimate shift
+read -67 ps and MBIST -25 ps at FF, and sign-off on route-8 agreed. The shift misses are again the
+write pointer's Gray code into its synchronizers, now 8 endpoints. In shift the pointer is launched
+on ``ul_clk`` about 104 ps after the edge and captured on ``clk`` at about 340 ps, so each bit needs
+some 240 ps of delay at FF. A second pass on hold alone after legalization (clock-8) added 220
+buffers and brought every mode to +7.3 ps at FF in the flow's estimate, with func setup unchanged
+(+11.2 ps for ``clk`` at SS). Electrical now fails on ``ul_rst_n`` alone, which meets an AND gate
+straight from the pin.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - clock-6, groute-9, route-7
+     - clock-7, groute-10, route-8
+     - clock-8, groute-11, route-9
+   * - Insertion at SS, skew at SS (350, 80 ps)
+     - 416.1, 47.7
+     - 393.2, 38.4
+     - 393.2, 38.4
+   * - Insertion at FF, skew at FF (350, 80 ps)
+     - 252.5, 29.8
+     - 237.2, 22.4
+     - 237.2, 22.4
+   * - Worst port register from the mean, SS and FF (25 ps)
+     - +14.9, +10.0
+     - +14.8, +10.2
+     - +14.8, +10.2
+   * - Global-route edges over capacity (0)
+     - 0
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+     - 0
+   * - Setup WNS at SS, clk and the reset bound, flow's extraction (ps)
+     - +31.3, -47.7
+     - +16.6, -38.9
+     - +20.2, -41.7
+   * - Hold WNS at FF, func, flow's extraction (ps)
+     - +4.2
+     - -2.4
+     - +8.6
+   * - Utilization after global-route repair
+     - 56.2%
+     - 56.5%
+     - 56.6%
+
+.. list-table:: Sign-off slack on route-8 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -39.9
+     - +218.4
+     - +11.4
+     - +6.2
+     - +0.7
+   * - shift
+     - +3181.6
+     - +3301.7
+     - -20.4
+     - -44.4
+     - -57.0
+   * - capture
+     - -57.5
+     - +206.9
+     - +11.4
+     - +6.2
+     - +0.7
+   * - mbist
+     - -39.9
+     - +218.4
+     - +11.4
+     - +6.2
+     - -15.2
+
+Every setup miss is the reset path above. In func the ``clk`` group has +28.9 ps at SS. Against
+route-6, shift hold went from -132.8 to -57.0 ps and MBIST hold from -66.7 to -15.2 ps (40
+endpoints at the FIFO RAM's write pins). Func hold at FF is +0.7 ps, against +4.2 ps from the flow
+on route-7.
+
+Sign-off on route-9 (slack and electrical, 15 minutes) passed hold in every mode and corner, the
+least being +8.3 ps at FF. Setup at SS is -41.6 ps in func and MBIST, on the reset path above, and
+-144.0 ps in capture, where 7 endpoints miss from ``rst_n`` into the Gray pointer synchronizers'
+first stages. In capture the reset bypass is live and the pin reaches those stages' D inputs through
+the shift hold buffers. Electrical fails on ``ul_rst_n`` alone. Crossings and structure were not run
+again on route-9.
+
+Not done
+~~~~~~~~
+
+- Insertion under 350 ps at SS. Longer trunk stages or a shallower tree below the tap are the
+  candidates, and neither was tried.
+- The reset bypass term, which needs a change in synthesis or the RTL.
+- The capture miss from ``rst_n`` into the Gray pointer synchronizers, which the shift hold buffers
+  brought on. The global-route stage still repairs func alone.
+- ``ul_rst_n`` has no port buffer, because the reset pins were kept out of port buffering.
+- Only slack, electrical, crossings and structure were run on route-8. DRC, LVS, the clock checks and
+  the rest of sign-off were not run.

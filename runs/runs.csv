@@ -23,3 +23,15 @@ flow-ci-2,2026-12-20,700fea9,placed,49.2,0.0,-3.9,,,9755,61723,55.2,whole flow-c
 groute-8,2026-12-20,e7d843e,global route,19.1,0.0,8.3,0,,,,,slew and load repaired with case analysis lifted (12 buffers in 5 nets) ahead of timing repair; clock report on global routes: SS insertion 346.6 ps and skew 34.3 ps
 route-6,2026-12-20,e7d843e,routed,24.1,0.0,5.6,0,0,7139,47126,55.6,router clean after 7 passes in 20 s; 444507 fillers; GDS merged; slack from the flow's own extraction
 signoff-6,2026-12-20,e7d843e,sign-off,-43.9,,-132.8,,0,7139,47126,55.6,whole run on route-6 in 59 min: func met at SS TT and FF (setup +38.0 and hold +7.6 ps); status FIFO misses in shift hold (-132.8) mbist hold (-66.7) and capture setup from rst_n (-43.9); no port buffers; power and ir stopped on the bench's scan_out check; drc lvs routing clocks and sdc passed
+clock-6,2026-12-20,2c62947,clock tree,-118.9,,6.5,,,,,55.8,scripts as committed on place-5: clock report failed on SS insertion 416.1 ps (limit 350) with 47.7 ps skew; trunk 233.5 um in 5 buffers; clk group +37.0 ps and rst_n to st_tready -118.9 ps under the reset bound; 2157 hold buffers
+groute-9,2026-12-20,2c62947,global route,-85.3,,7.2,0,,,,56.2,clk group +18.6 ps at SS after repair; the miss is rst_n to st_tready; clock report on global routes unchanged from clock-6
+route-7,2026-12-20,2c62947,routed,-47.7,,4.2,0,0,,,56.2,router clean; GDS merged; clk group +31.3 ps at SS and the reset bound -47.7 ps; whole pass in 3 min
+signoff-xs-1,2026-12-20,2c62947,sign-off,,,,,,,,,crossings and structure on route-7 before any entry: 3 lockup latches and 16 in_tkeep inputs unlisted; about 5900 unlisted crossings in each of func capture and mbist; drafts used for the entries
+signoff-xs-2,2026-12-20,2c62947 with crossing and allow entries,sign-off,,,,,,,,,crossings and structure on route-7: structure passed; crossings 15 of 16 with reset/rst_n failing because the reset bypass OA222 keeps a consensus term on rst_n (5623 points in func)
+clock-7,2026-12-20,2c62947 with port buffers and test-mode hold,clock tree,-124.5,,7.2,,,,,56.2,430 port buffers and 2 by insert_buffer; func shift and mbist repaired together (2893 hold buffers) but shift hold at FF read -66.7 ps after legalization; clock report failed on SS insertion 393.2 ps with 38.4 ps skew
+route-8,2026-12-20,2c62947 with port buffers and test-mode hold,routed,-38.9,,-2.4,0,0,,71745,56.5,router clean; GDS merged; clk group +16.6 ps at SS; 71745 instances before fill
+signoff-se-8,2026-12-20,2c62947 with port buffers and test-mode hold,sign-off,-57.5,,-57.0,,,,,,slack and electrical on route-8 in 13 min: port buffers left only ul_rst_n; shift hold -57.0 (Gray pointers) and mbist hold -15.2 ps at FF; setup misses only rst_n to st_tready in func mbist and capture; func hold +0.7 ps at FF
+signoff-xs-3,2026-12-20,2c62947 with port buffers and test-mode hold,sign-off,,,,,,,,,crossings and structure on route-8: structure passed; crossings 15 of 16 with reset/rst_n failing on the reset bypass term as on route-7
+clock-8,2026-12-20,2c62947 with port buffers and two hold passes,clock tree,-124.5,,7.3,,,,,56.3,second hold-only pass after legalization added 220 buffers: shift and mbist hold +7.3 ps at FF in the flow's estimate and func setup unchanged (clk +11.2 ps at SS); clock report as clock-7
+route-9,2026-12-20,2c62947 with port buffers and two hold passes,routed,-41.7,,8.6,0,0,,71972,56.6,router clean; GDS merged; clk group +20.2 ps at SS; 71972 instances before fill
+signoff-se-9,2026-12-20,2c62947 with port buffers and two hold passes,sign-off,-144.0,,8.3,,,,,,slack and electrical on route-9 in 15 min: hold passed in every mode and corner; setup misses rst_n to st_tready (-41.6 ps func and mbist) and in capture rst_n into the Gray pointer synchronizers through the shift hold buffers (-144.0 ps); electrical fails on ul_rst_n alone
