@@ -6,7 +6,7 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 The picture is the placed design of run place-5 (commit 700fea9), before the clock tree and routing: the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement stand, and the clock tree and routing stages have run on an earlier netlist only. The whole sign-off run is the next work. Open items stand in signoff/pending.
+**Status: not signed off.** The RTL, the testbench and the flow through placement stand. The clock tree and routing stages reach a clean GDS (run route-9: no overflow, no router violation, hold met in every mode and corner), but insertion delay, a reset path and the whole sign-off run are open. Open items stand in signoff/pending.
 
 ## Targets and results
 
@@ -19,8 +19,8 @@ The picture is the placed design of run place-5 (commit 700fea9), before the clo
 | outline | about 1.6:1, long east-west | core 238.9 x 149.0 um (1.60:1), die 243.2 x 153.4 um | place-5 |
 | scan chains | 16, within 1% | 783 to 784 flip-flops, 3 lockup latches | place-5 |
 | SLVT share | at most 25% of cells | 0% (8.5% LVT) | place-5 |
-| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 29.5 ps at SS on an earlier netlist | clock-4, e7d843e |
-| port registers | within 25 ps of the mean arrival | within 13.6 ps on an earlier netlist | clock-3, ff8ddb7 |
+| insertion delay, skew | 350 ps, 80 ps | 393.2 ps (open) and 38.4 ps at SS | clock-8, 8688582 |
+| port registers | within 25 ps of the mean arrival | within 14.8 ps at SS, 10.2 ps at FF | clock-8, 8688582 |
 | static IR drop | 2.4% at the workload's power | not yet run | |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | c09f230 |
 
@@ -56,5 +56,7 @@ Closed: the specification and review table, the protocol models, the RTL at full
 Open, each in signoff/pending or below:
 
 - the sustained output rate (692 of 950 beats per 1,000 cycles);
-- the clock tree, routing, GDS and the whole sign-off run on this netlist (the stages exist and ran on an earlier netlist), with IR drop, crossings and hold at FF;
+- insertion delay at SS (393 ps against 350) on the three-builder tree;
+- the reset synchronizer's test bypass, which synthesis builds with a term that keeps `rst_n` in functional logic (the reset crossing fails, and a setup bound from `rst_n` misses by 42 ps, 144 ps in capture);
+- the whole sign-off run on this netlist, with IR drop, power, DRC and LVS (they passed on an earlier netlist, route-6);
 - coverage, which joins CI at RTL freeze.
