@@ -29,5 +29,10 @@ run_equivalence = cd $(1) && eqcheck --config job.yaml > equivalence.log 2>&1
 EQUIVALENCE_JOB = tools/eqcheck.yaml.in
 
 # SIMULATION
+# The simulator would take a thread for every CPU, so its runs are pinned.
+SIM_THREADS ?= 2
 # $(call run_simulation,FILE_LIST,TOP,SEED)
-run_simulation = poppy sim -f $(1) --top $(2) --seed $(3)
+run_simulation = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS)
+# $(call run_netlist_simulation,FILE_LIST,TOP,SEED): a netlist with the kit's cell models, without
+# their timing checks and path delays.
+run_netlist_simulation = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS)
