@@ -106,6 +106,11 @@ set_false_path -hold -from [get_ports ul_rst_n]
 set_input_delay {*}$tap [expr {$reset_share * $tck_period}] [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tck_period
 set_false_path -hold -from [get_ports trst_n]
+if {$mode eq "capture"} {
+    # The tester holds the core and uplink resets deasserted from the last shift edge through the
+    # at-speed launch and capture. Their paths through the test bypass are timed in shift.
+    set_case_analysis 1 [get_ports {rst_n ul_rst_n}]
+}
 
 # CROSSINGS
 # The status FIFO's Gray pointers and the coupled resets cross between clk and ul_clk through

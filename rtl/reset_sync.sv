@@ -32,6 +32,18 @@ module reset_sync #(
   endgenerate
 
   // TEST BYPASS
-  assign rst_n = test_mode ? rst_n_pin : stage_q[1];
+  // A kit AND-OR cell with no consensus term, so that with test_mode low the pin reaches no logic
+  // but the synchronizer. A mux left to synthesis kept rst_n in a redundant term of the output.
+  logic functional;
+
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_pin),
+    .B1 (functional),
+    .B2 (stage_q[1]),
+    .Y  (rst_n)
+  );
 
 endmodule
