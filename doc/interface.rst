@@ -414,4 +414,4 @@ The flags are set in their own clock domain, read through synchronizers on ``tck
 Scan
 ----
 
-With ``test_mode`` high, every ``clk`` and ``ul_clk`` flip-flop but the synchronizers' first stages is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge while ``scan_en`` is high. ``test_mode`` forces the reset synchronizers' outputs to follow ``rst_n`` and ``ul_rst_n``, sets the FIFO clock switch to ``ul_clk``, and holds the TAP's MBIST controls inactive. Chain lengths and order are in the chain definition files handed to the test group.
+With ``test_mode`` high, every ``clk`` and ``ul_clk`` flip-flop is on one of 16 chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge while ``scan_en`` is high. Every chain ends on a ``clk`` flip-flop that is not a synchronizer's first stage, and a DLLx1 lockup latch stands wherever a chain passes from one clock or first-level clock branch to another. The TAP's flip-flops are on ``tck`` and on no chain. ``test_mode`` forces the reset synchronizers' outputs to follow ``rst_n`` and ``ul_rst_n``, sets the FIFO clock switch to ``ul_clk``, and holds the TAP's MBIST controls inactive. Chain lengths and order are in the chain definition files handed to the test group.

@@ -13,13 +13,14 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # PORT BUFFERS
 # Every input and output gets a buffer beside its pin, ahead of the tree. The clock pins are passed
-# over, and the reset nets are held so that each reset pin keeps its own net. Scan enable and test
-# mode are under case analysis, which buffer_ports skips, so they get their buffers by insert_buffer.
+# over. The reset nets are held through buffer_ports, which would merge a reset pin's net with the
+# bypass inside its synchronizer; they and the two test controls (under case analysis, which
+# buffer_ports skips) get their buffers by insert_buffer.
 set reset_nets [get_nets -of_objects [get_ports {rst_n ul_rst_n trst_n}]]
 set_dont_touch $reset_nets
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 unset_dont_touch $reset_nets
-foreach port {scan_en test_mode} {
+foreach port {scan_en test_mode rst_n ul_rst_n trst_n} {
     set pins {}
     foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
         if {[$iterm isInputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
@@ -107,6 +108,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATES IN SLVT
+# Every gated branch passes a clock gate, whose RVT delay at SS the builder would add to every
+# ungated branch as well to balance them. The gates take their SLVT twins, about 400 cells against
+# the 25% SLVT share.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[RL]$} $master -> base]} continue
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    incr swapped
+}
+puts "CLOCK $swapped clock gates in SLVT"
+
 # TRUNK
 # Large buffers from the pin up the west region, east along the gap above the bank row and down the
 # centre channel to the tap at the core's mid-height, one buffer every 75 um or less. At SS a stage
@@ -136,7 +150,7 @@ proc along {corners distance} {
     }
 }
 
-set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set clock_net [$block findNet clk]
 set loads [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set trunk_nets [list $clock_net]
@@ -184,10 +198,14 @@ foreach net $trunk_nets {
 # TREES BELOW THE TAP
 # The trunk is kept as placed, and the builder balances every branch below the tap, gated ones
 # included. The uplink clock and the TAP clock get their own trees from their pins.
+# The tree is built of SLVT buffers, which are about 13% faster than LVT at SS; they are let in for
+# the builder alone, and barred again before any repair.
 foreach inst $trunk { set_dont_touch [$inst getName] }
 foreach net $trunk_nets { set_dont_touch [$net getName] }
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -max_skew 40
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $tree_buffers
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list [lrange $tree_buffers 0 3] -max_skew 40
+set_dont_use $tree_buffers
 
 # MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of its own beside it. It is fed from the ungated tree net within
@@ -216,7 +234,7 @@ proc nearest_feed {feeds x y target radius} {
     return $best
 }
 
-set macro_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set macro_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set macro_buffers {}
 foreach iterm $macro_pins index [lsearch -all $macro_pins *] {
     set box [$iterm getBBox]

@@ -17,7 +17,7 @@ floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/6_placed.def
 clock: $(FLOW_DIR)/7_clock.odb
 global-route: $(FLOW_DIR)/8_global.odb
-route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+route: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v
 flow-ci: flow-checks equivalence signoff-early check-floorplan
 
 # STAMPS
@@ -77,6 +77,10 @@ $(FLOW_DIR)/8_global.odb: $(FLOW_DIR)/stamps/global_route.sha
 $(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/8_global.odb $(SETUP) flow/route.tcl
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/stamps/route.sha
 	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/8_global.odb FLOW_STEP=detail $(call run_layout,flow/route.tcl,$(FLOW_DIR)/logs/9_route.log)
+
+# NETLIST
+$(FLOW_DIR)/final.v: $(FLOW_DIR)/final.odb flow/netlist.tcl
+	$(FLOW_ENV) FLOW_IN_DB=$< $(call run_layout,flow/netlist.tcl,$(FLOW_DIR)/logs/netlist.log)
 
 # GDS
 # The macros have no layout in the kit, so they stay empty cells of the stream.
@@ -150,8 +154,10 @@ check-floorplan: $(FLOW_DIR)/6_placed.def
 
 # The bad case must be caught, or this target fails.
 check-floorplan-fails:
-	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def; \
-	then echo "check_floorplan passed a bad floorplan"; exit 1; else echo "check_floorplan caught the bad floorplan"; fi
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
+	    > $(FLOW_DIR)/floorplan_bad.txt; then echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@grep -q "^MISS SLVT share" $(FLOW_DIR)/floorplan_bad.txt || { echo "no SLVT miss for the bad floorplan"; exit 1; }
+	@echo "check_floorplan caught the bad floorplan"
 
 # PICTURES
 flow-pictures: $(FLOW_DIR)/6_placed.def

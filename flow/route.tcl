@@ -80,7 +80,8 @@ if {$step eq "detail"} {
 
     # FILL
     # Each gap takes a filler of its neighbours' threshold flavour, so the LVT cells need their own.
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement
 

@@ -60,16 +60,28 @@ foreach region {0 1 2 3} {
 set total [llength $ordered]
 
 # SYNCHRONIZER FIRST STAGES
-# A chain may not end on a flop whose D comes straight from another clock or a port.
+# A chain may not end on a flop whose D comes from another clock or a port, straight or through a few
+# gates: a reset synchronizer's first stage takes its pin through the AND that couples the two resets.
 proc first_stage {flop} {
     set inst [lindex $flop 0]
-    set net [[$inst findITerm D] getNet]
+    return [foreign_cone [[$inst findITerm D] getNet] [lindex $flop 1] 4]
+}
+
+proc foreign_cone {net clock depth} {
+    if {$net eq "NULL"} { return 0 }
     if {[llength [$net getBTerms]]} { return 1 }
     set driver [$net getFirstDriverInst]
     if {$driver eq "NULL"} { return 0 }
     set master [[$driver getMaster] getName]
-    if {![string match SDFH* $master] && ![string match DFF* $master]} { return 0 }
-    return [expr {[clock_port [$driver findITerm CLK]] ne [lindex $flop 1]}]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+        return [expr {[clock_port [$driver findITerm CLK]] ne $clock}]
+    }
+    if {$depth == 0} { return 0 }
+    foreach iterm [$driver getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[foreign_cone [$iterm getNet] $clock [expr {$depth - 1}]]} { return 1 }
+    }
+    return 0
 }
 
 # CHAINS
@@ -81,9 +93,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
     set members [lrange $ordered $start [expr {$start + $length - 1}]]
     incr start $length
-    for {set tries 0} {[first_stage [lindex $members end]] && $tries < $length} {incr tries} {
-        set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # Each chain ends on a core flop that no synchronizer stage is, since scan_out is timed on clk: the
+    # last such flop moves to the end.
+    for {set last [expr {$length - 1}]} {$last >= 0} {incr last -1} {
+        set flop [lindex $members $last]
+        if {[lindex $flop 1] eq "clk" && ![first_stage $flop]} break
     }
+    if {$last < 0} { error "scan: chain $chain has no core flop to end on" }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
     set source [[$block findBTerm scan_in\[$chain\]] getNet]
     if {$source eq "NULL"} {

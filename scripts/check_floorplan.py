@@ -15,6 +15,7 @@ CHAIN_SPREAD = 0.01
 SCAN_ENABLE_FANOUT = 128
 BRANCH_MARGIN = 5.0
 TOP_SIGNAL_LAYER = 7
+SLVT_SHARE = 0.25
 
 # Interface ports and the die edge each must stand on
 SIDES = [
@@ -99,7 +100,9 @@ def read_def(path):
         match = re.search(r"-\s+(\S+)", entry)
         if not match:
             continue
-        nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        # Connections come before the first property; a routed net's wiring follows with points of its own.
+        connections = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
     special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     wires = re.findall(r"\b(?:ROUTED|NEW|FIXED)\s+(M\d+)", block.group(1)) if block else []
     return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
@@ -141,6 +144,32 @@ def check_floorplan(report, layout, sizes):
                  "%.1f%% of a %.1f x %.1f um core, target 54%%" % (100 * utilization, width, height))
     report.check(ASPECT[0] <= width / height <= ASPECT[1], "aspect ratio",
                  "%.2f, long side east-west, target 1.6" % (width / height))
+
+
+def check_cells(report, layout, sizes):
+    """Threshold flavours of the logic cells, and the utilization and outline of this layout."""
+    flavours = defaultdict(int)
+    area = 0.0
+    for master, _ in layout["components"].values():
+        if master not in sizes or master.startswith(("FILLER", "DECAP")):
+            continue
+        area += sizes[master][0] * sizes[master][1]
+        if master.startswith("TAPCELL") or not master.endswith(("_R", "_L", "_SL")):
+            continue
+        flavours[master.rsplit("_", 1)[1]] += 1
+    cells = sum(flavours.values())
+    report.check(cells > 0, "logic cells", "%d" % cells)
+    if not cells:
+        return
+    shares = {flavour: flavours[flavour] / cells for flavour in ("R", "L", "SL")}
+    report.check(shares["SL"] <= SLVT_SHARE, "SLVT share",
+                 "%d of %d cells (%.1f%%), limit 25%%; LVT %.1f%%, RVT %.1f%%"
+                 % (flavours["SL"], cells, 100 * shares["SL"], 100 * shares["L"], 100 * shares["R"]))
+    left, bottom, right, top = core_box(layout)
+    die = layout["die"]
+    print("FIGURE cells %d slvt_pct %.1f lvt_pct %.1f utilization_pct %.1f die_um %.2f x %.2f core_um %.2f x %.2f"
+          % (cells, 100 * shares["SL"], 100 * shares["L"], 100 * area / ((right - left) * (top - bottom)),
+             die[2] - die[0], die[3] - die[1], right - left, top - bottom))
 
 
 def check_macros(report, layout, sizes):
@@ -281,16 +310,16 @@ def check_chains(report, layout, directions):
             master = components[inst][0]
             if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and master.startswith("DLL")):
                 found.append((inst, pin))
-            elif pin == "A" and depth > 0 and master.startswith(("BUF", "INV", "HB")):
+            elif pin == "A" and depth > 0 and master.startswith(("BUF", "INV", "CKINV", "HB")):
                 found += scan_loads(pin_net.get((inst, "Y")), depth - 1)
         return found
 
-    def reaches_port(net, port, depth=4):
+    def reaches_port(net, port, depth=16):
         if ("PIN", port) in nets.get(net, []):
             return True
         return depth > 0 and any(reaches_port(pin_net.get((inst, "Y")), port, depth - 1)
                                  for inst, pin in nets.get(net, [])
-                                 if inst != "PIN" and pin == "A" and components[inst][0].startswith(("BUF", "INV", "HB")))
+                                 if inst != "PIN" and pin == "A" and components[inst][0].startswith(("BUF", "INV", "CKINV", "HB")))
 
     lengths, missing_lockups = [], 0
     scan_flops = sum(1 for master, _ in components.values() if master.startswith("SDFH"))
@@ -301,7 +330,7 @@ def check_chains(report, layout, directions):
             steps += 1
             if reaches_port(net, "scan_out[%d]" % chain):
                 break
-            loads = scan_loads(net, 4)
+            loads = scan_loads(net, 16)
             if len(loads) != 1:
                 report.check(False, "chain %d" % chain, "net %s feeds %d scan inputs" % (net, len(loads)))
                 net = None
@@ -367,6 +396,7 @@ def main():
     check_pins(report, placed)
     check_layers(report, placed, args.flow)
     check_chains(report, placed, directions)
+    check_cells(report, placed, sizes)
 
     for line in report.misses:
         print("MISS " + line)

@@ -10,7 +10,12 @@ set skew_limit [expr {[info exists env(CLOCK_SKEW_LIMIT)] ? $env(CLOCK_SKEW_LIMI
 set port_limit [expr {[info exists env(CLOCK_PORT_LIMIT)] ? $env(CLOCK_PORT_LIMIT) : 25.0}]
 
 set_propagated_clock [all_clocks]
-if {[info exists env(CLOCK_ROUTED)]} {
+if {[info exists env(CLOCK_EXTRACTED)]} {
+    # The routed database: M8 and M9 get the extraction rules' resistance, as in the route stage.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {[info exists env(CLOCK_ROUTED)]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement

@@ -17,8 +17,8 @@ COMPONENTS 14 ;
 - u_state.u_config_ram.u_macro fakeram7_256x32 + FIRM ( 98440 110160 ) FN ;
 - u_state.u_state_ram.u_macro fakeram_256x128 + PLACED ( 135440 68160 ) N ;
 - u_status_fifo.u_fifo_ram.u_macro fakeregfile_64x64 + FIRM ( 115000 124160 ) N ;
-- flop_a SDFHx1_ASAP7_75t_R + PLACED ( 60000 60000 ) N ;
-- flop_b SDFHx1_ASAP7_75t_R + PLACED ( 61000 60000 ) N ;
+- flop_a SDFHx1_ASAP7_75t_SL + PLACED ( 60000 60000 ) N ;
+- flop_b SDFHx1_ASAP7_75t_SL + PLACED ( 61000 60000 ) N ;
 - flop_c SDFHx1_ASAP7_75t_R + PLACED ( 25000 30000 ) N ;
 - scan_en_buffer BUFx2_ASAP7_75t_R + PLACED ( 5000 5000 ) N ;
 END COMPONENTS
