@@ -6,12 +6,16 @@ export FLOW_HOME
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/netsim.mk
+include tests/scan.mk
+include tests/tap.mk
 
 SIGNOFF_CONFIG = signoff/bellbird.toml
 
-# Kit cells that the RTL instantiates (clock gates and the clock switch's OR), for the simulator only.
+# Kit cells that the RTL instantiates (clock gates, the clock switch's OR and the reset bypass), for the simulator only.
 SIM_CELLS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+    -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 SIGNOFF_JOBS ?= 8
 TEST ?= workload
 SEED ?= 1
