@@ -266,7 +266,7 @@ A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps
 Status parser
 ~~~~~~~~~~~~~
 
-The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. Releases go in batches of up to 16: the walk collects the pieces, one state operation checks the head that it reads itself and moves it past the batch, and then the pieces return to the free list, so two batches can never free one piece twice. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
+The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. Releases go in batches of up to 28: the walk collects the pieces, one state operation checks the head that it reads itself and moves it past the batch, and then the pieces return to the free list, so two batches can never free one piece twice. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
 
 Clocks, resets and modes
 ------------------------

@@ -235,7 +235,7 @@ module status_parser (
   // Pieces are released in batches: the walk collects them, the state operation checks the
   // head it reads against the first of them and moves it, and only then are they freed, one
   // per cycle while the walk collects the next batch.
-  localparam int BATCH = 16;
+  localparam int BATCH = 28;
 
   logic [17:0]      new_ack;
   logic [8:0]       rel_next;      // successor of the last piece collected
