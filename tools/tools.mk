@@ -1,4 +1,5 @@
 # SETTINGS
+comma = ,
 FLOW_THREADS ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
@@ -18,7 +19,9 @@ run_synthesis = FLOW_THREADS=$(FLOW_THREADS) gatesyn --run-record $(1)/synth.run
 # STA-1122 is let pass too: the kit's RVT FF library of simple cells gives XOR2 and XNOR2 an extra
 # unconditional non-unate arc beside the conditional arcs that the SS library has, and only that extra
 # arc is dropped.
-run_layout = laypnr --no-guess --allow STA-1010,STA-1122 -threads $(FLOW_THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
+# $(call run_layout,SCRIPT,LOG,MORE): MORE lets further message codes pass, each with its reason at the call.
+run_layout = laypnr --no-guess --allow STA-1010,STA-1122$(if $(3),$(comma)$(3)) -threads $(FLOW_THREADS) -no_splash -exit \
+	-log $(2) $(1) > /dev/null
 
 # EQUIVALENCE
 # $(call equivalence_reference,OUT,FILE_LIST): the RTL as word-level cells, without the scan outputs.
