@@ -45,7 +45,10 @@ set closed_gate [expr {$fifo_write_clock eq "clk" ? "u_gate0" : "u_gate1"}]
 set_case_analysis 0 [get_pins u_status_fifo.u_clock_switch.$closed_gate.u_icg/GCLK]
 
 # PORT ELECTRICALS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view for the SoC leaves the drivers out, since they would count into every arc of the view.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -9,7 +9,7 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place clock global-route route clock-report clock-report-fails flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place clock global-route route handoff clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
@@ -104,6 +104,12 @@ clock-report-fails: $(CLOCK_DB)
 	@grep -q "MISS.*skew" $(FLOW_DIR)/logs/clock_report_fails.log || { echo "no skew miss in the report"; exit 1; }
 	@echo "clock report caught the 5 ps skew limit"
 
+# The routed database, on extracted wires.
+clock-report-final: $(FLOW_DIR)/final.odb
+	$(FLOW_ENV) FLOW_IN_DB=$< CLOCK_EXTRACTED=1 $(call run_layout,scripts/clock_report.tcl,$(FLOW_DIR)/logs/clock_report_final.log) \
+	    || { grep -A40 "^CLOCK REPORT" $(FLOW_DIR)/logs/clock_report_final.log; exit 1; }
+	@grep -A40 "^CLOCK REPORT" $(FLOW_DIR)/logs/clock_report_final.log
+
 # CHECKS
 flow-checks: $(FLOW_DIR)/6_placed.odb
 	$(FLOW_ENV) FLOW_IN_DB=$< $(call run_layout,flow/checks.tcl,$(FLOW_DIR)/logs/checks.log)
@@ -141,7 +147,6 @@ equivalence: $(FLOW_DIR)/6_placed.v $(FLOW_DIR)/synth/bellbird.v
 	    -e 's|@THREADS@|$(FLOW_THREADS)|' $(EQUIVALENCE_JOB) > $(EQUIVALENCE_DIR)/job.yaml
 	$(call run_equivalence,$(realpath $(FLOW_DIR))/equivalence) || { tail -20 $(realpath $(FLOW_DIR))/equivalence/equivalence.log; exit 1; }
 	@tail -3 $(EQUIVALENCE_DIR)/equivalence.log
-comma = ,
 
 # SIGN-OFF BEFORE ROUTING
 SIGNOFF_CONFIG = signoff/bellbird.toml
@@ -151,6 +156,10 @@ signoff-early: $(FLOW_DIR)/6_placed.def
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(FLOW_DIR)/6_placed.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/6_placed.def
+
+# The routed layout against the same targets, with its threshold-flavour shares and outline.
+check-layout: $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_scan.def --placed $(FLOW_DIR)/final.def
 
 # The bad case must be caught, or this target fails.
 check-floorplan-fails:
@@ -167,3 +176,21 @@ flow-pictures: $(FLOW_DIR)/6_placed.def
 route-picture: $(FLOW_DIR)/final.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_ROUTED=doc/img/routed.png \
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
+
+# HAND-OFF VIEWS
+# GDS, netlist, parasitics, abstract, timing views at SS and FF and the functional SDC as read, for
+# chip integration; the chain files and TAP patterns for the test group.
+HANDOFF_DIR = build/handoff
+HANDOFF_VIEWS = $(foreach corner,ss ff,$(HANDOFF_DIR)/bellbird_$(corner).lib)
+# The view leaves out the exceptions that end on a clock (the crossings' bounds and their hold false
+# paths), which the message LPN-0006 reports: the view is then tighter than the block, never looser.
+$(HANDOFF_DIR)/bellbird_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_IN_DB=$< HANDOFF_DIR=$(@D) HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
+	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$*.log,LPN-0006)
+
+handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v scan-chains tap-patterns
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/bellbird.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/bellbird.v
+	cp patterns/*.svf $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
