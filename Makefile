@@ -23,14 +23,14 @@ SEED ?= 1
 .PHONY: ci bench bench-ci sim sims signoff signoff-only clean
 
 # CONTINUOUS INTEGRATION
-# The bench and mutants on the RTL, then the flow through placement with its checks.
+# The bench, mutants and coverage on the RTL, then the flow through placement with its checks.
 ci: bench-ci flow-ci check-floorplan-fails flow-checks-fail
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff-bench
 
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 # SIMULATION
 # One run of the top-level testbench in the four-state simulator, e.g. make sim TEST=retx SEED=2

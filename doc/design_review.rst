@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and a coverage sequence of the testbench added S2. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,11 @@ The plan was reviewed against the requirements before design work began, by revi
      - Bearer 4, SN 5 of 1,500 bytes: bytes 0-499 and 500-999 go out, the first is lost; the peer sends ACK_SN 6 with NACKs for 0-499 and 1000-65535. Posting both would retransmit unsent bytes, free every piece of SN 5 on the next ACK while the next-new pointer still names one, and send another bearer's payload.
      - high
      - NACK ranges are cut to the bytes that have been sent; ACK_SN may reach the highest sent SN plus one, so a partly sent SDU is never released.
+     - ``test=retx``
+   * - S2
+     - Bearer 24 holds an entry of SN 3 with stale entries of SN 1 and 2 behind it, and a 3,000-byte grant finds no new data after them. The first beat of SN 3's retransmission leaves before the next entry is read, so it cannot carry ``grant_end``, and the grant has no PDU left to end on.
+     - low
+     - Specification: such a grant ends with the empty beat (``out_tkeep`` zero, ``grant_end``) after its PDUs. Reading the next entry first would break the 12-cycle bound.
      - ``test=retx``
    * - M1
      - NACK_SN 0 with a range of 2 and SO 0 to 15: read as SO 0 to 15 of both SNs, bytes 16 on of SN 0 are never resent.

@@ -34,6 +34,8 @@ module reset_sync #(
   // TEST BYPASS
   // A kit AND-OR cell with no consensus term, so that with test_mode low the pin reaches no logic
   // but the synchronizer. A mux left to synthesis kept rst_n in a redundant term of the output.
+  // Without that term a change of test_mode can pulse the output, so test_mode only changes while
+  // the resets are held (the tester holds trst_n low throughout scan).
   logic functional;
 
   assign functional = !test_mode;
