@@ -421,10 +421,14 @@ The SoC's clock spine ends at the southwest corner, so the far sinks lie about 3
 
 Port registers at the west and east edges get their leaves trimmed after the tree, ahead of timing repair, so that they sit within 25 ps of the mean arrival. Clock gates (ASAP7 ICG, test enable on ``scan_en``) gate the packer, each builder, the parser, the retransmission list, MBIST and the TAP's data registers.
 
+With three builders the tree has 12,421 sinks, and an LVT trunk and tree took 393 ps at SS, over the limit. The trunk, the tree's buffers, the macros' clock buffers and the 533 clock gates are therefore SLVT cells (about 900 cells, under 2% of the design against the 25% SLVT share). The gates matter as much as the buffers, because the builder delays every ungated branch to match a gated one.
+
 Power grid
 ----------
 
 M1 rails, straps on M2, M5, M6 and M7, and a mesh on M8 and M9 fed from bumps on a 50 um pitch (VDD and VSS in a checkerboard, a 16 um pad each). Each macro gets M5 straps over its M4 pins. Signals use M1 to M7 only.
+
+Bumps of one net stand 100 um apart along each axis, so the mesh carries the current sideways over up to 50 um. Its straps are 1.8 um wide (the widest that one via cut per edge allows, under the 1.805 um at which the kit asks for two) every 6.25 um on both layers, so every bump pad covers two or three straps of its net. With 1.6 um straps every 12.5 um the drop reached 3.0% on VDD and 3.4% on VSS at the status FIFO in the north-east corner.
 
 The limit is 3% static drop per rail at 1.25 times the sustained full-load power, with each 256x128 at 3 mW and the other macros at 2 mW. Static drop scales with current, so sign-off holds the drop at the workload's own power to 3% / 1.25 = 2.4%. We share that out by layer: 1.0% from the bumps through the M9 and M8 mesh, 0.8% through the M7 to M5 straps and vias, and 0.6% in the M2 straps and M1 rails to the cells.
 

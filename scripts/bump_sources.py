@@ -22,15 +22,18 @@ for entry in special.split(";"):
     for x, y0, y1 in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\S+) (\S+) \) \( \S+ (\S+) \)", entry):
         straps[net.group(1)].append(float(x) / units)
 
-# Bumps on a 50 um array over the core, VDD and VSS in a checkerboard. Each feeds the straps of its
-# net under its 16 um pad, at the pad's centre and near its two ends.
+# Bumps on a 50 um array centred on the core and reaching over all of it, VDD and VSS in a
+# checkerboard. Each feeds the straps of its net under its 16 um pad, at the pad's centre and near
+# its two ends.
 sources = {"VDD": [], "VSS": []}
-columns = int((right - left) // PITCH)
-lines = int((top - bottom) // PITCH)
+columns = int((right - left) // PITCH) + 1
+lines = int((top - bottom) // PITCH) + 1
+first_x = (left + right) / 2 - (columns - 1) * PITCH / 2
+first_y = (bottom + top) / 2 - (lines - 1) * PITCH / 2
 for i in range(columns):
     for j in range(lines):
-        x = left + PITCH / 2 + i * PITCH
-        y = bottom + PITCH / 2 + j * PITCH
+        x = first_x + i * PITCH
+        y = first_y + j * PITCH
         net = "VDD" if (i + j) % 2 == 0 else "VSS"
         under = [s for s in straps[net] if abs(s - x) <= PAD / 2]
         if not under:
@@ -41,7 +44,7 @@ for i in range(columns):
 
 print("[power]")
 print("# Bumps on a 50 um array, VDD and VSS in a checkerboard, each a 16 um pad on the M9 straps")
-print("# under it. Written by scripts/bump_sources.py from the placed DEF.")
+print("# under it. Written by scripts/bump_sources.py from the routed DEF.")
 for net in ("VDD", "VSS"):
     points = ", ".join('["M9", %.3f, %.3f]' % point for point in sources[net])
     print("sources.%s = [%s]" % (net, points))

@@ -79,9 +79,9 @@ reason = "scan flops, chains and lockup latches are inserted after the floorplan
 # POWER
 [power]
 # Bumps on a 50 um array, VDD and VSS in a checkerboard, each a 16 um pad on the M9 straps
-# under it. Written by scripts/bump_sources.py from the placed DEF.
-sources.VDD = [["M9", 22.910, 19.660], ["M9", 22.910, 27.160], ["M9", 22.910, 34.660], ["M9", 72.910, 69.660], ["M9", 72.910, 77.160], ["M9", 72.910, 84.660], ["M9", 122.910, 19.660], ["M9", 122.910, 27.160], ["M9", 122.910, 34.660], ["M9", 172.910, 69.660], ["M9", 172.910, 77.160], ["M9", 172.910, 84.660]]
-sources.VSS = [["M9", 29.160, 69.660], ["M9", 29.160, 77.160], ["M9", 29.160, 84.660], ["M9", 79.160, 19.660], ["M9", 79.160, 27.160], ["M9", 79.160, 34.660], ["M9", 129.160, 69.660], ["M9", 129.160, 77.160], ["M9", 129.160, 84.660], ["M9", 179.160, 19.660], ["M9", 179.160, 27.160], ["M9", 179.160, 34.660]]
+# under it. Written by scripts/bump_sources.py from the routed DEF.
+sources.VDD = [["M9", 26.035, 19.180], ["M9", 26.035, 26.680], ["M9", 26.035, 34.180], ["M9", 19.785, 19.180], ["M9", 19.785, 26.680], ["M9", 19.785, 34.180], ["M9", 13.535, 19.180], ["M9", 13.535, 26.680], ["M9", 13.535, 34.180], ["M9", 26.035, 119.180], ["M9", 26.035, 126.680], ["M9", 26.035, 134.180], ["M9", 19.785, 119.180], ["M9", 19.785, 126.680], ["M9", 19.785, 134.180], ["M9", 13.535, 119.180], ["M9", 13.535, 126.680], ["M9", 13.535, 134.180], ["M9", 76.035, 69.180], ["M9", 76.035, 76.680], ["M9", 76.035, 84.180], ["M9", 69.785, 69.180], ["M9", 69.785, 76.680], ["M9", 69.785, 84.180], ["M9", 63.535, 69.180], ["M9", 63.535, 76.680], ["M9", 63.535, 84.180], ["M9", 126.035, 19.180], ["M9", 126.035, 26.680], ["M9", 126.035, 34.180], ["M9", 119.785, 19.180], ["M9", 119.785, 26.680], ["M9", 119.785, 34.180], ["M9", 113.535, 19.180], ["M9", 113.535, 26.680], ["M9", 113.535, 34.180], ["M9", 126.035, 119.180], ["M9", 126.035, 126.680], ["M9", 126.035, 134.180], ["M9", 119.785, 119.180], ["M9", 119.785, 126.680], ["M9", 119.785, 134.180], ["M9", 113.535, 119.180], ["M9", 113.535, 126.680], ["M9", 113.535, 134.180], ["M9", 176.035, 69.180], ["M9", 176.035, 76.680], ["M9", 176.035, 84.180], ["M9", 169.785, 69.180], ["M9", 169.785, 76.680], ["M9", 169.785, 84.180], ["M9", 163.535, 69.180], ["M9", 163.535, 76.680], ["M9", 163.535, 84.180], ["M9", 226.035, 19.180], ["M9", 226.035, 26.680], ["M9", 226.035, 34.180], ["M9", 219.785, 19.180], ["M9", 219.785, 26.680], ["M9", 219.785, 34.180], ["M9", 213.535, 19.180], ["M9", 213.535, 26.680], ["M9", 213.535, 34.180], ["M9", 226.035, 119.180], ["M9", 226.035, 126.680], ["M9", 226.035, 134.180], ["M9", 219.785, 119.180], ["M9", 219.785, 126.680], ["M9", 219.785, 134.180], ["M9", 213.535, 119.180], ["M9", 213.535, 126.680], ["M9", 213.535, 134.180]]
+sources.VSS = [["M9", 22.910, 69.180], ["M9", 22.910, 76.680], ["M9", 22.910, 84.180], ["M9", 16.660, 69.180], ["M9", 16.660, 76.680], ["M9", 16.660, 84.180], ["M9", 72.910, 19.180], ["M9", 72.910, 26.680], ["M9", 72.910, 34.180], ["M9", 66.660, 19.180], ["M9", 66.660, 26.680], ["M9", 66.660, 34.180], ["M9", 72.910, 119.180], ["M9", 72.910, 126.680], ["M9", 72.910, 134.180], ["M9", 66.660, 119.180], ["M9", 66.660, 126.680], ["M9", 66.660, 134.180], ["M9", 122.910, 69.180], ["M9", 122.910, 76.680], ["M9", 122.910, 84.180], ["M9", 116.660, 69.180], ["M9", 116.660, 76.680], ["M9", 116.660, 84.180], ["M9", 172.910, 19.180], ["M9", 172.910, 26.680], ["M9", 172.910, 34.180], ["M9", 166.660, 19.180], ["M9", 166.660, 26.680], ["M9", 166.660, 34.180], ["M9", 172.910, 119.180], ["M9", 172.910, 126.680], ["M9", 172.910, 134.180], ["M9", 166.660, 119.180], ["M9", 166.660, 126.680], ["M9", 166.660, 134.180], ["M9", 222.910, 69.180], ["M9", 222.910, 76.680], ["M9", 222.910, 84.180], ["M9", 216.660, 69.180], ["M9", 216.660, 76.680], ["M9", 216.660, 84.180]]
 
 # STRUCTURE
 [[allow]]
@@ -146,9 +146,39 @@ to = ["u_status_fifo.u_fifo_ram.u_macro.wen_in", "u_status_fifo.u_fifo_ram.u_mac
 modes = ["mbist"]
 reason = "FIFO write registers into the FIFO RAM while MBIST runs: the command pipe's enable selects the MBIST inputs at the macro and the FIFO takes no writes (MBIST lock)"
 
-[[crossing]]
-scheme = "other"
-from = ["u_status_in.wake_q[1]"]
-to = ["scan_out"]
-modes = ["func", "capture", "mbist"]
-reason = "the last register of chain 15 is an uplink register; scan_out is read only in shift, where the tester runs both clocks in phase"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ram_256x*"
+text = ["check_q && rdata != {WIDTH{expect_q}}"]
+reason = "the MBIST compare flags a fail only when the macro returns other data than the March element wrote, which needs a faulty macro; the macro models are fault-free and the testbench cannot inject a fault from the ports"
+
+[[coverage.exclude]]
+module = "regfile_64x64"
+text = ["check_q && rdata != {WIDTH{expect_q}}"]
+reason = "the MBIST compare flags a fail only when the register file returns other data than the March element wrote, which needs a faulty macro; the model is fault-free and the testbench cannot inject a fault from the ports"
+
+[[coverage.exclude]]
+module = "ingress_packer"
+text = ["default: begin"]
+reason = "recovery arms of the pin, packet and linker state registers, which use 5 of 8, 20 of 32 and 11 of 16 codes; each is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+
+[[coverage.exclude]]
+module = "status_ingress"
+text = ["default: begin"]
+reason = "recovery arm of the framing state register, which uses 5 of 8 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+
+[[coverage.exclude]]
+module = "status_parser"
+text = ["default: begin"]
+reason = "recovery arm of the parser state register, which uses 52 of 64 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+
+[[coverage.exclude]]
+module = "grant_scheduler"
+text = ["default: begin"]
+reason = "recovery arm of the scheduler state register, which uses 14 of 16 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+
+[[coverage.exclude]]
+module = "status_parser"
+text = ["if (!chain_valid) begin"]
+reason = "T_LINK is entered only from T_COMMIT, which T_NEXT_NACK enters only with chain_valid set, and only T_HEADER clears chain_valid, so the arm that skips the link for an empty chain is never taken"
