@@ -23,6 +23,11 @@ run_synthesis = FLOW_THREADS=$(FLOW_THREADS) gatesyn --run-record $(1)/synth.run
 run_layout = laypnr --no-guess --allow STA-1010,STA-1122$(if $(3),$(comma)$(3)) -threads $(FLOW_THREADS) -no_splash -exit \
 	-log $(2) $(1) > /dev/null
 
+# $(call synthesis_summary,LOG): the cell count and the estimate against the clock.
+synthesis_summary = grep FLOW-040 $(1)
+# A timing view leaves out the exceptions that end on a clock, which the layout tool reports.
+TIMING_VIEW_ALLOW = LPN-0006
+
 # EQUIVALENCE
 # $(call equivalence_reference,OUT,FILE_LIST): the RTL as word-level cells, without the scan outputs.
 equivalence_reference = gatesyn ref --top bellbird $(foreach l,$(SS_LIBS) $(MACRO_LIBS),--lib $(l)) \
