@@ -2,7 +2,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # Hold, clock limits and pulse widths wait for the clock tree, so the run ends on these alone.
-check_run {placement power_grid}
+stage_check {placement power_grid}
 set failures {}
 
 # CONSTRAINTS

@@ -4,7 +4,7 @@ source flow/clock_arrival.tcl
 # The test modes are timed beside func after the tree. Their first set_mode drops the constraints read
 # so far (STA-3451), which are read again for func, and commands that name no scene take each mode's
 # first (STA-1556); every report below names its scene.
-check_run -allow {STA-3451 STA-1556} placement
+stage_check placement {STA-3451 STA-1556}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,6 +26,10 @@ foreach port {scan_en test_mode rst_n ul_rst_n trst_n} {
         if {[$iterm isInputSignal]} { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
     }
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pins -buffer_name ${port}_port -net_name ${port}_port
+    # Held, or a later repair can take the buffer out again and leave the pin on logic.
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set_dont_touch [get_cells [[$iterm getInst] getName]]
+    }
 }
 detailed_placement
 foreach port {rst_n ul_rst_n trst_n scan_en test_mode} {

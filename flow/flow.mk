@@ -38,7 +38,7 @@ $(FLOW_DIR)/stamps/synth.sha: $(RTL_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FIL
 $(FLOW_DIR)/synth/bellbird.v: $(FLOW_DIR)/stamps/synth.sha
 	@mkdir -p $(@D)
 	$(call run_synthesis,$(FLOW_DIR)/synth,constraints/func.sdc,$(RTL_LIST)) > $(FLOW_DIR)/synth/synth.log 2>&1
-	@grep FLOW-040 $(FLOW_DIR)/synth/synth.log
+	@$(call synthesis_summary,$(FLOW_DIR)/synth/synth.log)
 
 # LAYOUT STAGES
 $(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/synth/bellbird.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl
@@ -183,11 +183,11 @@ route-picture: $(FLOW_DIR)/final.def
 HANDOFF_DIR = build/handoff
 HANDOFF_VIEWS = $(foreach corner,ss ff,$(HANDOFF_DIR)/bellbird_$(corner).lib)
 # The view leaves out the exceptions that end on a clock (the crossings' bounds and their hold false
-# paths), which the message LPN-0006 reports: the view is then tighter than the block, never looser.
+# paths), which the layout tool reports: the view is then tighter than the block, never looser.
 $(HANDOFF_DIR)/bellbird_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) FLOW_IN_DB=$< HANDOFF_DIR=$(@D) HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
-	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$*.log,LPN-0006)
+	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$*.log,$(TIMING_VIEW_ALLOW))
 
 handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v scan-chains tap-patterns
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/bellbird.gds

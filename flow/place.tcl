@@ -18,7 +18,7 @@ if {$step eq "repair"} {
 
 # DETAILED PLACEMENT
 if {$step eq "detail"} {
-    check_run placement
+    stage_check placement
     detailed_placement
     optimize_mirroring
     check_placement -verbose

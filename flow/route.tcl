@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M6 0.10
 # The route is kept even with overflow, so that its congestion can be looked at, and the stage then
 # stops on the count.
 if {$step eq "global"} {
-    check_run placement
+    stage_check placement
 
     # The router writes the report only when edges are over capacity, so an old one is removed first.
     file delete $flow_dir/reports/8_congestion.rpt
@@ -72,7 +72,7 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
     # The kit's metal density rules on M5 and above are held by no step of this flow, which adds no
     # metal fill, and its LEF has no antenna rules; the router and the antenna check say so as errors.
-    check_run -allow {DRT-9890 ANT-9700} {placement routed route_violations}
+    stage_check {placement routed route_violations} {DRT-9890 ANT-9700}
     repair_antennas
     detailed_route -output_drc $flow_dir/reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
         -verbose 1

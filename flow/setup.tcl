@@ -1,5 +1,6 @@
 set platform $env(FLOW_HOME)/platforms/asap7
 set flow_dir $env(FLOW_DIR)
+source tools/stage_check.tcl
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,7 +1,7 @@
 set flow_corners {SS FF}
 source flow/setup.tcl
 source flow/clock_arrival.tcl
-check_run placement
+stage_check placement
 
 # LIMITS
 # The specification's, in ps; the environment can tighten them to see the report fail.
