@@ -444,3 +444,8 @@ Verification
 ------------
 
 The specification (doc/interface.rst and this plan) and a SystemVerilog reference model come before the RTL. The ARQ message protocol and the state pipeline are model-checked in Murphi (doc/protocol_models.rst). The self-checking top-level testbench is written from the specification, not from the RTL, and its runs are listed in tests/README.rst. Its workload run is the sustained full load: at least 16 bearers with SDUs of 40 to 1,500 bytes, grants of 1,000 to 9,000 bytes, ``out_tready`` high and status reports returning. It prints ``FIGURE out_beats_per_kcycle N``, and every run prints ``FIGURE grant_latency_cycles N``.
+
+RTL freeze
+----------
+
+The RTL is frozen. The frozen netlist has 56,606 cells from synthesis, 12,622 of them registers, and 12,537 scan flip-flops after the swap. At 54% utilization (cells, taps and macros over the core) the floorplan gives a core of 237.60 x 149.04 um and a die of 241.92 x 153.36 um (1.59:1), against the first estimate of 219 x 137 um above. Later RTL changes need a reason from a report, a review or a failing test, and are recorded in runs/.

@@ -35,3 +35,11 @@ signoff-xs-3,2026-12-20,2c62947 with port buffers and test-mode hold,sign-off,,,
 clock-8,2026-12-20,2c62947 with port buffers and two hold passes,clock tree,-124.5,,7.3,,,,,56.3,second hold-only pass after legalization added 220 buffers: shift and mbist hold +7.3 ps at FF in the flow's estimate and func setup unchanged (clk +11.2 ps at SS); clock report as clock-7
 route-9,2026-12-20,2c62947 with port buffers and two hold passes,routed,-41.7,,8.6,0,0,,71972,56.6,router clean; GDS merged; clk group +20.2 ps at SS; 71972 instances before fill
 signoff-se-9,2026-12-20,2c62947 with port buffers and two hold passes,sign-off,-144.0,,8.3,,,,,,slack and electrical on route-9 in 15 min: hold passed in every mode and corner; setup misses rst_n to st_tready (-41.6 ps func and mbist) and in capture rst_n into the Gray pointer synchronizers through the shift hold buffers (-144.0 ps); electrical fails on ul_rst_n alone
+route-10,2026-12-20,47b81a6 before commit,routed,30.4,0.0,10.3,0,0,,,56.0,reset bypass as AO22 cell; SLVT clock gates trunk and tree; reset port buffers; whole flow in 4 min on 8 threads; clock report on extracted wires: SS insertion 319.2 ps and skew 32.7 ps; 1.2% SLVT
+signoff-10,2026-12-20,47b81a6 before commit,sign-off,74.2,,8.4,0,0,10027,,56.0,whole run in 44 min: slack passed in all 4 modes at SS TT FF; DRC LVS routing clocks electrical sdc power passed; IR 6.7% VDD and 7.8% VSS with bumps over the south-west of the core only; chain 15 ended on a reset synchronizer's first stage (crossings); bench gatesim coverage mutants failed on testbench edits in progress and exceptions on an SDC edited during the run
+route-13,2026-12-20,8b164e7,routed,,,,0,0,,65321,56.1,parser release batch of 28; every chain ends on a clk flop that no synchronizer stage is (4 lockup latches); clock report SS insertion 324.0 ps and skew 33.8 ps
+ir-13,2026-12-20,8b164e7 with bumps over the whole core,sign-off,,,,,,,,,power and ir only: 67.3 mW; drop 3.05% VDD and 3.39% VSS at the status FIFO in the north-east corner with M8 and M9 straps of 1.6 um every 12.5 um
+route-14,2026-12-20,fe805be,routed,28.8,0.0,8.7,0,0,,65321,56.1,M8 and M9 straps of 1.8 um every 6.25 um; clock report SS insertion 327.9 ps and skew 34.4 ps; FF 211.9 and 22.9 ps
+ir-14,2026-12-20,fe805be,sign-off,,,,,,,,,power and ir only: 67.3 mW; drop 1.58% VDD and 1.57% VSS (limit 2.4%)
+signoff-15,2026-12-20,fe805be,sign-off,54.9,0.0,8.6,0,0,10005,65321,56.1,first make signoff in 45 min: SIGNOFF FAIL on electrical alone (ul_rst_n port buffer taken out by a later repair); goal out_beats 742 open; own checks all passed
+signoff-16,2026-12-20,b05d4a3,sign-off,75.8,0.0,9.9,0,0,9982,64941,56.0,make signoff from the sources: SIGNOFF OPEN with 27 checks passed in every mode and corner and the output-rate goal open (742 of 950); own checks passed (insertion 328.5 ps skew 34.1 ps at SS; IR 1.58%; SLVT 1.4%; chains 783-784)

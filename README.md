@@ -2,29 +2,36 @@
 
 Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell group of 256 bearers, one of four slices in a baseband SoC. It stores SDU payload from a 128-bit AXI4-Stream in 16 KiB of staging, cuts RLC AMD PDUs from it on every MAC grant (retransmissions first, segments cut to the grant), and holds every byte until a status PDU from the peer acknowledges it. Status PDUs arrive on the uplink clock. The block is one flat level, `bellbird`, on ASAP7 at 850 MHz, with full scan, an IEEE 1149.1 TAP and at-speed MBIST on its ten SRAM macros.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/routed.png)
 
-The picture is the placed design of run place-5 (commit 700fea9), before the clock tree and routing: the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of run signoff-16 (the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: not signed off.** The RTL, the testbench and the flow through placement stand. The clock tree and routing stages reach a clean GDS (run route-9: no overflow, no router violation, hold met in every mode and corner), but insertion delay, a reset path and the whole sign-off run are open. Open items stand in signoff/pending.
+**Status: not signed off.** The RTL is frozen. `make signoff` rebuilds the design from the sources to GDS and the hand-off views, and the sign-off command ends SIGNOFF OPEN: its 27 checks pass in every mode and corner, and one goal, the sustained output rate (742 beats per 1,000 cycles against 950), stands open in signoff/pending. The project's own checks pass.
 
 ## Targets and results
 
+Figures from `make signoff`, run signoff-16 (see runs/signoff-trial.rst), unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | placed WNS +49.2 ps, TNS 0, func, ideal clocks | place-5, 700fea9 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | bench, c09f230 |
-| sustained output | at least 950 beats per 1,000 cycles | 692 (open) | `test=workload`, c09f230 |
-| utilization | 54% at the first scan netlist | 54% at the floorplan, 55.2% placed | place-5 |
-| outline | about 1.6:1, long east-west | core 238.9 x 149.0 um (1.60:1), die 243.2 x 153.4 um | place-5 |
-| scan chains | 16, within 1% | 783 to 784 flip-flops, 3 lockup latches | place-5 |
-| SLVT share | at most 25% of cells | 0% (8.5% LVT) | place-5 |
-| insertion delay, skew | 350 ps, 80 ps | 393.2 ps (open) and 38.4 ps at SS | clock-8, 8688582 |
-| port registers | within 25 ps of the mean arrival | within 14.8 ps at SS, 10.2 ps at FF | clock-8, 8688582 |
-| static IR drop | 2.4% at the workload's power | not yet run | |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | c09f230 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +75.8 ps in func, capture and MBIST at SS; hold WNS +9.9 ps at FF, every mode | signoff-16 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | signoff-16 |
+| sustained output | at least 950 beats per 1,000 cycles | **742 (open)** | `test=workload`, signoff-16 |
+| insertion delay, skew | 350 ps, 80 ps | 328.5 ps and 34.1 ps at SS, 212.5 and 23.0 ps at FF | own clock report, signoff-16 |
+| port registers | within 25 ps of the mean arrival | within 11.2 ps at SS and FF | own clock report, signoff-16 |
+| SLVT share | at most 25% of cells | 1.4% (5.8% LVT) | own layout check, signoff-16 |
+| static IR drop | 2.4% at the workload's power | 1.58% VDD, 1.57% VSS (67.3 mW at TT) | signoff-16 |
+| utilization, outline | 54%, about 1.6:1 | 53.7% at the floorplan; core 237.60 x 149.04 um, die 241.92 x 153.36 um (1.59:1) | signoff-16 |
+| scan chains | 16, within 1% | 783 to 784 flip-flops (0.13%), 4 lockup latches | own chain check, signoff-16 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations of the 258 judged rules; LVS clean (0 opens, 0 shorts) | signoff-16 |
+| coverage | 90% of lines and branches | 98.4% of lines, 97.1% of branches | signoff-16 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff-16 |
 
-The cell count at the first synthesis set the builder count to three (runs/sizing.rst); the current RTL synthesizes to 58,358 cells.
+The cell count at the first synthesis set the builder count to three (runs/sizing.rst); the frozen RTL synthesizes to 56,606 cells, 12,622 of them registers.
+
+## RTL freeze
+
+The RTL is frozen at the commit that carries this section. With the frozen netlist, 54% utilization (cells, taps and macros over the core) gives a core of 237.60 x 149.04 um and a die of 241.92 x 153.36 um. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -32,13 +39,23 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (CI runs its steps through .ci/run): the bench and mutants under sign-off, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan and scan check, and the checks seen failing on bad inputs |
+| `make ci` | the test command (CI runs its steps through .ci/run): the bench, mutants and coverage under sign-off, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan and scan check, and the checks seen failing on bad inputs |
 | `make bench` | the testbench runs under sign-off |
 | `make sim TEST=retx SEED=1` | one bench run in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
-| `make place` | synthesis through detailed placement |
-| `make clock`, `make route` | the clock tree, and routing to the GDS |
-| `make signoff` | the whole sign-off run |
+| `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
+| `make handoff` | the hand-off views in build/handoff: GDS, netlist, SPEF, LEF abstract, timing views at SS and FF, the functional SDC, the scan chain files and the TAP patterns |
+| `make signoff` | everything from the sources, the sign-off command with `--record`, then the project's own checks |
+
+The project's own checks in `make signoff`, for what the sign-off command does not measure:
+
+| check | target |
+|---|---|
+| `clock-report-final` | insertion at most 350 ps, skew at most 80 ps, port registers within 25 ps, at SS and FF on extracted wires |
+| `check-layout` | utilization, outline, pin sides, macro placement, routing layers, chains balanced within 1% with lockup latches, SLVT share at most 25% |
+| `scan-chains`, `scan-sim` | chain files traced from the routed netlist; a flush and a pattern through every chain in shift |
+| `mbist-sim` | the committed TAP patterns start MBIST and read its status on the routed netlist |
+| `reset-x` | a four-state run from unknown state: no control output unknown after reset |
 
 ## Documents
 
@@ -46,17 +63,11 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 - doc/interface.rst: the ports and registers, in enough detail to verify from.
 - doc/design_review.rst: the review's findings and the runs that cover them.
 - doc/protocol_models.rst: the model-checked ARQ rules.
-- tests/README.rst: the testbench runs.
+- tests/README.rst: the testbench runs, coverage, and the scan, TAP and reset checks.
+- patterns/README.rst: the TAP and MBIST patterns for the test group.
 - runs/: the table of runs and a record of each run that decided something.
 
-## Closed and open
+## Open
 
-Closed: the specification and review table, the protocol models, the RTL at full size with three builders, the testbench (12 runs, all passing, every grant within 12 cycles, 26 of 30 mutants and 19 of 20 in control logic caught), the constraints of the four modes, synthesis, and the flow through detailed placement with scan chains, equivalence and the early sign-off passing.
-
-Open, each in signoff/pending or below:
-
-- the sustained output rate (692 of 950 beats per 1,000 cycles);
-- insertion delay at SS (393 ps against 350) on the three-builder tree;
-- the reset synchronizer's test bypass, which synthesis builds with a term that keeps `rst_n` in functional logic (the reset crossing fails, and a setup bound from `rst_n` misses by 42 ps, 144 ps in capture);
-- the whole sign-off run on this netlist, with IR drop, power, DRC and LVS (they passed on an earlier netlist, route-6);
-- coverage, which joins CI at RTL freeze.
+- The sustained output rate: 742 of 950 beats per 1,000 cycles, missed after three passes on the core (runs/throughput-trial.rst). The status parser's release rate and the packer's cost per packet hold it, and an SDU header taken only after its blocks are reserved bounds the workload at 953 by itself.
+- Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
