@@ -14,7 +14,7 @@ Every SDU or REFILL packet but an SDU's last carries a multiple of 32 bytes. Eve
 
 A grant on the east edge carries a byte budget and up to four bearers. The scheduler serves each bearer's retransmission queue before its new data, cuts segments to fit, and issues one beat plan per output beat. The builders read the one or two stored beats of each plan, rotate them under the header and SO, and the output stage sends the beats in order.
 
-Status PDUs arrive on the north edge on the uplink clock and cross to the core clock through a two-clock FIFO built around the 64x64 register file. The parser decodes them, posts NACKed byte ranges to the retransmission list, advances TX_NEXT_ACK and releases acknowledged pieces.
+Status PDUs arrive on the north edge on the uplink clock and cross to the core clock through a two-clock FIFO built around the 64x64 register file. The parser decodes them, posts NACKed byte ranges to the retransmission list and advances TX_NEXT_ACK. It hands each acknowledgement to the release engine, which returns the acknowledged pieces to the free list while the parser goes on with the next status PDU.
 
 Units
 -----
@@ -54,7 +54,10 @@ Units
      - two-clock FIFO around the 64x64 register file, Gray pointers, reset coupling, write-clock switch
    * - ``status_parser``
      - clk
-     - STATUS decode, window checks, NACK posting, TX_NEXT_ACK update, piece release
+     - STATUS decode, window checks, NACK posting, TX_NEXT_ACK update, stale entry purge, release requests
+   * - ``release_engine``
+     - clk
+     - queue of release requests, walk of acknowledged pieces, RELEASE operation, frees
    * - ``retx_list``
      - clk
      - 256x64 wrapper, free list of entries, per-bearer linking
@@ -210,6 +213,13 @@ Every change to a state row is one operation of the read-modify-write pipeline i
 
 The scheduler holds a bearer from its state read to its last operation on it. The parser posts and releases nothing for a held bearer, and a re-establishment waits too. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
 
+Packer front end
+~~~~~~~~~~~~~~~~
+
+The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops and changes by at most a few blocks a cycle, so the decision never looks into the pool. An SDU that does not fit waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
+
+A packet of a bearer that the recent-bearer table does not hold still needs the row (PEEK) and its tail descriptor, about eight cycles, which the buffer cannot hide. The table holds the last 32 bearers seen.
+
 Scheduler pipeline
 ~~~~~~~~~~~~~~~~~~
 
@@ -252,7 +262,7 @@ The path from a grant to its first output beat is, in cycles:
      - 10
      - 12
 
-The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. It rises only when the scheduler is idle and every plan of the previous grant has been handed to the builders, so every grant it accepts meets the bound.
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output: ``gnt_ready`` rises once the scheduler has cut the current grant's last PDU and so few of its beats wait ahead of the output that they leave before the next grant's first beat can come. Its state read then overlaps those beats, so a waiting grant costs no bubble, and every grant it accepts still meets the bound.
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
 
@@ -266,7 +276,23 @@ A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps
 Status parser
 ~~~~~~~~~~~~~
 
-The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK and release pieces below it, oldest first. Releases go in batches of up to 28: the walk collects the pieces, one state operation checks the head that it reads itself and moves it past the batch, and then the pieces return to the free list, so two batches can never free one piece twice. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
+The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK (TXACK), drop retransmission entries at the head that the new TX_NEXT_ACK made stale, and post a release request (bearer, new TX_NEXT_ACK, SN length) to the release engine. It then takes the next status PDU without waiting for the release.
+
+The parser starts no status PDU for a bearer that has a release request queued or running, because its NACK walk reads the pieces that a release frees. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
+
+Release engine
+~~~~~~~~~~~~~~
+
+The release engine frees the pieces below a bearer's new TX_NEXT_ACK, oldest first. It keeps a queue of four requests and serves them in order. For each it waits while the packer's linker or a re-establishment holds the bearer, raises its own hold (the linker waits on it, as it did on the parser), reads the row (PEEK) for head, tail and the queue-valid bit, and walks the queue from the head through the pool's next pointers, one piece a cycle on its own place in the pool's priority. The walk collects up to 28 pieces whose SN lies below the new TX_NEXT_ACK and stops at the first piece at or above it, or at the tail. One RELEASE operation then checks that the head it reads is the batch's first piece and moves it past the batch (or clears the queue when the batch ends at the tail). Only when that check passes are the pieces freed, one a cycle, while the walk collects the next batch. A failed check drops the request, since only a re-establishment can have moved the head. The scheduler's hold on the bearer makes the RELEASE operation retry, as before.
+
+A re-establishment voids every queued request of its bearer: a request queued before it would otherwise find the new queue, whose SNs start again from 0, below the old TX_NEXT_ACK. The packer's re-establishment waits until a running request of its bearer has ended, and the engine starts no request while a re-establishment holds its bearer.
+
+The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of 28 takes 28 walk cycles, when the pool port is free, and about 5 for its operation, and its frees overlap the next batch's walk, so the engine frees up to about 0.8 blocks a cycle.
+
+Descriptor pool ports
+~~~~~~~~~~~~~~~~~~~~~
+
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, a packer descriptor write that has waited two cycles or more, the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the linker's tail read and write, the front's reads). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
 
 Clocks, resets and modes
 ------------------------
