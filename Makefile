@@ -48,7 +48,7 @@ sim: build/sim/files.f
 # its figures, then runs the project's own checks of what the command does not measure: insertion and
 # skew, the layout targets (SLVT share, utilization, outline, chains), the scan shift and MBIST
 # simulations and the reset from X on the routed netlist. Every check runs; any failure fails the target.
-OWN_CHECKS = clock-report-final check-layout scan-chains scan-sim mbist-sim reset-x
+OWN_CHECKS = clock-report-final check-layout scan-chains scan-sim mbist-sim mbist-fault-netlist reset-x
 signoff: route handoff
 	@mkdir -p build/own-checks
 	@status=0; \
