@@ -9,6 +9,7 @@ include model/model.mk
 include tests/netsim.mk
 include tests/scan.mk
 include tests/tap.mk
+include tests/rates.mk
 
 SIGNOFF_CONFIG = signoff/bellbird.toml
 

@@ -1,0 +1,1 @@
+s/^\(  assign hdr_fits *= \).*;/\11'b1;/

@@ -1,0 +1,1 @@
+s/= u_parser\.release_busy;/= u_release.busy;/

@@ -1,0 +1,74 @@
+# RATE RUNS WITH THE STALL MONITOR
+# The workload runs in the simulator with tb/stall_monitor.sv bound into the design. The monitor reaches
+# inside the design, so it stays out of the sign-off bench. A run fails unless the simulator ends with 0,
+# the bench prints BENCH PASS and no BENCH FAIL, and every figure of the run is printed once, as a number.
+RATES_DIR = build/rates
+RATES_TESTS = workload small backpressure
+RATES_SEED = 1
+RATES_MONITOR ?= tb/stall_monitor.sv
+RATES_MAKE ?= $(MAKE) -f Makefile
+STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
+RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
+
+.PHONY: rates rates-fails ingress-hold-fails
+
+$(RATES_DIR)/files.f: build/sim/files.f FORCE
+	@mkdir -p $(@D)
+	@{ cat build/sim/files.f; echo $(RATES_MONITOR); } > $@
+
+rates: $(RATES_DIR)/files.f
+	@status=0; \
+	for test in $(RATES_TESTS); do \
+	    log=$(RATES_DIR)/$$test.log; \
+	    case $$test in \
+	        workload) rate=out_beats_per_kcycle ;; \
+	        small) rate=small_sdu_beats_per_kcycle ;; \
+	        backpressure) rate=backpressure_beats_per_kcycle ;; \
+	        *) echo "FAIL  $$test: not a rate run"; status=1; continue ;; \
+	    esac; \
+	    if ! $(call run_simulation,$(RATES_DIR)/files.f,bellbird_tb,$(RATES_SEED)) +test=$$test +seed=$(RATES_SEED) > $$log 2>&1; then \
+	        tail -n 5 $$log; echo "FAIL  $$test: the simulator stopped with an error ($$log)"; status=1; continue; fi; \
+	    if ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	        echo "FAIL  $$test: the bench did not pass ($$log)"; status=1; continue; fi; \
+	    for figure in $$rate $(RATES_FIGURES); do \
+	        if [ "$$(grep -cE "^FIGURE $$figure [0-9]+$$" $$log)" != 1 ]; then \
+	            echo "FAIL  $$test: FIGURE $$figure missing or repeated ($$log)"; status=1; fi; \
+	    done; \
+	    grep -E '^(FIGURE |stall monitor: |workload: [0-9]+ packets)' $$log | sed "s/^/$$test  /"; \
+	done; \
+	exit $$status
+
+# CHECKS SEEN TO FAIL
+# Each case must fail for its own reason; a case that passes, or fails for another reason, fails the target.
+RATES_CASES = $(RATES_DIR)/cases
+
+# The release tap names u_release.busy, an instance the RTL does not have yet.
+rates-fails:
+	@mkdir -p $(RATES_CASES)
+	sed -f tests/cases/stall_tap_no_signal.sed tb/stall_monitor.sv > $(RATES_CASES)/stall_monitor_no_signal.sv
+	@if cmp -s tb/stall_monitor.sv $(RATES_CASES)/stall_monitor_no_signal.sv; then echo "the case changed no tap"; exit 1; fi
+	@if $(RATES_MAKE) rates RATES_MONITOR=$(RATES_CASES)/stall_monitor_no_signal.sv RATES_DIR=$(RATES_CASES)/no_signal \
+	    RATES_TESTS=small > $(RATES_CASES)/no_signal.log 2>&1; then \
+	    cat $(RATES_CASES)/no_signal.log; echo "NOT CAUGHT: make rates passed with a tap that names no signal"; exit 1; fi
+	@cat $(RATES_CASES)/no_signal.log
+	@grep -q '^FAIL  small: the simulator stopped' $(RATES_CASES)/no_signal.log || { echo "NOT CAUGHT: make rates failed for another reason"; exit 1; }
+	@grep -q 'u_release' $(RATES_CASES)/no_signal/small.log || { echo "NOT CAUGHT: the run's log does not name u_release"; exit 1; }
+	@echo "CAUGHT: stall monitor tap that names no signal"
+
+# The packer takes every SDU header whatever the pool holds and reserves nothing ahead, so an SDU
+# of three blocks with two free is taken whole. The model and the ingress run must both object.
+ingress-hold-fails: build/sim/files.f
+	@mkdir -p $(RATES_CASES)/rtl
+	cp rtl/*.sv $(RATES_CASES)/rtl/
+	sed -f tests/cases/packer_header_blind.sed rtl/ingress_packer.sv > $(RATES_CASES)/rtl/ingress_packer.sv
+	@if cmp -s rtl/ingress_packer.sv $(RATES_CASES)/rtl/ingress_packer.sv; then echo "the case changed nothing"; exit 1; fi
+	@sed 's#^rtl/\([^/]*\.sv\)$$#$(RATES_CASES)/rtl/\1#' build/sim/files.f > $(RATES_CASES)/header_blind.f
+	@if $(call run_simulation,$(RATES_CASES)/header_blind.f,bellbird_tb,1) +test=ingress +seed=1 \
+	    > $(RATES_CASES)/header_blind.log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/header_blind.log; then \
+	    echo "NOT CAUGHT: +test=ingress passed with a packer that takes headers blind"; exit 1; fi
+	@grep -E 'ERROR|BENCH' $(RATES_CASES)/header_blind.log | head -n 12
+	@grep -q 'in_tready high on payload beat 5 of an SDU' $(RATES_CASES)/header_blind.log || \
+	    { echo "NOT CAUGHT: no model error on payload beat 5"; exit 1; }
+	@grep -q 'SDU accepted with one block too few free: SDU of 3 blocks taken whole' $(RATES_CASES)/header_blind.log || \
+	    { echo "NOT CAUGHT: the held SDU check did not fire"; exit 1; }
+	@echo "CAUGHT: packer taking SDU headers blind"
