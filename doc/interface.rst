@@ -365,19 +365,40 @@ The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Captur
    :header-rows: 1
 
    * - bit
+     - instance
      - macro
-   * - 2 to 5
-     - ``u_bank0`` to ``u_bank3``
-   * - 6, 7
-     - ``u_desc0``, ``u_desc1``
+   * - 2
+     - ``u_bank0``
+     - fakeram_256x128
+   * - 3
+     - ``u_bank1``
+     - fakeram_256x128
+   * - 4
+     - ``u_bank2``
+     - fakeram_256x128
+   * - 5
+     - ``u_bank3``
+     - fakeram_256x128
+   * - 6
+     - ``u_desc0``
+     - fakeram_256x64
+   * - 7
+     - ``u_desc1``
+     - fakeram_256x64
    * - 8
      - ``u_state_ram``
+     - fakeram_256x128
    * - 9
      - ``u_config_ram``
+     - fakeram7_256x32
    * - 10
      - ``u_retx_ram``
+     - fakeram_256x64
    * - 11
      - ``u_fifo_ram``
+     - fakeregfile_64x64
+
+In the netlist each macro is the instance ``u_macro`` inside its wrapper, for example ``u_store.u_bank0.u_macro``.
 
 MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
 

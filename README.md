@@ -55,6 +55,7 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 | `check-layout` | utilization, outline, pin sides, macro placement, routing layers, chains balanced within 1% with lockup latches, SLVT share at most 25% |
 | `scan-chains`, `scan-sim` | chain files traced from the routed netlist; a flush and a pattern through every chain in shift |
 | `mbist-sim` | the committed TAP patterns start MBIST and read its status on the routed netlist |
+| `mbist-fault-netlist` | the same patterns on the routed netlist with bit 0 of row 0 of `u_fifo_ram` unable to fall must read MBIST_STATUS as 801, done and the FIFO's flag alone |
 | `reset-x` | a four-state run from unknown state: no control output unknown after reset |
 
 ## Documents
