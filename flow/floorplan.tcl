@@ -19,24 +19,16 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.54
-set aspect 1.6
-set row 0.27
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set width [expr {sqrt($core_area * $aspect)}]
-    set height [expr {$core_area / $width}]
-    set tap_area [expr {($height / $row) * ($width / 25.0 + 2) * 0.108 * $row}]
-    set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
-}
-
-# Width on the 0.432 um grid of sites and M5 tracks, height on 2.16 um so that macros flush with the
-# north edge keep their pins on M4 tracks.
-set width [expr {round($width / 0.432) * 0.432}]
-set height [expr {round($height / 2.16) * 2.16}]
+# The outline was frozen with the RTL (54% of the frozen netlist at an aspect of 1.6), so a later
+# netlist is placed in it and only its utilization is reported.
+set width 237.60
+set height 149.04
 set margin 2.16
-puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um" \
-    $cell_area $macro_area $tap_area $width $height]
+set row 0.27
+set tap_area [expr {($height / $row) * ($width / 25.0 + 2) * 0.108 * $row}]
+set utilization [expr {($cell_area + $macro_area + $tap_area) / ($width * $height)}]
+puts [format "FLOORPLAN cells %.1f um2, macros %.1f um2, taps %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $tap_area $width $height [expr {100.0 * $utilization}]]
 
 set bank_height 84.0
 set north_height 42.0
