@@ -9,7 +9,7 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place clock global-route route handoff clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place clock global-route route handoff handoff-readback-fails clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
@@ -178,19 +178,129 @@ route-picture: $(FLOW_DIR)/final.def
 	    FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit flow/picture_routed.tcl > $(FLOW_DIR)/logs/picture_routed.log 2>&1
 
 # HAND-OFF VIEWS
-# GDS, netlist, parasitics, abstract, timing views at SS and FF and the functional SDC as read, for
-# chip integration; the chain files and TAP patterns for the test group.
+# For chip integration: the GDS, the netlist with and without fill and taps, SPEF at sign-off's three
+# corners, the abstract, timing views at SS and FF and the four modes' constraints as read. For the test
+# group: the chain files and the TAP and MBIST patterns.
 HANDOFF_DIR = build/handoff
-HANDOFF_VIEWS = $(foreach corner,ss ff,$(HANDOFF_DIR)/bellbird_$(corner).lib)
-# The view leaves out the exceptions that end on a clock (the crossings' bounds and their hold false
-# paths), which the layout tool reports: the view is then tighter than the block, never looser.
-$(HANDOFF_DIR)/bellbird_%.lib: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
-	@mkdir -p $(@D)
-	$(FLOW_ENV) FLOW_IN_DB=$< HANDOFF_DIR=$(@D) HANDOFF_CORNER=$(shell echo $* | tr a-z A-Z) \
-	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$*.log,$(TIMING_VIEW_ALLOW))
+HANDOFF_CLOCKS = clk ul_clk tck
+HANDOFF_MODES = func shift capture mbist
+HANDOFF_LIBERTY = $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ff.lib
+HANDOFF_SPEF = $(foreach corner,ss ff tt,$(HANDOFF_DIR)/bellbird_$(corner).spef)
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/bellbird_$(mode).sdc)
+HANDOFF_CHAINS = $(addprefix $(HANDOFF_DIR)/bellbird_chains,.stil .txt _summary.txt)
+HANDOFF_PATTERNS = $(HANDOFF_DIR)/idcode.svf $(HANDOFF_DIR)/mbist.svf
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/bellbird,.gds .v _physical.v .lef) $(HANDOFF_LIBERTY) $(HANDOFF_SPEF) \
+	$(HANDOFF_SDC) $(HANDOFF_CHAINS) $(HANDOFF_PATTERNS)
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
-handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v scan-chains tap-patterns
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/bellbird.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/bellbird.v
-	cp patterns/*.svf $(HANDOFF_DIR)/
+# $(call handoff_session,CORNER): SPEF at the corner, with its timing view at SS and FF and the
+# abstract at SS. The timing views leave out the exceptions that end on a clock (the crossings' bounds
+# and their hold false paths), which the layout tool reports: a view is then tighter than the block,
+# never looser.
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)
+	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$(1).log,$(TIMING_VIEW_ALLOW))
+endef
+
+$(HANDOFF_DIR)/bellbird_ss.spef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird.lef &: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
+	$(call handoff_session,SS)
+
+$(HANDOFF_DIR)/bellbird_ff.spef $(HANDOFF_DIR)/bellbird_ff.lib &: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
+	$(call handoff_session,FF)
+
+$(HANDOFF_DIR)/bellbird_tt.spef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
+	$(call handoff_session,TT)
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/bellbird_%.sdc: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl $(SETUP)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_IN_DB=$< FLOW_SDC=constraints/$*.sdc HANDOFF_DIR=$(@D) HANDOFF_MODE=$* \
+	    $(call run_layout,flow/handoff_sdc.tcl,$(FLOW_DIR)/logs/handoff_$*.log)
+
+$(HANDOFF_DIR)/bellbird_physical.v: $(FLOW_DIR)/final.odb flow/netlist.tcl $(SETUP)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_IN_DB=$< NETLIST_PHYSICAL=$@ $(call run_layout,flow/netlist.tcl,$(FLOW_DIR)/logs/netlist_physical.log)
+
+$(HANDOFF_DIR)/bellbird.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/bellbird.gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_PATTERNS): $(HANDOFF_DIR)/%.svf: patterns/%.svf
+	@mkdir -p $(@D)
+	cp $< $@
+
+# READ-BACK
+# Every view is read back by an open tool: the abstract and each timing view with the netlist's ports
+# in OpenROAD, the netlists with each SPEF and each mode's SDC in OpenROAD on the kit's cells, and the
+# GDS in KLayout. A log is kept only when its read-back passes, so a view is read again once it changes.
+READBACK_DIR = build/readback
+READBACK_LOGS = $(foreach corner,ss ff,$(READBACK_DIR)/abstract_$(corner).log) $(READBACK_DIR)/physical.log \
+	$(foreach corner,ss ff tt,$(READBACK_DIR)/spef_$(corner).log) \
+	$(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log) $(READBACK_DIR)/gds.log
+READBACK_ENV = FLOW_HOME=$(FLOW_HOME) READBACK_CLOCKS="$(HANDOFF_CLOCKS)" READBACK_DIR=$(READBACK_DIR)
+
+# $(call readback_abstract,LEF,LIBERTY), $(call readback_netlist,NETLIST,MORE), $(call readback_gds,GDS)
+readback_abstract = $(READBACK_ENV) READBACK_LEF=$(1) READBACK_LIBERTY=$(2) READBACK_NETLIST=$(HANDOFF_DIR)/bellbird.v \
+	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/readback_abstract.tcl
+readback_netlist = $(READBACK_ENV) READBACK_NETLIST=$(1) $(2) \
+	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/readback_netlist.tcl
+readback_gds = $(HANDOFF_PYTHON) scripts/readback_gds.py --gds $(1) --lef $(HANDOFF_DIR)/bellbird.lef \
+	--netlist $(HANDOFF_DIR)/bellbird.v --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# $(call readback,COMMAND): runs it into the target's log and shows the read-back's own lines.
+readback = @mkdir -p $(@D); if $(1) > $@.new 2>&1; then mv $@.new $@; grep '^READBACK' $@; \
+	else grep '^READBACK\|^Error' $@.new || tail -20 $@.new; echo "read-back failed: $@.new"; exit 1; fi
+
+$(READBACK_DIR)/abstract_%.log: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_%.lib $(HANDOFF_DIR)/bellbird.v \
+	scripts/readback_abstract.tcl
+	$(call readback,$(call readback_abstract,$<,$(word 2,$^)))
+
+$(READBACK_DIR)/physical.log: $(HANDOFF_DIR)/bellbird_physical.v scripts/readback_netlist.tcl
+	$(call readback,$(call readback_netlist,$<,READBACK_PHYSICAL=1))
+
+$(READBACK_DIR)/spef_%.log: $(HANDOFF_DIR)/bellbird_%.spef $(HANDOFF_DIR)/bellbird.v scripts/readback_netlist.tcl
+	$(call readback,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$<))
+
+$(READBACK_DIR)/sdc_%.log: $(HANDOFF_DIR)/bellbird_%.sdc $(HANDOFF_DIR)/bellbird.v scripts/readback_netlist.tcl
+	$(call readback,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SDC=$<))
+
+$(READBACK_DIR)/gds.log: $(HANDOFF_DIR)/bellbird.gds $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird.v scripts/readback_gds.py
+	$(call readback,$(call readback_gds,$<))
+
+# Views of earlier runs under other names are removed, so that the folder holds this run's alone.
+handoff: tap-patterns $(HANDOFF_FILES) $(READBACK_LOGS)
+	@rm -fv $(filter-out $(HANDOFF_FILES),$(wildcard $(HANDOFF_DIR)/*))
 	@ls $(HANDOFF_DIR)
+
+# READ-BACK SEEN TO FAIL
+# Each bad view must stop its read-back with its own message, or this target fails: a truncated
+# abstract, the abstract without its M8 straps, a timing view whose TAP arcs name clk, a SPEF cut off
+# inside a net, an SDC that names a pin the netlist lacks, and a missing GDS.
+READBACK_CASES = $(READBACK_DIR)/cases
+
+# $(call readback_caught,CASE,COMMAND,MESSAGE)
+define readback_caught
+	@if $(2) > $(READBACK_CASES)/$(1).log 2>&1; then \
+	    cat $(READBACK_CASES)/$(1).log; echo "handoff-readback-fails: $(1) was read back without a fault"; exit 1; fi
+	@grep -Fq -e '$(3)' $(READBACK_CASES)/$(1).log || { \
+	    tail -20 $(READBACK_CASES)/$(1).log; echo "handoff-readback-fails: $(1) failed without '$(3)'"; exit 1; }
+	@echo "handoff-readback-fails: $(1) caught: $(3)"
+endef
+
+handoff-readback-fails: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ss.spef \
+	$(HANDOFF_DIR)/bellbird.v
+	@mkdir -p $(READBACK_CASES)
+	sed -f tests/cases/abstract_no_m8.sed $(HANDOFF_DIR)/bellbird.lef > $(READBACK_CASES)/no_m8.lef
+	sed -f tests/cases/timing_view_no_tck.sed $(HANDOFF_DIR)/bellbird_ss.lib > $(READBACK_CASES)/no_tck.lib
+	sed -f tests/cases/spef_cut.sed $(HANDOFF_DIR)/bellbird_ss.spef > $(READBACK_CASES)/cut.spef
+	$(call readback_caught,truncated,$(call readback_abstract,tests/cases/bellbird_truncated.lef,$(HANDOFF_DIR)/bellbird_ss.lib),ODB-0292)
+	$(call readback_caught,no_m8,$(call readback_abstract,$(READBACK_CASES)/no_m8.lef,$(HANDOFF_DIR)/bellbird_ss.lib),supply pin VDD is on M9)
+	$(call readback_caught,no_tck,$(call readback_abstract,$(HANDOFF_DIR)/bellbird.lef,$(READBACK_CASES)/no_tck.lib),no input check is related to tck)
+	$(call readback_caught,cut_spef,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(READBACK_CASES)/cut.spef),STA-1670)
+	$(call readback_caught,unmatched_sdc,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SDC=tests/cases/unmatched.sdc),tests/cases/unmatched.sdc was read with warnings)
+	$(call readback_caught,missing_gds,$(call readback_gds,$(READBACK_CASES)/missing.gds),no view $(READBACK_CASES)/missing.gds)
+	@echo "handoff-readback-fails: every bad view was caught"

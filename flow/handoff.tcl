@@ -9,14 +9,85 @@ set out $env(HANDOFF_DIR)
 set name [string tolower $corner]
 
 # PARASITICS
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# The kit has one RC model, so every corner's SPEF comes from model 0, as sign-off's do. The cut
+# layers already hold the kit's via resistances from setRC.tcl. The timing view below is timed on the
+# SPEF as written, not on the extraction in memory.
+define_process_corner -ext_model_index 0 $name
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/bellbird_$name.spef
+read_spef $out/bellbird_$name.spef
 
-# VIEWS
-write_timing_model -library_name bellbird_$name $out/bellbird_$name.lib
+# TIMING VIEW
+if {$corner in {SS FF}} {
+    write_timing_model -library_name bellbird_$name $out/bellbird_$name.lib
+}
+
+# ABSTRACT
+# The writer blocks every layer in use over the whole block and gives the supplies their M9 block
+# pins alone. Signals use M1 to M7 only, so the blockages stay on those layers, and the supply pins
+# take every strap of the M8 and M9 mesh, where the SoC's grid lands.
 if {$corner eq "SS"} {
-    write_spef $out/bellbird.spef
-    write_abstract_lef $out/bellbird.lef
-    write_sdc $out/bellbird_func.sdc
+    set raw $flow_dir/bellbird_abstract.lef
+    write_abstract_lef -bloat_occupied_layers $raw
+
+    set block [ord::get_db_block]
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set supplies {}
+    foreach net [$block getNets] {
+        set use [$net getSigType]
+        if {$use ni {POWER GROUND}} continue
+        dict set supplies [$net getName] $use
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M8 M9}} continue
+                lappend straps([$net getName],$layer) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    format %.4f [expr {$value / $micron}]
+                }]
+            }
+        }
+    }
+    dict for {supply use} $supplies {
+        foreach layer {M8 M9} {
+            if {![info exists straps($supply,$layer)]} { error "abstract: $supply has no strap on $layer" }
+        }
+    }
+    set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+
+    set source [open $raw]
+    set lef [open $out/bellbird.lef w]
+    set pin ""
+    set skip_to ""
+    set obstruction 0
+    set keep 1
+    foreach line [split [string trimright [read $source] \n] \n] {
+        if {$skip_to ne ""} {
+            if {$line eq $skip_to} { set skip_to "" }
+            continue
+        }
+        if {[regexp {^  PIN (\S+)} $line -> pin] && [dict exists $supplies $pin]} {
+            puts $lef "$line\n    DIRECTION INOUT ;\n    USE [dict get $supplies $pin] ;\n    PORT"
+            foreach layer {M8 M9} {
+                puts $lef "      LAYER $layer ;"
+                foreach rect $straps($pin,$layer) { puts $lef "        RECT  $rect ;" }
+            }
+            puts $lef "    END\n  END $pin"
+            set skip_to "  END $pin"
+            continue
+        }
+        if {$pin in $clock_ports && [string trim $line] eq "USE SIGNAL ;"} { set line "    USE CLOCK ;" }
+        if {$line eq "  OBS"} { set obstruction 1 }
+        if {$obstruction && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+            set keep [expr {$layer in {M1 M2 M3 M4 M5 M6 M7}}]
+        }
+        if {$obstruction && $line eq "  END"} {
+            set obstruction 0
+            set keep 1
+        }
+        if {$keep} { puts $lef $line }
+    }
+    close $source
+    close $lef
+    puts "ABSTRACT [dict size $supplies] supply pins on M8 and M9, clock pins [join $clock_ports {, }], blockages on M1 to M7"
 }

@@ -10,7 +10,18 @@ CHAIN_COUNT = 16
 CHAIN_SPREAD = 0.01
 SCAN_ENABLE = "scan_en"
 SCAN_CLOCKS = ("clk", "ul_clk")
+SHIFT_PERIOD_NS = 10
 GENERATOR = "scripts/scan_chains.py"
+
+# Pins that the tester holds in each scan mode. The TAP is not scanned and stays in reset, and the core
+# and uplink resets stay released from the first shift edge through capture.
+MODE_PINS = ("scan_en", "test_mode", "rst_n", "ul_rst_n", "trst_n")
+MODES = {
+    "shift": {"scan_en": 1, "test_mode": 1, "rst_n": 1, "ul_rst_n": 1, "trst_n": 0},
+    "capture": {"scan_en": 0, "test_mode": 1, "rst_n": 1, "ul_rst_n": 1, "trst_n": 0},
+}
+# The mode files of the constraints set the same scan_en and test_mode under these names.
+MODE_VARIABLES = {"scan_enable": "scan_en", "test_mode": "test_mode"}
 
 SCAN_FLOP = re.compile(r"^SDFH")
 LOCKUP = re.compile(r"^DLL")
@@ -606,6 +617,23 @@ def clock_label(design, instance, chain):
     return "+".join(ports)
 
 
+# MODE SETTINGS
+def check_modes(constraints):
+    for mode, pins in MODES.items():
+        path = os.path.join(constraints, mode + ".sdc")
+        try:
+            text = open(path).read()
+        except OSError as error:
+            raise Failure("cannot read %s: %s" % (path, error.strerror))
+        for variable, pin in MODE_VARIABLES.items():
+            match = re.search(r"^set %s (\d)\s*$" % variable, text, re.MULTILINE)
+            if not match:
+                raise Failure("%s does not set %s" % (path, variable))
+            if int(match.group(1)) != pins[pin]:
+                raise Failure("%s sets %s to %s, the chain files hold %s at %d in %s" % (
+                    path, variable, match.group(1), pin, pins[pin], mode))
+
+
 # OUTPUT FILES
 def stil_name(name):
     return '"%s"' % display(name).replace('"', '\\"')
@@ -617,7 +645,14 @@ def stil_signals(names):
     return "'%s'" % " + ".join('"%s"' % name for name in names)
 
 
+def stil_settings(mode, clocks):
+    lines = ['            "%s" = %d;' % (pin, MODES[mode][pin]) for pin in MODE_PINS]
+    return ["        V {"] + lines + ['            "%s" = %s;' % (clock, clocks) for clock in SCAN_CLOCKS] + ["        }"]
+
+
 def write_stil(chains, origin):
+    scan_in = ["scan_in[%d]" % chain.index for chain in chains]
+    scan_out = ["scan_out[%d]" % chain.index for chain in chains]
     lines = ["STIL 1.0;", "// %s" % origin, "",
              "Header {",
              '    Title "bellbird scan chains";',
@@ -626,11 +661,27 @@ def write_stil(chains, origin):
              "    }",
              "}", "",
              "Signals {"]
-    for port in ("clk", "ul_clk", SCAN_ENABLE, "test_mode"):
-        lines.append('    "%s" In;' % port)
-    lines += ['    "scan_in[%d]" In;' % chain.index for chain in chains]
-    lines += ['    "scan_out[%d]" Out;' % chain.index for chain in chains]
-    lines += ["}", "", "ScanStructures {"]
+    lines += ['    "%s" In;' % port for port in SCAN_CLOCKS + MODE_PINS]
+    lines += ['    "%s" In;' % port for port in scan_in]
+    lines += ['    "%s" Out;' % port for port in scan_out]
+    lines += ["}", "",
+              "SignalGroups {",
+              '    "_si" = %s { ScanIn; }' % stil_signals(scan_in),
+              '    "_so" = %s { ScanOut; }' % stil_signals(scan_out),
+              "}", "",
+              "Timing {",
+              '    WaveformTable "shift" {',
+              "        Period '%dns';" % SHIFT_PERIOD_NS,
+              "        Waveforms {"]
+    lines += ['            "%s" { 0 { \'0ns\' D; } P { \'0ns\' D; \'%dns\' U; } }' % (clock, SHIFT_PERIOD_NS // 2)
+              for clock in SCAN_CLOCKS]
+    lines += ['            "%s" { 01 { \'0ns\' D/U; } }' % pin for pin in MODE_PINS]
+    lines += ["            \"_si\" { 01 { '2ns' D/U; } }",
+              "            \"_so\" { LHX { '2ns' L/H/X; } }",
+              "        }",
+              "    }",
+              "}", "",
+              "ScanStructures {"]
     for chain in chains:
         lines += ['    ScanChain "chain%d" {' % chain.index,
                   "        ScanLength %d;" % len(chain.cells),
@@ -638,8 +689,11 @@ def write_stil(chains, origin):
                   '        ScanOut "scan_out[%d]";' % chain.index,
                   "        ScanInversion %d;" % chain.inversion,
                   '        ScanEnable "%s";' % SCAN_ENABLE,
-                  "        ScanMasterClock %s;" % stil_signals(chain.clocks),
-                  "        ScanCells"]
+                  "        ScanMasterClock %s;" % stil_signals(chain.clocks)]
+        for instance, position, clock in chain.lockups:
+            lines.append("        Ann {* lockup latch %s (%s) after cell %d, on %s *}" % (
+                display(instance.name), instance.master, position, clock))
+        lines.append("        ScanCells")
         parity = 0
         for instance, cell_parity, _ in chain.cells:
             mark = "! " if cell_parity != parity else ""
@@ -647,7 +701,18 @@ def write_stil(chains, origin):
             lines.append("            %s%s" % (mark, stil_name(instance.name)))
         lines[-1] += ";"
         lines.append("    }")
-    lines.append("}")
+    lines += ["}", "",
+              "Procedures {",
+              '    "load_unload" {',
+              '        W "shift";']
+    lines += stil_settings("shift", 0)
+    lines += ['        Shift { V { "_si" = #; "_so" = #; %s } }' % " ".join('"%s" = P;' % clock for clock in SCAN_CLOCKS),
+              "    }",
+              '    "capture" {',
+              '        W "shift";',
+              "        Ann {* At-speed launch and capture clocking is left to the ATPG tool's procedures. *}"]
+    lines += stil_settings("capture", "P")
+    lines += ["    }", "}"]
     return "\n".join(lines) + "\n"
 
 
@@ -670,11 +735,17 @@ def write_table(chains, origin):
 
 def write_summary(chains, origin):
     lines = ["# %s" % origin,
-             "# Inversion is that of scan_out against scan_in.",
-             "# chain length inversion lockups clocks"]
+             "# Inversion is that of scan_out against scan_in. Each lockup latch is given with the position",
+             "# of the cell before it.",
+             "# chain scan_in scan_out length inversion clocks lockups"]
     for chain in chains:
-        lines.append("%d %d %d %d %s" % (chain.index, len(chain.cells), chain.inversion, len(chain.lockups),
-                                         ",".join(chain.clocks)))
+        lockups = ",".join("%s@%d" % (display(instance.name), position) for instance, position, _ in chain.lockups)
+        lines.append("%d scan_in[%d] scan_out[%d] %d %d %s %s" % (chain.index, chain.index, chain.index,
+                                                               len(chain.cells), chain.inversion,
+                                                               ",".join(chain.clocks), lockups or "-"))
+    lines.append("# mode %s" % " ".join(MODE_PINS))
+    for mode in MODES:
+        lines.append("%s %s" % (mode, " ".join(str(MODES[mode][pin]) for pin in MODE_PINS)))
     return "\n".join(lines) + "\n"
 
 
@@ -686,6 +757,7 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="another model file, such as the physical cells")
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--name", default="bellbird_chains")
+    parser.add_argument("--constraints", default="constraints", help="folder of the mode files shift.sdc and capture.sdc")
     args = parser.parse_args()
 
     outputs = [os.path.join(args.out, args.name + suffix) for suffix in (".stil", ".txt", "_summary.txt")]
@@ -694,6 +766,7 @@ def main():
             os.remove(path)
 
     try:
+        check_modes(args.constraints)
         directions = read_models(read_file_list(args.cells) + args.model)
         module = read_netlist(args.netlist)
         design = Design(module, directions)

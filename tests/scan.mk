@@ -1,9 +1,12 @@
 # SCAN CHAINS AND SHIFT SIMULATION
-SCAN_NETLIST ?= build/flow/final.v
+# The chains are traced from the handed-off netlist into the hand-off folder, and the shift simulation
+# runs that netlist with those files, so what the test group receives is what was simulated.
+HANDOFF_DIR = build/handoff
+SCAN_NETLIST ?= $(HANDOFF_DIR)/bellbird.v
 SCAN_SEED ?= 1
 SCAN_DIR = build/scan
-HANDOFF_DIR = build/handoff
-SCAN_SUMMARY = $(HANDOFF_DIR)/bellbird_chains_summary.txt
+SCAN_CHAINS = $(HANDOFF_DIR)/bellbird_chains
+SCAN_CHAIN_FILES = $(SCAN_CHAINS).stil $(SCAN_CHAINS).txt $(SCAN_CHAINS)_summary.txt
 
 # Tap, fill and decap cells have no ports and no model in the cells list, so the kit's empty modules
 # stand in for them.
@@ -14,20 +17,31 @@ SCAN_TRACE = python3 scripts/scan_chains.py --cells $(NETSIM_DIR)/cells.f --mode
 scan_files = mkdir -p $(dir $(2)) && printf '%s\n' '-f $(NETSIM_DIR)/cells.f' '-v $(SCAN_PHYSICAL)' $(1) \
 	tb/scan_shift_tb.sv > $(2)
 
-# $(call scan_shift,FILE_LIST,CHAIN_SUMMARY)
-scan_shift = $(call run_netlist_simulation,$(1),scan_shift_tb,$(SCAN_SEED)) +chains=$(2) +seed=$(SCAN_SEED)
+# $(call scan_traced,STIL,NETLIST): fails unless the STIL names the netlist's SHA-256
+scan_traced = grep -q "sha256 $$(sha256sum < $(2) | cut -d' ' -f1)" $(1) || { echo "$(1) was not traced from $(2)"; false; }
+
+# $(call scan_shift,FILE_LIST,PLUSARGS) and $(call scan_chain_files,PREFIX): the STIL, summary and table
+scan_shift = $(call run_netlist_simulation,$(1),scan_shift_tb,$(SCAN_SEED)) +seed=$(SCAN_SEED) $(2)
+scan_chain_files = +stil=$(1).stil +summary=$(1)_summary.txt +table=$(1).txt
 
 .PHONY: scan-chains scan-sim scan-sim-fails
 
 # CHAIN FILES
 # Traces the chains of the netlist, checks their balance and writes the files for the test group.
-scan-chains: $(NETSIM_DIR)/cells.f
+$(SCAN_CHAIN_FILES) &: $(SCAN_NETLIST) scripts/scan_chains.py $(NETSIM_DIR)/cells.f constraints/shift.sdc constraints/capture.sdc
+	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --out $(HANDOFF_DIR)
+
+scan-chains: $(SCAN_NETLIST) $(NETSIM_DIR)/cells.f
 	$(SCAN_TRACE) --netlist $(SCAN_NETLIST) --out $(HANDOFF_DIR)
 
 # SHIFT SIMULATION
-scan-sim: scan-chains
+# The chain files name the SHA-256 of the netlist that they were traced from, which must be the one
+# simulated.
+scan-sim: $(SCAN_CHAIN_FILES) $(NETSIM_DIR)/cells.f
+	@$(call scan_traced,$(SCAN_CHAINS).stil,$(SCAN_NETLIST))
 	@$(call scan_files,$(SCAN_NETLIST),$(SCAN_DIR)/netlist.f)
-	@status=0; $(call scan_shift,$(SCAN_DIR)/netlist.f,$(SCAN_SUMMARY)) > $(SCAN_DIR)/shift.log 2>&1 || status=$$?; \
+	@status=0; $(call scan_shift,$(SCAN_DIR)/netlist.f,$(call scan_chain_files,$(SCAN_CHAINS))) \
+	    > $(SCAN_DIR)/shift.log 2>&1 || status=$$?; \
 	cat $(SCAN_DIR)/shift.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/shift.log; then \
 	    echo "scan-sim: the shift simulation failed (exit $$status)"; exit 1; fi
@@ -55,13 +69,17 @@ define scan_passes
 	@echo "scan-sim-fails: $(1) passes: $(3)"
 endef
 
-# $(call scan_trace_case,CASE) and $(call scan_shift_case,CHAIN_SUMMARY)
+# $(call scan_trace_case,CASE) and $(call scan_shift_case,PLUSARGS)
 scan_trace_case = $(SCAN_TRACE) --netlist tests/cases/scan_$(1).v --out $(SCAN_DIR)/cases --name $(1)
 scan_shift_case = $(call scan_shift,$(SCAN_DIR)/cases/small.f,$(1))
+SCAN_SMALL = $(SCAN_DIR)/cases/small
 
 SCAN_CASE_BROKEN = chain 7: net c7_q1_nand is driven by pin Y of NAND2x1_ASAP7_75t_R
 SCAN_CASE_LENGTH = chain 6: expected length 4 inversion 1, observed length 3 inversion 1
 SCAN_CASE_INVERSION = chain 3: expected length 3 inversion 1, observed length 3 inversion 0
+SCAN_CASE_SUMMARY = chain 6 is scan_in[6] to scan_out[6], length 4, inversion 1, 0 lockup latches; the STIL has 6 to 6, 3, 1, 0
+SCAN_CASE_TABLE = tests/cases/scan_small_table.txt: chain 6 has 2 cells and 0 lockup latches, the STIL 3 and 0
+SCAN_CASE_SETTING = shift settings from tests/cases/scan_small_setting.stil: scan_en 0
 
 scan-sim-fails: $(NETSIM_DIR)/cells.f
 	@mkdir -p $(SCAN_DIR)/cases
@@ -74,9 +92,15 @@ scan-sim-fails: $(NETSIM_DIR)/cells.f
 	$(call scan_message,broken,chain 13: pin SI of c13_s1 is open)
 	$(call scan_caught,unbalanced,$(call scan_trace_case,unbalanced),chains of 3 to 4 cells are not balanced within 1%)
 	$(call scan_caught,stray,$(call scan_trace_case,stray),1 scan flops are on no chain: stray)
+	$(call scan_caught,constraints,$(call scan_trace_case,small) --name constraints --constraints tests/cases/scan_constraints,sets scan_enable to 0)
 	@$(call scan_files,tests/cases/scan_small.v,$(SCAN_DIR)/cases/small.f)
-	$(call scan_passes,shift,$(call scan_shift_case,$(SCAN_DIR)/cases/small_summary.txt),SCAN SHIFT PASS)
-	$(call scan_caught,length,$(call scan_shift_case,tests/cases/scan_small_length.txt),$(SCAN_CASE_LENGTH))
-	$(call scan_caught,inversion,$(call scan_shift_case,tests/cases/scan_small_inversion.txt),$(SCAN_CASE_INVERSION))
-	$(call scan_caught,missing,$(call scan_shift_case,tests/cases/scan_small_missing.txt),chain 15 is missing)
+	$(call scan_caught,traced,$(call scan_traced,$(SCAN_SMALL).stil,tests/cases/scan_unbalanced.v),$(SCAN_SMALL).stil was not traced from tests/cases/scan_unbalanced.v)
+	$(call scan_passes,shift,$(call scan_shift_case,$(call scan_chain_files,$(SCAN_SMALL))),SCAN SHIFT PASS)
+	$(call scan_caught,length,$(call scan_shift_case,+stil=tests/cases/scan_small_length.stil),$(SCAN_CASE_LENGTH))
+	$(call scan_caught,inversion,$(call scan_shift_case,+stil=tests/cases/scan_small_inversion.stil),$(SCAN_CASE_INVERSION))
+	$(call scan_caught,missing,$(call scan_shift_case,+stil=tests/cases/scan_small_missing.stil),chain 15 is missing)
+	$(call scan_caught,setting,$(call scan_shift_case,+stil=tests/cases/scan_small_setting.stil),$(SCAN_CASE_SETTING))
+	$(call scan_message,setting,SCAN SHIFT FAIL)
+	$(call scan_caught,summary,$(call scan_shift_case,+stil=$(SCAN_SMALL).stil +summary=tests/cases/scan_small_summary.txt),$(SCAN_CASE_SUMMARY))
+	$(call scan_caught,table,$(call scan_shift_case,+stil=$(SCAN_SMALL).stil +table=tests/cases/scan_small_table.txt),$(SCAN_CASE_TABLE))
 	@echo "scan-sim-fails: every bad case was caught"

@@ -1,0 +1,125 @@
+set platform $env(FLOW_HOME)/platforms/asap7
+set netlist $env(READBACK_NETLIST)
+set spef [expr {[info exists env(READBACK_SPEF)] ? $env(READBACK_SPEF) : ""}]
+set sdc [expr {[info exists env(READBACK_SDC)] ? $env(READBACK_SDC) : ""}]
+set physical [info exists env(READBACK_PHYSICAL)]
+set problems {}
+
+# Runs the commands with their messages caught, prints them, and counts a warning as a problem. Linked
+# to the LEF cells alone, each cell of the physical netlist draws a note that it has no timing view.
+proc read_view {view commands} {
+    utl::redirectStringBegin
+    set failed [catch { uplevel 1 $commands } error]
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {$failed} { error "READBACK FAIL: $view: $error" }
+    if {$::physical} { set messages [regsub -all -line {^\[WARNING ORD-2011\] LEF master .* has no liberty cell\.$} $messages {}] }
+    if {[regexp {\[(WARNING|ERROR)} $messages]} { lappend ::problems "$view was read with warnings" }
+}
+
+foreach view [list $netlist $spef $sdc] {
+    if {$view ne "" && ![file isfile $view]} { error "READBACK FAIL: no view $view" }
+}
+
+# KIT
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+# The macros' timing views have no supply pins, so the physical netlist is linked to the LEF cells alone.
+if {!$physical} {
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    }
+    foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+        read_liberty $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# NETLIST
+read_view $netlist {
+    read_verilog $netlist
+    link_design bellbird
+}
+set block [ord::get_db_block]
+set classes {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set class [expr {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName] -> kind] ? [string tolower $kind] :
+                     [$master isBlock] ? "macro" : "logic"}]
+    dict incr classes $class
+    if {$physical && $class ne "macro"} {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                dict incr open_supplies [$master getName]
+            }
+        }
+    }
+}
+puts "READBACK netlist $netlist: [llength [$block getBTerms]] ports, [llength [$block getInsts]] instances\
+    ([join [lmap {class count} $classes { string cat $count " " $class }] {, }])"
+if {$physical} {
+    foreach class {filler tapcell} {
+        if {![dict exists $classes $class]} { lappend problems "the physical netlist has no $class cells" }
+    }
+    if {[info exists open_supplies]} {
+        lappend problems "supply pins left open on [join [dict keys $open_supplies] {, }]"
+    }
+} elseif {[dict exists $classes filler] || [dict exists $classes tapcell]} {
+    lappend problems "the logic netlist holds fill or tap cells"
+}
+
+# PARASITICS
+# A driver may lack parasitics only where its net reaches no other pin (an unused adder carry, say).
+if {$spef ne ""} {
+    read_view $spef { read_spef $spef }
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+        error "READBACK FAIL: no annotation report for $spef"
+    }
+    set loaded {}
+    foreach line [split $report \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend loaded $name
+        }
+    }
+    puts "READBACK parasitics $spef: [llength [$block getNets]] nets, $unannotated drivers without parasitics,\
+        [llength $loaded] of them with a load"
+    if {[llength $loaded]} { lappend problems "loaded nets without parasitics: [join [lrange $loaded 0 7] {, }]" }
+}
+
+# CONSTRAINTS
+if {$sdc ne ""} {
+    read_view $sdc { read_sdc $sdc }
+    set clocks [lmap clock [all_clocks] { format "%s %g ps" [get_name $clock] [get_property $clock period] }]
+    set commands {}
+    set source [open $sdc]
+    foreach line [split [read $source] \n] {
+        if {[regexp {^(set_\w+|create_\w+)} $line -> command]} { dict incr commands $command }
+    }
+    close $source
+    puts "READBACK constraints $sdc: clocks [join $clocks {, }]"
+    puts "READBACK constraints $sdc: [join [lmap {command count} $commands { string cat $count " " $command }] {, }]"
+    foreach clock $env(READBACK_CLOCKS) {
+        if {[get_clocks -quiet $clock] eq ""} { lappend problems "$sdc defines no clock $clock" }
+    }
+}
+
+# VERDICT
+foreach problem $problems { puts "READBACK problem: $problem" }
+if {[llength $problems]} {
+    puts "READBACK FAIL: [llength $problems] problems"
+    exit 1
+}
+puts "READBACK PASS: [join [concat $netlist $spef $sdc] {, }]"
