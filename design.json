@@ -18,6 +18,7 @@
   "rtl/ram_256x32.sv",
   "rtl/ram_256x64.sv",
   "rtl/regfile_64x64.sv",
+  "rtl/release_engine.sv",
   "rtl/reset_sync.sv",
   "rtl/retx_list.sv",
   "rtl/status_fifo.sv",

@@ -12,16 +12,16 @@ module bearer_state (
   input  logic [2:0]                      hold_valid,
   input  logic [2:0][7:0]                 hold_bearer,
 
-  // Operation ports: 0 scheduler, 1 packer, 2 parser
-  input  logic [2:0]                      op_valid,
-  output logic [2:0]                      op_ready,
-  input  logic [2:0][2:0]                 op_code,
-  input  logic [2:0][7:0]                 op_bearer,
-  input  logic [2:0][127:0]               op_arg,
-  input  logic [2:0][17:0]                op_aux,
-  input  logic [2:0][3:0]                 op_flags,
-  input  logic [2:0][31:0]                op_cfg,
-  output logic [2:0]                      resp_valid,
+  // Operation ports: 0 scheduler, 1 packer, 2 parser, 3 release engine
+  input  logic [3:0]                      op_valid,
+  output logic [3:0]                      op_ready,
+  input  logic [3:0][2:0]                 op_code,
+  input  logic [3:0][7:0]                 op_bearer,
+  input  logic [3:0][127:0]               op_arg,
+  input  logic [3:0][17:0]                op_aux,
+  input  logic [3:0][3:0]                 op_flags,
+  input  logic [3:0][31:0]                op_cfg,
+  output logic [3:0]                      resp_valid,
   output logic                            resp_ok,
   output logic [127:0]                    resp_row,
   output logic [31:0]                     resp_cfg,
@@ -87,7 +87,7 @@ module bearer_state (
   always_comb begin
     any_op = 1'b0;
     pick   = 2'd0;
-    for (int c = 2; c >= 0; c--) begin
+    for (int c = 3; c >= 0; c--) begin
       if (op_valid[c]) begin
         any_op = 1'b1;
         pick   = 2'(c);
@@ -145,7 +145,7 @@ module bearer_state (
   assign issue    = sweep_done & any_op & !sch_rd_valid & !p3_valid & !p1_valid;
 
   always_comb begin
-    op_ready = 3'd0;
+    op_ready = 4'd0;
     if (issue) begin
       op_ready[pick] = 1'b1;
     end
@@ -317,8 +317,8 @@ module bearer_state (
         end
       end
       OP_RELEASE: begin
-        // The parser walked from the head given in aux to the last piece in next_new. Nothing
-        // changes unless that head is still the head, and only then does the parser free them.
+        // The release engine walked from the head given in aux to the last piece in next_new.
+        // Nothing changes unless that head is still the head, and only then are they freed.
         aborted = held;
         writes  = release_match;
         if (p2_flags[3] && fwd_row.tail == arg_row.tail) begin
@@ -429,9 +429,9 @@ module bearer_state (
   // RESPONSE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      resp_valid <= 3'd0;
+      resp_valid <= 4'd0;
     end else begin
-      resp_valid <= 3'd0;
+      resp_valid <= 4'd0;
       if (p2_move) begin
         resp_valid[p2_client] <= 1'b1;
       end

@@ -127,15 +127,15 @@ module bellbird #(
   logic [31:0]          st_cfg;
   logic [2:0]           hold_valid;
   logic [2:0][7:0]      hold_bearer;
-  logic [2:0]           op_valid;
-  logic [2:0]           op_ready;
-  logic [2:0][2:0]      op_code;
-  logic [2:0][7:0]      op_bearer;
-  logic [2:0][127:0]    op_arg;
-  logic [2:0][17:0]     op_aux;
-  logic [2:0][3:0]      op_flags;
-  logic [2:0][31:0]     op_cfg;
-  logic [2:0]           op_resp_valid;
+  logic [3:0]           op_valid;
+  logic [3:0]           op_ready;
+  logic [3:0][2:0]      op_code;
+  logic [3:0][7:0]      op_bearer;
+  logic [3:0][127:0]    op_arg;
+  logic [3:0][17:0]     op_aux;
+  logic [3:0][3:0]      op_flags;
+  logic [3:0][31:0]     op_cfg;
+  logic [3:0]           op_resp_valid;
   logic                 op_resp_ok;
   logic [127:0]         op_resp_row;
   logic [31:0]          op_resp_cfg;
@@ -179,15 +179,21 @@ module bellbird #(
   logic [8:0]           walk_idx;
   logic [63:0]          walk_desc;
   logic                 pk_pool_req;
+  logic                 pk_urgent;
   logic                 pk_pool_we;
   logic [8:0]           pk_pool_idx;
   logic [63:0]          pk_pool_wdata;
   logic                 pk_pool_gnt;
   logic                 pk_pool_rd_valid;
   logic [63:0]          pk_pool_rd_data;
+  logic                 rel_pool_req;
+  logic                 rel_pool_follow;
+  logic [8:0]           rel_pool_idx;
+  logic                 rel_pool_gnt;
+  logic                 rel_pool_rd_valid;
+  logic [8:0]           rel_pool_rd_idx;
+  logic [63:0]          rel_pool_rd_data;
   logic                 ps_pool_req;
-  logic                 ps_pool_follow;
-  logic [8:0]           ps_pool_rd_idx;
   logic [8:0]           ps_pool_idx;
   logic                 ps_pool_gnt;
   logic                 ps_pool_rd_valid;
@@ -198,8 +204,8 @@ module bellbird #(
   logic [9:0]           free_count;
   logic                 pk_block_free;
   logic [8:0]           pk_block_free_idx;
-  logic                 ps_block_free;
-  logic [8:0]           ps_block_free_idx;
+  logic                 rel_block_free;
+  logic [8:0]           rel_block_free_idx;
   logic                 nack_set_valid;
   logic [8:0]           nack_set_idx;
   logic                 sch_nack_clear;
@@ -226,18 +232,24 @@ module bellbird #(
     .walk_idx            (walk_idx),
     .walk_desc           (walk_desc),
     .pk_req              (pk_pool_req),
+    .pk_urgent           (pk_urgent),
     .pk_we               (pk_pool_we),
     .pk_idx              (pk_pool_idx),
     .pk_wdata            (pk_pool_wdata),
     .pk_gnt              (pk_pool_gnt),
     .pk_rd_valid         (pk_pool_rd_valid),
     .pk_rd_data          (pk_pool_rd_data),
+    .rel_req             (rel_pool_req),
+    .rel_follow          (rel_pool_follow),
+    .rel_idx             (rel_pool_idx),
+    .rel_gnt             (rel_pool_gnt),
+    .rel_rd_valid        (rel_pool_rd_valid),
+    .rel_rd_idx          (rel_pool_rd_idx),
+    .rel_rd_data         (rel_pool_rd_data),
     .ps_req              (ps_pool_req),
-    .ps_follow           (ps_pool_follow),
     .ps_idx              (ps_pool_idx),
     .ps_gnt              (ps_pool_gnt),
     .ps_rd_valid         (ps_pool_rd_valid),
-    .ps_rd_idx           (ps_pool_rd_idx),
     .ps_rd_data          (ps_pool_rd_data),
     .alloc_valid         (block_valid),
     .alloc_idx           (block_idx),
@@ -245,8 +257,8 @@ module bellbird #(
     .free_count          (free_count),
     .pk_free_valid       (pk_block_free),
     .pk_free_idx         (pk_block_free_idx),
-    .ps_free_valid       (ps_block_free),
-    .ps_free_idx         (ps_block_free_idx),
+    .rel_free_valid      (rel_block_free),
+    .rel_free_idx        (rel_block_free_idx),
     .nack_set_valid      (nack_set_valid),
     .nack_set_idx        (nack_set_idx),
     .nack_clear_valid    (sch_nack_clear),
@@ -386,8 +398,9 @@ module bellbird #(
   logic [7:0]   config_bearer;
   logic [7:0]   link_bearer;
   logic         status_busy;
-  logic         release_busy;
   logic [7:0]   status_bearer;
+  logic         release_busy;
+  logic [7:0]   release_bearer;
 
   assign op_flags[1]   = 4'd0;
   assign rx_op_code[2] = 2'd0;
@@ -425,6 +438,7 @@ module bellbird #(
     .pool_idx            (pk_pool_idx),
     .pool_wdata          (pk_pool_wdata),
     .pool_gnt            (pk_pool_gnt),
+    .pool_urgent         (pk_urgent),
     .pool_rd_valid       (pk_pool_rd_valid),
     .pool_rd_data        (pk_pool_rd_data),
     .alloc_valid         (block_valid),
@@ -446,6 +460,7 @@ module bellbird #(
     .link_bearer         (link_bearer),
     .status_busy         (status_busy),
     .release_busy        (release_busy),
+    .release_bearer      (release_bearer),
     .status_bearer       (status_bearer),
     .diag_ingress_reject (diag_ingress_reject)
   );
@@ -499,7 +514,15 @@ module bellbird #(
     .bist_fail       (bist_fail[9])
   );
 
-  assign op_cfg[2] = 32'd0;
+  logic        release_valid;
+  logic        release_ready;
+  logic [17:0] release_ack;
+  logic        release_sn18;
+  logic        release_pending;
+
+  assign op_flags[2] = 4'd0;
+  assign op_aux[2]   = 18'd0;
+  assign op_cfg[2]   = 32'd0;
 
   status_parser u_parser (
     .clk                   (clk),
@@ -514,21 +537,15 @@ module bellbird #(
     .op_code               (op_code[2]),
     .op_bearer             (op_bearer[2]),
     .op_arg                (op_arg[2]),
-    .op_flags              (op_flags[2]),
-    .op_aux                (op_aux[2]),
     .resp_valid            (op_resp_valid[2]),
     .resp_ok               (op_resp_ok),
     .resp_row              (op_resp_row),
     .resp_cfg              (op_resp_cfg),
     .pool_req              (ps_pool_req),
-    .pool_follow           (ps_pool_follow),
     .pool_idx              (ps_pool_idx),
     .pool_gnt              (ps_pool_gnt),
     .pool_rd_valid         (ps_pool_rd_valid),
-    .pool_rd_idx           (ps_pool_rd_idx),
     .pool_rd_data          (ps_pool_rd_data),
-    .free_valid            (ps_block_free),
-    .free_idx              (ps_block_free_idx),
     .nack_set_valid        (nack_set_valid),
     .nack_set_idx          (nack_set_idx),
     .nack_clear_valid      (ps_nack_clear),
@@ -548,16 +565,64 @@ module bellbird #(
     .rx_list_full          (list_full),
     .rx_free_valid         (ps_entry_free),
     .rx_free_idx           (ps_entry_free_idx),
+    .release_valid         (release_valid),
+    .release_ready         (release_ready),
+    .release_ack           (release_ack),
+    .release_sn18          (release_sn18),
+    .release_pending       (release_pending),
     .status_busy           (status_busy),
-    .release_busy          (release_busy),
     .status_bearer         (status_bearer),
     .config_lock           (config_lock),
     .config_bearer         (config_bearer),
-    .link_lock             (link_lock),
-    .link_bearer           (link_bearer),
     .diag_status_malformed (diag_status_malformed),
     .diag_status_stale     (diag_status_stale),
     .diag_retx_full        (diag_retx_full)
+  );
+
+  // RELEASE ENGINE
+  logic release_engine_busy;
+
+  assign op_cfg[3] = 32'd0;
+
+  release_engine u_release (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req_valid      (release_valid),
+    .req_ready      (release_ready),
+    .req_bearer     (status_bearer),
+    .req_ack        (release_ack),
+    .req_sn18       (release_sn18),
+    .match_bearer   (status_bearer),
+    .pending_match  (release_pending),
+    .busy           (release_engine_busy),
+    .op_valid       (op_valid[3]),
+    .op_ready       (op_ready[3]),
+    .op_code        (op_code[3]),
+    .op_bearer      (op_bearer[3]),
+    .op_arg         (op_arg[3]),
+    .op_flags       (op_flags[3]),
+    .op_aux         (op_aux[3]),
+    .resp_valid     (op_resp_valid[3]),
+    .resp_ok        (op_resp_ok),
+    .resp_row       (op_resp_row),
+    .pool_req       (rel_pool_req),
+    .pool_follow    (rel_pool_follow),
+    .pool_idx       (rel_pool_idx),
+    .pool_gnt       (rel_pool_gnt),
+    .pool_rd_valid  (rel_pool_rd_valid),
+    .pool_rd_idx    (rel_pool_rd_idx),
+    .pool_rd_data   (rel_pool_rd_data),
+    .free_valid     (rel_block_free),
+    .free_idx       (rel_block_free_idx),
+    .release_busy   (release_busy),
+    .release_bearer (release_bearer),
+    .config_lock    (config_lock),
+    .config_bearer  (config_bearer),
+    .link_lock      (link_lock),
+    .link_bearer    (link_bearer),
+    .hold_valid     (hold_valid),
+    .hold_bearer    (hold_bearer)
   );
 
   // PAYLOAD STORE, BUILDERS AND OUTPUT

@@ -14,6 +14,7 @@ module descriptor_pool (
 
   // Packer read or write
   input  logic                     pk_req,
+  input  logic                     pk_urgent,       // a queued descriptor write has waited two cycles
   input  logic                     pk_we,
   input  logic [8:0]               pk_idx,
   input  logic [63:0]              pk_wdata,
@@ -21,13 +22,20 @@ module descriptor_pool (
   output logic                     pk_rd_valid,
   output logic [63:0]              pk_rd_data,
 
+  // Release engine read
+  input  logic                     rel_req,
+  input  logic                     rel_follow,      // read the next piece of the last engine read
+  input  logic [8:0]               rel_idx,
+  output logic                     rel_gnt,
+  output logic                     rel_rd_valid,
+  output logic [8:0]               rel_rd_idx,
+  output logic [63:0]              rel_rd_data,
+
   // Parser read
   input  logic                     ps_req,
-  input  logic                     ps_follow,       // read the next piece of the last parser read
   input  logic [8:0]               ps_idx,
   output logic                     ps_gnt,
   output logic                     ps_rd_valid,
-  output logic [8:0]               ps_rd_idx,
   output logic [63:0]              ps_rd_data,
 
   // Free list
@@ -37,8 +45,8 @@ module descriptor_pool (
   output logic [9:0]               free_count,
   input  logic                     pk_free_valid,
   input  logic [8:0]               pk_free_idx,
-  input  logic                     ps_free_valid,
-  input  logic [8:0]               ps_free_idx,
+  input  logic                     rel_free_valid,
+  input  logic [8:0]               rel_free_idx,
 
   // Pending NACK per piece
   input  logic                     nack_set_valid,
@@ -80,42 +88,69 @@ module descriptor_pool (
   end
 
   // CLIENT GRANTS
-  // The walk comes first in the macro it reads. A read that follows a next pointer finds
-  // its macro from the pointer in the macro output, so these grants are decided late in
-  // the cycle. The parser comes next, since the release of acknowledged pieces bounds the
-  // ingress rate, and the packer last; its descriptor writes wait in a queue.
+  // Each macro goes to the walk, then a packer write that has waited (pk_urgent), then the
+  // release engine, the parser and last the packer's other accesses. A read that follows a
+  // next pointer finds its macro from the pointer in the macro output, so the walk's and the
+  // engine's macros are known late in the cycle. Each grant is therefore a few gates after
+  // those two bits, and the walk's address is selected last, at the macro pin.
   logic       walk_macro;
-  logic       ps_macro;
-  logic [8:0] ps_addr;
+  logic       rel_macro;
+  logic [8:0] rel_addr;
+  logic       walk_may_yield;
+  logic [1:0] walk_want;
+  logic [1:0] urgent_want;
+  logic [1:0] rel_want;
+  logic [1:0] ps_want;
+  logic [1:0] pk_want;
+  logic [1:0] walk_own;
+  logic [1:0] rel_own;
+  logic [1:0] ps_own;
+  logic [1:0] pk_own;
 
-  // A spare follow read of the walk yields its macro to a parser follow read.
-  assign walk_macro    = walk_addr[0];
-  assign ps_addr       = ps_follow ? (ps_macro ? rdata[1][26:18] : rdata[0][26:18]) : ps_idx;
-  assign walk_go       = walk_en & !(walk_spare & !walk_start & ps_req & ps_follow & (walk_macro == ps_addr[0]));
-  assign ps_gnt        = ps_req & !(walk_go & (walk_macro == ps_addr[0]));
-  assign pk_gnt        = pk_req & !(walk_go & (walk_macro == pk_idx[0]))
-                         & !(ps_gnt & (ps_addr[0] == pk_idx[0]));
+  assign walk_macro     = walk_addr[0];
+  assign rel_addr       = rel_follow ? (rel_macro ? rdata[1][26:18] : rdata[0][26:18]) : rel_idx;
+  assign walk_may_yield = walk_spare & !walk_start & rel_req & rel_follow;
+
+  // A spare follow read of the walk yields its macro to a follow read of the engine, unless a
+  // waiting packer write takes that macro anyway.
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      walk_want[m]   = walk_en & (walk_macro == 1'(m));
+      urgent_want[m] = pk_req & pk_urgent & (pk_idx[0] == 1'(m));
+      rel_want[m]    = rel_req & (rel_addr[0] == 1'(m));
+      ps_want[m]     = ps_req & (ps_idx[0] == 1'(m));
+      pk_want[m]     = pk_req & !pk_urgent & (pk_idx[0] == 1'(m));
+      walk_own[m]    = walk_want[m] & !(walk_may_yield & rel_want[m] & !urgent_want[m]);
+      rel_own[m]     = rel_want[m] & !walk_own[m] & !urgent_want[m];
+      ps_own[m]      = ps_want[m] & !walk_own[m] & !urgent_want[m] & !rel_want[m];
+      pk_own[m]      = (urgent_want[m] & !walk_own[m])
+                       | (pk_want[m] & !walk_own[m] & !rel_want[m] & !ps_want[m]);
+    end
+  end
+
+  assign walk_go = |walk_own;
+  assign rel_gnt = |rel_own;
+  assign ps_gnt  = |ps_own;
+  assign pk_gnt  = |pk_own;
 
   // MACRO PINS
   logic [1:0]       ram_ce;
   logic [1:0]       ram_we;
   logic [1:0][7:0]  ram_addr;
+  logic [1:0][7:0]  client_addr;
 
   always_comb begin
     for (int m = 0; m < 2; m++) begin
-      ram_ce[m]   = 1'b0;
-      ram_we[m]   = 1'b0;
-      ram_addr[m] = walk_addr[8:1];
-      if (walk_go && walk_macro == 1'(m)) begin
-        ram_ce[m] = 1'b1;
-      end else if (ps_gnt && ps_addr[0] == 1'(m)) begin
-        ram_ce[m]   = 1'b1;
-        ram_addr[m] = ps_addr[8:1];
-      end else if (pk_gnt && pk_idx[0] == 1'(m)) begin
-        ram_ce[m]   = 1'b1;
-        ram_we[m]   = pk_we;
-        ram_addr[m] = pk_idx[8:1];
+      ram_ce[m] = walk_own[m] | rel_own[m] | ps_own[m] | pk_own[m];
+      ram_we[m] = pk_own[m] & pk_we;
+      if (rel_want[m] && !urgent_want[m]) begin
+        client_addr[m] = rel_addr[8:1];
+      end else if (ps_want[m] && !urgent_want[m]) begin
+        client_addr[m] = ps_idx[8:1];
+      end else begin
+        client_addr[m] = pk_idx[8:1];
       end
+      ram_addr[m] = walk_own[m] ? walk_addr[8:1] : client_addr[m];
     end
   end
 
@@ -144,20 +179,26 @@ module descriptor_pool (
   // CLIENT READ DATA
   logic       pk_read;
   logic       pk_macro;
+  logic       rel_read;
+  logic [8:0] rel_last;
   logic       ps_read;
-  logic [8:0] ps_last;
+  logic       ps_macro;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pk_read     <= 1'b0;
-      ps_read     <= 1'b0;
-      pk_rd_valid <= 1'b0;
-      ps_rd_valid <= 1'b0;
+      pk_read      <= 1'b0;
+      rel_read     <= 1'b0;
+      ps_read      <= 1'b0;
+      pk_rd_valid  <= 1'b0;
+      rel_rd_valid <= 1'b0;
+      ps_rd_valid  <= 1'b0;
     end else begin
-      pk_read     <= pk_gnt & !pk_we;
-      ps_read     <= ps_gnt;
-      pk_rd_valid <= pk_read;
-      ps_rd_valid <= ps_read;
+      pk_read      <= pk_gnt & !pk_we;
+      rel_read     <= rel_gnt;
+      ps_read      <= ps_gnt;
+      pk_rd_valid  <= pk_read;
+      rel_rd_valid <= rel_read;
+      ps_rd_valid  <= ps_read;
     end
   end
 
@@ -165,9 +206,12 @@ module descriptor_pool (
     if (pk_gnt) begin
       pk_macro <= pk_idx[0];
     end
+    if (rel_gnt) begin
+      rel_macro <= rel_addr[0];
+      rel_last  <= rel_addr;
+    end
     if (ps_gnt) begin
-      ps_macro  <= ps_addr[0];
-      ps_last   <= ps_addr;
+      ps_macro <= ps_idx[0];
     end
   end
 
@@ -175,9 +219,12 @@ module descriptor_pool (
     if (pk_read) begin
       pk_rd_data <= pk_macro ? rdata[1] : rdata[0];
     end
+    if (rel_read) begin
+      rel_rd_data <= rel_macro ? rdata[1] : rdata[0];
+      rel_rd_idx  <= rel_last;
+    end
     if (ps_read) begin
       ps_rd_data <= ps_macro ? rdata[1] : rdata[0];
-      ps_rd_idx  <= ps_last;
     end
   end
 
@@ -280,8 +327,8 @@ module descriptor_pool (
       if (pk_free_q) begin
         free_map[pk_free_idx_q] <= 1'b1;
       end
-      if (ps_free_valid) begin
-        free_map[ps_free_idx] <= 1'b1;
+      if (rel_free_valid) begin
+        free_map[rel_free_idx] <= 1'b1;
       end
     end
   end
@@ -291,7 +338,7 @@ module descriptor_pool (
     if (!rst_n) begin
       free_count <= 10'd512;
     end else begin
-      free_count <= free_count + 10'(pk_free_q) + 10'(ps_free_valid) - 10'(alloc_take);
+      free_count <= free_count + 10'(pk_free_q) + 10'(rel_free_valid) - 10'(alloc_take);
     end
   end
 
@@ -306,13 +353,13 @@ module descriptor_pool (
     if (!rst_n) begin
       upd_valid <= 6'd0;
     end else begin
-      upd_valid <= {ps_free_valid, pk_free_valid, ps_nack_clear_valid, nack_clear_valid,
+      upd_valid <= {rel_free_valid, pk_free_valid, ps_nack_clear_valid, nack_clear_valid,
                     nack_move_valid, nack_set_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    upd_idx <= {ps_free_idx, pk_free_idx, ps_nack_clear_idx, nack_clear_idx, nack_move_idx, nack_set_idx};
+    upd_idx <= {rel_free_idx, pk_free_idx, ps_nack_clear_idx, nack_clear_idx, nack_move_idx, nack_set_idx};
   end
 
   always_ff @(posedge clk) begin

@@ -97,8 +97,7 @@ module grant_scheduler (
     S_AFTER,
     S_UPDATE,
     S_FINAL,
-    S_END,
-    S_DRAIN
+    S_END
   } state_t;
 
   state_t state;
@@ -278,6 +277,19 @@ module grant_scheduler (
     return ge[{least[0], least[1]}];
   endfunction
 
+  // A bearer's flags follow its final operation only in the cycle after the response, so
+  // until then they are taken from the operation. An SDU appended in that time waits for a
+  // later grant, as does any SDU stored after the grant's read.
+  logic       final_keeps;        // the final operation in flight leaves its bearer pending
+  logic [1:0] final_least;
+
+  function automatic logic pending_fits(input logic [7:0] b, input logic [3:0] ge);
+    if (release_busy && b == release_bearer) begin
+      return final_keeps && fits_least(final_least, ge);
+    end
+    return pending[b] && fits_least(pdu_least[b], ge);
+  endfunction
+
   // The pending bits of the grant's bearers are registered before they steer the state
   // read. A bit set in the last cycle is seen one cycle late, which only means that data
   // stored in that cycle waits for a later grant.
@@ -286,7 +298,7 @@ module grant_scheduler (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      pend_q[i] <= (state == S_IDLE) ? take_raw[i] : (pending[list[i]] && fits_least(pdu_least[list[i]], budget_ge));
+      pend_q[i] <= (state == S_IDLE) ? take_raw[i] : pending_fits(list[i], budget_ge);
     end
   end
 
@@ -300,7 +312,7 @@ module grant_scheduler (
     take_hit = 1'b0;
     take_pos = 2'd0;
     for (int i = 3; i >= 0; i--) begin
-      take_raw[i]  = pending[gq_bearer[8 * i +: 8]] && fits_least(pdu_least[gq_bearer[8 * i +: 8]], take_ge);
+      take_raw[i]  = pending_fits(gq_bearer[8 * i +: 8], take_ge);
       take_pend[i] = take_raw[i] && (3'(i) < gq_list_count);
       if (take_pend[i]) begin
         take_hit = 1'b1;
@@ -327,7 +339,9 @@ module grant_scheduler (
     end
   end
 
-  assign pick_blocked = release_busy && release_bearer == list[found_pos];
+  // In the response cycle the final operation waits in the write stage, where a read is
+  // given its row.
+  assign pick_blocked = release_busy && !st_resp_valid && release_bearer == list[found_pos];
 
   // CUT
   // Payload P = min(E - S + 1, R - H), with the budget left for the next PDU in the same cycle.
@@ -534,6 +548,7 @@ module grant_scheduler (
   // The last beat of a PDU carries grant_end, so it waits when the rest of the grant is unknown.
   logic [3:0] later_certain;
   logic [3:0] later_possible;
+  logic [3:0] later_open;       // later_possible outside the cut, from registers alone
   logic       here_certain;
   logic       here_possible;
   logic       more_certain;
@@ -606,6 +621,9 @@ module grant_scheduler (
       // then waits for a later grant.
       later_possible[i] = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
                            || (look_valid && look_pos == 2'(i) && rem_look))
+                          && pend_q[i];
+      later_open[i]     = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
+                           || (look_valid && look_pos == 2'(i) && (remain >= 16'(look_least))))
                           && pend_q[i];
     end
   end
@@ -743,7 +761,8 @@ module grant_scheduler (
   assign later_any = |later_possible;
 
   assign end_now = (state == S_END)
-                   || (state == S_CUT && piece_count != 3'd0 && cut_none && !later_any && !grant_end_sent);
+                   || (state == S_CUT && piece_count != 3'd0 && cut_none && !later_any && !grant_end_sent)
+                   || (state == S_ROW1 && spec_miss && !st_rd_valid);
 
   always_comb begin
     extra_beat         = '0;
@@ -1010,30 +1029,109 @@ module grant_scheduler (
   assign rx_op_data  = {7'd0, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
 
   // Final state operation
-  row_t final_row;
+  // A PDU of new data that runs to the bearer's stored end is the bearer's last in the
+  // grant, so its operation can go out while the PDU's later beats are planned, and the
+  // bearer stays held until the last beat. Any other last PDU of new data sends its
+  // operation from S_AFTER, and the rest from S_FINAL.
+  logic        final_early;
+  logic        final_after;
+  logic        final_sent;          // the early operation is out
+  logic        final_issue;
+  logic        op_all_sent;
+  logic        op_keeps;
+  logic        op_quiet;            // no state read since the operation went out
+  row_t        final_row;
+
+  // Row fields after the PDU in S_AFTER
+  logic        after_more;          // the bearer goes on with the next SDU
+  logic        after_at_tail;
+  logic [17:0] after_tx_next;
+  logic [8:0]  after_next_new;
+  logic [15:0] after_new_so;
+  logic        after_all_sent;
+
+  assign after_more     = pdu_sdu_end && pdu_more_sdu && (remain >= 16'(base_len) + 16'd1) && !grant_end_sent;
+  assign after_at_tail  = (pdu_so == tail_end) && (pdu_sn == tail_sn);
+  assign after_tx_next  = pdu_sdu_end ? ((pdu_sn + 18'd1) & sn_mask) : pdu_sn;
+  assign after_new_so   = (pdu_sdu_end && pdu_more_sdu) ? 16'd0 : pdu_so;
+  assign after_all_sent = all_sent || (pdu_sdu_end ? !pdu_more_sdu : after_at_tail);
 
   always_comb begin
-    final_row                   = '0;
-    final_row.tx_next           = tx_next;
-    final_row.partial           = partial;
-    final_row.next_new          = next_new;
-    final_row.new_so            = new_so;
-    final_row.r_head            = r_head;
-    final_row.r_valid           = r_valid;
-    final_row.pdu_without_poll  = pdu_count;
-    final_row.byte_without_poll = byte_count;
+    if (pdu_sdu_end) begin
+      after_next_new = pdu_more_sdu ? popped_next : tail_idx;
+    end else begin
+      after_next_new = after_at_tail ? tail_idx : after_piece;
+    end
   end
 
-  assign st_op_valid = (state == S_FINAL) && !release_busy && !rx_update_pending;
+  assign final_early = (state == S_EMIT) && !final_sent && !pdu_retx && pdu_whole && !pdu_more_sdu;
+  assign final_after = (state == S_AFTER) && !final_sent && !pdu_retx && !after_more;
+
+  always_comb begin
+    final_row         = '0;
+    final_row.r_head  = r_head;
+    final_row.r_valid = r_valid;
+    if (final_early || final_after) begin
+      final_row.tx_next           = after_tx_next;
+      final_row.partial           = !pdu_sdu_end;
+      final_row.next_new          = final_early ? tail_idx : after_next_new;
+      final_row.new_so            = final_early ? tail_end : after_new_so;
+      // The poll counters take the cut one cycle late
+      final_row.pdu_without_poll  = bc_clear ? 8'd0 : (bc_add ? cut_pdu_count : pdu_count);
+      final_row.byte_without_poll = bc_clear ? 20'd0 : (bc_add ? cut_byte_count : byte_count);
+    end else begin
+      final_row.tx_next           = tx_next;
+      final_row.partial           = partial;
+      final_row.next_new          = next_new;
+      final_row.new_so            = new_so;
+      final_row.pdu_without_poll  = pdu_count;
+      final_row.byte_without_poll = byte_count;
+    end
+  end
+
+  assign op_all_sent  = final_early || (final_after ? after_all_sent : all_sent);
+  // New data is known to remain only where the bearer sent some and stopped short of the end
+  assign op_keeps     = final_row.r_valid || ((final_early || final_after || new_moved) && !op_all_sent);
+  assign st_op_valid  = ((state == S_FINAL) || final_early || final_after) && !release_busy && !rx_update_pending;
+  assign final_issue  = st_op_valid && st_op_ready;
   assign st_op_bearer = bearer;
-  assign st_op_arg   = final_row;
-  assign st_op_aux   = {9'd0, tail};
-  assign st_op_flags = {1'b0, all_sent, retx_moved, new_moved};
+  assign st_op_arg    = final_row;
+  assign st_op_aux    = {9'd0, tail};
+  assign st_op_flags  = {1'b0, op_all_sent, retx_moved, final_early || final_after || new_moved};
 
-  // A grant is taken only when its first bearer cannot find its row still being written.
+  // GRANT READY
+  // gnt_ready rises on the edge that loads the grant's last plan at the earliest, and only
+  // once the last bearer's operation is out. The next grant's first state read comes two
+  // cycles after that operation or later, with no read between, so the operation waits in
+  // the write stage and the read is given its row even for the same bearer. That bearer's
+  // pending flags settle after the response, so ready waits for it too unless the operation
+  // leaves the bearer pending.
+  //
+  // At the take at most seven beats lie ahead: the six that the output stage counts in
+  // flight and one in the plan register. With out_tready high that plan is taken by the
+  // third cycle after the take, a write hold included, so the last bank read ahead comes
+  // by the fourth and both buffered writes land by the sixth. The next grant's first PDU
+  // plan, loaded in the seventh cycle, then meets no write hold, and an empty answer,
+  // loaded from the second, has cycles to spare, so every grant keeps the 12-cycle bound.
+  logic op_safe;
+  logic ready_now;
   logic ready_next;
+  logic grant_over;
+  state_t after_bearer;
 
-  assign ready_next = sweep_done && !mbist_lock && (!release_busy || st_resp_valid) && !slot_busy && !look_valid;
+  assign op_safe      = final_issue ? op_keeps : (!release_busy || st_resp_valid || (final_keeps && op_quiet));
+  assign ready_now    = sweep_done && !mbist_lock && op_safe;
+  assign ready_next   = ready_now && !slot_busy && !look_valid;
+  assign grant_over   = grant_end_sent && !held_valid;
+  assign after_bearer = grant_over ? S_IDLE : S_PICK;
+
+  // The last beat of a PDU whose operation went out early ends the grant when no later
+  // bearer can send. This is its grant_end bit, formed from registers alone so that the
+  // ready register does not wait for the cut logic.
+  logic early_ready;
+
+  assign early_ready = final_sent && ((remain < 16'd3) || !(|later_open)) && sweep_done && !mbist_lock
+                       && (!release_busy || st_resp_valid);
 
   // STATE MACHINE
   always_ff @(posedge clk) begin
@@ -1047,6 +1145,7 @@ module grant_scheduler (
       look_valid     <= 1'b0;
       bc_add         <= 1'b0;
       bc_clear       <= 1'b0;
+      final_sent     <= 1'b0;
     end else begin
       // Hold slots
       if (st_resp_valid) begin
@@ -1055,6 +1154,19 @@ module grant_scheduler (
       if (st_rd_valid) begin
         slot_busy   <= 1'b1;
         slot_bearer <= st_rd_bearer;
+        op_quiet    <= 1'b0;
+      end
+
+      // Final operation
+      if (final_issue) begin
+        release_busy   <= 1'b1;
+        release_bearer <= bearer;
+        final_keeps    <= op_keeps;
+        final_least    <= {sn18, !final_row.r_valid && final_row.new_so != 16'd0};
+        op_quiet       <= 1'b1;
+      end
+      if (final_early && st_op_ready) begin
+        final_sent <= 1'b1;
       end
 
       // Plans of this grant
@@ -1135,8 +1247,14 @@ module grant_scheduler (
             list_next         <= 3'(found_pos) + 3'd1;
             served[found_pos] <= 1'b1;
           end else begin
+            // Nothing to send: the empty answer leaves now if the plan register is free
             slot_busy <= 1'b0;
-            state     <= S_END;
+            if (out_free && !held_valid && !grant_end_sent) begin
+              state     <= S_IDLE;
+              gnt_ready <= ready_now;
+            end else begin
+              state <= S_END;
+            end
           end
           if (!spec_miss && st_rd_valid && st_rd_bearer != bearer) begin
             look_valid        <= 1'b1;
@@ -1293,13 +1411,15 @@ module grant_scheduler (
             pdu_so   <= emit_so_next;
             pdu_left <= pdu_left - 16'(emit_pay);
             if (emit_last) begin
-              state <= S_AFTER;
+              state     <= S_AFTER;
+              gnt_ready <= early_ready;
             end
           end
         end
 
         S_AFTER: begin
           after_piece_q <= after_piece;
+          final_sent    <= 1'b0;
           if (pdu_retx) begin
             if (pdu_whole) begin
               retx_moved <= 1'b1;
@@ -1315,34 +1435,26 @@ module grant_scheduler (
             end
           end else begin
             new_moved <= 1'b1;
-            if (pdu_sdu_end) begin
-              tx_next <= (pdu_sn + 18'd1) & sn_mask;
-              partial <= 1'b0;
-              if (!pdu_more_sdu) begin
-                next_new <= tail_idx;
-                new_so   <= pdu_so;
-                all_sent <= 1'b1;
-                state    <= S_FINAL;
-              end else begin
-                next_new     <= popped_next;
-                new_so       <= 16'd0;
-                new_start    <= 16'd0;
-                so_field_q   <= 1'b0;
-                so_low_q     <= 5'd0;
-                lim_q        <= new_limit(remain, base_len, 16'd0);
-                lim_so_q     <= new_limit(remain, base_len, 16'd0);
-                state        <= (remain >= 16'(base_len) + 16'd1 && !grant_end_sent) ? S_CUT : S_FINAL;
-              end
+            tx_next   <= after_tx_next;
+            partial   <= !pdu_sdu_end;
+            next_new  <= after_next_new;
+            new_so    <= after_new_so;
+            all_sent  <= after_all_sent;
+            if (pdu_sdu_end && pdu_more_sdu) begin
+              new_start  <= 16'd0;
+              so_field_q <= 1'b0;
+              so_low_q   <= 5'd0;
+              lim_q      <= new_limit(remain, base_len, 16'd0);
+              lim_so_q   <= new_limit(remain, base_len, 16'd0);
+            end
+            if (after_more) begin
+              state <= S_CUT;
+            end else if (final_sent || final_issue) begin
+              slot_busy  <= 1'b0;
+              look_valid <= look_valid && !grant_over;
+              gnt_ready  <= grant_over && ready_now && !gnt_ready;
+              state      <= after_bearer;
             end else begin
-              tx_next <= pdu_sn;
-              partial <= 1'b1;
-              new_so  <= pdu_so;
-              if (pdu_so == tail_end && pdu_sn == tail_sn) begin
-                next_new <= tail_idx;
-                all_sent <= 1'b1;
-              end else begin
-                next_new <= after_piece;
-              end
               state <= S_FINAL;
             end
           end
@@ -1356,26 +1468,18 @@ module grant_scheduler (
 
         S_FINAL: begin
           // The remaining range of an entry lands before the row that names it.
-          if (st_op_valid && st_op_ready) begin
-            slot_busy      <= 1'b0;
-            release_busy   <= 1'b1;
-            release_bearer <= bearer;
-            state          <= S_PICK;
+          if (final_issue) begin
+            slot_busy  <= 1'b0;
+            look_valid <= look_valid && !grant_over;
+            gnt_ready  <= grant_over && ready_now;
+            state      <= after_bearer;
           end
         end
 
         S_END: begin
           if (held_release || extra_fire || (grant_end_sent && !held_valid)) begin
-            state <= S_DRAIN;
-          end
-        end
-
-        // The end beat may still wait in the plan register; the next grant's first plan
-        // comes six cycles after it is taken at the earliest.
-        S_DRAIN: begin
-          if (!held_valid) begin
             state     <= S_IDLE;
-            gnt_ready <= ready_next;
+            gnt_ready <= ready_now;
           end
         end
 
@@ -1396,5 +1500,11 @@ module grant_scheduler (
       rx_update_pending <= 1'b0;
     end
   end
+
+  // CHECKS
+  a_take_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    take_grant |-> state == S_IDLE);
+  a_early_end: assert property (@(posedge clk) disable iff (!rst_n)
+    (emit_go && emit_last && final_sent) |-> beat.user[8] == ((remain < 16'd3) || !(|later_open)));
 
 endmodule

@@ -38,6 +38,7 @@ module ingress_packer (
   output logic                 pool_we,
   output logic [8:0]           pool_idx,
   output logic [63:0]          pool_wdata,
+  output logic                 pool_urgent,       // the oldest descriptor write has waited 2 cycles
   input  logic                 pool_gnt,
   input  logic                 pool_rd_valid,
   input  logic [63:0]          pool_rd_data,
@@ -57,14 +58,15 @@ module ingress_packer (
   output logic                 rx_free_valid,
   output logic [7:0]           rx_free_idx,
 
-  // Bearer locks shared with the status parser
+  // Bearer locks shared with the status parser and the release engine
   output logic                 config_lock,       // re-establishment of config_bearer
   output logic                 link_lock,         // queue append on link_bearer
   output logic [7:0]           config_bearer,
   output logic [7:0]           link_bearer,
   input  logic                 status_busy,       // the parser works on status_bearer
-  input  logic                 release_busy,      // the parser releases pieces of status_bearer
   input  logic [7:0]           status_bearer,
+  input  logic                 release_busy,      // the release engine works on release_bearer
+  input  logic [7:0]           release_bearer,
 
   output logic                 diag_ingress_reject
 );
@@ -78,7 +80,9 @@ module ingress_packer (
   localparam logic [1:0] KIND_REFILL = 2'd1;
   localparam logic [1:0] KIND_CONFIG = 2'd2;
 
-  localparam int CACHE = 16;
+  localparam int CACHE = 32;
+  localparam int WAY   = $clog2(CACHE);
+  localparam int QUEUE = 4;
 
   // ROW FIELDS
   typedef struct packed {
@@ -107,7 +111,6 @@ module ingress_packer (
     K_PEEK_WAIT,
     K_TAIL,
     K_TAIL_WAIT,
-    K_CHECK,
     K_DATA,
     K_HANDOFF,
     K_DISCARD,
@@ -120,8 +123,7 @@ module ingress_packer (
     K_CONFIG_WAIT,
     K_RETX_READ,
     K_RETX_WAIT,
-    K_UNLOCK,
-    K_LOAD
+    K_UNLOCK
   } state_t;
 
   typedef enum logic [3:0] {
@@ -142,21 +144,11 @@ module ingress_packer (
   link_state_t link_state;
 
   // INPUT REGISTERS
-  // The pins go straight into registers. A buffer of four beats behind them lets in_tready
-  // come from a register and still take a beat every cycle within a packet. At a packet's
-  // end in_tready falls, the next header is read from the input registers while it waits
-  // on the pins, and in_tready rises to take it only when the blocks of an SDU header are
-  // reserved. The end of a packet is foreseen from its count, and where count and in_tlast
-  // disagree the beats are taken one at a time until in_tlast is seen.
+  // The pins go straight into registers, and a buffer of four beats behind them lets in_tready
+  // come from a register and still take a beat every cycle. in_tready knows nothing of packets:
+  // it stays high across a packet's end while the buffer has room, and an SDU header that finds
+  // too few blocks waits at the buffer's head until the buffer fills.
   localparam int DEPTH = 4;
-
-  typedef enum logic [2:0] {
-    P_HEAD,       // next beat on the pins is a header, in_tready low
-    P_TAKE,       // in_tready high for the header
-    P_BODY,       // payload beats of known number
-    P_WATCH,      // payload of unknown length
-    P_BLIND       // a header may have been taken after an early in_tlast
-  } pin_state_t;
 
   logic                    pin_valid;
   logic                    pin_ready;
@@ -166,6 +158,8 @@ module ingress_packer (
   logic [DEPTH-1:0]        buf_last;
   logic [1:0]              buf_wr;
   logic [1:0]              buf_rd;
+  logic [1:0]              head_rd;        // copy of buf_rd for the header checks
+  logic [1:0]              view_rd;        // copy of buf_rd for the packet's registers
   logic [2:0]              buf_count;
   logic [2:0]              buf_next;
   logic                    buf_push;
@@ -175,26 +169,6 @@ module ingress_packer (
   logic [127:0]            hd_data;
   logic                    hd_last;
   logic                    ports_open;
-  pin_state_t              pin_state;
-  logic [9:0]              pin_left;       // payload beats not yet seen taken
-  logic [9:0]              pin_known;
-  logic                    pin_take;       // a beat was taken at the last edge
-  logic                    pin_room;
-  logic [1:0]              hdr_kind;
-  logic [15:0]             hdr_length;
-  logic [9:0]              hdr_beats;
-  logic                    hdr_body;       // payload beats of known number follow
-  logic                    hdr_reserve;
-  logic [9:0]              hdr_need;
-  logic                    hdr_fits;
-  logic                    pin_reserve;
-  logic [9:0]              pin_need;
-  logic [10:0]             unreserved;
-  logic [9:0]              reserved;       // blocks promised to SDUs and not yet allocated
-  logic [9:0]              add_q;
-  logic [9:0]              sub_q;
-
-  assign unreserved = {1'b0, free_count} - {1'b0, reserved};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -214,7 +188,7 @@ module ingress_packer (
   assign buf_push = pin_valid & pin_ready;
   assign hd_valid = (buf_count != 3'd0);
   assign hd_data  = buf_data[buf_rd];
-  assign hd_last  = buf_last[buf_rd];
+  assign hd_last  = buf_last[head_rd];
   assign buf_pop  = hd_valid & hd_ready;
   assign buf_next = buf_count + 3'(buf_push) - 3'(buf_pop);
 
@@ -222,111 +196,20 @@ module ingress_packer (
     if (!rst_n) begin
       buf_wr    <= 2'd0;
       buf_rd    <= 2'd0;
+      head_rd   <= 2'd0;
+      view_rd   <= 2'd0;
       buf_count <= 3'd0;
     end else begin
       if (buf_push) begin
         buf_wr <= buf_wr + 2'd1;
       end
       if (buf_pop) begin
-        buf_rd <= buf_rd + 2'd1;
+        buf_rd  <= buf_rd + 2'd1;
+        head_rd <= head_rd + 2'd1;
+        view_rd <= view_rd + 2'd1;
       end
       buf_count <= buf_next;
     end
-  end
-
-  // Header on the input registers
-  assign hdr_kind    = pin_data[1:0];
-  assign hdr_length  = pin_data[47:32];
-  assign hdr_beats   = 10'((pin_data[31:16] + 16'd15) >> 4);
-  assign hdr_body    = !pin_last && (hdr_kind == KIND_SDU || hdr_kind == KIND_REFILL) && (pin_data[31:16] != 16'd0);
-  assign hdr_reserve = (hdr_kind == KIND_SDU) && (hdr_length != 16'd0) && (hdr_length <= 16'd9000);
-  assign hdr_need    = 10'((hdr_length + 16'd31) >> 5);
-  assign hdr_fits    = !unreserved[10] && (unreserved[9:0] >= hdr_need);
-
-  assign pin_take  = pin_valid & pin_ready;
-  assign pin_known = pin_left - 10'(pin_take);
-  // Room for the beat that may be taken at this edge and for one more
-  assign pin_room  = ports_open && (buf_next + 3'(in_tready) <= 3'(DEPTH - 1));
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pin_state   <= P_HEAD;
-      pin_left    <= 10'd0;
-      in_tready   <= 1'b0;
-      pin_reserve <= 1'b0;
-    end else begin
-      pin_reserve <= 1'b0;
-      case (pin_state)
-        P_HEAD: begin
-          in_tready <= 1'b0;
-          if (pin_valid && !pin_ready && pin_room && (!hdr_reserve || hdr_fits)) begin
-            in_tready   <= 1'b1;
-            pin_reserve <= hdr_reserve;
-            pin_state   <= P_TAKE;
-          end
-        end
-
-        // The header is taken at this edge, as the stream must hold it until then; its take
-        // is seen in the input registers at the next edge and counted with the payload.
-        P_TAKE: begin
-          pin_left <= hdr_beats + 10'd1;
-          if (pin_last) begin
-            in_tready <= 1'b0;
-            pin_state <= P_HEAD;
-          end else begin
-            in_tready <= pin_room;
-            pin_state <= hdr_body ? P_BODY : P_WATCH;
-          end
-        end
-
-        P_BODY: begin
-          pin_left <= pin_known;
-          if (pin_take && pin_last && pin_known != 10'd0) begin
-            in_tready <= 1'b0;
-            pin_state <= in_tready ? P_BLIND : P_HEAD;
-          end else if (pin_known == 10'd0) begin
-            in_tready <= 1'b0;
-            pin_state <= pin_last ? P_HEAD : P_WATCH;
-          end else begin
-            in_tready <= pin_room && (pin_known - 10'(in_tready) != 10'd0);
-          end
-        end
-
-        P_WATCH: begin
-          if (pin_take && pin_last) begin
-            in_tready <= 1'b0;
-            pin_state <= P_HEAD;
-          end else begin
-            in_tready <= !in_tready && pin_room;
-          end
-        end
-
-        // A header taken without a look is reserved at once, fit or not.
-        P_BLIND: begin
-          in_tready <= 1'b0;
-          pin_left  <= hdr_beats;
-          if (!pin_take) begin
-            pin_state <= P_HEAD;
-          end else begin
-            pin_reserve <= hdr_reserve;
-            if (pin_last) begin
-              pin_state <= P_HEAD;
-            end else begin
-              pin_state <= hdr_body ? P_BODY : P_WATCH;
-            end
-          end
-        end
-
-        default: begin
-          in_tready <= 1'b0;
-          pin_state <= P_HEAD;
-        end
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pin_need <= hdr_need;
   end
 
   always_ff @(posedge clk) begin
@@ -336,58 +219,26 @@ module ingress_packer (
     end
   end
 
-  // HEADER
-  logic [1:0]   kind;
-  logic [7:0]   bearer;
-  logic [15:0]  count;
-  logic [15:0]  length;
-  logic [31:0]  config_word;
-  logic         header_last;
-
-  // BEARER VIEW
-  logic         enable;
-  logic         sn18;
-  logic         q_valid;
-  logic         open;
-  logic [17:0]  tx_next;
-  logic [8:0]   tail;
-  logic [17:0]  tail_sn;
-  logic [15:0]  tail_end;
-  logic [15:0]  tail_total;
-  row_t         old_row;
-
-  // RECENT BEARERS
-  // The last packet of a recently seen bearer gives its SN, open SDU and configuration, so
-  // that a packet for it needs no state or descriptor read. A CONFIG drops the bearer's entry.
-  logic [CACHE-1:0]        cache_valid;
-  logic [CACHE-1:0][7:0]   cache_bearer;
-  logic [CACHE-1:0][17:0]  cache_sn;
-  logic [CACHE-1:0]        cache_open;
-  logic [CACHE-1:0][15:0]  cache_total;
-  logic [CACHE-1:0][15:0]  cache_end;
-  logic [CACHE-1:0]        cache_sn18;
-  logic [3:0]              cache_victim;
-  logic                    hit;
-  logic [3:0]              hit_way;
-  logic                    hit_q;
-  logic [3:0]              hit_way_q;
-
-  always_comb begin
-    hit     = 1'b0;
-    hit_way = 4'd0;
-    for (int w = 0; w < CACHE; w++) begin
-      if (cache_valid[w] && cache_bearer[w] == hd_data[15:8]) begin
-        hit     = 1'b1;
-        hit_way = 4'(w);
-      end
+  // Room for the beat that may be taken at this edge and for one more. The input register and
+  // the buffer therefore never hold more than four beats, so an SDU header that waits at the
+  // head has at most three of its payload beats taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_tready <= 1'b0;
+    end else begin
+      in_tready <= ports_open && (buf_next + 3'(in_tready) <= 3'(DEPTH - 1));
     end
   end
 
   // PACKET
+  logic [1:0]   kind;
+  logic [7:0]   bearer;
+  logic [31:0]  config_word;
   logic [17:0]  sn;
   logic [15:0]  total;
   logic [15:0]  first_so;
   logic         open_after;
+  logic [15:0]  missing_after;  // bytes the SDU misses after this packet
   logic [9:0]   beats_left;
   logic         half;
   logic [15:0]  bytes_left;
@@ -399,29 +250,138 @@ module ingress_packer (
   logic [9:0]   pieces_written;
   logic [9:0]   pieces_taken;   // blocks allocated to this packet
   logic [9:0]   pkt_need;       // blocks reserved by this SDU packet
-  logic [15:0]  pkt_end;        // SO after the packet's last byte
+  logic [10:0]  next_so_after;  // piece after the packet's last one
+  logic         pkt_hit;
+  logic [WAY-1:0] pkt_way;
   logic         bad_count;
   logic         packet_tag;
+  logic         pkt_done;       // the last beat is at the head and the packet will be stored
+
+  // RECENT BEARERS
+  // An entry holds what the bearer's row and tail descriptor tell the next packet: enable, SN
+  // length, the tail SDU's SN and, for an open tail SDU, the piece of its next byte and the
+  // bytes it still misses. A stored packet updates its entry. A header that misses reads the
+  // row and the tail into an entry and is then decoded again. A CONFIG drops its bearer's entry.
+  typedef struct packed {
+    logic [7:0]  bearer;
+    logic        enable;
+    logic        sn18;
+    logic [17:0] sn;
+    logic        open;
+    logic [10:0] next_so;    // SO of the next byte, divided by 32
+    logic [15:0] missing;
+  } entry_t;
+
+  logic [CACHE-1:0]           cache_valid;
+  entry_t [CACHE-1:0]         cache;
+  logic [WAY-1:0]             cache_victim;
+  logic [WAY-1:0]             victim;
+  logic                       fill_valid;
+  logic                       fill_enable;
+  logic                       fill_sn18;
+  logic                       fill_open;
+  logic [17:0]                fill_sn;
+  logic [10:0]                fill_next_so;
+  logic [15:0]                fill_missing;
+  logic                       drop_valid;
+
+  // Lookup tags
+  // Every beat is looked up as it enters the buffer, and its tag keeps the entry's way and
+  // fields. Each write of an entry corrects the tags at its edge, so that a header at the head
+  // decides from its tag alone.
+  typedef struct packed {
+    logic           hit;
+    logic [WAY-1:0] way;
+    logic           enable;
+    logic           sn18;
+    logic [17:0]    sn;
+    logic           open;
+    logic [10:0]    next_so;
+    logic [15:0]    missing;
+  } tag_t;
+
+  logic [CACHE-1:0]           pin_match;
+  tag_t                       pin_tag;
+  tag_t                       pin_found;
+  logic                       pin_done;
+  logic                       pin_lost;
+  logic                       pin_fill;
+  tag_t [DEPTH-1:0]           buf_tag;
+  tag_t [DEPTH-1:0]           tag_next;
+  logic [DEPTH-1:0][7:0]      tag_bearer;
+  tag_t                       hd_check;
+  tag_t                       hd_view;
+
+  always_comb begin
+    pin_found = '0;
+    for (int w = 0; w < CACHE; w++) begin
+      pin_match[w] = cache_valid[w] && cache[w].bearer == pin_data[15:8];
+      if (pin_match[w]) begin
+        pin_found.hit     = 1'b1;
+        pin_found.way     = pin_found.way | WAY'(w);
+        pin_found.enable  = pin_found.enable | cache[w].enable;
+        pin_found.sn18    = pin_found.sn18 | cache[w].sn18;
+        pin_found.sn      = pin_found.sn | cache[w].sn;
+        pin_found.open    = pin_found.open | cache[w].open;
+        pin_found.next_so = pin_found.next_so | cache[w].next_so;
+        pin_found.missing = pin_found.missing | cache[w].missing;
+      end
+    end
+  end
+
+  // The corrections of a beat looked up at the edge of a write take the written way from the
+  // match vector, in parallel with the lookup, and not from the encoded way.
+  assign pin_done = pkt_done && pin_match[pkt_way];
+  assign pin_lost = (fill_valid && pin_match[victim]) || (drop_valid && pin_match[pkt_way]);
+  assign pin_fill = fill_valid && pin_data[15:8] == bearer;
+
+  always_comb begin
+    pin_tag = pin_found;
+    if (pin_lost) begin
+      pin_tag.hit = 1'b0;
+    end
+    if (pin_done) begin
+      pin_tag.sn      = sn;
+      pin_tag.open    = open_after;
+      pin_tag.next_so = next_so_after;
+      pin_tag.missing = missing_after;
+    end
+    if (pin_fill) begin
+      pin_tag.hit     = 1'b1;
+      pin_tag.way     = victim;
+      pin_tag.enable  = fill_enable;
+      pin_tag.sn18    = fill_sn18;
+      pin_tag.sn      = fill_sn;
+      pin_tag.open    = fill_open;
+      pin_tag.next_so = fill_next_so;
+      pin_tag.missing = fill_missing;
+    end
+  end
+
+  // Row and configuration of a bearer that missed
+  logic         enable;
+  logic         sn18;
+  logic         open;
+  logic [8:0]   tail;
+  row_t         old_row;
 
   // Bank writes land in order, so a count of landed writes tells when a packet is stored.
   logic [9:0]   writes_issued;
   logic [9:0]   writes_landed;
 
-  // Descriptor write buffer
-  // Descriptor write queue, head in slot 0
-  logic [1:0]        descq_valid;
-  logic [1:0]        descq_tag;
-  logic [1:0][8:0]   descq_idx;
-  logic [1:0][63:0]  descq_word;
-  logic              desc_pending;
-  logic              desc_any;
-  logic [8:0]        desc_idx;
-  logic [63:0]       desc_word;
+  // DESCRIPTOR QUEUE
+  // Piece descriptors wait for the pool port here, oldest in slot 0.
+  logic [QUEUE-1:0]        descq_valid;
+  logic [QUEUE-1:0]        descq_tag;
+  logic [QUEUE-1:0][8:0]   descq_idx;
+  logic [QUEUE-1:0][58:0]  descq_word;
+  logic [QUEUE-1:0][1:0]   descq_age;     // cycles waited, up to 2
+  logic                    desc_pending;
+  logic                    desc_any;
 
   assign desc_pending = descq_valid[0];
   assign desc_any     = |descq_valid;
-  assign desc_idx     = descq_idx[0];
-  assign desc_word    = descq_word[0];
+  assign pool_urgent  = descq_valid[0] && descq_age[0][1];
 
   // Freeing walk
   logic [8:0]   free_cursor;
@@ -431,22 +391,26 @@ module ingress_packer (
   logic [7:0]   retx_last;
 
   // LINKER
-  logic         link_valid;
-  logic         link_tag;
-  logic [9:0]   link_mark;
-  logic [8:0]   link_first;
-  logic [8:0]   link_last;
-  logic [15:0]  link_first_so;
-  logic         link_open;
-  logic [8:0]   link_tail;
-  logic [63:0]  link_tail_desc;
-  logic [15:0]  link_tail_end;
-  logic [9:0]   link_pending;
-  logic         link_landed;
+  logic           link_valid;
+  logic           link_tag;
+  logic [WAY-1:0] link_way;
+  logic [9:0]     link_mark;
+  logic [8:0]     link_first;
+  logic [8:0]     link_last;
+  logic [15:0]    link_first_so;
+  logic           link_open;
+  logic [8:0]     link_tail;
+  logic [63:0]    link_tail_desc;
+  logic [15:0]    link_tail_end;
+  logic [9:0]     link_pending;
+  logic           link_queued;
+  logic           link_landed;
+  logic           link_free;
 
-  logic         link_free;
+  assign link_free = !link_valid || (link_state == L_UNLOCK);
 
-  assign link_free    = !link_valid || (link_state == L_UNLOCK);
+  // A fill never takes the entry of the packet in the linker, which the row does not show yet.
+  assign victim = (link_valid && link_way == cache_victim) ? cache_victim + WAY'(1) : cache_victim;
 
   // HAND-OFF
   // A stored packet goes to the linker with its last beat, or from K_HANDOFF while the
@@ -457,11 +421,29 @@ module ingress_packer (
   logic [8:0] hand_first;
   logic [8:0] hand_last;
   logic [9:0] hand_mark;
+
   assign link_pending = link_mark - writes_landed;
 
-  assign link_landed  = (link_pending == 10'd0 || link_pending[9])
-                        && !(descq_valid[0] && descq_tag[0] == link_tag)
-                        && !(descq_valid[1] && descq_tag[1] == link_tag);
+  always_comb begin
+    link_queued = 1'b0;
+    for (int k = 0; k < QUEUE; k++) begin
+      if (descq_valid[k] && descq_tag[k] == link_tag) begin
+        link_queued = 1'b1;
+      end
+    end
+  end
+
+  assign link_landed = (link_pending == 10'd0 || link_pending[9]) && !link_queued;
+
+  // RESERVATION
+  logic [9:0]   reserved;       // blocks promised to SDUs and not yet allocated
+  logic [10:0]  unreserved;     // free blocks less reserved ones, a cycle late on frees
+  logic [9:0]   return_q;       // unused blocks of a rejected SDU or a re-established bearer
+  logic [9:0]   back_q;         // blocks of a rejected REFILL, promised to its SDU again
+  logic [9:0]   reserved_base;
+  logic [9:0]   reserved_next;
+  logic [10:0]  unreserved_base;
+  logic         reserve_now;
 
   // CLOCK GATE
   logic gclk;
@@ -469,7 +451,7 @@ module ingress_packer (
   logic idle;
 
   assign idle     = (state == K_HEADER) && (link_state == L_IDLE) && !link_valid && !desc_any
-                    && !hd_valid && !wr_done && !pin_reserve && (add_q == 10'd0) && (sub_q == 10'd0);
+                    && !hd_valid && !wr_done && (return_q == 10'd0) && (back_q == 10'd0);
   assign clock_en = !idle || !rst_n;
 
   clock_gate u_clock_gate (
@@ -479,20 +461,77 @@ module ingress_packer (
     .gclk    (gclk)
   );
 
-  // HEADER CHECKS
-  logic [15:0]  missing;
+  // HEADER DECODE
+  // The header at the buffer's head is checked in its own cycle against its recent entry, and
+  // an SDU reserves its blocks at the edge that takes the header from the buffer.
+  logic [1:0]   head_kind;
+  logic [15:0]  head_count;
+  logic [15:0]  head_length;
+  logic         head_sdu;
+  logic         head_stores;
+  logic [9:0]   head_need;
+  logic         head_fits;
+  logic         head_wait;
   logic         sdu_ok;
   logic         refill_ok;
-  logic [9:0]   need;
-  logic         reserved_sdu;     // the input side reserved blocks for this header
 
-  assign missing      = tail_total - tail_end;
-  assign need         = 10'((length + 16'd31) >> 5);
-  assign reserved_sdu = (kind == KIND_SDU) && (length != 16'd0) && (length <= 16'd9000);
-  assign sdu_ok    = enable && !open && length != 16'd0 && length <= 16'd9000 && count != 16'd0
-                     && count <= length && (count == length || count[4:0] == 5'd0);
-  assign refill_ok = enable && open && q_valid && count != 16'd0 && count <= missing
-                     && (count == missing || count[4:0] == 5'd0);
+  assign hd_check = buf_tag[head_rd];
+  assign hd_view  = buf_tag[view_rd];
+
+  // The decode reads the buffer through copies of the read pointer, away from the fan-out of
+  // the data select.
+  assign head_kind   = buf_data[head_rd][1:0];
+  assign head_count  = buf_data[head_rd][31:16];
+  assign head_length = buf_data[head_rd][47:32];
+  assign head_sdu    = (head_kind == KIND_SDU);
+  assign head_stores = (head_kind == KIND_SDU) || (head_kind == KIND_REFILL);
+  assign head_need   = 10'((head_length + 16'd31) >> 5);
+  assign head_fits   = !unreserved[10] && (unreserved[9:0] >= head_need);
+
+  assign sdu_ok    = hd_check.enable && !hd_check.open && head_length != 16'd0 && head_length <= 16'd9000
+                     && head_count != 16'd0 && head_count <= head_length
+                     && (head_count == head_length || head_count[4:0] == 5'd0);
+  assign refill_ok = hd_check.enable && hd_check.open && head_count != 16'd0 && head_count <= hd_check.missing
+                     && (head_count == hd_check.missing || head_count[4:0] == 5'd0);
+
+  assign head_wait   = head_stores && (!hd_check.hit || (head_sdu && sdu_ok && !hd_last && !head_fits));
+  assign reserve_now = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && head_fits;
+
+  // Tag corrections
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      tag_next[k]   = buf_tag[k];
+      tag_bearer[k] = buf_data[k][15:8];
+      if (fill_valid && tag_bearer[k] == bearer) begin
+        tag_next[k].hit     = 1'b1;
+        tag_next[k].way     = victim;
+        tag_next[k].enable  = fill_enable;
+        tag_next[k].sn18    = fill_sn18;
+        tag_next[k].sn      = fill_sn;
+        tag_next[k].open    = fill_open;
+        tag_next[k].next_so = fill_next_so;
+        tag_next[k].missing = fill_missing;
+      end else if (fill_valid && tag_next[k].way == victim) begin
+        tag_next[k].hit = 1'b0;
+      end
+      if (drop_valid && tag_next[k].way == pkt_way) begin
+        tag_next[k].hit = 1'b0;
+      end
+      if (pkt_done && tag_next[k].way == pkt_way) begin
+        tag_next[k].sn      = sn;
+        tag_next[k].open    = open_after;
+        tag_next[k].next_so = next_so_after;
+        tag_next[k].missing = missing_after;
+      end
+      if (buf_push && buf_wr == 2'(k)) begin
+        tag_next[k] = pin_tag;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buf_tag <= tag_next;
+  end
 
   // INGRESS HANDSHAKE
   logic         piece_start;
@@ -511,7 +550,7 @@ module ingress_packer (
   assign desc_write  = desc_pending && pool_gnt;
   // A full queue takes no piece even in the cycle of a write, so that the stream does not
   // wait on the pool grant.
-  assign desc_free   = !descq_valid[1];
+  assign desc_free   = !descq_valid[QUEUE-1];
 
   always_comb begin
     beat_ok = !piece_end || desc_free;
@@ -526,7 +565,7 @@ module ingress_packer (
   always_comb begin
     hd_ready = 1'b0;
     case (state)
-      K_HEADER:  hd_ready = 1'b1;
+      K_HEADER:  hd_ready = !head_wait;
       K_DATA:    hd_ready = (beat_ok && wr_ready) || bad_count;
       K_DISCARD: hd_ready = 1'b1;
       default:   hd_ready = 1'b0;
@@ -542,7 +581,7 @@ module ingress_packer (
   // Piece descriptor at the end of each piece
   logic [8:0]  piece_block;
   logic [4:0]  piece_len_m1;
-  logic [63:0] piece_desc;
+  logic [58:0] piece_desc;
 
   assign piece_block  = (piece_start && !have_block) ? alloc_idx : block;
   assign piece_len_m1 = !half ? 5'(bytes_left - 16'd1) : (bytes_left >= 16'd16) ? 5'd31 : 5'(bytes_left + 16'd15);
@@ -563,12 +602,18 @@ module ingress_packer (
   assign hand_last  = (state == K_DATA) ? piece_block : last_block;
   assign hand_mark  = writes_issued + 10'(state == K_DATA);
 
+  // The entry takes the packet's outcome while its last beat waits at the head, since the
+  // packet can then only end stored. The write repeats until the beat is taken, which keeps
+  // the late beat handshake out of the entry's write enables. An open SDU's packet ends on a
+  // piece end, so the next SO is the piece count.
+  assign pkt_done      = (state == K_DATA) && hd_valid && !bad_count && (beats_left == 10'd1) && hd_last;
+  assign next_so_after = so_hi + 11'd1;
+
   // POOL PORT
   // Descriptor writes come first, as the stream waits on them, then the linker, then the
   // front's reads.
   logic pool_owner_link;
   logic link_pool_use;
-
   logic link_pool;
 
   assign link_pool     = (link_state == L_READ) || (link_state == L_WRITE);
@@ -578,8 +623,8 @@ module ingress_packer (
   always_comb begin
     pool_req   = 1'b0;
     pool_we    = 1'b0;
-    pool_idx   = desc_idx;
-    pool_wdata = desc_word;
+    pool_idx   = descq_idx[0];
+    pool_wdata = {5'd0, descq_word[0]};
     if (desc_pending) begin
       pool_req = 1'b1;
       pool_we  = 1'b1;
@@ -704,14 +749,11 @@ module ingress_packer (
   end
 
   // RESERVATION
-  // An SDU reserves all its blocks when its header is taken, and every allocation uses one
-  // up. A rejected SDU gives back what it did not use, a rejected REFILL takes back what it
+  // An SDU reserves all its blocks when its header leaves the buffer, and every allocation uses
+  // one up. A rejected SDU gives back what it did not use, a rejected REFILL takes back what it
   // used, and a re-establishment gives back what the open SDU still had.
   logic       drain_go;
   logic       reest_last;
-  logic       reject_return;
-  logic [9:0] reserve_add;
-  logic [9:0] reserve_sub;
   logic [9:0] open_unused;
 
   assign drain_go    = (state == K_DRAIN) && (writes_landed == writes_issued) && !desc_any
@@ -720,76 +762,177 @@ module ingress_packer (
                        && (free_cursor == free_last) && old_row.open;
   assign open_unused = 10'((pool_rd_data[58:43] + 16'd31) >> 5) - 10'(pool_rd_data[42:32]) - 10'd1;
 
-  always_comb begin
-    reserve_add = pin_reserve ? pin_need : 10'd0;
-    reserve_sub = 10'(alloc_take);
-    if (reject_return) begin
-      reserve_sub = need;
-    end
-    if (drain_go && kind == KIND_SDU) begin
-      reserve_sub = pkt_need - pieces_taken;
-    end
-    if (drain_go && kind != KIND_SDU) begin
-      reserve_add = reserve_add + pieces_taken;
-    end
-    if (reest_last) begin
-      reserve_sub = open_unused;
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      return_q <= 10'd0;
+      back_q   <= 10'd0;
+    end else begin
+      return_q <= 10'd0;
+      back_q   <= 10'd0;
+      if (drain_go && kind == KIND_SDU) begin
+        return_q <= pkt_need - pieces_taken;
+      end
+      if (drain_go && kind != KIND_SDU) begin
+        back_q <= pieces_taken;
+      end
+      if (reest_last) begin
+        return_q <= open_unused;
+      end
     end
   end
 
-  // The changes reach the count one cycle late. Header checks are further apart than
-  // that, and a late allocation or return only makes the count look fuller.
+  // A reservation and an allocation never meet in one cycle, so each has its own sum.
+  assign reserved_base   = reserved - return_q + back_q;
+  assign unreserved_base = {1'b0, free_count} - {1'b0, reserved_base};
+
+  always_comb begin
+    reserved_next = reserved_base;
+    if (reserve_now) begin
+      reserved_next = reserved_base + head_need;
+    end else if (alloc_take) begin
+      reserved_next = reserved_base - 10'd1;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      add_q    <= 10'd0;
-      sub_q    <= 10'd0;
       reserved <= 10'd0;
     end else begin
-      add_q    <= reserve_add;
-      sub_q    <= reserve_sub;
-      reserved <= reserved + add_q - sub_q;
+      reserved <= reserved_next;
     end
   end
 
-  // A rejected SDU header returns its blocks in the cycle after its check.
-  always_ff @(posedge gclk) begin
+  // The unreserved count runs on the free clock, since blocks are freed while the packer is
+  // idle. An allocation lowers the free count and the reservation alike, so only the frees of
+  // the last cycle are missing from it, and it never shows more blocks than there are.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reject_return <= 1'b0;
+      unreserved <= 11'd0;
+    end else if (reserve_now) begin
+      unreserved <= unreserved_base - {1'b0, head_need};
     end else begin
-      reject_return <= (state == K_CHECK) && reserved_sdu && !(sdu_ok && !header_last);
+      unreserved <= unreserved_base;
     end
   end
 
-  // DESCRIPTOR BUFFER
-  logic       desc_push;
-  logic [1:0] desc_after;       // slots still full after this cycle's write
-  logic       desc_slot;
+  // DESCRIPTOR WRITES
+  logic                    desc_push;
+  logic [QUEUE-1:0]        desc_after;    // slots still full after this cycle's write
+  logic [QUEUE-1:0]        desc_slot;     // slot of a new piece, one-hot
+  logic [QUEUE-1:0][8:0]   moved_idx;
+  logic [QUEUE-1:0][58:0]  moved_word;
+  logic [QUEUE-1:0]        moved_tag;
+  logic [QUEUE-1:0][1:0]   moved_age;
 
   assign desc_push  = beat_take && piece_end;
-  assign desc_after = desc_write ? {1'b0, descq_valid[1]} : descq_valid;
-  assign desc_slot  = desc_after[0];
+  assign desc_after = desc_write ? (descq_valid >> 1) : descq_valid;
+  assign desc_slot  = desc_push ? (~desc_after & {desc_after[QUEUE-2:0], 1'b1}) : '0;
 
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      descq_valid <= 2'd0;
-    end else begin
-      descq_valid <= desc_after;
-      if (desc_push) begin
-        descq_valid[desc_slot] <= 1'b1;
+  always_comb begin
+    moved_idx  = descq_idx;
+    moved_word = descq_word;
+    moved_tag  = descq_tag;
+    moved_age  = descq_age;
+    if (desc_write) begin
+      for (int k = 0; k < QUEUE - 1; k++) begin
+        moved_idx[k]  = descq_idx[k + 1];
+        moved_word[k] = descq_word[k + 1];
+        moved_tag[k]  = descq_tag[k + 1];
+        moved_age[k]  = descq_age[k + 1];
       end
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (desc_write) begin
-      descq_idx[0]  <= descq_idx[1];
-      descq_word[0] <= descq_word[1];
-      descq_tag[0]  <= descq_tag[1];
+    if (!rst_n) begin
+      descq_valid <= '0;
+    end else begin
+      descq_valid <= desc_after | desc_slot;
     end
-    if (desc_push) begin
-      descq_idx[desc_slot]  <= piece_block;
-      descq_word[desc_slot] <= piece_desc;
-      descq_tag[desc_slot]  <= packet_tag;
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < QUEUE; k++) begin
+      if (desc_slot[k]) begin
+        descq_idx[k]  <= piece_block;
+        descq_word[k] <= piece_desc;
+        descq_tag[k]  <= packet_tag;
+      end else if (desc_write) begin
+        descq_idx[k]  <= moved_idx[k];
+        descq_word[k] <= moved_word[k];
+        descq_tag[k]  <= moved_tag[k];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < QUEUE; k++) begin
+      if (desc_slot[k]) begin
+        descq_age[k] <= 2'd0;
+      end else if (!moved_age[k][1]) begin
+        descq_age[k] <= moved_age[k] + 2'd1;
+      end else begin
+        descq_age[k] <= moved_age[k];
+      end
+    end
+  end
+
+  // RECENT ENTRY WRITES
+  // A miss fills from the row and, when the queue holds pieces, from the tail descriptor. An
+  // empty queue gives the SN before TX_NEXT, so that the next SDU takes TX_NEXT.
+  always_comb begin
+    fill_valid   = 1'b0;
+    fill_enable  = enable;
+    fill_sn18    = sn18;
+    fill_open    = open;
+    fill_sn      = pool_rd_data[17:0];
+    fill_next_so = pool_rd_data[42:32] + 11'd1;
+    fill_missing = pool_rd_data[58:43] - ({pool_rd_data[42:32], pool_rd_data[31:27]} + 16'd1);
+    if (state == K_PEEK_WAIT && front_resp && !resp_row[37]) begin
+      fill_valid   = 1'b1;
+      fill_enable  = resp_cfg[0];
+      fill_sn18    = resp_cfg[1];
+      fill_open    = 1'b0;
+      fill_sn      = (resp_row[17:0] - 18'd1) & (resp_cfg[1] ? 18'h3ffff : 18'h00fff);
+      fill_next_so = 11'd0;
+      fill_missing = 16'd0;
+    end else if (state == K_TAIL_WAIT && pool_rd_valid && !pool_owner_link) begin
+      fill_valid = 1'b1;
+    end
+  end
+
+  assign drop_valid = (state == K_LINKER_WAIT) && pkt_hit;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      cache_valid  <= '0;
+      cache_victim <= '0;
+    end else begin
+      if (fill_valid) begin
+        cache_valid[victim] <= 1'b1;
+        cache_victim        <= victim + WAY'(1);
+      end
+      if (drop_valid) begin
+        cache_valid[pkt_way] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (fill_valid) begin
+      cache[victim].bearer  <= bearer;
+      cache[victim].enable  <= fill_enable;
+      cache[victim].sn18    <= fill_sn18;
+      cache[victim].sn      <= fill_sn;
+      cache[victim].open    <= fill_open;
+      cache[victim].next_so <= fill_next_so;
+      cache[victim].missing <= fill_missing;
+    end
+    if (pkt_done) begin
+      cache[pkt_way].sn      <= sn;
+      cache[pkt_way].open    <= open_after;
+      cache[pkt_way].next_so <= next_so_after;
+      cache[pkt_way].missing <= missing_after;
     end
   end
 
@@ -799,47 +942,64 @@ module ingress_packer (
       state               <= K_HEADER;
       diag_ingress_reject <= 1'b0;
       packet_tag          <= 1'b0;
-      cache_valid         <= '0;
-      cache_victim        <= 4'd0;
     end else begin
       case (state)
+        // Every header loads the packet's registers; only the state depends on the checks.
         K_HEADER: begin
           if (hd_valid) begin
-            kind        <= hd_data[1:0];
-            bearer      <= hd_data[15:8];
-            count       <= hd_data[31:16];
-            length      <= hd_data[47:32];
-            config_word <= hd_data[95:64];
-            header_last <= hd_last;
-            bad_count   <= 1'b0;
-            hit_q       <= hit;
-            hit_way_q   <= hit_way;
-            if (hd_data[1:0] == 2'd3) begin
+            kind           <= head_kind;
+            bearer         <= hd_data[15:8];
+            config_word    <= hd_data[95:64];
+            bad_count      <= 1'b0;
+            pkt_hit        <= hd_check.hit;
+            pkt_way        <= hd_view.way;
+            pkt_need       <= head_need;
+            pieces_written <= 10'd0;
+            pieces_taken   <= 10'd0;
+            have_block     <= 1'b0;
+            half           <= 1'b0;
+            bytes_left     <= head_count;
+            beats_left     <= 10'((head_count + 16'd15) >> 4);
+            if (head_sdu) begin
+              sn            <= (hd_view.sn + 18'd1) & (hd_view.sn18 ? 18'h3ffff : 18'h00fff);
+              total         <= head_length;
+              first_so      <= 16'd0;
+              so_hi         <= 11'd0;
+              missing_after <= head_length - head_count;
+              open_after    <= head_count < head_length;
+            end else begin
+              sn            <= hd_view.sn;
+              total         <= {hd_view.next_so, 5'd0} + hd_view.missing;
+              first_so      <= {hd_view.next_so, 5'd0};
+              so_hi         <= hd_view.next_so;
+              missing_after <= hd_view.missing - head_count;
+              open_after    <= head_count < hd_view.missing;
+            end
+
+            if (head_kind == 2'd3) begin
               diag_ingress_reject <= 1'b1;
               state               <= hd_last ? K_HEADER : K_DISCARD;
-            end else if (hd_data[1:0] == KIND_CONFIG) begin
+            end else if (head_kind == KIND_CONFIG) begin
               if (hd_last) begin
                 state <= K_LINKER_WAIT;
               end else begin
                 diag_ingress_reject <= 1'b1;
                 state               <= K_DISCARD;
               end
+            end else if (!hd_check.hit) begin
+              state <= K_PEEK;
+            end else if (head_sdu ? sdu_ok : refill_ok) begin
+              if (hd_last) begin
+                diag_ingress_reject <= 1'b1;
+              end else if (!head_sdu || head_fits) begin
+                packet_tag <= !packet_tag;
+                state      <= K_DATA;
+              end
             end else begin
-              state <= K_LOAD;
+              diag_ingress_reject <= 1'b1;
+              state               <= hd_last ? K_HEADER : K_DISCARD;
             end
           end
-        end
-
-        // A recent packet of this bearer: it is enabled, and its last SDU is known.
-        K_LOAD: begin
-          enable     <= 1'b1;
-          sn18       <= cache_sn18[hit_way_q];
-          q_valid    <= 1'b1;
-          open       <= cache_open[hit_way_q];
-          tail_sn    <= cache_sn[hit_way_q];
-          tail_end   <= cache_end[hit_way_q];
-          tail_total <= cache_total[hit_way_q];
-          state      <= hit_q ? K_CHECK : K_PEEK;
         end
 
         K_PEEK: begin
@@ -850,13 +1010,11 @@ module ingress_packer (
 
         K_PEEK_WAIT: begin
           if (front_resp) begin
-            enable  <= resp_cfg[0];
-            sn18    <= resp_cfg[1];
-            q_valid <= resp_row[37];
-            open    <= resp_row[81];
-            tx_next <= resp_row[17:0];
-            tail    <= resp_row[55:47];
-            state   <= resp_row[37] ? K_TAIL : K_CHECK;
+            enable <= resp_cfg[0];
+            sn18   <= resp_cfg[1];
+            open   <= resp_row[81];
+            tail   <= resp_row[55:47];
+            state  <= resp_row[37] ? K_TAIL : K_HEADER;
           end
         end
 
@@ -868,46 +1026,7 @@ module ingress_packer (
 
         K_TAIL_WAIT: begin
           if (pool_rd_valid && !pool_owner_link) begin
-            tail_sn    <= pool_rd_data[17:0];
-            tail_end   <= {pool_rd_data[42:32], pool_rd_data[31:27]} + 16'd1;
-            tail_total <= pool_rd_data[58:43];
-            state      <= K_CHECK;
-          end
-        end
-
-              K_CHECK: begin
-          pieces_written <= 10'd0;
-          pieces_taken   <= 10'd0;
-          have_block     <= 1'b0;
-          half           <= 1'b0;
-          bytes_left     <= count;
-          beats_left     <= 10'((count + 16'd15) >> 4);
-          pkt_end        <= ((kind == KIND_SDU) ? 16'd0 : tail_end) + count;
-          if (kind == KIND_SDU) begin
-            sn         <= q_valid ? ((tail_sn + 18'd1) & (sn18 ? 18'h3ffff : 18'h00fff)) : tx_next;
-            total      <= length;
-            first_so   <= 16'd0;
-            so_hi      <= 11'd0;
-            open_after <= count < length;
-          end else begin
-            sn         <= tail_sn;
-            total      <= tail_total;
-            first_so   <= tail_end;
-            so_hi      <= tail_end[15:5];
-            open_after <= count < missing;
-          end
-          if ((kind == KIND_SDU) ? sdu_ok : refill_ok) begin
-            if (header_last) begin
-              diag_ingress_reject <= 1'b1;
-              state               <= K_HEADER;
-            end else begin
-              packet_tag <= !packet_tag;
-              pkt_need   <= need;
-              state      <= K_DATA;
-            end
-          end else begin
-            diag_ingress_reject <= 1'b1;
-            state               <= header_last ? K_HEADER : K_DISCARD;
+            state <= K_HEADER;
           end
         end
 
@@ -963,7 +1082,6 @@ module ingress_packer (
           end
         end
 
-
         K_DISCARD: begin
           if (hd_valid && hd_last) begin
             state <= K_HEADER;
@@ -981,18 +1099,15 @@ module ingress_packer (
           end
         end
 
-        // A CONFIG drops the bearer's recent entry.
         K_LINKER_WAIT: begin
-          if (hit_q) begin
-            cache_valid[hit_way_q] <= 1'b0;
-          end
           if (!link_valid && link_state == L_IDLE && !desc_any) begin
             state <= K_LOCK;
           end
         end
 
+        // A status PDU in the parser or a release running on the bearer ends first.
         K_LOCK: begin
-          if (!(status_busy && status_bearer == bearer)) begin
+          if (!(status_busy && status_bearer == bearer) && !(release_busy && release_bearer == bearer)) begin
             state <= K_CONFIG;
           end
         end
@@ -1069,25 +1184,6 @@ module ingress_packer (
           state <= K_HEADER;
         end
       endcase
-
-      // The bearer's entry remembers the stored packet.
-      if (hand_go) begin
-        if (hit_q) begin
-          cache_sn[hit_way_q]    <= sn;
-          cache_open[hit_way_q]  <= open_after;
-          cache_total[hit_way_q] <= total;
-          cache_end[hit_way_q]   <= pkt_end;
-        end else begin
-          cache_valid[cache_victim]  <= 1'b1;
-          cache_bearer[cache_victim] <= bearer;
-          cache_sn[cache_victim]     <= sn;
-          cache_open[cache_victim]   <= open_after;
-          cache_total[cache_victim]  <= total;
-          cache_end[cache_victim]    <= pkt_end;
-          cache_sn18[cache_victim]   <= sn18;
-          cache_victim               <= cache_victim + 4'd1;
-        end
-      end
     end
   end
 
@@ -1101,6 +1197,7 @@ module ingress_packer (
         link_valid    <= 1'b1;
         link_bearer   <= bearer;
         link_tag      <= packet_tag;
+        link_way      <= pkt_way;
         link_mark     <= hand_mark;
         link_first    <= hand_first;
         link_last     <= hand_last;
@@ -1122,8 +1219,8 @@ module ingress_packer (
         end
 
         L_LOCK: begin
-          // The lock request is up from this cycle; the parser may have started the same cycle.
-          if (!(release_busy && status_bearer == link_bearer)) begin
+          // The lock request is up from this cycle; the release engine may have started the same cycle.
+          if (!(release_busy && release_bearer == link_bearer)) begin
             link_state <= L_PEEK;
           end
         end

@@ -1,4 +1,4 @@
-// Decodes STATUS PDUs, posts NACKed byte ranges for retransmission and releases acknowledged pieces.
+// Decodes STATUS PDUs, posts NACKed byte ranges for retransmission and moves TX_NEXT_ACK.
 module status_parser (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -16,8 +16,6 @@ module status_parser (
   output logic [2:0]           op_code,
   output logic [7:0]           op_bearer,
   output logic [127:0]         op_arg,
-  output logic [3:0]           op_flags,
-  output logic [17:0]          op_aux,
   input  logic                 resp_valid,
   input  logic                 resp_ok,
   input  logic [127:0]         resp_row,
@@ -25,14 +23,10 @@ module status_parser (
 
   // Descriptor pool
   output logic                 pool_req,
-  output logic                 pool_follow,
   output logic [8:0]           pool_idx,
   input  logic                 pool_gnt,
   input  logic                 pool_rd_valid,
-  input  logic [8:0]           pool_rd_idx,
   input  logic [63:0]          pool_rd_data,
-  output logic                 free_valid,
-  output logic [8:0]           free_idx,
   output logic                 nack_set_valid,
   output logic [8:0]           nack_set_idx,
   output logic                 nack_clear_valid,
@@ -55,14 +49,18 @@ module status_parser (
   output logic                 rx_free_valid,
   output logic [7:0]           rx_free_idx,
 
+  // Release requests
+  output logic                 release_valid,
+  input  logic                 release_ready,
+  output logic [17:0]          release_ack,
+  output logic                 release_sn18,
+  input  logic                 release_pending,   // a request of status_bearer is queued or running
+
   // Bearer locks shared with the packer
   output logic                 status_busy,
-  output logic                 release_busy,
   output logic [7:0]           status_bearer,
   input  logic                 config_lock,
   input  logic [7:0]           config_bearer,
-  input  logic                 link_lock,
-  input  logic [7:0]           link_bearer,
 
   output logic                 diag_status_malformed,
   output logic                 diag_status_stale,
@@ -73,7 +71,6 @@ module status_parser (
   localparam logic [2:0] OP_PEEK    = 3'd0;
   localparam logic [2:0] OP_TXACK   = 3'd3;
   localparam logic [2:0] OP_POST    = 3'd4;
-  localparam logic [2:0] OP_RELEASE = 3'd5;
   localparam logic [2:0] OP_DROP    = 3'd7;
 
   localparam logic [1:0] RX_READ  = 2'd0;
@@ -104,7 +101,6 @@ module status_parser (
     T_LOCK,
     T_PEEK,
     T_PEEK_WAIT,
-    T_PREP,
     T_ACK0,
     T_ACK1,
     T_ACK2,
@@ -117,7 +113,6 @@ module status_parser (
     T_SO3,
     T_RANGE,
     T_ACK_CHECK,
-    T_ACK_DECIDE,
     T_POST_START,
     T_WINDOW,
     T_WALK_START,
@@ -137,16 +132,13 @@ module status_parser (
     T_POST_WAIT,
     T_TXACK,
     T_TXACK_WAIT,
-    T_REL_LOCK,
     T_PURGE_PEEK,
     T_PURGE_PEEK_WAIT,
     T_PURGE_READ,
     T_PURGE_WAIT,
     T_PURGE_DROP,
     T_PURGE_DROP_WAIT,
-    T_REL_RUN,
-    T_REL_OP,
-    T_REL_OP_WAIT,
+    T_RELEASE,
     T_DONE,
     T_ABORT,
     T_ABORT_READ,
@@ -159,9 +151,8 @@ module status_parser (
   // CLOCK GATE
   logic       gclk;
   logic       clock_en;
-  logic [5:0] rel_ok;        // released pieces not yet freed
 
-  assign clock_en = (state != T_HEADER) | (rel_ok != 6'd0) | free_valid | fifo_valid | fifo_flush | !rst_n;
+  assign clock_en = (state != T_HEADER) | fifo_valid | fifo_flush | !rst_n;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -183,7 +174,6 @@ module status_parser (
 
   // BEARER VIEW
   row_t         row;
-  logic         enable;
   logic         sn18;
   logic [17:0]  sn_mask;
   logic [17:0]  sent_limit;    // distance of the highest sent SN plus one
@@ -231,27 +221,9 @@ module status_parser (
   logic [17:0]  purge_age;
   logic         purge_stale;
 
-  // RELEASE
-  // Pieces are released in batches: the walk collects them, the state operation checks the
-  // head it reads against the first of them and moves it, and only then are they freed, one
-  // per cycle while the walk collects the next batch.
-  localparam int BATCH = 28;
-
-  logic [17:0]      new_ack;
-  logic [8:0]       rel_next;      // successor of the last piece collected
-  logic [8:0]       rel_last;
-  logic [31:0][8:0] rel_list;
-  logic [4:0]       rel_base;      // first piece of the batch
-  logic [4:0]       rel_count;
-  logic [4:0]       rel_rd;        // next piece to free
-  logic             rel_room;
-  logic             rel_stop;
-  logic             rel_pause;     // batch full, the walk goes on after its operation
-  logic             rel_all;
-  logic         rel_granted;
-  logic [1:0]   rel_inflight;
-  logic         rel_arrival;
-  logic         rel_stop_now;
+  // ACKNOWLEDGEMENT
+  logic [17:0]  new_ack;
+  logic         release_due;   // the queue held pieces when TX_NEXT_ACK moved
 
   // BYTE READER
   logic [7:0]   byte_data;
@@ -261,6 +233,8 @@ module status_parser (
   logic         byte_take;
   logic         draining;
   logic         posting;
+  logic         prefetch;
+  logic         ack_take;
 
   assign byte_data  = word_q[8 * byte_pos +: 8];
   assign byte_ready = word_valid && bytes_read < pdu_bytes;
@@ -268,14 +242,18 @@ module status_parser (
   assign byte_state = (state >= T_ACK0) && (state <= T_RANGE);
   assign byte_take  = byte_state && byte_ready;
   assign posting    = (state >= T_POST_START) && (state <= T_NEXT_NACK);
-  assign draining   = !byte_state && state != T_HEADER && state != T_LOCK && state != T_PEEK
-                      && state != T_PEEK_WAIT && state != T_PREP && !posting;
+  assign prefetch   = (state == T_LOCK) || (state == T_PEEK) || (state == T_PEEK_WAIT);
+  assign draining   = !byte_state && state != T_HEADER && !prefetch && !posting;
 
+  // The three bytes of D/C, CPT, ACK_SN and E1 are taken together when the first word holds them.
+  assign ack_take   = (state == T_ACK0) && word_valid && pdu_bytes >= 16'd3;
+
+  // The first word is read while the row is fetched.
   always_comb begin
     fifo_ready = 1'b0;
     if (state == T_HEADER) begin
       fifo_ready = 1'b1;
-    end else if (!word_valid && words_read != words_total && (byte_state || draining)) begin
+    end else if (!word_valid && words_read != words_total && (byte_state || draining || prefetch)) begin
       fifo_ready = 1'b1;
     end
   end
@@ -293,8 +271,6 @@ module status_parser (
   logic        piece_sdu_last;
   logic [15:0] sent_end;
   logic [15:0] want_end;
-  logic [17:0] rel_age;
-  logic        rel_below;
 
   assign ack_dist       = distance(ack_sn, row.tx_next_ack, sn_mask);
   assign post_dist      = post_dist_q;
@@ -304,14 +280,13 @@ module status_parser (
   assign piece_sdu_last = (piece_last + 16'd1 == cursor_desc[58:43]);
   assign sent_end       = post_full ? cursor_desc[58:43] : row.new_so;
   assign want_end       = (!e2 || post_left != 9'd1 || so_end == 16'hffff) ? cursor_desc[58:43] - 16'd1 : so_end;
-  assign rel_age        = distance(new_ack, pool_rd_data[17:0], sn_mask);
-  assign rel_below      = (rel_age != 18'd0) && !(sn18 ? rel_age[17] : rel_age[11]);
   assign purge_age      = distance(new_ack, rx_resp_data[17:0], sn_mask);
   assign purge_stale    = (purge_age != 18'd0) && !(sn18 ? purge_age[17] : purge_age[11]);
 
   logic [15:0] start_so;
   logic [17:0] ack_pick;
   logic        ack_cap;          // ACK_SN lies past a partly sent TX_NEXT
+  logic        ack_past;
   logic        ack_stale;
   logic        first_cap;
   logic [17:0] ack_capped;
@@ -319,6 +294,9 @@ module status_parser (
   // New TX_NEXT_ACK: the first NACK in the window, else ACK_SN, but never past a partly sent TX_NEXT
   assign ack_pick   = first_valid ? first_sn : ack_sn;
   assign ack_capped = (row.partial && (first_valid ? first_cap : ack_cap)) ? row.tx_next : ack_pick;
+
+  assign ack_past  = ack_dist > next_dist;
+  assign ack_stale = ack_dist > sent_limit;
 
   assign start_so = (e2 && post_first) ? so_start : 16'd0;
 
@@ -330,8 +308,6 @@ module status_parser (
     op_valid  = 1'b0;
     op_code   = OP_PEEK;
     op_bearer = bearer;
-    op_flags  = 4'd0;
-    op_aux    = {9'd0, rel_list[rel_base]};
     case (state)
       T_PEEK: begin
         op_valid = 1'b1;
@@ -356,62 +332,16 @@ module status_parser (
         op_row.r_head = purge_head;
         op_row.r_tail = purge_next;
       end
-      T_REL_OP: begin
-        op_valid    = 1'b1;
-        op_code     = OP_RELEASE;
-        op_row.head     = rel_next;
-        op_row.tail     = row.tail;
-        op_row.next_new = rel_last;
-        op_flags[3]     = rel_all;
-      end
       default: begin
       end
     endcase
     op_arg = op_row;
   end
 
-
   // POOL PORT
-  // Releases follow the queue one piece per cycle through the pool's next pointer; reads
-  // issued past the last released piece are dropped when they return.
-  assign rel_arrival  = (state == T_REL_RUN) && pool_rd_valid && !rel_stop && !rel_pause;
-  // Reads past the last released piece are not held back; they are dropped when they return.
-  assign rel_stop_now = rel_stop || rel_pause || !rel_room;
-  assign rel_room     = (rel_ok + 6'(rel_count) + 6'(rel_inflight)) < 6'd29;
+  assign pool_req = (state == T_WALK_READ);
+  assign pool_idx = cursor;
 
-  always_comb begin
-    pool_req    = 1'b0;
-    pool_follow = 1'b0;
-    pool_idx    = cursor;
-    if (state == T_WALK_READ) begin
-      pool_req = 1'b1;
-    end else if (state == T_REL_RUN && !rel_stop_now) begin
-      if (rel_granted) begin
-        pool_req    = 1'b1;
-        pool_follow = 1'b1;
-      end else if (rel_inflight == 2'(rel_arrival)) begin
-        pool_req = 1'b1;
-        pool_idx = rel_arrival ? pool_rd_data[26:18] : rel_next;
-      end
-    end
-  end
-
-  // Frees leave through registers
-  logic rel_free;
-
-  assign rel_free = (rel_ok != 6'd0);
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      free_valid <= 1'b0;
-    end else begin
-      free_valid <= rel_free;
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    free_idx <= rel_list[rel_rd];
-  end
   assign nack_query_idx = cursor;
   assign nack_set_valid = (state == T_SET);
   assign nack_set_idx   = cursor;
@@ -475,32 +405,17 @@ module status_parser (
 
   assign rx_alloc_take = (state == T_ALLOC) && !rx_list_full && rx_alloc_valid;
 
-  // Frees of released pieces
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      rel_rd   <= 5'd0;
-      rel_ok   <= 6'd0;
-      rel_base <= 5'd0;
-    end else begin
-      rel_rd <= rel_rd + 5'(rel_free);
-      if (state == T_REL_OP_WAIT && resp_valid && resp_ok && resp_row[46:38] == rel_list[rel_base]) begin
-        rel_base <= rel_base + rel_count;
-      end
-      rel_ok <= rel_ok - 6'(rel_free)
-                + ((state == T_REL_OP_WAIT && resp_valid && resp_ok && resp_row[46:38] == rel_list[rel_base])
-                   ? 6'(rel_count) : 6'd0);
-    end
-  end
-
-  // LOCK
+  // LOCK AND RELEASE REQUEST
   assign status_bearer = bearer;
+  assign release_valid = (state == T_RELEASE);
+  assign release_ack   = new_ack;
+  assign release_sn18  = sn18;
 
   // STATE MACHINE
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       state                 <= T_HEADER;
       status_busy           <= 1'b0;
-      release_busy          <= 1'b0;
       word_valid            <= 1'b0;
       words_read            <= 14'd0;
       words_total           <= 14'd0;
@@ -513,8 +428,14 @@ module status_parser (
       if (fifo_ready && fifo_valid && state != T_HEADER) begin
         words_read <= words_read + 14'd1;
         word_q     <= fifo_data;
-        word_valid <= byte_state;
+        word_valid <= byte_state || prefetch;
         byte_pos   <= 3'd0;
+      end else if (ack_take) begin
+        bytes_read <= 16'd3;
+        byte_pos   <= 3'd3;
+        if (pdu_bytes == 16'd3) begin
+          word_valid <= 1'b0;
+        end
       end else if (byte_take) begin
         bytes_read <= bytes_read + 16'd1;
         byte_pos   <= byte_pos + 3'd1;
@@ -550,8 +471,9 @@ module status_parser (
           end
         end
 
+        // A bearer with a release queued or running waits, since its pieces are still being freed.
         T_LOCK: begin
-          if (!(config_lock && config_bearer == bearer)) begin
+          if (!(config_lock && config_bearer == bearer) && !release_pending) begin
             status_busy <= 1'b1;
             state       <= T_PEEK;
           end
@@ -565,27 +487,31 @@ module status_parser (
 
         T_PEEK_WAIT: begin
           if (resp_valid) begin
-            row    <= resp_row;
-            enable <= resp_cfg[0];
-            sn18   <= resp_cfg[1];
-            state  <= T_PREP;
+            row       <= resp_row;
+            sn18      <= resp_cfg[1];
+            next_dist <= distance(resp_row[17:0], resp_row[35:18], resp_cfg[1] ? 18'h3ffff : 18'h00fff);
+            if (!resp_cfg[0]) begin
+              diag_status_malformed <= !cut_short;
+              state                 <= T_DONE;
+            end else begin
+              state <= T_ACK0;
+            end
           end
         end
 
-        T_PREP: begin
-          next_dist  <= distance(row.tx_next, row.tx_next_ack, sn_mask);
-          if (!enable) begin
-            diag_status_malformed <= !cut_short;
-            state                 <= T_DONE;
-          end else begin
-            state <= T_ACK0;
-          end
-        end
-
-        // The window's end follows TX_NEXT; it is first needed three bytes on.
+        // The window's end follows TX_NEXT; it is first needed in the next state.
         T_ACK0: begin
           sent_limit <= (next_dist + 18'(row.partial)) & sn_mask;
-          if (byte_take) begin
+          if (ack_take) begin
+            if (word_q[7:4] != 4'd0) begin
+              diag_status_malformed <= 1'b1;
+              state                 <= T_DONE;
+            end else begin
+              ack_sn <= sn18 ? {word_q[3:0], word_q[15:8], word_q[23:18]} : {6'd0, word_q[3:0], word_q[15:8]};
+              e1     <= sn18 ? word_q[17] : word_q[23];
+              state  <= T_ACK_CHECK;
+            end
+          end else if (byte_take) begin
             if (byte_data[7:4] != 4'd0) begin
               diag_status_malformed <= 1'b1;
               state                 <= T_DONE;
@@ -625,18 +551,15 @@ module status_parser (
           end
         end
 
+        // Without NACKs the new TX_NEXT_ACK is known here.
         T_ACK_CHECK: begin
-          ack_cap    <= ack_dist > next_dist;
-          ack_stale  <= ack_dist > sent_limit;
-          state      <= T_ACK_DECIDE;
-        end
-
-        T_ACK_DECIDE: begin
+          ack_cap <= ack_past;
+          new_ack <= (row.partial && ack_past) ? row.tx_next : ack_sn;
           if (ack_stale) begin
             diag_status_stale <= 1'b1;
             state             <= T_DONE;
           end else begin
-            state <= e1 ? T_NACK0 : T_NEXT_NACK;
+            state <= e1 ? T_NACK0 : T_TXACK;
           end
         end
 
@@ -886,44 +809,23 @@ module status_parser (
         end
 
         T_TXACK: begin
-          rel_next     <= row.head;
-          rel_count    <= 5'd0;
-          rel_stop     <= 1'b0;
-          rel_pause    <= 1'b0;
-          rel_all      <= 1'b0;
-          rel_granted  <= 1'b0;
-          rel_inflight <= 2'd0;
           if (op_ready) begin
             state <= T_TXACK_WAIT;
           end
         end
 
+        // The response carries the row as the operation found it, so the retransmission head
+        // needs no second read.
         T_TXACK_WAIT: begin
           if (resp_valid) begin
+            release_due <= resp_row[37];
+            purge_head  <= resp_row[90:83];
             if (!resp_ok) begin
               state <= T_TXACK;
-            end else if (link_lock && link_bearer == bearer) begin
-              state <= T_REL_LOCK;
+            end else if (resp_row[82]) begin
+              state <= T_PURGE_READ;
             end else begin
-              release_busy <= 1'b1;
-              if (row.r_valid || chain_valid) begin
-                state <= T_PURGE_PEEK;
-              end else begin
-                state <= row.q_valid ? T_REL_RUN : T_DONE;
-              end
-            end
-          end
-        end
-
-        // Appends stop while pieces are released. One made earlier in this PDU has already
-        // linked the tail that the release walk stops at.
-        T_REL_LOCK: begin
-          if (!(link_lock && link_bearer == bearer)) begin
-            release_busy <= 1'b1;
-            if (row.r_valid || chain_valid) begin
-              state <= T_PURGE_PEEK;
-            end else begin
-              state <= row.q_valid ? T_REL_RUN : T_DONE;
+              state <= resp_row[37] ? T_RELEASE : T_DONE;
             end
           end
         end
@@ -942,7 +844,7 @@ module status_parser (
             if (resp_row[82]) begin
               state <= T_PURGE_READ;
             end else begin
-              state <= row.q_valid ? T_REL_RUN : T_DONE;
+              state <= release_due ? T_RELEASE : T_DONE;
             end
           end
         end
@@ -959,7 +861,7 @@ module status_parser (
             if (purge_stale) begin
               state <= T_PURGE_DROP;
             end else begin
-              state <= row.q_valid ? T_REL_RUN : T_DONE;
+              state <= release_due ? T_RELEASE : T_DONE;
             end
           end
         end
@@ -970,56 +872,24 @@ module status_parser (
           end
         end
 
+        // After a drop the next entry is the new head, unless the drop emptied the queue. A
+        // refused drop (a grant holds the bearer or moved the head) reads the row again.
         T_PURGE_DROP_WAIT: begin
           if (resp_valid) begin
-            state <= T_PURGE_PEEK;
-          end
-        end
-
-        T_REL_RUN: begin
-          rel_granted  <= pool_req && pool_gnt;
-          rel_inflight <= rel_inflight + 2'(pool_req && pool_gnt) - 2'(pool_rd_valid);
-          if (rel_arrival) begin
-            if (rel_below) begin
-              rel_list[rel_base + rel_count] <= pool_rd_idx;
-              rel_count                <= rel_count + 5'd1;
-              rel_last                 <= pool_rd_idx;
-              rel_next                 <= pool_rd_data[26:18];
-              if (pool_rd_idx == row.tail) begin
-                rel_stop <= 1'b1;
-                rel_all  <= 1'b1;
-              end else if (rel_count == 5'(BATCH - 1)) begin
-                rel_pause <= 1'b1;
-              end
-            end else begin
-              rel_stop <= 1'b1;
-            end
-          end
-          if ((rel_stop || rel_pause) && rel_inflight == 2'd0) begin
-            state <= (rel_count != 5'd0) ? T_REL_OP : T_DONE;
-          end
-        end
-
-        T_REL_OP: begin
-          if (op_ready) begin
-            state <= T_REL_OP_WAIT;
-          end
-        end
-
-        // The pieces are freed only when the operation found the batch's first piece at the head.
-        T_REL_OP_WAIT: begin
-          if (resp_valid) begin
             if (!resp_ok) begin
-              state <= T_REL_OP;
-            end else if (resp_row[46:38] != rel_list[rel_base]) begin
-              rel_count <= 5'd0;
-              state     <= T_DONE;
+              state <= T_PURGE_PEEK;
+            end else if (resp_row[98:91] == purge_head) begin
+              state <= release_due ? T_RELEASE : T_DONE;
             end else begin
-              rel_count   <= 5'd0;
-              rel_pause   <= 1'b0;
-              rel_granted <= 1'b0;
-              state       <= rel_stop ? T_DONE : T_REL_RUN;
+              purge_head <= purge_next;
+              state      <= T_PURGE_READ;
             end
+          end
+        end
+
+        T_RELEASE: begin
+          if (release_ready) begin
+            state <= T_DONE;
           end
         end
 
@@ -1028,9 +898,8 @@ module status_parser (
           parked_valid <= 1'b0;
           word_valid   <= 1'b0;
           if (words_read == words_total && !word_valid) begin
-            status_busy  <= 1'b0;
-            release_busy <= 1'b0;
-            state        <= T_HEADER;
+            status_busy <= 1'b0;
+            state       <= T_HEADER;
           end
         end
 

@@ -42,7 +42,7 @@ rates: $(RATES_DIR)/files.f
 # Each case must fail for its own reason; a case that passes, or fails for another reason, fails the target.
 RATES_CASES = $(RATES_DIR)/cases
 
-# The release tap names u_release.busy, an instance the RTL does not have yet.
+# The release tap names u_release.stalled, a signal the release engine does not have.
 rates-fails:
 	@mkdir -p $(RATES_CASES)
 	sed -f tests/cases/stall_tap_no_signal.sed tb/stall_monitor.sv > $(RATES_CASES)/stall_monitor_no_signal.sv

@@ -1,1 +1,1 @@
-s/= u_parser\.release_busy;/= u_release.busy;/
+s/= u_release\.busy;/= u_release.stalled;/
