@@ -1,0 +1,581 @@
+Bellbird-RLC integration notes
+==============================
+
+Bellbird-RLC is one of the four RLC transmit slices of the baseband SoC, one for each cell group.
+It is delivered as a hard block, ``bellbird``, flat on ASAP7, with one core clock of 850 MHz at the
+SoC's south-west clock spine, an uplink clock for status PDUs from the north, an IEEE 1149.1 TAP,
+16 scan chains and MBIST on its ten SRAM macros. Its ports and registers are specified in the
+interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
+plan).
+
+Every measured figure in these notes comes from run signoff-16 on commit b05d4a3: the routed DEF
+of the run, the sign-off report and the project's own checks that ``make signoff`` ran after it.
+The figures stand in the tables marked (signoff-16), which will be refreshed from a later run. The
+budgets in the text are the specification's and do not change with a run.
+
+Outline and pins
+----------------
+
+The origin is the die's south-west corner. The core is inset by 2.16 um on every side and holds
+no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
+the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
+
+.. list-table:: Outline (signoff-16)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 241.92 x 153.36 um (37,101 um2), 1.59:1
+   * - core
+     - 237.60 x 149.04 um, from (2.16, 2.16)
+   * - cells placed, cell area, macro area
+     - 64,941 (56,486 logic cells), 9,982 um2, 9,714 um2
+   * - signal layers, supply layers
+     - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
+
+Positions below run from the south-west corner: x along the south and north edges, y along the
+west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
+gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
+
+.. list-table:: Pins by edge (signoff-16)
+   :header-rows: 1
+
+   * - edge, layer
+     - position (um)
+     - pins
+   * - south, M5 (40)
+     - 2.652
+     - ``clk``
+   * -
+     - 4.236 to 5.388
+     - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[6]``
+   * -
+     - 58.380 to 60.396
+     - ``scan_out[15:0]``
+   * -
+     - 62.124 to 62.316
+     - ``scan_in[7]`` to ``[9]``
+   * -
+     - 62.412 to 62.988
+     - ``trst_n``, ``tms``, ``test_mode``, ``tdo``, ``tdi``, ``tck``, ``scan_en``, in that order
+   * - west, M4 (148)
+     - 2.028 to 3.084
+     - ``in_tkeep`` bits 1 to 9 and 13 to 15
+   * -
+     - 77.004 to 92.652
+     - ``in_tdata[127:0]``, ``in_tvalid`` (77.580), ``in_tlast`` (77.676), ``in_tready`` (82.860)
+   * -
+     - 144.876
+     - ``rst_n``
+   * -
+     - 144.972 to 145.260
+     - ``in_tkeep`` bits 0, 10, 11 and 12
+   * - north, M5 (69)
+     - 175.980
+     - ``ul_rst_n``
+   * -
+     - 183.084 to 183.756
+     - ``st_tvalid``, ``st_tready`` (183.180), ``st_tlast``
+   * -
+     - 185.292
+     - ``ul_clk``
+   * -
+     - 185.676 to 191.820
+     - ``st_tdata[63:0]``
+   * - east, M4 (216)
+     - 2.028 to 18.828
+     - ``out_tvalid``, ``out_tready``, ``out_tdata[127:0]``, ``out_tkeep[15:0]``, ``out_tlast``, ``out_tuser[15:0]``, in that order of groups
+   * -
+     - 63.948 to 86.412
+     - ``gnt_bearer[31:0]``, ``gnt_count[2:0]``, ``gnt_bytes`` but bit 5
+   * -
+     - 141.708, 146.604, 149.292
+     - ``gnt_ready``, ``gnt_bytes[5]``, ``gnt_valid``
+
+Note that the grant group reaches from y = 63.9 to 149.3 um on the east edge, and that ``in_tkeep``
+sits at both ends of the west edge. The block never reads ``in_tkeep``, but the pins are still
+ports and must be driven.
+
+Clocks
+------
+
+The block has three clocks, each with its own pin. The SoC's clock spine ends at the ``clk`` pin,
+2.652 um from the south-west corner, and the block's own tree runs from there to every register,
+the farthest about 360 um of wire away. ``ul_clk`` and ``tck`` are asynchronous to ``clk`` and to
+each other. Every crossing between them goes through synchronizers (Bellbird-RLC plan, section
+Crossings), so the SoC need not relate their phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - operation
+     - scan shift
+     - must be given
+   * - ``clk``
+     - south, 2.652 um from the corner
+     - 1.176 ns (850 MHz)
+     - 10 ns from the tester
+     - a jitter within the 35.3 ps setup uncertainty (3% of the period) and the 8 ps hold uncertainty that the block's timing sets aside
+   * - ``ul_clk``
+     - north, x = 185.292 um
+     - 2.034 ns (491.52 MHz)
+     - 10 ns, in phase with ``clk``
+     - 61.1 ps setup and 8 ps hold uncertainty. It must run whenever MBIST runs, because the status FIFO's write clock switch needs both clocks.
+   * - ``tck``
+     - south, x = 62.892 um
+     - 20 ns (50 MHz) at most
+     - held or free (the TAP is on no chain)
+     - 600 ps setup and 8 ps hold uncertainty. TDI and TMS change on the falling edge, and TDO changes on the falling edge and is sampled on the rising one.
+
+The specification bounds the tree to 350 ps of insertion and 80 ps of skew at SS, and keeps every
+register on a port path within 25 ps of its clock's mean arrival. Port budgets count from that mean
+arrival, so the SoC must balance its own port registers against the block's mean arrival in the
+table below, not against the pin.
+
+.. list-table:: Clock tree on extracted wires, own clock report (signoff-16)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - sinks
+     - insertion (ps)
+     - earliest, latest (ps)
+     - skew (ps)
+     - mean arrival (ps)
+     - worst port register from the mean (ps)
+   * - ``clk``
+     - SS
+     - 12,421
+     - 328.5
+     - 270.4, 304.6
+     - 34.1
+     - 283.8
+     - -10.8
+   * - ``clk``
+     - FF
+     - 12,421
+     - 212.5
+     - 174.8, 197.8
+     - 23.0
+     - 186.3
+     - -11.2
+   * - ``ul_clk``
+     - SS
+     - 126
+     - 102.9
+     - 93.3, 94.8
+     - 1.5
+     - 94.1
+     - +0.7
+   * - ``ul_clk``
+     - FF
+     - 126
+     - 62.4
+     - 56.6, 58.0
+     - 1.4
+     - 57.4
+     - +0.6
+   * - ``tck``
+     - SS
+     - 85
+     - 139.1
+     - 124.4, 129.6
+     - 5.2
+     - 125.5
+     - +4.1
+   * - ``tck``
+     - FF
+     - 85
+     - 94.8
+     - 82.5, 88.5
+     - 6.1
+     - 84.8
+     - +3.7
+
+Resets
+------
+
+Each clock has its own active-low reset pin. ``rst_n`` and ``ul_rst_n`` reset their logic
+synchronously through two-stage reset synchronizers, so their clocks must run while they are low.
+``trst_n`` is the asynchronous TRST of IEEE 1149.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - to take effect
+     - after release
+   * - ``rst_n`` (west)
+     - ``clk``
+     - low for at least 2 ``clk`` cycles
+     - logic leaves reset 2 cycles after the pin rises, then sweeps its memories for at most 300 cycles. ``in_tready`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too.
+   * - ``ul_rst_n`` (north)
+     - ``ul_clk``
+     - low for at least 2 ``ul_clk`` cycles
+     - ``st_tready`` stays low for 4 more ``ul_clk`` cycles. Either reset empties the status FIFO on both sides.
+   * - ``trst_n`` (south)
+     - ``tck``
+     - at once
+     - the TAP's reset releases on the second rising edge of ``tck``, and the TAP stays in Test-Logic-Reset until TMS is low at a rising edge
+
+The order is:
+
+#. Start ``clk`` and ``ul_clk``, with ``test_mode`` and ``scan_en`` low.
+#. Hold all three resets low, for at least 2 cycles of ``clk`` and of ``ul_clk``.
+#. Release them in any order. Keep ``trst_n`` low in operation, so that no TAP sequence can start
+   MBIST and close the functional ports.
+#. Wait for ``gnt_ready``. ``in_tready`` rises with it when a packet is waiting. The status stream
+   discards words up to the next ``st_tlast`` after either reset, so the first status PDU after a
+   reset is lost.
+
+``test_mode`` must change only while all three resets are held. The reset bypass that it selects is
+a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a reset released can
+pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
+because the macros hold March data.
+
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist (signoff-16)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``gnt_ready`` high after the core reset's release
+     - ``clk`` cycle 260 (at most 306 allowed by the check)
+   * - ``st_tready`` high after the release
+     - ``ul_clk`` cycle 152
+
+Port budgets and constraints
+----------------------------
+
+Every input is assumed driven by a BUFx2_ASAP7_75t_R and every output loaded by 4 fF. Delays count
+from the mean clock arrival at the block's registers (see Clocks). Every minimum is 0, so an input
+must not change before the block's registers see the clock edge. The last column is the period
+less the budget, before the setup uncertainty and the derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input, at most (ps)
+     - output, at most (ps)
+     - left to the block (ps)
+   * - ``in_tvalid``, ``in_tdata``, ``in_tkeep``, ``in_tlast``
+     - ``clk``
+     - 470
+     -
+     - 706
+   * - ``gnt_valid``, ``gnt_bytes``, ``gnt_bearer``, ``gnt_count``, ``out_tready``
+     - ``clk``
+     - 530
+     -
+     - 646
+   * - ``in_tready``, ``gnt_ready``, ``out_tvalid``, ``out_tdata``, ``out_tkeep``, ``out_tlast``, ``out_tuser``
+     - ``clk``
+     -
+     - 590
+     - 586
+   * - ``st_tvalid``, ``st_tdata``, ``st_tlast``
+     - ``ul_clk``
+     - 910
+     -
+     - 1,124
+   * - ``st_tready``
+     - ``ul_clk``
+     -
+     - 590
+     - 1,444
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 6,000
+     - 6,000
+     - 14,000
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 30% of the period (352.8 at speed)
+     - 30% of the period
+     - 70% of the period
+   * - ``rst_n``, ``ul_rst_n``, ``trst_n``
+     - own clock
+     - bounded to one period of the clock from the pin, clock insertion ignored, no hold
+     -
+     -
+
+In scan shift every port takes 30% of the 10 ns period (3 ns) in and out. Each mode has its own
+SDC in constraints/, and each sources constraints/bellbird.sdc, which holds the clocks, the budgets
+above and the exceptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - what it times
+   * - func
+     - constraints/func.sdc, handed off as ``bellbird_func.sdc``
+     - operation at speed, FIFO written on ``ul_clk``
+   * - shift
+     - constraints/shift.sdc
+     - the chains at 10 ns, ``clk`` and ``ul_clk`` in phase
+   * - capture
+     - constraints/capture.sdc
+     - launch and capture at speed, resets held
+   * - mbist
+     - constraints/mbist.sdc
+     - MBIST at speed, FIFO written on ``clk``
+
+The mode files take the mean clock arrival from the sign-off's own SDC procedure
+(``at_mean_arrival``), which the SoC's tools may not have. ``bellbird_func.sdc`` is the functional
+SDC as read on the routed layout, with the reference pins resolved, so it stands alone. The test
+modes have no such copy yet. The exceptions and what they cover are in the record of timing
+exceptions (Timing exceptions of the routed design).
+
+Test pins by mode
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``trst_n``
+     - ``rst_n``, ``ul_rst_n``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - as in Resets
+     - ``clk`` and ``ul_clk`` at speed
+   * - shift
+     - 1
+     - 1
+     - 0
+     - 1
+     - ``clk`` and ``ul_clk`` at 10 ns, in phase
+   * - capture
+     - 0
+     - 1
+     - 0
+     - 1, from the last shift edge through launch and capture
+     - ``clk`` and ``ul_clk`` at speed
+   * - mbist
+     - 0
+     - 0
+     - TRST statements of the patterns, then 1
+     - pulsed low, then 1 for at least 400 ``clk`` cycles before the first vector
+     - ``clk`` and ``ul_clk`` at speed, ``tck`` at 50 MHz at most
+
+With ``test_mode`` high the reset synchronizers pass ``rst_n`` and ``ul_rst_n`` straight through,
+the FIFO's write clock stays on ``ul_clk`` and the TAP cannot start MBIST. ``scan_en`` and
+``test_mode`` are constant in every mode, so no mode times their own paths. Measured with them
+timed (Timing exceptions of the routed design), ``scan_en`` reaches the last of its 13,068 pins
+1.97 ns after it changes at SS, and ``test_mode`` its last pin after 1.32 ns. The tester must leave
+at least that much time after a change of ``scan_en`` before the next clock edge. During MBIST the
+functional valids stay low.
+
+MBIST through the TAP
+---------------------
+
+The TAP has a 4-bit instruction register, and MBIST runs March C- on all ten macros at 850 MHz.
+patterns/mbist.svf is the sequence below, generated and checked by ``make tap-patterns``
+(Bellbird-RLC TAP patterns). It assumes the TAP alone in the chain. TDO bits are compared where the
+mask is set, and every mask below is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP operation
+     - TDI (hex)
+     - TDO expected (hex)
+   * - 1
+     - TRST for 4 ``tck``, 4 more with TMS high, then Run-Test/Idle
+     -
+     -
+   * - 2
+     - IR scan, IDCODE (0001)
+     - 1
+     - 1 (Capture-IR)
+   * - 3
+     - DR scan, 32 bits
+     - 00000000
+     - 00000001
+   * - 4
+     - IR scan, MBIST_STATUS (0011)
+     - 3
+     - 1
+   * - 5
+     - DR scan, 12 bits
+     - 000
+     - 000 (not done, not running, no fail)
+   * - 6
+     - IR scan, MBIST_CTRL (0010)
+     - 2
+     - 1
+   * - 7
+     - DR scan, 2 bits, start taken at Update-DR
+     - 1
+     - not compared
+   * - 8
+     - wait in Run-Test/Idle, 1,800 ``tck`` (36 us)
+     -
+     -
+   * - 9
+     - IR scan, MBIST_STATUS (0011)
+     - 3
+     - 1
+   * - 10
+     - DR scan, 12 bits
+     - 000
+     - 001 (done, not running, no fail)
+
+The sequence takes 1,927 ``tck`` cycles, 38.5 us at 50 MHz. In MBIST_STATUS bit 0 is done, bit 1
+running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc0``, ``u_desc1``,
+``u_state_ram``, ``u_config_ram``, ``u_retx_ram`` and ``u_fifo_ram``. A read with bit 1 set means the
+wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
+specification leaves open.
+
+In signoff-16 the own check ``mbist-sim`` played patterns/idcode.svf and then mbist.svf on the
+routed netlist, without delays, and passed with 140 TDO bits checked in 2,020 ``tck`` cycles.
+
+Scan chains
+-----------
+
+Every ``clk`` and ``ul_clk`` flip-flop is on one of 16 chains from ``scan_in[i]`` to
+``scan_out[i]``, shifting on the rising edge while ``scan_en`` is high. The 85 flops and latches of
+the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil``,
+``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the routed netlist
+by ``make scan-chains``.
+
+.. list-table:: Chains (signoff-16)
+   :header-rows: 1
+
+   * - chains
+     - length
+     - ``scan_out`` against ``scan_in``
+     - lockup latches (after the cell at the position given, 0 next to ``scan_in``)
+   * - 0 to 8
+     - 784
+     - not inverted
+     - chain 6: one after cell 61, between ``clk`` branches
+   * - 9 to 15
+     - 783
+     - inverted
+     - chain 10: one after cell 562, between ``clk`` branches. Chain 15: one after cell 655, into ``ul_clk``, and one after cell 781, back to ``clk``.
+
+The chains hold 12,537 flops, spread 0.13% in length, with 4 DLLx1 lockup latches. The 126
+``ul_clk`` flops are cells 656 to 781 of chain 15, and every chain ends on a ``clk`` flop. In
+signoff-16 ``scan-sim`` shifted a flush and a pattern through all 16 chains on the routed netlist
+and passed.
+
+Capture patterns from an ATPG tool are not produced. The STIL file holds the chain structure only,
+with no procedures, timing or patterns.
+
+Power
+-----
+
+The block takes its supply from bumps over its own core: 15 bumps of 16 um on a 50 um array
+centred on the core, in 5 columns at x = 20.96, 70.96, 120.96, 170.96 and 220.96 um and 3 rows at
+y = 26.68, 76.68 and 126.68 um. VDD and VSS alternate in a checkerboard, with VDD at the
+south-west bump, so 8 bumps are VDD and 7 are VSS. Each pad lands on two or three M9 straps of its
+net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide every 6.25 um.
+
+The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
+full-load power, which is 2.4% at the workload's own power.
+
+.. list-table:: Power and IR drop (signoff-16)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power of the workload run, TT, func
+     - 67.3 mW
+   * - of which the macros, at the specification's full-load figures
+     - 51.2 mW
+   * - of which registers, clock tree, other logic
+     - 8.0, 5.3 and 2.8 mW
+   * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
+     - 1.58% (11.1 mV) and 1.57% (11.0 mV)
+   * - share of the 2.4% limit
+     - 66% (VDD) and 66% (VSS)
+
+The macros' views are typical only, so their power, and the drop that rests on it, are estimates.
+
+Keep-outs
+---------
+
+* No SoC wire may cross the block below the Pad layer, because the block's timing was extracted
+  with no foreign wire over it. The abstract's obstructions cover almost all of M1, M2, M8 and M9
+  but follow the block's own shapes on M3 to M7 and leave gaps there, so the SoC must add a routing
+  blockage over the whole outline on M1 to M9.
+* The 15 bump sites over the block feed its mesh. An SoC bump plan that moves them needs the IR
+  check run again.
+* Pins are reached from outside the outline, on M4 at the west and east edges and on M5 at the
+  north and south edges.
+* The SoC's ``clk`` spine ends at the south-west corner pin.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into build/handoff/. ``make signoff`` runs it after the flow.
+
+.. note::
+
+   This list is short and still to be completed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``bellbird.gds``
+     - ``make route``, copied by ``make handoff``
+   * - routed netlist
+     - ``bellbird.v``
+     - ``make route``, copied by ``make handoff``
+   * - parasitics at SS
+     - ``bellbird.spef``
+     - ``make handoff``
+   * - abstract
+     - ``bellbird.lef``
+     - ``make handoff``
+   * - timing views at SS and FF
+     - ``bellbird_ss.lib``, ``bellbird_ff.lib``
+     - ``make handoff``, one session a corner. They leave out the exceptions that end on a clock, so they are tighter than the block, never looser.
+   * - functional SDC
+     - ``bellbird_func.sdc``
+     - ``make handoff``
+   * - chain files
+     - ``bellbird_chains.stil``, ``bellbird_chains.txt``, ``bellbird_chains_summary.txt``
+     - ``make scan-chains``
+   * - TAP patterns
+     - ``idcode.svf``, ``mbist.svf``
+     - ``make tap-patterns``, copied by ``make handoff``
+
+Open items
+----------
+
+* The sustained output rate, 742 beats per 1,000 cycles against 950, is open (Output rate of the
+  workload run), so sign-off ends SIGNOFF OPEN.
+* Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 677 of chain 8, for example),
+  which the interface specification leaves off, so ATPG will have to mask them in capture.
+* The case analysis on the MBIST-running register takes the at-speed paths into 50 registers
+  inside ``clk`` out of timing in func, capture and MBIST. They meet in signoff-16 when timed, but no
+  check holds them in a later layout (Timing exceptions of the routed design).
+* ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
+  once, outside sign-off.
+* The IDCODE value is a placeholder until the specification fixes it.
+* The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
+  estimates.
+* The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
+* The DRC deck ran on 80 of the die's 400 windows, and 74,282 markers in 17 rules that stock blocks
+  break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
+* The test modes' SDCs have no stand-alone copy in the hand-off.
