@@ -33,12 +33,6 @@ set_timing_derate -late 1.10 -cell_check $macros
 set_case_analysis $scan_enable [get_ports scan_en]
 # Test mode holds the TAP's controls and the FIFO clock switch during scan.
 set_case_analysis $test_mode [get_ports test_mode]
-if {$mbist_running ne "free"} {
-    # The MBIST-running register selects the macros' test inputs and the FIFO's write clock. Its scan
-    # flop has only QN, which carries the complement.
-    set_case_analysis [expr {!$mbist_running}] [get_pins $mbist_register/QN]
-}
-
 # The status FIFO's write clock passes a glitch-free switch of two clock gates and an OR. The gate of
 # the clock that this mode does not select is held closed, so one clock reaches the macro.
 set closed_gate [expr {$fifo_write_clock eq "clk" ? "u_gate0" : "u_gate1"}]

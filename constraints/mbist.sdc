@@ -1,7 +1,5 @@
 set mode mbist
 set scan_enable 0
 set test_mode 0
-set mbist_running 1
-set mbist_register {u_mbist.mbist_active_q*}
 set fifo_write_clock clk
 source [file join [file dirname [info script]] bellbird.sdc]
