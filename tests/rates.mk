@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -52,11 +52,11 @@ rates-fails:
 	    cat $(RATES_CASES)/no_signal.log; echo "NOT CAUGHT: make rates passed with a tap that names no signal"; exit 1; fi
 	@cat $(RATES_CASES)/no_signal.log
 	@grep -q '^FAIL  small: the simulator stopped' $(RATES_CASES)/no_signal.log || { echo "NOT CAUGHT: make rates failed for another reason"; exit 1; }
-	@grep -q 'u_release' $(RATES_CASES)/no_signal/small.log || { echo "NOT CAUGHT: the run's log does not name u_release"; exit 1; }
+	@grep -q 'stalled' $(RATES_CASES)/no_signal/small.log || { echo "NOT CAUGHT: the run's log does not name the missing tap"; exit 1; }
 	@echo "CAUGHT: stall monitor tap that names no signal"
 
-# The packer takes every SDU header whatever the pool holds and reserves nothing ahead, so an SDU
-# of three blocks with two free is taken whole. The model and the ingress run must both object.
+# The packer goes ahead with every SDU whatever the pool holds, so an SDU of three blocks with two
+# free is taken whole. The model and the ingress run must both object.
 ingress-hold-fails: build/sim/files.f
 	@mkdir -p $(RATES_CASES)/rtl
 	cp rtl/*.sv $(RATES_CASES)/rtl/
@@ -72,3 +72,29 @@ ingress-hold-fails: build/sim/files.f
 	@grep -q 'SDU accepted with one block too few free: SDU of 3 blocks taken whole' $(RATES_CASES)/header_blind.log || \
 	    { echo "NOT CAUGHT: the held SDU check did not fire"; exit 1; }
 	@echo "CAUGHT: packer taking SDU headers blind"
+
+# $(call patched_retx,NAME,FILE,SED,MESSAGE): +test=retx on a copy of the RTL whose FILE is changed
+# by SED. The run must fail, and with MESSAGE among its errors.
+define patched_retx
+	@mkdir -p $(RATES_CASES)/$(1)
+	cp rtl/*.sv $(RATES_CASES)/$(1)/
+	sed -f $(3) rtl/$(2) > $(RATES_CASES)/$(1)/$(2)
+	@if cmp -s rtl/$(2) $(RATES_CASES)/$(1)/$(2); then echo "the case changed nothing"; exit 1; fi
+	@sed 's#^rtl/\([^/]*\.sv\)$$#$(RATES_CASES)/$(1)/\1#' build/sim/files.f > $(RATES_CASES)/$(1).f
+	@if $(call run_simulation,$(RATES_CASES)/$(1).f,bellbird_tb,1) +test=retx +seed=1 \
+	    > $(RATES_CASES)/$(1).log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/$(1).log; then \
+	    echo "NOT CAUGHT: +test=retx passed with $(3)"; exit 1; fi
+	@grep -E 'ERROR|BENCH' $(RATES_CASES)/$(1).log | head -n 12
+	@grep -q '$(4)' $(RATES_CASES)/$(1).log || { echo "NOT CAUGHT: no error '$(4)'"; exit 1; }
+	@echo "CAUGHT: $(1)"
+endef
+
+# A freed block keeps its pending-NACK flag, so the NACK of a bearer that reuses the block is
+# dropped as already pending.
+stale-mark-fails: build/sim/files.f
+	$(call patched_retx,free_keeps_nack,descriptor_pool.sv,tests/cases/pool_free_keeps_nack.sed,T9: NACK of a reused block)
+
+# A queue emptied by a release keeps its tail, and the packer reads that descriptor on a miss of
+# its recent-bearer table, so the next SDU takes the SN after the block's new owner.
+stale-tail-fails: build/sim/files.f
+	$(call patched_retx,stale_tail,ingress_packer.sv,tests/cases/packer_stale_tail.sed,bearer 80 SN 8 SO 0: byte 1 is)
