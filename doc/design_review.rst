@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and a coverage sequence of the testbench added S2. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and a coverage sequence of the testbench added S2. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,63 @@ The plan was reviewed against the requirements before design work began, by revi
      - high
      - An SDU reserves blocks for its whole length at its header, and waits there until they are free.
      - ``test=ingress`` (two open SDUs filled through their reservations with every other block used)
+   * - T1
+     - A release request waits on a full queue while a CONFIG re-establishes its bearer; six new SDUs (SN 0 to 5) are stored, the request is queued, and the engine frees them as below its old TX_NEXT_ACK.
+     - high
+     - The parser keeps its bearer held until its request is queued, so the re-establishment waits for it; a queued request whose PEEK finds a TX_NEXT_ACK other than its own is dropped.
+     - ``test=config`` (re-establishment while many acknowledgements keep the engine busy, then the bearer stored and granted)
+   * - T2
+     - The engine's request and a re-establishment reach for one bearer in the same cycle: both go on and 28 blocks are freed twice, or each waits for the other.
+     - high
+     - The engine's hold is a register and it takes a bearer only when no linker, re-establishment or grant holds it; the others wait on its hold, so only one side goes on and no side waits on a waiting one.
+     - state pipeline model with the engine; ``test=config`` (CONFIG at every offset from 0 to 40 cycles after an acknowledgement, then the pool filled exactly)
+   * - T3
+     - A release empties a queue but the row's tail still names block 100, which another bearer reuses; the next SDU of the first bearer takes its SN or its link from the reused block.
+     - high
+     - None needed: with the queue-valid bit clear the packer takes the next SN from TX_NEXT and appends without touching the old tail, and the recent-bearer table holds the SN, not the tail.
+     - ``test=retx`` (a bearer acknowledged to empty with the pool full, a new SDU at once and after 33 other bearers)
+   * - T4
+     - An open 9,000-byte SDU holds 282 blocks; a second 9,000-byte SDU then waits at the head for ever, and the first one's REFILL waits behind it (the claim of M6 fails here too).
+     - high
+     - The interface specification now gives the sender's rule: no SDU may need more than 512 blocks less those reserved by the SDUs still open at its header.
+     - none (a rule for the sender; no run breaks it)
+   * - T5
+     - With grant overlap, a grant for the bearer that ended the previous grant reads its row before that grant's last state write lands, and sends its last bytes again.
+     - high
+     - The next grant is taken only once the final state operation has been answered, or when it leaves the bearer pending with its flags taken from the operation itself, and its state read comes at least two cycles after that operation.
+     - ``test=grants`` (grants naming the previous grant's last bearer first, with acknowledgements timed on the grant ends)
+   * - T6
+     - With 9 beats still ahead at the take and three write holds in the window, the next grant's first beat comes at 13 cycles.
+     - high
+     - At most 7 beats lie ahead at the take, and the old grant's last bank read comes by 4 cycles after it even behind a write hold, so the new grant's first plan (7 cycles after the take) meets no hold.
+     - ``test=grants`` (back-to-back grants, new data and retransmissions, with full-rate ingress), the latency check on every grant
+   * - T7
+     - The engine takes its hold on a bearer that a 9,000-byte grant holds and retries RELEASE for about 530 cycles, while the linker and every request behind it wait.
+     - medium
+     - The engine also waits, before it takes its hold, while a grant holds the bearer. A grant that starts after the hold still makes RELEASE retry, and a request waiting at the queue's head still stops those behind it.
+     - ``test=workload`` (rate and stall accounting of ``make rates``)
+   * - T8
+     - The engine frees about 0.58 blocks a cycle, not 0.8, and under 0.47 when each acknowledgement covers 12 pieces or fewer.
+     - medium
+     - The plan gives the measured cost (26 pieces in about 51 cycles); the scheduler's spare walk reads yield to the engine.
+     - ``make rates`` (release busy per kilocycle) on ``test=workload`` and ``test=small``
+   * - T9
+     - A stale retransmission entry behind a live one keeps its NACK mark on a freed block; another bearer's NACK of that block is dropped as pending.
+     - medium
+     - None needed: every free clears the block's NACK mark.
+     - ``test=retx`` (the sequence with the block reused and NACKed by another bearer)
+   * - T10
+     - The unreserved count can move by 282 blocks in a cycle, not "a few".
+     - low
+     - Plan text corrected.
+     - none (documentation)
+   * - T11
+     - An uplink reset drops a STATUS PDU whose TXACK has already moved the row while its request waits on a full queue.
+     - low
+     - A PDU past its TXACK keeps its request across an uplink reset; the plan's failed-check case remains as a guard against a re-establishment.
+     - ``test=resets`` (uplink reset with acknowledgements in flight, then the pool filled exactly)
+   * - T12
+     - The pool's order has no place for the re-establishment's walk, the free list's ports are not given, and the change's flip-flops are not estimated.
+     - low
+     - Plan text completed; the trial synthesis is recorded (59,653 cells and 13,887 registers against 56,606 and 12,622).
+     - runs/output-rate.rst

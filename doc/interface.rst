@@ -153,7 +153,7 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
 * a beat count that disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four of its payload beats are taken, and ``in_tready`` then stays low until enough blocks are released, so a full pool stalls the stream and drops nothing, and open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four of its payload beats are taken, and ``in_tready`` then stays low until enough blocks are released, so a full pool stalls the stream and drops nothing. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~

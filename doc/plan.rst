@@ -216,9 +216,9 @@ The scheduler holds a bearer from its state read to its last operation on it. Th
 Packer front end
 ~~~~~~~~~~~~~~~~
 
-The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops and changes by at most a few blocks a cycle, so the decision never looks into the pool. An SDU that does not fit waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
+The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops. A reservation or a returned one can move it by up to 282 blocks in a cycle, and frees reach it a cycle late, so it never shows more blocks than there are and the decision never looks into the pool. An SDU that does not fit waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The input register and the buffer hold four beats, so at most three payload beats of a waiting SDU are taken (the interface specification allows four). The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
 
-A packet of a bearer that the recent-bearer table does not hold still needs the row (PEEK) and its tail descriptor, about eight cycles, which the buffer cannot hide. The table holds the last 32 bearers seen.
+A packet of a bearer that the recent-bearer table does not hold still needs the row (PEEK) and its tail descriptor, about six cycles, which the buffer cannot hide. The table holds the last 32 bearers seen. Against 16 entries it costs about 900 flip-flops and saves about 380 misses in the workload run.
 
 Scheduler pipeline
 ~~~~~~~~~~~~~~~~~~
@@ -285,14 +285,14 @@ Release engine
 
 The release engine frees the pieces below a bearer's new TX_NEXT_ACK, oldest first. It keeps a queue of four requests and serves them in order. For each it waits while the packer's linker or a re-establishment holds the bearer, raises its own hold (the linker waits on it, as it did on the parser), reads the row (PEEK) for head, tail and the queue-valid bit, and walks the queue from the head through the pool's next pointers, one piece a cycle on its own place in the pool's priority. The walk collects up to 28 pieces whose SN lies below the new TX_NEXT_ACK and stops at the first piece at or above it, or at the tail. One RELEASE operation then checks that the head it reads is the batch's first piece and moves it past the batch (or clears the queue when the batch ends at the tail). Only when that check passes are the pieces freed, one a cycle, while the walk collects the next batch. A failed check drops the request, since only a re-establishment can have moved the head. The scheduler's hold on the bearer makes the RELEASE operation retry, as before.
 
-A re-establishment voids every queued request of its bearer: a request queued before it would otherwise find the new queue, whose SNs start again from 0, below the old TX_NEXT_ACK. The packer's re-establishment waits until a running request of its bearer has ended, and the engine starts no request while a re-establishment holds its bearer.
+The engine takes a bearer only in a cycle in which neither the linker, nor a re-establishment, nor a grant holds it, and its hold is a register, so of two sides that reach for one bearer in the same cycle only one goes on. The linker and the packer's re-establishment wait on the engine's hold. A request queued before a re-establishment of its bearer is dropped at its PEEK, because the cleared row no longer holds the request's TX_NEXT_ACK: the new queue's SNs start again from 0, below the old TX_NEXT_ACK, and must not be released. A CONFIG that keeps the SN length and enable keeps the data and the request. The parser holds its bearer until its request is queued, so a re-establishment never falls between its TXACK and its request.
 
-The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of 28 takes 28 walk cycles, when the pool port is free, and about 5 for its operation, and its frees overlap the next batch's walk, so the engine frees up to about 0.8 blocks a cycle.
+The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of 28 takes 28 walk cycles when the pool port is free and about 5 for its operation, and its frees overlap the next batch's walk. Each request also costs about 10 fixed cycles (lock, PEEK, the read that finds the stop), and the scheduler's walk takes the engine's macro in about a quarter of the cycles. In the workload a request frees 26 pieces in about 51 cycles, about 0.5 blocks a cycle while busy.
 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, a packer descriptor write that has waited two cycles or more, the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the linker's tail read and write, the front's reads). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, a packer descriptor write that has waited two cycles or more, the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the linker's tail read and write, the front's reads and the re-establishment's walk of the bearer's pieces). The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
 
 Clocks, resets and modes
 ------------------------

@@ -6,7 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = (0.52, 0.56)
+# The outline frozen with the RTL: 54% utilization of the frozen netlist at an aspect of 1.6
+CORE_OUTLINE = (237.60, 149.04)
 ASPECT = (1.5, 1.7)
 ROW_GAP = 14.0
 FLUSH = 0.1
@@ -140,8 +141,9 @@ def check_floorplan(report, layout, sizes):
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
     utilization = area / (width * height)
-    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization at floorplan",
-                 "%.1f%% of a %.1f x %.1f um core, target 54%%" % (100 * utilization, width, height))
+    report.check(abs(width - CORE_OUTLINE[0]) < 0.005 and abs(height - CORE_OUTLINE[1]) < 0.005, "frozen outline",
+                 "core %.2f x %.2f um, frozen %.2f x %.2f um; utilization at floorplan %.1f%% (54%% at the freeze)"
+                 % (width, height, CORE_OUTLINE[0], CORE_OUTLINE[1], 100 * utilization))
     report.check(ASPECT[0] <= width / height <= ASPECT[1], "aspect ratio",
                  "%.2f, long side east-west, target 1.6" % (width / height))
 
