@@ -6,7 +6,7 @@ module descriptor_pool (
   // Scheduler walk; the next pointer of the last read addresses the macro unless a start is given
   input  logic                     walk_en,
   input  logic                     walk_start,
-  input  logic                     walk_spare,      // a follow read may be refused; the walk reads again later
+  input  logic                     walk_spare,      // the read may be refused; the walk reads again next cycle
   input  logic [8:0]               walk_start_idx,
   output logic                     walk_data_valid,
   output logic [8:0]               walk_idx,
@@ -109,10 +109,10 @@ module descriptor_pool (
 
   assign walk_macro     = walk_addr[0];
   assign rel_addr       = rel_follow ? (rel_macro ? rdata[1][26:18] : rdata[0][26:18]) : rel_idx;
-  assign walk_may_yield = walk_spare & !walk_start & rel_req & rel_follow;
+  assign walk_may_yield = walk_spare & rel_req & rel_follow;
 
-  // A spare follow read of the walk yields its macro to a follow read of the engine, unless a
-  // waiting packer write takes that macro anyway.
+  // A spare walk read yields its macro to a follow read of the engine, unless a waiting packer
+  // write takes that macro anyway.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       walk_want[m]   = walk_en & (walk_macro == 1'(m));

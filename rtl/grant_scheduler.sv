@@ -828,7 +828,7 @@ module grant_scheduler (
   assign piece_push  = arriving && !piece_flush;
   assign walk_follow = !fsm_walk && walk_active && arriving && (walk_idx != walk_stop)
                        && (piece_count <= 3'd2);
-  assign walk_again  = !fsm_walk && walk_active && !walk_to_queue && !walk_done
+  assign walk_again  = !fsm_walk && walk_active && !walk_done
                        && (piece_count <= 3'd3) && !walk_data_valid;
 
   always_comb begin
@@ -837,8 +837,12 @@ module grant_scheduler (
     walk_start_idx = fsm_walk ? fsm_walk_idx : walk_resume;
   end
 
-  // With two pieces queued a refused follow read costs no beat.
-  assign walk_spare = (piece_count >= 3'd2);
+  // A read is spare, and may be refused, only while three pieces are held, counting the one
+  // arriving. Three cycles of plans never use more than three pieces (a beat moves 16 bytes, only
+  // an SDU's last piece is under 32 bytes, and a PDU ends with a cycle without a beat), so a
+  // refused read, issued again in the next cycle, still brings its piece before a plan needs it.
+  // The first three reads of a walk are never spare, which keeps a grant's first beat in its bound.
+  assign walk_spare = !fsm_walk && ((piece_count >= 3'd3) || (piece_count == 3'd2 && arriving));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

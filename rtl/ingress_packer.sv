@@ -38,7 +38,7 @@ module ingress_packer (
   output logic                 pool_we,
   output logic [8:0]           pool_idx,
   output logic [63:0]          pool_wdata,
-  output logic                 pool_urgent,       // the oldest descriptor write has waited 2 cycles
+  output logic                 pool_urgent,       // a descriptor write that has waited 2 cycles, or the tail write
   input  logic                 pool_gnt,
   input  logic                 pool_rd_valid,
   input  logic [63:0]          pool_rd_data,
@@ -132,8 +132,6 @@ module ingress_packer (
     L_LOCK,
     L_PEEK,
     L_PEEK_WAIT,
-    L_READ,
-    L_READ_WAIT,
     L_WRITE,
     L_APPEND,
     L_APPEND_WAIT,
@@ -238,7 +236,7 @@ module ingress_packer (
   logic [15:0]  total;
   logic [15:0]  first_so;
   logic         open_after;
-  logic [15:0]  missing_after;  // bytes the SDU misses after this packet
+  logic [15:0]  missing_after;  // the entry's missing field after this packet
   logic [9:0]   beats_left;
   logic         half;
   logic [15:0]  bytes_left;
@@ -254,14 +252,18 @@ module ingress_packer (
   logic         pkt_hit;
   logic [WAY-1:0] pkt_way;
   logic         bad_count;
-  logic         packet_tag;
+  logic [1:0]   packet_tag;     // counts stored packets, so the three in flight differ
   logic         pkt_done;       // the last beat is at the head and the packet will be stored
+  logic [17:0]  tail_sn;        // SN of the bearer's tail piece
+  logic [15:0]  tail_last;      // SO of the tail piece's last byte
 
   // RECENT BEARERS
   // An entry holds what the bearer's row and tail descriptor tell the next packet: enable, SN
-  // length, the tail SDU's SN and, for an open tail SDU, the piece of its next byte and the
-  // bytes it still misses. A stored packet updates its entry. A header that misses reads the
-  // row and the tail into an entry and is then decoded again. A CONFIG drops its bearer's entry.
+  // length, the tail SDU's SN, the piece of its next byte and, for an open tail SDU, the bytes
+  // it still misses. For a closed tail SDU the same field keeps the last piece's length less
+  // one, which the linker needs to rebuild the tail descriptor. A stored packet updates its
+  // entry. A header that misses reads the row and the tail into an entry and is then decoded
+  // again. A CONFIG drops its bearer's entry.
   typedef struct packed {
     logic [7:0]  bearer;
     logic        enable;
@@ -269,7 +271,7 @@ module ingress_packer (
     logic [17:0] sn;
     logic        open;
     logic [10:0] next_so;    // SO of the next byte, divided by 32
-    logic [15:0] missing;
+    logic [15:0] missing;    // length less one of the last piece when closed
   } entry_t;
 
   logic [CACHE-1:0]           cache_valid;
@@ -372,16 +374,17 @@ module ingress_packer (
   // DESCRIPTOR QUEUE
   // Piece descriptors wait for the pool port here, oldest in slot 0.
   logic [QUEUE-1:0]        descq_valid;
-  logic [QUEUE-1:0]        descq_tag;
+  logic [QUEUE-1:0][1:0]   descq_tag;
   logic [QUEUE-1:0][8:0]   descq_idx;
   logic [QUEUE-1:0][58:0]  descq_word;
   logic [QUEUE-1:0][1:0]   descq_age;     // cycles waited, up to 2
   logic                    desc_pending;
+  logic                    desc_urgent;
+  logic                    desc_issue;    // the oldest write is on the pool port
   logic                    desc_any;
 
   assign desc_pending = descq_valid[0];
   assign desc_any     = |descq_valid;
-  assign pool_urgent  = descq_valid[0] && descq_age[0][1];
 
   // Freeing walk
   logic [8:0]   free_cursor;
@@ -391,36 +394,70 @@ module ingress_packer (
   logic [7:0]   retx_last;
 
   // LINKER
-  logic           link_valid;
-  logic           link_tag;
+  logic [1:0]     link_tag;
   logic [WAY-1:0] link_way;
   logic [9:0]     link_mark;
   logic [8:0]     link_first;
   logic [8:0]     link_last;
   logic [15:0]    link_first_so;
   logic           link_open;
+
+  // The old tail descriptor is written whole, not read back. It is the last piece of the
+  // bearer's last linked packet, whose SN, SDU total and end the front took from the recent
+  // entry at this packet's decode. That entry stays valid until the packet is linked (a fill
+  // skips the ways of the slot and the linker, a CONFIG drops it only when both are empty) and
+  // a rejected packet leaves it alone, so a miss reads a row and tail that hold every earlier
+  // packet. A queue emptied by releases or by a re-establishment has q_valid clear and takes
+  // no write.
   logic [8:0]     link_tail;
-  logic [63:0]    link_tail_desc;
-  logic [15:0]    link_tail_end;
+  logic [17:0]    link_tail_sn;
+  logic [15:0]    link_tail_total;
+  logic [15:0]    link_tail_last;
   logic [9:0]     link_pending;
   logic           link_queued;
   logic           link_landed;
-  logic           link_free;
+  logic           link_busy;
 
-  assign link_free = !link_valid || (link_state == L_UNLOCK);
+  assign link_busy = (link_state != L_IDLE);
 
-  // A fill never takes the entry of the packet in the linker, which the row does not show yet.
-  assign victim = (link_valid && link_way == cache_victim) ? cache_victim + WAY'(1) : cache_victim;
+  // HAND-OFF SLOT
+  // A stored packet goes to the slot with its last beat, or from K_HANDOFF once the slot has
+  // room, so the front can take the next packet while the linker works. The linker takes the
+  // slot when it is idle or unlocking.
+  logic           slot_valid;
+  logic [7:0]     slot_bearer;
+  logic [1:0]     slot_tag;
+  logic [WAY-1:0] slot_way;
+  logic [9:0]     slot_mark;
+  logic [8:0]     slot_first;
+  logic [8:0]     slot_last;
+  logic [15:0]    slot_first_so;
+  logic           slot_open;
+  logic [17:0]    slot_tail_sn;
+  logic [15:0]    slot_tail_total;
+  logic [15:0]    slot_tail_last;
+  logic           slot_room;
+  logic           link_take;
+  logic           last_beat;
+  logic           hand_now;
+  logic           hand_go;
+  logic [8:0]     hand_first;
+  logic [8:0]     hand_last;
+  logic [9:0]     hand_mark;
 
-  // HAND-OFF
-  // A stored packet goes to the linker with its last beat, or from K_HANDOFF while the
-  // linker is still busy with the one before.
-  logic       last_beat;
-  logic       hand_now;
-  logic       hand_go;
-  logic [8:0] hand_first;
-  logic [8:0] hand_last;
-  logic [9:0] hand_mark;
+  assign link_take = slot_valid && ((link_state == L_IDLE) || (link_state == L_UNLOCK));
+  assign slot_room = !slot_valid || link_take;
+
+  // A fill never takes the entry of a packet in the slot or the linker, which the row does not
+  // show yet.
+  logic [WAY-1:0] victim_next;
+  logic           victim_skip;
+  logic           victim_skip_next;
+
+  assign victim_next      = cache_victim + WAY'(1);
+  assign victim_skip      = (link_busy && link_way == cache_victim) || (slot_valid && slot_way == cache_victim);
+  assign victim_skip_next = (link_busy && link_way == victim_next) || (slot_valid && slot_way == victim_next);
+  assign victim           = !victim_skip ? cache_victim : !victim_skip_next ? victim_next : victim_next + WAY'(1);
 
   assign link_pending = link_mark - writes_landed;
 
@@ -450,7 +487,7 @@ module ingress_packer (
   logic clock_en;
   logic idle;
 
-  assign idle     = (state == K_HEADER) && (link_state == L_IDLE) && !link_valid && !desc_any
+  assign idle     = (state == K_HEADER) && !link_busy && !slot_valid && !desc_any
                     && !hd_valid && !wr_done && (return_q == 10'd0) && (back_q == 10'd0);
   assign clock_en = !idle || !rst_n;
 
@@ -547,7 +584,7 @@ module ingress_packer (
   assign piece_start = !half;
   assign piece_end   = half || (bytes_left <= 16'd16);
   assign more_pieces = bytes_left > 16'd16;
-  assign desc_write  = desc_pending && pool_gnt;
+  assign desc_write  = desc_issue && pool_gnt;
   // A full queue takes no piece even in the cycle of a write, so that the stream does not
   // wait on the pool grant.
   assign desc_free   = !descq_valid[QUEUE-1];
@@ -596,8 +633,8 @@ module ingress_packer (
   end
 
   assign last_beat  = beat_take && (beats_left == 10'd1) && hd_last;
-  assign hand_now   = last_beat && link_free;
-  assign hand_go    = hand_now || ((state == K_HANDOFF) && link_free);
+  assign hand_now   = last_beat && slot_room;
+  assign hand_go    = hand_now || ((state == K_HANDOFF) && slot_room);
   assign hand_first = (state == K_DATA && pieces_written == 10'd0) ? piece_block : first_block;
   assign hand_last  = (state == K_DATA) ? piece_block : last_block;
   assign hand_mark  = writes_issued + 10'(state == K_DATA);
@@ -610,32 +647,33 @@ module ingress_packer (
   assign next_so_after = so_hi + 11'd1;
 
   // POOL PORT
-  // Descriptor writes come first, as the stream waits on them, then the linker, then the
-  // front's reads.
-  logic pool_owner_link;
+  // A descriptor write that has waited two cycles comes first, then the linker's tail write,
+  // then the other descriptor writes and last the front's reads. The tail write is one access
+  // a packet and the linker waits on it, so it is marked urgent like an old descriptor write
+  // and goes ahead of the release engine and the parser. Only the front reads, so every read
+  // response is the front's.
+  logic link_pool;       // L_WRITE, in a register of its own for the pool grant path
   logic link_pool_use;
-  logic link_pool;
 
-  assign link_pool     = (link_state == L_READ) || (link_state == L_WRITE);
-  assign link_pool_use = !desc_pending && link_pool;
+  assign desc_urgent   = desc_pending && descq_age[0][1];
+  assign link_pool_use = link_pool && !desc_urgent;
+  assign desc_issue    = desc_pending && !link_pool_use;
   assign front_pool    = !desc_pending && !link_pool && ((state == K_TAIL) || (state == K_FREE_READ));
+  assign pool_urgent   = desc_urgent || link_pool;
 
   always_comb begin
     pool_req   = 1'b0;
     pool_we    = 1'b0;
     pool_idx   = descq_idx[0];
     pool_wdata = {5'd0, descq_word[0]};
-    if (desc_pending) begin
+    if (desc_issue) begin
       pool_req = 1'b1;
       pool_we  = 1'b1;
-    end else if (link_state == L_READ) begin
-      pool_req = 1'b1;
-      pool_idx = link_tail;
-    end else if (link_state == L_WRITE) begin
+    end else if (link_pool) begin
       pool_req   = 1'b1;
       pool_we    = 1'b1;
       pool_idx   = link_tail;
-      pool_wdata = {link_tail_desc[63:27], link_first, link_tail_desc[17:0]};
+      pool_wdata = {5'd0, link_tail_total, link_tail_last, link_first, link_tail_sn};
     end else if (state == K_TAIL) begin
       pool_req = 1'b1;
       pool_idx = tail;
@@ -643,14 +681,6 @@ module ingress_packer (
       pool_req = 1'b1;
       pool_idx = free_cursor;
     end
-  end
-
-  // The requester of each read travels with it for the pool's two cycles.
-  logic pool_owner_issue;
-
-  always_ff @(posedge gclk) begin
-    pool_owner_issue <= link_pool_use;
-    pool_owner_link  <= pool_owner_issue;
   end
 
   // BEARER STATE PORT
@@ -681,7 +711,7 @@ module ingress_packer (
     op_code   = OP_PEEK;
     op_bearer = link_op ? link_bearer : bearer;
     op_arg    = append_row;
-    op_aux    = {2'd0, link_tail_end};
+    op_aux    = {2'd0, link_tail_last + 16'd1};
     op_cfg    = config_word;
     if (link_state == L_APPEND) begin
       op_code = OP_APPEND;
@@ -719,7 +749,7 @@ module ingress_packer (
   always_comb begin
     free_valid = 1'b0;
     free_idx   = free_cursor;
-    if (state == K_FREE_WAIT && pool_rd_valid && !pool_owner_link) begin
+    if (state == K_FREE_WAIT && pool_rd_valid) begin
       free_valid = 1'b1;
     end else if (state == K_UNLOCK && bad_count && have_block) begin
       free_valid = 1'b1;
@@ -757,8 +787,8 @@ module ingress_packer (
   logic [9:0] open_unused;
 
   assign drain_go    = (state == K_DRAIN) && (writes_landed == writes_issued) && !desc_any
-                       && (link_state == L_IDLE) && !link_valid;
-  assign reest_last  = (state == K_FREE_WAIT) && (kind == KIND_CONFIG) && pool_rd_valid && !pool_owner_link
+                       && !link_busy && !slot_valid;
+  assign reest_last  = (state == K_FREE_WAIT) && (kind == KIND_CONFIG) && pool_rd_valid
                        && (free_cursor == free_last) && old_row.open;
   assign open_unused = 10'((pool_rd_data[58:43] + 16'd31) >> 5) - 10'(pool_rd_data[42:32]) - 10'd1;
 
@@ -821,7 +851,7 @@ module ingress_packer (
   logic [QUEUE-1:0]        desc_slot;     // slot of a new piece, one-hot
   logic [QUEUE-1:0][8:0]   moved_idx;
   logic [QUEUE-1:0][58:0]  moved_word;
-  logic [QUEUE-1:0]        moved_tag;
+  logic [QUEUE-1:0][1:0]   moved_tag;
   logic [QUEUE-1:0][1:0]   moved_age;
 
   assign desc_push  = beat_take && piece_end;
@@ -887,7 +917,8 @@ module ingress_packer (
     fill_open    = open;
     fill_sn      = pool_rd_data[17:0];
     fill_next_so = pool_rd_data[42:32] + 11'd1;
-    fill_missing = pool_rd_data[58:43] - ({pool_rd_data[42:32], pool_rd_data[31:27]} + 16'd1);
+    fill_missing = open ? pool_rd_data[58:43] - ({pool_rd_data[42:32], pool_rd_data[31:27]} + 16'd1)
+                        : {11'd0, pool_rd_data[31:27]};
     if (state == K_PEEK_WAIT && front_resp && !resp_row[37]) begin
       fill_valid   = 1'b1;
       fill_enable  = resp_cfg[0];
@@ -896,7 +927,7 @@ module ingress_packer (
       fill_sn      = (resp_row[17:0] - 18'd1) & (resp_cfg[1] ? 18'h3ffff : 18'h00fff);
       fill_next_so = 11'd0;
       fill_missing = 16'd0;
-    end else if (state == K_TAIL_WAIT && pool_rd_valid && !pool_owner_link) begin
+    end else if (state == K_TAIL_WAIT && pool_rd_valid) begin
       fill_valid = 1'b1;
     end
   end
@@ -941,7 +972,7 @@ module ingress_packer (
     if (!rst_n) begin
       state               <= K_HEADER;
       diag_ingress_reject <= 1'b0;
-      packet_tag          <= 1'b0;
+      packet_tag          <= 2'd0;
     end else begin
       case (state)
         // Every header loads the packet's registers; only the state depends on the checks.
@@ -960,20 +991,23 @@ module ingress_packer (
             half           <= 1'b0;
             bytes_left     <= head_count;
             beats_left     <= 10'((head_count + 16'd15) >> 4);
+            tail_sn        <= hd_view.sn;
             if (head_sdu) begin
               sn            <= (hd_view.sn + 18'd1) & (hd_view.sn18 ? 18'h3ffff : 18'h00fff);
               total         <= head_length;
               first_so      <= 16'd0;
               so_hi         <= 11'd0;
-              missing_after <= head_length - head_count;
+              missing_after <= (head_count < head_length) ? head_length - head_count : {11'd0, head_count[4:0] - 5'd1};
               open_after    <= head_count < head_length;
+              tail_last     <= {hd_view.next_so - 11'd1, hd_view.missing[4:0]};
             end else begin
               sn            <= hd_view.sn;
               total         <= {hd_view.next_so, 5'd0} + hd_view.missing;
               first_so      <= {hd_view.next_so, 5'd0};
               so_hi         <= hd_view.next_so;
-              missing_after <= hd_view.missing - head_count;
+              missing_after <= (head_count < hd_view.missing) ? hd_view.missing - head_count : {11'd0, head_count[4:0] - 5'd1};
               open_after    <= head_count < hd_view.missing;
+              tail_last     <= {hd_view.next_so - 11'd1, 5'd31};
             end
 
             if (head_kind == 2'd3) begin
@@ -992,7 +1026,7 @@ module ingress_packer (
               if (hd_last) begin
                 diag_ingress_reject <= 1'b1;
               end else if (!head_sdu || head_fits) begin
-                packet_tag <= !packet_tag;
+                packet_tag <= packet_tag + 2'd1;
                 state      <= K_DATA;
               end
             end else begin
@@ -1025,7 +1059,7 @@ module ingress_packer (
         end
 
         K_TAIL_WAIT: begin
-          if (pool_rd_valid && !pool_owner_link) begin
+          if (pool_rd_valid) begin
             state <= K_HEADER;
           end
         end
@@ -1077,7 +1111,7 @@ module ingress_packer (
         end
 
         K_HANDOFF: begin
-          if (link_free) begin
+          if (slot_room) begin
             state <= K_HEADER;
           end
         end
@@ -1100,7 +1134,7 @@ module ingress_packer (
         end
 
         K_LINKER_WAIT: begin
-          if (!link_valid && link_state == L_IDLE && !desc_any) begin
+          if (!link_busy && !slot_valid && !desc_any) begin
             state <= K_LOCK;
           end
         end
@@ -1150,7 +1184,7 @@ module ingress_packer (
         end
 
         K_FREE_WAIT: begin
-          if (pool_rd_valid && !pool_owner_link) begin
+          if (pool_rd_valid) begin
             free_cursor <= pool_rd_data[26:18];
             if (kind != KIND_CONFIG) begin
               free_left <= free_left - 10'd1;
@@ -1187,27 +1221,58 @@ module ingress_packer (
     end
   end
 
+  // HAND-OFF SLOT
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      slot_valid <= 1'b0;
+    end else if (hand_go) begin
+      slot_valid <= 1'b1;
+    end else if (link_take) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (hand_go) begin
+      slot_bearer     <= bearer;
+      slot_tag        <= packet_tag;
+      slot_way        <= pkt_way;
+      slot_mark       <= hand_mark;
+      slot_first      <= hand_first;
+      slot_last       <= hand_last;
+      slot_first_so   <= first_so;
+      slot_open       <= open_after;
+      slot_tail_sn    <= tail_sn;
+      slot_tail_last  <= tail_last;
+      slot_tail_total <= (kind == KIND_SDU) ? tail_last + 16'd1 : total;
+    end
+  end
+
   // LINKER
+  always_ff @(posedge gclk) begin
+    if (link_take) begin
+      link_bearer     <= slot_bearer;
+      link_tag        <= slot_tag;
+      link_way        <= slot_way;
+      link_mark       <= slot_mark;
+      link_first      <= slot_first;
+      link_last       <= slot_last;
+      link_first_so   <= slot_first_so;
+      link_open       <= slot_open;
+      link_tail_sn    <= slot_tail_sn;
+      link_tail_last  <= slot_tail_last;
+      link_tail_total <= slot_tail_total;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       link_state <= L_IDLE;
-      link_valid <= 1'b0;
+      link_pool  <= 1'b0;
     end else begin
-      if (hand_go) begin
-        link_valid    <= 1'b1;
-        link_bearer   <= bearer;
-        link_tag      <= packet_tag;
-        link_way      <= pkt_way;
-        link_mark     <= hand_mark;
-        link_first    <= hand_first;
-        link_last     <= hand_last;
-        link_first_so <= first_so;
-        link_open     <= open_after;
-      end
-
       case (link_state)
         L_IDLE: begin
-          if (link_valid) begin
+          if (slot_valid) begin
             link_state <= L_LANDED;
           end
         end
@@ -1234,26 +1299,14 @@ module ingress_packer (
         L_PEEK_WAIT: begin
           if (link_resp) begin
             link_tail  <= resp_row[55:47];
-            link_state <= resp_row[37] ? L_READ : L_APPEND;
-          end
-        end
-
-        L_READ: begin
-          if (pool_gnt && link_pool_use) begin
-            link_state <= L_READ_WAIT;
-          end
-        end
-
-        L_READ_WAIT: begin
-          if (pool_rd_valid && pool_owner_link) begin
-            link_tail_desc <= pool_rd_data;
-            link_tail_end  <= {pool_rd_data[42:32], pool_rd_data[31:27]} + 16'd1;
-            link_state     <= L_WRITE;
+            link_pool  <= resp_row[37];
+            link_state <= resp_row[37] ? L_WRITE : L_APPEND;
           end
         end
 
         L_WRITE: begin
           if (pool_gnt && link_pool_use) begin
+            link_pool  <= 1'b0;
             link_state <= L_APPEND;
           end
         end
@@ -1270,21 +1323,23 @@ module ingress_packer (
           end
         end
 
-        // A packet waiting at the hand-off is taken in the same cycle.
+        // A packet waiting in the slot is taken in the same cycle.
         L_UNLOCK: begin
-          if (hand_go) begin
-            link_state <= L_LANDED;
-          end else begin
-            link_valid <= 1'b0;
-            link_state <= L_IDLE;
-          end
+          link_state <= slot_valid ? L_LANDED : L_IDLE;
         end
 
         default: begin
+          link_pool  <= 1'b0;
           link_state <= L_IDLE;
         end
       endcase
     end
   end
+
+  // CHECKS
+  a_link_pool: assert property (@(posedge clk) disable iff (!rst_n)
+    link_pool == (link_state == L_WRITE));
+  a_victim_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(fill_valid && ((link_busy && victim == link_way) || (slot_valid && victim == slot_way))));
 
 endmodule
