@@ -218,6 +218,8 @@ Packer front end
 
 The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops. A reservation or a returned one can move it by up to 282 blocks in a cycle, and frees reach it a cycle late, so it never shows more blocks than there are and the decision never looks into the pool. An SDU that does not fit waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The input register and the buffer hold four beats, so at most three payload beats of a waiting SDU are taken (the interface specification allows four). The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
 
+The linker joins each stored packet to its bearer's queue: it reads the row (PEEK), writes the old tail's descriptor with the new next pointer, and appends. It does not read the old tail first, because the tail is the last piece of the bearer's previous linked packet, whose SN, SDU total and last byte the front already holds, and the descriptor word is built from those. A one-packet slot between the front and the linker lets the front start the next packet while the linker still works on one, so short packets do not wait for the linker.
+
 A packet of a bearer that the recent-bearer table does not hold still needs the row (PEEK) and its tail descriptor, about six cycles, which the buffer cannot hide. The table holds the last 32 bearers seen. Against 16 entries it costs about 900 flip-flops and saves about 380 misses in the workload run.
 
 Scheduler pipeline
@@ -292,7 +294,7 @@ The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, a packer descriptor write that has waited two cycles or more, the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the linker's tail read and write, the front's reads and the re-establishment's walk of the bearer's pieces). The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write that has waited two cycles or more, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
 
 Clocks, resets and modes
 ------------------------
