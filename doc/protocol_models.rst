@@ -17,18 +17,100 @@ Left out: poll bits and counters (the peer reports at any time), reordering betw
 Pipeline model
 --------------
 
-model/state_pipeline.m is one bearer's state row, cycle by cycle. The row goes through a two-stage read-modify-write pipeline (read, then a full-word write); an operation in the read stage sees the write that retires in the same cycle, which stands for forwarding. The state port takes, in order: the scheduler's read, its final operation, the packer's append, the parser's release or post. The scheduler holds the bearer from its read until its final operation retires, and the parser issues nothing while it holds. The packer allocates a piece, waits a free number of cycles for both bank writes to retire, then appends. ``new_pending`` is recomputed from the row after every operation. Pieces are numbered in append order and a released piece is never used again, which stands for its block going to another bearer.
+model/state_pipeline.m is one bearer's state row, cycle by cycle, under the four clients of ``bearer_state``. The row goes through a two-stage read-modify-write pipeline (read, then a full-word write). An operation in the read stage sees the write that retires in the same cycle, which stands for forwarding. The port takes one operation a cycle, in the RTL's client order: the scheduler's read and its final operation, then the packer (the linker's PEEK and APPEND, CONFIG), the parser (PEEK, POST, TXACK, DROP) and the release engine (PEEK, RELEASE). Each unit has at most one operation in flight, and the locks are seen as registered, so a lock taken in a cycle is seen by the other side in the next one.
 
-Size: 3 pieces, one retransmission entry, one piece per send. When all pieces are released and every unit is idle the model starts over, so a state with no change left is a deadlock.
+The scheduler holds the bearer from its read until its final operation retires. It sends one piece a cycle, and with nothing left to send it may keep the hold for any number of cycles, as a row read ahead does while another bearer is served. A TXACK, POST, DROP, RELEASE or CONFIG that reaches the read stage while the hold is up is refused, and its unit issues it again.
 
-Checked: the queue names only linked pieces in order (head, next-new, tail); every linked piece lies between head and tail (no lost update, no piece lost or linked twice); no read of a released piece or of a piece whose writes have not retired; a bearer with unsent data at rest has ``new_pending`` set; deadlock as stuttering.
+The packer stores one piece at a time. Its bank writes land after a free number of cycles, and then the linker raises ``link_lock``, waits while the engine's ``release_busy`` is up, reads the row (PEEK), writes the old tail's next pointer when the pool port allows, and issues APPEND. A CONFIG packet is taken only while the linker is idle. The re-establishment raises ``config_lock``, waits until neither ``status_busy`` nor ``release_busy`` is up, and issues CONFIG, which clears the row. It then frees the old queue one piece a cycle.
 
-Left out: SNs, SO within a piece, the descriptor RMW of the old tail's next pointer (the append is taken to carry it), the retransmission list's own RAM port, and more than one bearer.
+The parser starts a status PDU only when no re-establishment holds the bearer and no request of the bearer is queued or running. It reads the row and takes either an ACK_SN or one NACK. The NACK walk reads the queue from the head to the NACKed piece and posts one entry when none is waiting. TXACK follows, then a DROP of the entry when the new TX_NEXT_ACK made it stale (after a refused DROP the row is read again), and last the request when TXACK found the queue valid. Room in the engine's queue and the request's turn at its head are free choices, because requests of other bearers are not modelled.
+
+The engine takes its lock only in a cycle in which ``link_lock``, ``config_lock`` and the scheduler's hold are all down. It reads the row and ends the request when the queue is empty or TX_NEXT_ACK differs from the request's. Otherwise it walks from the head, one piece a cycle when the pool port allows, and collects the pieces below the request's TX_NEXT_ACK into a batch. A batch ends at the tail, at the batch size or at the first piece not below. Each batch goes out as one RELEASE, which changes nothing unless its first piece is still the head and which moves next-new on when next-new names the batch's last piece. The released pieces are freed afterwards in order, at one a cycle or slower, while the walk goes on.
+
+``new_pending`` follows the RTL. APPEND sets it, a RELEASE that empties the queue and CONFIG clear it, and the final operation clears it when the grant sent everything up to the tail it read and no append has come since.
+
+Pieces are numbered in append order and a freed piece is never used again, which stands for its block going to another bearer. One piece is one SDU and one send, and the SN of a piece is its number less the first number after the last re-establishment.
+
+Size: 4 pieces, batches of 2, one retransmission entry. When every piece is freed and every unit is idle the model starts over at SN 0, so a state with no change left is a deadlock.
+
+Checked:
+
+- the queue names only linked pieces, in order (head, next-new, tail);
+- every linked piece lies between head and tail (no lost update, no piece lost or linked twice);
+- no read of a freed piece, of a piece taken off its queue or of a piece whose writes have not retired, and no walk across a next pointer that the linker has not written;
+- no piece freed twice or while it is still on its queue;
+- no piece released by the engine unless it is acknowledged (its SN lies below a TX_NEXT_ACK that TXACK wrote), and none while an unacknowledged piece is still linked ahead of it;
+- TX_NEXT_ACK never moves back and never passes the sent data, and only sent pieces are acknowledged;
+- a bearer with unsent data at rest has ``new_pending`` set;
+- deadlock, as stuttering.
+
+Acknowledgements cover a prefix of the queue and the engine frees from the head in order, so the check on an unacknowledged piece ahead can fail only together with the one before it. It was seen to fail alone only on a scratch copy that acknowledges just the newest piece and takes a batch off from its end.
+
+Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants, uplink and core resets, and other bearers except as the waits named above. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
+
+Guards
+~~~~~~
+
+Besides the ``FIX_...`` switches, the model has switches named ``GUARD_...``. Each removes one wait or check of the RTL when set to false, and the first error the run then reports is given below (runs of 2026-12-20 on copies of the model with the one switch changed, 2 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - removes
+     - first error
+     - states
+   * - ``GUARD_PEEK_ACK``
+     - the engine's end of a request whose PEEK finds another TX_NEXT_ACK
+     - piece freed before its acknowledgement
+     - 43,462
+   * - ``GUARD_LINK_LOCK``
+     - the engine's wait on ``link_lock`` and the linker's wait on ``release_busy``
+     - use of a piece taken off its queue
+     - 10,275
+   * - ``GUARD_CONFIG_LOCK``
+     - the engine's wait on ``config_lock`` and the re-establishment's wait on ``release_busy``
+     - use of a released piece
+     - 1,248
+
+``GUARD_PEEK_ACK``: TXACK moves TX_NEXT_ACK to 1 and the request for 1 is queued. A CONFIG re-establishes the bearer and a new SDU (SN 0) is stored and linked. The engine's PEEK finds TX_NEXT_ACK 0 but walks on, and releases the new SDU, which was never sent. This is reviewer case T1 with the request already queued.
+
+``GUARD_LINK_LOCK``: the linker reads the row (tail A) for the next SDU. The engine releases A, which is acknowledged and is the tail, so the queue empties. The linker then writes its next pointer into A, a block on its way back to the pool.
+
+``GUARD_CONFIG_LOCK``: the engine reads the row, CONFIG clears it and frees the queue, and the engine's walk reads the freed head. This is the hazard of reviewer case T2. With the guards in, the registered locks let one side through in any cycle, and the model finds neither a double free nor a deadlock.
+
+The other checks were seen to fail on scratch copies of the model, which are not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - first error
+     - states
+   * - the engine's frees leave the piece marked to free
+     - piece freed twice
+     - 9,545
+   * - TXACK acknowledges only the newest piece, and a batch is taken off from its end
+     - piece freed behind an unacknowledged piece
+     - 28,434
+   * - the walk also takes the piece at TX_NEXT_ACK
+     - piece freed before its acknowledgement
+     - 1,068
+   * - a refused RELEASE still frees its batch
+     - queue names only linked pieces
+     - 11,532
+   * - the re-establishment does not wait for the parser
+     - TX_NEXT_ACK within the sent data
+     - 4,172
+
+Two changes gave no error: taking the engine's lock without the wait on the scheduler's hold (143,043 states), which the RTL has for speed only, and RELEASE without its head check (129,681 states), which agrees with reviewer case T11. With the locks in place a RELEASE always finds its first piece at the head.
+
+We also ran a copy with ``cover`` statements (run of 2026-12-20, 129,681 states). Every wait above occurred (the engine behind the linker, a re-establishment and a hold, the linker and the re-establishment behind the engine, the parser behind a request and a re-establishment), as did a refused RELEASE, TXACK, POST, DROP and CONFIG, a second batch, a batch joining frees still in flight, a request ended at its PEEK after a re-establishment, a request for TX_NEXT_ACK 0 walking a new queue, and a grant dropping a stale entry. Two were never reached, an APPEND while a request runs and a RELEASE whose head check fails, as the locks require.
 
 Last run
 --------
 
-Run of 2026-12-20 05:42 UTC, ``make model`` with rumur 2025.02.02 (2 threads each, 3 min 14 s in all with generation and compile):
+Run of 2026-12-20 15:51 UTC, ``make model`` with rumur 2025.02.02 (2 threads each, 2 min 32 s in all with generation and compile):
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +123,20 @@ Run of 2026-12-20 05:42 UTC, ``make model`` with rumur 2025.02.02 (2 threads eac
    * - arq_messages
      - 3,189,368
      - 22,707,032
-     - 167 s
+     - 131 s
      - no error
    * - state_pipeline
-     - 1,653
-     - 39,680
-     - 1 s
+     - 129,681
+     - 2,665,497
+     - 9 s
      - no error
 
-The message model takes more than half of the 5-minute budget. Any growth of its size must be paid for by a cut elsewhere.
+Each model runs under its own 5-minute time-out. The message model takes 131 s of it, so any growth of its size must be paid for by a cut elsewhere. The pipeline model with 5 pieces instead of 4 took 40 s for 473,403 states (a trial run of the same day, not part of ``make model``).
 
 Counterexamples
 ---------------
 
-Each one was found with the switch off and is gone with it on.
+Each one was found with the switch off and is gone with it on. ``FIX_EMPTY_FINAL`` is the exception, because the RTL still has the behaviour of the switch off.
 
 ``FIX_NACK_RANGE`` (message model). SDU 0 (48 bytes) is lost whole, and of SDU 1 only bytes 16-31 arrive. The peer reports NACK_SN 0 with NACK range 2, SOstart 0 and SOend 15 (all of SN 0, the first 16 bytes of SN 1). The specification applies SOstart and SOend to every SN of the range, so it posts bytes 0-15 of SN 0 only, and bytes 16-47 of SN 0 are never resent while the peer keeps this encoding. Rule: SOstart belongs to the first SN of a NACK range and SOend to its last; the SNs between are whole.
 
@@ -62,9 +144,11 @@ Each one was found with the switch off and is gone with it on.
 
 ``FIX_PENDING_MOVE`` (message model). A 48-byte SDU is sent, bytes 16-47 are lost, and the NACK posts one entry for SO 16 to 47 and marks piece 0. The grant resends bytes 16-31 only, so the remainder of the entry starts in piece 1, and piece 0 keeps its mark with no entry starting in it. If that resend is lost too, every later NACK of bytes 16-31 is skipped as a duplicate, and the SDU is never acknowledged. Rule: when an entry's remainder moves to the next piece, the mark of the piece it left is cleared.
 
-``FIX_FINAL_MASK`` (pipeline model). The parser releases the last piece while a stale entry keeps ``retx_pending`` set. A grant reads the empty row, drops the entry, and the packer appends a new piece to the empty queue (head, next-new, tail) before the grant's final operation. That operation writes next-new from its read, which named nothing. Rule: the final operation writes next-new and new_so only when the grant sent new data.
+``FIX_FINAL_MASK`` (pipeline model). The parser releases the last piece while a stale entry keeps ``retx_pending`` set. A grant reads the empty row, drops the entry, and the packer appends a new piece to the empty queue (head, next-new, tail) before the grant's final operation. That operation writes next-new from its read, which named nothing. Rule: the final operation writes next-new and new_so only when the grant sent new data. Since the release engine came in, the parser drops stale entries before it posts its request, and with re-establishment left out this path no longer occurs in the model (run of 2026-12-20 on a copy with ``FIX_FINAL_MASK`` off and no CONFIG, 59,138 states, no error). The counterexample now comes from a re-establishment. A CONFIG clears the row in the cycle after a grant picked the bearer on ``new_pending``, the grant reads the empty row and sends nothing, and its final operation writes next-new from that read.
 
-``FIX_RELEASE_MOVES`` (pipeline model). A grant reads tail A, a second piece B is appended, the grant sends A and stops at its end (next-new A, all of A sent), and the append of B did not move next-new because the scheduler had not caught up when it ran. The peer acknowledges A, the parser frees it, and next-new names a freed block whose next pointer the next grant would follow. Rule: a release of the piece that next-new names moves next-new to the released piece's successor (the parser has the successor from its walk).
+``FIX_RELEASE_MOVES`` (pipeline model). A grant reads tail A, a second piece B is appended, the grant sends A and stops at its end (next-new A, all of A sent), and the append of B did not move next-new because the scheduler had not caught up when it ran. The peer acknowledges A, the parser frees it, and next-new names a freed block whose next pointer the next grant would follow. Rule: a release of the piece that next-new names moves next-new to the released piece's successor (the parser has the successor from its walk). With the engine the same sequence ends in the engine's RELEASE of A, and the RTL moves next-new when it names the batch's last piece.
+
+``FIX_EMPTY_FINAL`` (pipeline model, open in the RTL). A CONFIG re-establishes a bearer whose SDU is still unsent, and the scheduler picks the bearer on ``new_pending`` before the flag has followed the CONFIG. The scheduler reads the cleared row (queue empty, tail field 0) and holds it. While it holds, a new SDU of the bearer is stored in block 0 and appended to the empty queue, which sets ``new_pending``. The grant sends nothing, and its SCHED operation says that all was sent up to tail 0. The row's tail is now block 0, so ``bearer_state`` clears ``new_pending``, and the SDU waits unseen until another SDU of the bearer is stored. The model stands for the block's index with a free choice at the final operation (``reuse``), since its pieces are never reused. In the RTL (``grant_scheduler`` S_ROW2 and S_FINAL, ``bearer_state`` OP_SCHED) an empty read sets ``all_sent`` and passes the row's tail field as ``aux``. By our reading, a grant's own read reaches S_FINAL within a few cycles, too soon for the packer to store and link an SDU after the CONFIG, but a row read ahead is held while another bearer's grant is served, which gives the packer the time. The pick must come within about two cycles of the CONFIG, before the pending flags follow it, and the SDU's last piece must be in block 0. No simulation of this sequence was run. After an empty read by a RELEASE the tail field names the freed old tail instead, but ``new_pending`` is already clear then and the scheduler does not pick the bearer. This is a third path of reviewer case T3 (the tail field of an emptied queue). Rule (what the switch on models): after a read that found the queue empty, SCHED clears ``new_pending`` only while the queue is still empty. The scheduler would pass the queue-valid bit it read along with the tail.
 
 The pipeline model first failed on two back-to-back releases that both freed the head read by the parser before either had retired. We fixed the model, not the design: a release operation frees the head it reads in the pipeline, as the atomic update requires.
 
@@ -89,4 +173,8 @@ The top-level testbench must test each of these:
 - an ACK_SN of TX_NEXT plus one with no NACK while the SDU at TX_NEXT is partly sent (a stale report after a re-establishment);
 - a retransmission cut inside its entry so that the remainder starts in the next piece, the retransmission lost, and the same range NACKed again;
 - a release of the last piece while a stale entry is pending, then an SDU stored while the next grant drops that entry;
-- a grant that ends at the end of the tail piece while a new piece is appended, then an acknowledgement of that piece before the next grant.
+- a grant that ends at the end of the tail piece while a new piece is appended, then an acknowledgement of that piece before the next grant;
+- a re-establishment of a bearer with unsent data in each of the cycles around the scheduler's pick of that bearer, with an SDU stored before the grant's final operation;
+- a re-establishment of a bearer with unsent data in the two cycles before the scheduler reads its row ahead during another bearer's long grant, then an SDU of the re-established bearer stored in block 0 before that row is taken up, and the SDU must be sent by a later grant (``FIX_EMPTY_FINAL``, expected to fail on the RTL of today);
+- a status PDU's request queued behind requests of other bearers, then a re-establishment of its bearer and a new SDU stored before the request reaches the engine (``GUARD_PEEK_ACK``, reviewer case T1);
+- a re-establishment timed from 3 cycles before to 3 cycles after the engine takes its lock for the same bearer, and an SDU of that bearer linked in the same window (``GUARD_CONFIG_LOCK`` and ``GUARD_LINK_LOCK``, reviewer case T2).
