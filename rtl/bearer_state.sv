@@ -298,8 +298,10 @@ module bearer_state (
           new_row.r_head  = arg_row.r_head;
           new_row.r_valid = arg_row.r_valid;
         end
-        // All sent up to the tail the scheduler saw; a later append keeps the flag set.
-        if (p2_flags[2] && fwd_row.tail == p2_aux[8:0]) begin
+        // All sent up to the tail the scheduler saw; a later append keeps the flag set. After a
+        // read of an empty queue the tail field is stale, and a block appended meanwhile can bear
+        // its number, so the flag is cleared then only while the queue is still empty.
+        if (p2_flags[2] && fwd_row.tail == p2_aux[8:0] && (p2_flags[3] || !fwd_row.q_valid)) begin
           set_new_flag = 1'b1;
           new_flag     = 1'b0;
         end

@@ -227,9 +227,28 @@ module grant_scheduler (
   logic              release_busy;
   logic [7:0]        release_bearer;
 
+  // LAST BEATS OF A BEARER
+  // A bearer's last PDU hands its remaining beats to the drain once they are certain, so that
+  // the reads for the next bearer or the next grant overlap them.
+  logic              drain_valid;
+  logic              drain_end;       // the last beat ends the grant
+  logic [7:0]        drain_bearer;
+  logic [4:0]        drain_so;        // SO of the next byte within its block
+  logic [7:0]        drain_left;
+  logic [3:0][8:0]   drain_idx;
+  logic              drain_start;
+  logic              drain_stop;      // the grant ends with the drain
+  logic              drain_more;      // a later bearer of the grant sends
+  logic              drain_fire;
+  logic              drain_last;
+  logic [4:0]        drain_pay;
+  logic              drain_spill;
+  logic              drain_cross;
+  beat_plan_t        drain_beat;
+
   assign hold_valid[0]  = slot_busy;
   assign hold_bearer[0] = slot_bearer;
-  assign hold_valid[1]  = release_busy;
+  assign hold_valid[1]  = release_busy | drain_valid;
   assign hold_bearer[1] = release_bearer;
   assign hold_valid[2]  = look_valid;
   assign hold_bearer[2] = look_bearer;
@@ -239,6 +258,7 @@ module grant_scheduler (
   logic              held_valid;
   beat_plan_t        held_q;
   logic              out_free;
+  logic              plan_free;       // the plan register is free for the state machine
   logic              beat_fire;
   beat_plan_t        beat;
   logic              beat_to_held;
@@ -247,8 +267,9 @@ module grant_scheduler (
   logic              extra_fire;
   beat_plan_t        extra_beat;
 
-  assign out_free = !plan_valid | plan_ready;
-  assign plan     = plan_q;
+  assign out_free  = !plan_valid | plan_ready;
+  assign plan_free = out_free & !drain_valid;
+  assign plan      = plan_q;
 
   // SN HELPERS
   logic [17:0] sn_mask;
@@ -549,6 +570,7 @@ module grant_scheduler (
   logic [3:0] later_certain;
   logic [3:0] later_possible;
   logic [3:0] later_open;       // later_possible outside the cut, from registers alone
+  logic [3:0] later_sure;       // later_certain without the budget, from registers alone
   logic       here_certain;
   logic       here_possible;
   logic       more_certain;
@@ -625,6 +647,9 @@ module grant_scheduler (
       later_open[i]     = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
                            || (look_valid && look_pos == 2'(i) && (remain >= 16'(look_least))))
                           && pend_q[i];
+      later_sure[i]     = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
+                           || (look_valid && look_pos == 2'(i)))
+                          && pend_q[i];
     end
   end
 
@@ -671,8 +696,8 @@ module grant_scheduler (
   assign head_ready = (piece_count != 3'd0)
                       && !(head_short && (reach <= 6'd15) && to_end && (piece_count == 3'd1));
   assign cut_go  = (state == S_CUT) && head_ready && !cut_none && !grant_end_sent
-                   && out_free && !held_valid;
-  assign emit_go = (state == S_EMIT) && head_ready && out_free && !held_valid;
+                   && plan_free && !held_valid;
+  assign emit_go = (state == S_EMIT) && head_ready && plan_free && !held_valid;
 
   always_comb begin
     beat         = '0;
@@ -771,14 +796,14 @@ module grant_scheduler (
     held_release       = 1'b0;
     held_end           = 1'b0;
     extra_fire         = 1'b0;
-    if (held_valid && out_free) begin
+    if (held_valid && plan_free) begin
       if (fire_wanted) begin
         held_release = 1'b1;
       end else if (end_now) begin
         held_release = 1'b1;
         held_end     = 1'b1;
       end
-    end else if (end_now && !held_valid && out_free && !grant_end_sent) begin
+    end else if (end_now && !held_valid && plan_free && !grant_end_sent) begin
       extra_fire = 1'b1;
     end
   end
@@ -794,6 +819,8 @@ module grant_scheduler (
       end else if (beat_fire && !beat_to_held) begin
         plan_valid <= 1'b1;
       end else if (extra_fire) begin
+        plan_valid <= 1'b1;
+      end else if (drain_fire) begin
         plan_valid <= 1'b1;
       end else if (plan_ready) begin
         plan_valid <= 1'b0;
@@ -815,9 +842,62 @@ module grant_scheduler (
       plan_q <= beat;
     end else if (extra_fire) begin
       plan_q <= extra_beat;
+    end else if (drain_fire) begin
+      plan_q <= drain_beat;
     end
     if (beat_fire) begin
       held_q <= beat;
+    end
+  end
+
+  // DRAIN
+  // The pieces left are the queue's, all walked, one SDU in block order, so a beat that
+  // reaches the next block boundary moves to the next piece.
+  assign drain_fire = drain_valid && out_free;
+
+  always_comb begin
+    drain_last          = (drain_left <= 8'd16);
+    drain_pay           = drain_last ? drain_left[4:0] : 5'd16;
+    drain_spill         = (5'(drain_so[3:0]) + drain_pay) > 5'd16;
+    drain_cross         = ({1'b0, drain_so} + {1'b0, drain_pay}) >= 6'd32;
+    drain_beat          = '0;
+    drain_beat.rd0_en   = 1'b1;
+    drain_beat.rd0_beat = {drain_idx[0], drain_so[4]};
+    drain_beat.rd1_en   = drain_spill;
+    drain_beat.rd1_beat = drain_so[4] ? {drain_idx[1], 1'b0} : {drain_idx[0], 1'b1};
+    drain_beat.shift    = drain_so[3:0];
+    drain_beat.nbytes   = drain_pay;
+    drain_beat.last     = drain_last;
+    drain_beat.user     = {7'd0, drain_last && drain_end, drain_bearer};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_valid <= 1'b0;
+    end else if (drain_start) begin
+      drain_valid <= 1'b1;
+    end else if (drain_fire && drain_last) begin
+      drain_valid <= 1'b0;
+    end
+  end
+
+  // The beat planned in the start cycle is not the drain's
+  always_ff @(posedge clk) begin
+    if (drain_start) begin
+      drain_end    <= drain_stop;
+      drain_bearer <= bearer;
+      drain_so     <= emit_go ? emit_so_next[4:0] : pdu_so[4:0];
+      drain_left   <= emit_go ? 8'(pdu_left - 16'(emit_pay)) : pdu_left[7:0];
+      drain_idx[3] <= piece_idx[3];
+      for (int i = 0; i < 3; i++) begin
+        drain_idx[i] <= (emit_go && piece_pop) ? piece_idx[i + 1] : piece_idx[i];
+      end
+    end else if (drain_fire) begin
+      drain_so   <= drain_so + drain_pay;
+      drain_left <= drain_left - 8'(drain_pay);
+      if (drain_cross) begin
+        drain_idx[2:0] <= drain_idx[3:1];
+      end
     end
   end
 
@@ -1096,27 +1176,23 @@ module grant_scheduler (
   assign op_all_sent  = final_early || (final_after ? after_all_sent : all_sent);
   // New data is known to remain only where the bearer sent some and stopped short of the end
   assign op_keeps     = final_row.r_valid || ((final_early || final_after || new_moved) && !op_all_sent);
-  assign st_op_valid  = ((state == S_FINAL) || final_early || final_after) && !release_busy && !rx_update_pending;
+  assign st_op_valid  = ((state == S_FINAL) || final_early || final_after) && !release_busy && !drain_valid
+                        && !rx_update_pending;
   assign final_issue  = st_op_valid && st_op_ready;
   assign st_op_bearer = bearer;
   assign st_op_arg    = final_row;
   assign st_op_aux    = {9'd0, tail};
-  assign st_op_flags  = {1'b0, op_all_sent, retx_moved, final_early || final_after || new_moved};
+  // Bit 3 tells the state unit whether the row read found a queue, so that a final operation
+  // after an empty read leaves new_pending alone for a queue appended meanwhile.
+  assign st_op_flags  = {q_valid, op_all_sent, retx_moved, final_early || final_after || new_moved};
 
   // GRANT READY
-  // gnt_ready rises on the edge that loads the grant's last plan at the earliest, and only
-  // once the last bearer's operation is out. The next grant's first state read comes two
-  // cycles after that operation or later, with no read between, so the operation waits in
-  // the write stage and the read is given its row even for the same bearer. That bearer's
-  // pending flags settle after the response, so ready waits for it too unless the operation
-  // leaves the bearer pending.
-  //
-  // At the take at most seven beats lie ahead: the six that the output stage counts in
-  // flight and one in the plan register. With out_tready high that plan is taken by the
-  // third cycle after the take, a write hold included, so the last bank read ahead comes
-  // by the fourth and both buffered writes land by the sixth. The next grant's first PDU
-  // plan, loaded in the seventh cycle, then meets no write hold, and an empty answer,
-  // loaded from the second, has cycles to spare, so every grant keeps the 12-cycle bound.
+  // gnt_ready rises on the edge that loads the grant's last plan at the earliest, or once
+  // the drain holds the last beats, and only once the last bearer's operation is out. The
+  // next grant's first state read comes two cycles after that operation or later, with no
+  // read between, so the operation waits in the write stage and the read is given its row
+  // even for the same bearer (review T5). That bearer's pending flags settle after the
+  // response, so ready waits for it too unless the operation leaves the bearer pending.
   logic op_safe;
   logic ready_now;
   logic ready_next;
@@ -1136,6 +1212,30 @@ module grant_scheduler (
 
   assign early_ready = final_sent && ((remain < 16'd3) || !(|later_open)) && sweep_done && !mbist_lock
                        && (!release_busy || st_resp_valid);
+
+  // OVERLAP WITH THE NEXT BEARER OR GRANT
+  // Once the last PDU's pieces are all queued and it is certain whether a later bearer of
+  // the grant sends, its remaining beats go to the drain and the state machine goes on with
+  // the next bearer or the next grant. Before a take, ready waits until at most five plans
+  // of this grant can be ahead of the output stage at a take two edges on: the plan register
+  // unless it is taken at the next edge, and the beats not yet planned. The next grant's
+  // first plan is ready seven cycles after its take at the latest. The output stage honours
+  // at most one write hold in any eight cycles and refuses at most one more plan after
+  // backpressure before the take, so the old plans are taken by the seventh edge and the new
+  // one by the eighth, which puts its first beat at twelve.
+  localparam int AHEAD_MAX = 5;
+
+  logic [3:0] emit_ahead;
+  logic [3:0] drain_ahead;
+  logic       drain_room;
+
+  assign drain_stop  = !look_valid && ((remain < 16'd3) || !(|later_open));
+  assign drain_more  = (remain >= 16'd6) && (|later_sure);
+  assign drain_start = (state == S_EMIT) && final_sent && walk_done && !held_valid && (drain_stop || drain_more)
+                       && !(emit_go && emit_last);
+  assign emit_ahead  = 4'(plan_valid && !plan_ready) + 4'(pdu_left[7:4]) + 4'(pdu_left[3:0] != 4'd0);
+  assign drain_ahead = 4'(plan_valid && !plan_ready) + 4'(drain_left[7:4]) + 4'(drain_left[3:0] != 4'd0);
+  assign drain_room  = !drain_valid || (drain_ahead <= 4'(AHEAD_MAX));
 
   // STATE MACHINE
   always_ff @(posedge clk) begin
@@ -1198,7 +1298,7 @@ module grant_scheduler (
         // The ready register falls on the edge after it was high, so that a grant taken
         // there is seen in its input registers before ready can rise again.
         S_IDLE: begin
-          gnt_ready <= !take_grant && !gnt_ready && ready_next;
+          gnt_ready <= !take_grant && !gnt_ready && ready_next && drain_room;
           spec      <= 1'b0;
           if (take_grant) begin
             remain         <= gq_bytes;
@@ -1253,7 +1353,7 @@ module grant_scheduler (
           end else begin
             // Nothing to send: the empty answer leaves now if the plan register is free
             slot_busy <= 1'b0;
-            if (out_free && !held_valid && !grant_end_sent) begin
+            if (plan_free && !held_valid && !grant_end_sent) begin
               state     <= S_IDLE;
               gnt_ready <= ready_now;
             end else begin
@@ -1370,8 +1470,16 @@ module grant_scheduler (
           end
         end
 
+        // The next-new piece is checked as it arrives from the macro when it holds the next
+        // byte, which saves the cycle in the queue.
         S_NEW_CHECK: begin
-          if (piece_count != 3'd0) begin
+          if (piece_count == 3'd0) begin
+            if (arriving && new_so <= {walk_desc[42:32], walk_desc[31:27]}) begin
+              lim_q    <= new_limit(remain, base_len, new_so);
+              lim_so_q <= new_limit(remain, base_len, new_so);
+              state    <= S_CUT;
+            end
+          end else begin
             if (new_so > piece_lastbyte[0]) begin
               if (head_idx == walk_stop) begin
                 all_sent <= 1'b1;
@@ -1418,6 +1526,12 @@ module grant_scheduler (
               state     <= S_AFTER;
               gnt_ready <= early_ready;
             end
+          end
+          if (drain_start) begin
+            slot_busy  <= 1'b0;
+            final_sent <= 1'b0;
+            gnt_ready  <= drain_stop && ready_now && (emit_ahead <= 4'(AHEAD_MAX));
+            state      <= drain_stop ? S_IDLE : S_PICK;
           end
         end
 
@@ -1508,6 +1622,28 @@ module grant_scheduler (
   // CHECKS
   a_take_idle: assert property (@(posedge clk) disable iff (!rst_n)
     take_grant |-> state == S_IDLE);
+
+  // The 12-cycle bound: few enough plans ahead at a take, and the first plan ready by the
+  // seventh edge unless the previous grant still fills the plan register.
+  a_take_ahead: assert property (@(posedge clk) disable iff (!rst_n)
+    take_grant |-> 4'(plan_valid) + (drain_valid ? 4'(drain_left[7:4]) + 4'(drain_left[3:0] != 4'd0) : 4'd0)
+                   <= 4'(AHEAD_MAX));
+  a_first_plan: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(take_grant, 6) && !$past(take_grant, 5) && !$past(take_grant, 4) && !$past(take_grant, 3)
+    && !$past(take_grant, 2) && !$past(take_grant, 1) && !grant_sent |-> beat_fire || extra_fire || !plan_free);
+
+  // A read of the bearer whose final operation is in flight comes at least two cycles after
+  // it with no read between, or in its response cycle, so that it is given the operation's
+  // row (review T5)
+  a_final_read: assert property (@(posedge clk) disable iff (!rst_n)
+    st_rd_valid && release_busy && !st_resp_valid && st_rd_bearer == release_bearer
+    |-> op_quiet && !$past(final_issue));
+
+  // The drained bearer stays held, and its pieces are all queued
+  a_drain_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    drain_valid |-> hold_valid[1] && hold_bearer[1] == drain_bearer);
+  a_drain_start: assert property (@(posedge clk) disable iff (!rst_n)
+    drain_start |-> pdu_left <= 16'd128 && piece_count != 3'd0 && !piece_pop2 && drain_more == more_certain);
   a_early_end: assert property (@(posedge clk) disable iff (!rst_n)
     (emit_go && emit_last && final_sent) |-> beat.user[8] == ((remain < 16'd3) || !(|later_open)));
 

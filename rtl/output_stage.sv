@@ -52,8 +52,9 @@ module output_stage #(
   logic [2:0]           in_flight;
   logic                 take;
   logic                 fire;
+  logic                 hold_now;
 
-  assign plan_ready = (in_flight < 3'(IN_FLIGHT)) & !write_hold;
+  assign plan_ready = (in_flight < 3'(IN_FLIGHT)) & !hold_now;
   assign take       = plan_valid & plan_ready;
   assign plan_take  = BUILDERS'(take) << turn;
 
@@ -69,6 +70,27 @@ module output_stage #(
       in_flight <= 3'd0;
     else
       in_flight <= in_flight + 3'(take) - 3'(fire);
+  end
+
+  // WRITE HOLDS
+  // A write hold that costs a plan is honoured at most once in any eight cycles, so that a
+  // grant taken while the one before it still streams loses at most one plan slot to the
+  // payload store. A write can then wait longer than the store's four cycles.
+  localparam int HOLD_SPACING = 8;
+
+  logic [2:0] hold_wait;
+  logic       hold_cost;
+
+  assign hold_now  = write_hold & (hold_wait == 3'd0);
+  assign hold_cost = hold_now & plan_valid & (in_flight < 3'(IN_FLIGHT));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      hold_wait <= 3'd0;
+    else if (hold_cost)
+      hold_wait <= 3'(HOLD_SPACING - 1);
+    else if (hold_wait != 3'd0)
+      hold_wait <= hold_wait - 3'd1;
   end
 
   // BEAT REGISTER
@@ -175,5 +197,14 @@ module output_stage #(
     (beat_valid & (beat_valid - 1'b1)) == '0);
   a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
     !(push && skid_count == 3'(SKID)));
+
+  // A plan refused for a write hold is never followed by another within eight cycles
+  logic refused;
+
+  assign refused = plan_valid & (in_flight < 3'(IN_FLIGHT)) & !plan_ready;
+
+  a_hold_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+    refused |-> !$past(refused, 1) && !$past(refused, 2) && !$past(refused, 3) && !$past(refused, 4)
+                && !$past(refused, 5) && !$past(refused, 6) && !$past(refused, 7));
 
 endmodule
