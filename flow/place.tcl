@@ -3,7 +3,9 @@ set step $env(FLOW_STEP)
 
 # GLOBAL PLACEMENT
 if {$step eq "global"} {
-    global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+    # The netlist of the output-rate change fills the frozen outline to 56%, and its first global
+    # route left two gcells of the east region one track over, so placement also spreads for routing.
+    global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
     write_db $flow_dir/3_global.odb
 }
 

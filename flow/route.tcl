@@ -49,7 +49,7 @@ if {$step eq "global"} {
     # The timer gives nets that case analysis holds constant no slew, so repair would pass them by, while
     # slew and load limits hold in every mode. They are repaired with the case analysis lifted, and the
     # constraints are read again for timing repair.
-    foreach pin [concat [get_ports {scan_en test_mode}] [get_pins -quiet u_mbist.mbist_active_q*/QN] \
+    foreach pin [concat [get_ports {scan_en test_mode}] \
         [get_pins -quiet u_status_fifo.u_clock_switch.*.u_icg/GCLK]] {
         unset_case_analysis $pin
     }
