@@ -9,7 +9,8 @@ interface specification (Bellbird-RLC interface), and its construction in the pl
 plan).
 
 Every measured figure in these notes comes from run signoff-16 on commit b05d4a3: the routed DEF
-of the run, the sign-off report and the project's own checks that ``make signoff`` ran after it.
+of the run, the sign-off report, the project's own checks that ``make signoff`` ran after it, and
+the hand-off views made from the run's routed database.
 The figures stand in the tables marked (signoff-16), which will be refreshed from a later run. The
 budgets in the text are the specification's and do not change with a run.
 
@@ -318,20 +319,19 @@ above and the exceptions.
      - constraints/func.sdc, handed off as ``bellbird_func.sdc``
      - operation at speed, FIFO written on ``ul_clk``
    * - shift
-     - constraints/shift.sdc
+     - constraints/shift.sdc, handed off as ``bellbird_shift.sdc``
      - the chains at 10 ns, ``clk`` and ``ul_clk`` in phase
    * - capture
-     - constraints/capture.sdc
+     - constraints/capture.sdc, handed off as ``bellbird_capture.sdc``
      - launch and capture at speed, resets held
    * - mbist
-     - constraints/mbist.sdc
+     - constraints/mbist.sdc, handed off as ``bellbird_mbist.sdc``
      - MBIST at speed, FIFO written on ``clk``
 
 The mode files take the mean clock arrival from the sign-off's own SDC procedure
-(``at_mean_arrival``), which the SoC's tools may not have. ``bellbird_func.sdc`` is the functional
-SDC as read on the routed layout, with the reference pins resolved, so it stands alone. The test
-modes have no such copy yet. The exceptions and what they cover are in the record of timing
-exceptions (Timing exceptions of the routed design).
+(``at_mean_arrival``), which the SoC's tools may not have. The handed-off SDCs are the mode files as
+read on the routed layout, with the reference pins resolved, so each stands alone. The exceptions
+and what they cover are in the record of timing exceptions (Timing exceptions of the routed design).
 
 Test pins by mode
 -----------------
@@ -449,8 +449,8 @@ Scan chains
 Every ``clk`` and ``ul_clk`` flip-flop is on one of 16 chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifting on the rising edge while ``scan_en`` is high. The 85 flops and latches of
 the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil``,
-``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the routed netlist
-by ``make scan-chains``.
+``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
+netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
 .. list-table:: Chains (signoff-16)
    :header-rows: 1
@@ -473,8 +473,8 @@ The chains hold 12,537 flops, spread 0.13% in length, with 4 DLLx1 lockup latche
 signoff-16 ``scan-sim`` shifted a flush and a pattern through all 16 chains on the routed netlist
 and passed.
 
-Capture patterns from an ATPG tool are not produced. The STIL file holds the chain structure only,
-with no procedures, timing or patterns.
+Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
+procedures for an ATPG tool (see Chain files).
 
 Power
 -----
@@ -510,9 +510,9 @@ Keep-outs
 ---------
 
 * No SoC wire may cross the block below the Pad layer, because the block's timing was extracted
-  with no foreign wire over it. The abstract's obstructions cover almost all of M1, M2, M8 and M9
-  but follow the block's own shapes on M3 to M7 and leave gaps there, so the SoC must add a routing
-  blockage over the whole outline on M1 to M9.
+  with no foreign wire over it. The abstract blocks M1 to M7 over the whole outline. On M8 and M9 it
+  holds the VDD and VSS pins alone, with no blockage, so the SoC must add its own routing blockage
+  for signals over the outline on M8 and M9 and land only its supply grid there.
 * The 15 bump sites over the block feed its mesh. An SoC bump plan that moves them needs the IR
   check run again.
 * Pins are reached from outside the outline, on M4 at the west and east edges and on M5 at the
@@ -522,42 +522,217 @@ Keep-outs
 Hand-off views
 --------------
 
-``make handoff`` writes the views into build/handoff/. ``make signoff`` runs it after the flow.
+``make handoff`` writes every view into build/handoff from the routed database and reads each one
+back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
+runs it after the flow, and nothing in build/handoff is committed. The figures in this section come
+from ``make handoff`` on the routed database of run signoff-16.
 
-.. note::
+.. list-table:: Views (signoff-16)
+   :header-rows: 1
 
-   This list is short and still to be completed.
+   * - file
+     - contents
+     - made by
+     - read back by
+   * - ``bellbird.gds``
+     - the merged layout, with the ten macros as empty cells because the kit has no layout for them
+     - the GDS merge of the route step (flow/gds_merge.py), copied
+     - KLayout (scripts/readback_gds.py)
+   * - ``bellbird.v``
+     - the routed netlist without fill, tap and decap cells: 64,941 cells and the 10 macros
+     - flow/netlist.tcl, copied
+     - OpenROAD on the kit's SS views, with each SPEF and each SDC
+   * - ``bellbird_physical.v``
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 517,347 fill and
+       4,574 tap cells
+     - flow/netlist.tcl with ``NETLIST_PHYSICAL``
+     - OpenROAD on the kit's LEF cells
+   * - ``bellbird.lef``
+     - the abstract
+     - flow/handoff.tcl, SS session
+     - OpenROAD, with each timing view and the netlist's ports
+   * - ``bellbird_ss.lib``, ``bellbird_ff.lib``
+     - timing views at SS and FF
+     - flow/handoff.tcl, one session a corner
+     - OpenROAD, with the abstract
+   * - ``bellbird_ss.spef``, ``bellbird_ff.spef``, ``bellbird_tt.spef``
+     - parasitics of every routed net
+     - flow/handoff.tcl, one session a corner
+     - OpenROAD, with the netlist
+   * - ``bellbird_func.sdc``, ``bellbird_shift.sdc``, ``bellbird_capture.sdc``, ``bellbird_mbist.sdc``
+     - the constraints of each mode as the layout reads them
+     - flow/handoff_sdc.tcl, one session a mode
+     - OpenROAD, with the netlist
+   * - ``bellbird_chains.stil``, ``bellbird_chains.txt``, ``bellbird_chains_summary.txt``
+     - the scan chains and the pins held in shift and capture
+     - scripts/scan_chains.py, traced from ``bellbird.v``
+     - the shift simulation (``make scan-sim``)
+   * - ``idcode.svf``, ``mbist.svf``
+     - the TAP and MBIST patterns (Bellbird-RLC TAP patterns)
+     - scripts/tap_patterns.py, committed in patterns/ and copied
+     - not read back as copies. ``make mbist-sim`` plays the committed files.
+
+Abstract
+~~~~~~~~
+
+The abstract is a CLASS BLOCK macro, ``bellbird``, of the die's size. Its 473 signal pins are those
+of Outline and pins, and ``clk``, ``ul_clk`` and ``tck`` are USE CLOCK. M1 to M7 are blocked over
+the whole outline, pins included, so the SoC reaches each pin from outside the outline. VDD and VSS
+are pins on every strap of the M8 and M9 mesh (see Power), so the SoC's grid can land on either
+layer. The abstract holds nothing else on M8 and M9, and no blockage there either, which is why the
+SoC must add its own (see Keep-outs).
+
+The pins lie on the block's own M4 and M5 tracks, at a pitch of 0.048 um. The block must therefore
+be placed at x and y offsets on which the SoC's tracks repeat, that is at multiples of 0.576 um, the
+least common multiple of the M2 to M7 pitches. A routing trial was made once, outside any target.
+With the block at (57.6, 48.96) um in a top, two buffers were routed to ``in_tvalid`` and
+``in_tready`` with no violation. With the block at (60, 40) um, both pins had no access point.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's view is written in a session of its own, because with several corners loaded a view
+takes the slow clock-to-output at the fast corner too. The views are written from the functional SDC
+without ``set_driving_cell``, which would otherwise count into every arc, and they are timed on the
+SPEF as handed off. They leave out the exceptions that end on a clock (the crossings' bounds and
+their hold false paths), so a view is tighter than the block, never looser.
+
+.. list-table:: Arcs of the timing views (signoff-16)
+   :header-rows: 1
+
+   * - related pin
+     - inputs with setup and hold checks
+     - outputs with clock-to-output arcs
+   * - ``clk``
+     - 201 (ingress, grant, ``out_tready``, ``scan_in``, both resets)
+     - 180 (``in_tready``, ``gnt_ready``, output, ``scan_out``)
+   * - ``ul_clk``
+     - 68 (status, both resets)
+     - 1 (``st_tready``)
+   * - ``tck``
+     - 3 (``tdi``, ``tms``, ``trst_n``)
+     - 1 (``tdo``)
+
+``in_tkeep`` has no arc because the design never reads it. ``scan_en`` and ``test_mode`` have none
+because the functional mode holds them by case analysis.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off times SS with the slow RC, FF with the fast RC and TT with the typical RC. The kit has one
+RC model, so the three SPEF files come from the same model and the same wires, and they differ only
+in the last digits of a few values. They are extracted by the router with the kit's RC rules and via
+resistances, with coupling capacitances kept. Their total net capacitance is 103.5 pF, against
+94.7 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
+timing views are therefore slower than sign-off's timing of the block.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written as the layout reads it. It holds the clocks, the port budgets against the
+mean arrival of the routed tree (resolved to a reference register's clock pin), the drivers, loads,
+derates and exceptions, and the case analysis below. The clocks are those of Clocks, with ``clk``
+and ``ul_clk`` at 10 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - held by case analysis
+   * - func
+     - ``scan_en`` 0, ``test_mode`` 0, FIFO written on ``ul_clk``
+   * - shift
+     - ``scan_en`` 1, ``test_mode`` 1, FIFO written on ``ul_clk``
+   * - capture
+     - ``scan_en`` 0, ``test_mode`` 1, ``rst_n`` 1, ``ul_rst_n`` 1, FIFO written on ``ul_clk``
+   * - mbist
+     - ``scan_en`` 0, ``test_mode`` 0, FIFO written on ``clk``
+
+The FIFO's write clock is selected by holding the other clock's gate in the clock switch closed.
+
+Chain files
+~~~~~~~~~~~
+
+The chain files are traced from ``bellbird.v``, and each names that netlist with its SHA-256 in its
+first line. They describe the chains of Scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bellbird_chains.stil``
+     - ``Signals``, ``SignalGroups``, the shift waveform table (10 ns), ``ScanStructures`` with each
+       chain's length, ports, inversion, clocks, lockup latches and cells, and the ``load_unload``
+       and ``capture`` procedures with the pins they hold
+   * - ``bellbird_chains.txt``
+     - one row a cell (chain, position, inversion, clock, master, instance), then one row a lockup
+       latch
+   * - ``bellbird_chains_summary.txt``
+     - one row a chain (ports, length, inversion, clocks, lockup latches), then one row a mode
+
+The procedures hold the pins of Test pins by mode for shift and capture. The TAP is not scanned and
+stays in reset throughout. The chain script refuses to write the files when constraints/shift.sdc
+or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
+
+``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL names
+the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from the
+STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
+pseudo-random pattern through all 16 chains (1,840 cycles). The capture pins are read and checked
+against the summary but not simulated.
+
+Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
+procedures for one. Its ``capture`` procedure holds the pins only, and the at-speed launch and
+capture clocking (``clk`` at 1.176 ns, ``ul_clk`` at 2.034 ns) is left to the ATPG tool's own
+procedures.
+
+Read-back
+~~~~~~~~~
+
+Every view but the patterns is read back inside ``make handoff`` by an open tool. Its log is kept in
+build/readback only when the read-back passes.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - made by
-   * - layout
-     - ``bellbird.gds``
-     - ``make route``, copied by ``make handoff``
-   * - routed netlist
-     - ``bellbird.v``
-     - ``make route``, copied by ``make handoff``
-   * - parasitics at SS
-     - ``bellbird.spef``
-     - ``make handoff``
-   * - abstract
-     - ``bellbird.lef``
-     - ``make handoff``
-   * - timing views at SS and FF
-     - ``bellbird_ss.lib``, ``bellbird_ff.lib``
-     - ``make handoff``, one session a corner. They leave out the exceptions that end on a clock, so they are tighter than the block, never looser.
-   * - functional SDC
-     - ``bellbird_func.sdc``
-     - ``make handoff``
-   * - chain files
-     - ``bellbird_chains.stil``, ``bellbird_chains.txt``, ``bellbird_chains_summary.txt``
-     - ``make scan-chains``
-   * - TAP patterns
-     - ``idcode.svf``, ``mbist.svf``
-     - ``make tap-patterns``, copied by ``make handoff``
+     - read back
+     - what must hold
+   * - abstract and timing view, at SS and at FF
+     - OpenROAD reads the kit's technology LEF, the abstract and the view, and links a top that
+       holds the block as one instance with every port of ``bellbird.v``
+     - no warning. Every netlist port is a pin on one edge and a port of the view, with the same
+       direction. VDD and VSS lie on M8 and M9, and blockages on M1 to M7 alone. Input checks and
+       output arcs are related to each of ``clk``, ``ul_clk`` and ``tck``.
+   * - logic netlist with each SPEF
+     - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
+     - no warning, no fill or tap cell, and every net with a load annotated. The 47 drivers without
+       parasitics drive nets with no load, such as unused adder outputs.
+   * - logic netlist with each SDC
+     - OpenROAD links ``bellbird.v`` and reads the SDC
+     - no warning, and ``clk``, ``ul_clk`` and ``tck`` defined
+   * - physical netlist
+     - OpenROAD links ``bellbird_physical.v`` to the kit's LEF cells
+     - fill and tap cells present, and every supply pin of the cells connected
+   * - GDS
+     - KLayout
+     - one top cell, ``bellbird``, spanning the abstract's outline, with shapes on M1 to M9 and a
+       label for every port and for VDD and VSS. No cell is empty but the macros.
+
+``make handoff-readback-fails`` shows each read-back failing on a bad view. The cases are an abstract
+cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without its M8 straps
+(tests/cases/abstract_no_m8.sed), a timing view whose TAP arcs name ``clk``
+(tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), an SDC
+that names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs
+the views of a routed database, and neither ``make ci`` nor ``make signoff`` runs it.
+
+Not checked
+~~~~~~~~~~~
+
+* Pin access was tried once, for two pins, in the trial above. No target routes to the abstract.
+* The SDCs' reference registers are chosen from clock arrivals before extraction.
+* The read-back reads each view. It does not time the block, which is sign-off's task.
+* The copies of the patterns in build/handoff are not read back.
 
 Open items
 ----------
@@ -578,4 +753,3 @@ Open items
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
 * The DRC deck ran on 80 of the die's 400 windows, and 74,282 markers in 17 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
-* The test modes' SDCs have no stand-alone copy in the hand-off.

@@ -44,7 +44,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make sim TEST=retx SEED=1` | one bench run in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
-| `make handoff` | the hand-off views in build/handoff: GDS, netlist, SPEF, LEF abstract, timing views at SS and FF, the functional SDC, the scan chain files and the TAP patterns |
+| `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off) |
 | `make signoff` | everything from the sources, the sign-off command with `--record`, then the project's own checks |
 
 The project's own checks in `make signoff`, for what the sign-off command does not measure:
@@ -53,15 +53,34 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 |---|---|
 | `clock-report-final` | insertion at most 350 ps, skew at most 80 ps, port registers within 25 ps, at SS and FF on extracted wires |
 | `check-layout` | utilization, outline, pin sides, macro placement, routing layers, chains balanced within 1% with lockup latches, SLVT share at most 25% |
-| `scan-chains`, `scan-sim` | chain files traced from the routed netlist; a flush and a pattern through every chain in shift |
+| `scan-chains`, `scan-sim` | chain files traced from the handed-off netlist, then a flush and a pattern through every chain in shift, driven from those files |
 | `mbist-sim` | the committed TAP patterns start MBIST and read its status on the routed netlist |
 | `mbist-fault-netlist` | the same patterns on the routed netlist with bit 0 of row 0 of `u_fifo_ram` unable to fall must read MBIST_STATUS as 801, done and the FIFO's flag alone |
 | `reset-x` | a four-state run from unknown state: no control output unknown after reset |
+
+## Hand-off
+
+`make handoff` writes the views for chip integration and for the test group into build/handoff from the routed database. It reads every one of them back with an open tool before it passes. None of them is committed, except the TAP and MBIST patterns, which are committed in patterns/ with their generator and copied.
+
+| file | contents | read back by |
+|---|---|---|
+| bellbird.gds | the merged layout, the macros as empty cells | KLayout |
+| bellbird.v | the routed netlist without fill and tap cells | OpenROAD, with each SPEF and each SDC |
+| bellbird_physical.v | the routed netlist with fill and tap cells and supply pins | OpenROAD, on the kit's LEF cells |
+| bellbird.lef | the abstract, with pins on the edges, blockages on M1 to M7, and VDD and VSS on the M8 and M9 mesh | OpenROAD, with each timing view |
+| bellbird_ss.lib, bellbird_ff.lib | timing views at SS and FF, port arcs related to clk, ul_clk and tck | OpenROAD, with the abstract |
+| bellbird_ss.spef, bellbird_ff.spef, bellbird_tt.spef | parasitics at sign-off's three corners | OpenROAD, with the netlist |
+| bellbird_func.sdc, bellbird_shift.sdc, bellbird_capture.sdc, bellbird_mbist.sdc | the constraints of each mode as the layout reads them | OpenROAD, with the netlist |
+| bellbird_chains.stil, bellbird_chains.txt, bellbird_chains_summary.txt | the 16 scan chains and the pins held in shift and capture | the scan shift simulation |
+| idcode.svf, mbist.svf | the TAP and MBIST patterns | not as copies (the MBIST simulation plays patterns/) |
+
+`make handoff-readback-fails` shows that the read-back stops on six bad views (tests/cases). It needs the views of a routed database, so CI does not run it. Capture patterns from an ATPG tool are not produced. The chain files define the chains and the scan modes for one. doc/integration.rst describes each view.
 
 ## Documents
 
 - doc/plan.rst: the plan, with floorplan, clocking, power grid and test.
 - doc/interface.rst: the ports and registers, in enough detail to verify from.
+- doc/integration.rst: the integration notes for the SoC, with pins, clocks, resets, constraints and the hand-off views.
 - doc/design_review.rst: the review's findings and the runs that cover them.
 - doc/protocol_models.rst: the model-checked ARQ rules.
 - tests/README.rst: the testbench runs, coverage, and the scan, TAP and reset checks.
