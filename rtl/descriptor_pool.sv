@@ -109,10 +109,10 @@ module descriptor_pool (
 
   assign walk_macro     = walk_addr[0];
   assign rel_addr       = rel_follow ? (rel_macro ? rdata[1][26:18] : rdata[0][26:18]) : rel_idx;
-  assign walk_may_yield = walk_spare & rel_req & rel_follow;
+  assign walk_may_yield = walk_spare & rel_req;
 
-  // A spare walk read yields its macro to a follow read of the engine, unless a waiting packer
-  // write takes that macro anyway.
+  // A spare walk read yields its macro to any read of the engine (a follow read, the first read
+  // of a walk or the read after a refusal), unless a waiting packer write takes that macro anyway.
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       walk_want[m]   = walk_en & (walk_macro == 1'(m));

@@ -73,22 +73,33 @@ module release_engine (
     logic [17:0] tx_next;
   } row_t;
 
+  // Lock and operations of the request at the head
   typedef enum logic [2:0] {
     E_IDLE,
     E_LOCK,
     E_PEEK,
     E_PEEK_WAIT,
-    E_WALK,
+    E_RUN,
     E_OP,
     E_OP_WAIT
   } state_t;
 
-  state_t state;
+  // Walk of the queue, one request at a time
+  typedef enum logic [1:0] {
+    W_IDLE,
+    W_START,
+    W_WALK,
+    W_DONE
+  } walk_t;
 
-  // Pieces are released in batches: the walk collects them, the state operation checks the
-  // head it reads against the first of them and moves it, and only then are they freed, one
-  // per cycle while the walk collects the next batch.
+  state_t state;
+  walk_t  walk;
+
+  // Pieces are released in batches. The walk collects them into a list, a RELEASE operation
+  // checks the head it reads against the first of a batch and moves it, and only then are
+  // they freed, one per cycle. The walk goes on while a batch is in its operation.
   localparam int BATCH = 28;
+  localparam int SPLIT = 20;       // pieces that make a batch before the walk has ended
   localparam int DEPTH = 4;
 
   // REQUEST QUEUE
@@ -105,34 +116,70 @@ module release_engine (
   logic                    push;
   logic                    pop;
 
-  // RELEASE WALK
+  // WALK
+  logic             walk_ahead;    // the walk serves entry 1, whose lock is not taken yet
   logic [8:0]       tail;          // tail read at the start of the request
   logic [8:0]       rel_next;      // successor of the last piece collected
-  logic [8:0]       rel_first;     // first piece of the batch
+  logic [8:0]       rel_first;     // first piece of the batch being collected
   logic [8:0]       rel_last;
+  logic             rel_all;       // the batch being collected ends at the tail
   logic [31:0][8:0] rel_list;
-  logic [4:0]       rel_base;      // list entry of the batch's first piece
+  logic [4:0]       rel_base;      // list entry of the collected batch's first piece
   logic [4:0]       rel_count;
   logic [4:0]       rel_rd;        // next piece to free
   logic [5:0]       rel_ok;        // released pieces not yet freed
   logic             rel_room;      // the list can take one more read
-  logic             rel_stop;      // the last batch of the request is collected
-  logic             rel_all;
+  logic             rel_open;      // the batch still lacks a read
   logic             rel_granted;
-  logic [1:0]       rel_inflight;
+  logic [1:0]       rel_inflight;  // engine reads not yet returned, the walk's or not
   logic             rel_arrival;
   logic             rel_free;
+
+  // RELEASE OPERATION
+  logic [8:0]       op_first;
+  logic [8:0]       op_last;
+  logic [8:0]       op_next;
+  logic             op_all;
+  logic             op_final;      // no piece of the request comes after this batch
+  logic [4:0]       op_count;
+  logic             op_live;
+  logic             hand;          // the collected batch goes to the operation
   logic             rel_done;      // the operation found the batch's first piece at the head
+
   logic             finish;        // the request ends in this cycle
   logic             head_clear;    // nothing holds the head's bearer
   logic             next_clear;    // nothing holds the bearer of the request behind it
+  logic             head_touched;  // the linker or a re-establishment holds the head's bearer
+  logic             next_touched;
   logic [1:0]       granted;       // a grant holds the bearer of entry 0 or 1
+  logic             own_resp;      // a response to the head's operation
+  logic             check_fail;
+  logic             refused;       // a grant holds the bearer, so RELEASE did nothing
+
+  // LOOK-AHEAD
+  logic             ahead_want;    // PEEK of the request behind the running one
+  logic             ahead_wait;
+  logic             ahead_void;    // its request moved to the head before the response
+  logic             ahead_valid;
+  logic             ahead_stale;   // the packer may have changed the row since the PEEK
+  logic             ahead_go;      // queue not empty and TX_NEXT_ACK is the request's
+  logic [8:0]       ahead_head;
+  logic [8:0]       ahead_tail;
+  logic             ahead_use;
+  logic             ahead_walk;    // start walking entry 1 before its lock
+  logic             keep_walk;     // the next request goes on with its early walk
+  logic             fresh_walk;    // the next request walks from its row read ahead
+
+  // RELOCK
+  logic             relock;        // the head keeps its batches while it waits for its lock again
+  logic             dirty;         // the packer touched the head's bearer while it was unlocked
+  logic             rewalk;        // the head's batches are dropped and its row read again
 
   // CLOCK GATE
   logic gclk;
   logic clock_en;
 
-  assign clock_en = queue_valid[0] | req_valid | (rel_ok != 6'd0) | free_valid | !rst_n;
+  assign clock_en = queue_valid[0] | req_valid | (rel_ok != 6'd0) | free_valid | (rel_inflight != 2'd0) | !rst_n;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -223,50 +270,116 @@ module release_engine (
     end
   end
 
-  assign head_clear = !(link_lock && link_bearer == queue_bearer[0]) && !(config_lock && config_bearer == queue_bearer[0])
-                      && !granted[0];
-  assign next_clear = !(link_lock && link_bearer == queue_bearer[1]) && !(config_lock && config_bearer == queue_bearer[1])
-                      && !granted[1];
+  assign head_touched = (link_lock && link_bearer == queue_bearer[0]) || (config_lock && config_bearer == queue_bearer[0]);
+  assign next_touched = (link_lock && link_bearer == queue_bearer[1]) || (config_lock && config_bearer == queue_bearer[1]);
+  assign head_clear   = !head_touched && !granted[0];
+  assign next_clear   = !next_touched && !granted[1];
+
+  // LOOK-AHEAD
+  // While the head request runs, the row of the request behind it is read and its walk may
+  // start, both before its lock. They are used only if neither the linker nor a re-establishment
+  // named that bearer from the PEEK's issue to the lock, so the row and every descriptor read are
+  // those that a PEEK and a walk under the lock would have seen. Otherwise the early walk is
+  // dropped and the request is read again under its lock, as before. The walk reads only, and
+  // RELEASE is issued only under the lock.
+  assign ahead_want   = (state == E_RUN) && queue_valid[1] && !ahead_valid && !ahead_wait;
+  assign ahead_use    = ahead_valid && ahead_go && !ahead_stale;
+  assign ahead_walk   = op_live && op_final && !walk_ahead && (walk == W_DONE || walk == W_IDLE)
+                        && (rel_count == 5'd0) && queue_valid[1] && ahead_use && !next_touched && !finish;
+  assign keep_walk    = walk_ahead && !ahead_stale && !check_fail;
+  assign fresh_walk   = ahead_use && !keep_walk;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      ahead_wait  <= 1'b0;
+      ahead_void  <= 1'b0;
+      ahead_valid <= 1'b0;
+    end else begin
+      if (ahead_want && op_ready) begin
+        ahead_wait <= 1'b1;
+        ahead_void <= pop;
+      end else begin
+        if (resp_valid) begin
+          ahead_wait <= 1'b0;
+        end
+        if (pop && ahead_wait) begin
+          ahead_void <= 1'b1;
+        end
+      end
+      if (pop) begin
+        ahead_valid <= 1'b0;
+      end else if (resp_valid && ahead_wait && !ahead_void) begin
+        ahead_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (ahead_want && op_ready) begin
+      ahead_stale <= next_touched;
+    end else begin
+      ahead_stale <= ahead_stale | next_touched;
+    end
+    if (resp_valid && ahead_wait) begin
+      ahead_head <= resp_row[46:38];
+      ahead_tail <= resp_row[55:47];
+      ahead_go   <= resp_row[37] && (resp_row[35:18] == queue_ack[1]);
+    end
+  end
 
   // WINDOW ARITHMETIC
+  logic [17:0] walk_ack;
+  logic        walk_sn18;
   logic [17:0] sn_mask;
   logic [17:0] rel_age;
   logic        rel_below;
 
-  assign sn_mask   = queue_sn18[0] ? 18'h3ffff : 18'h00fff;
-  assign rel_age   = (queue_ack[0] - pool_rd_data[17:0]) & sn_mask;
-  assign rel_below = (rel_age != 18'd0) && !(queue_sn18[0] ? rel_age[17] : rel_age[11]);
+  assign walk_ack  = walk_ahead ? queue_ack[1] : queue_ack[0];
+  assign walk_sn18 = walk_ahead ? queue_sn18[1] : queue_sn18[0];
+  assign sn_mask   = walk_sn18 ? 18'h3ffff : 18'h00fff;
+  assign rel_age   = (walk_ack - pool_rd_data[17:0]) & sn_mask;
+  assign rel_below = (rel_age != 18'd0) && !(walk_sn18 ? rel_age[17] : rel_age[11]);
 
   // BEARER STATE PORT
   row_t op_row;
 
   always_comb begin
     op_row          = '0;
-    op_row.head     = rel_next;
-    op_row.tail     = tail;
-    op_row.next_new = rel_last;
-    op_valid        = (state == E_PEEK) || (state == E_OP);
+    op_row.head     = op_next;
+    op_row.tail     = op_last;
+    op_row.next_new = op_last;
+    op_valid        = (state == E_PEEK) || (state == E_OP) || ahead_want;
     op_code         = (state == E_OP) ? OP_RELEASE : OP_PEEK;
-    op_bearer       = queue_bearer[0];
-    op_flags        = {rel_all, 3'd0};
-    op_aux          = {9'd0, rel_first};
+    op_bearer       = (state == E_RUN) ? queue_bearer[1] : queue_bearer[0];
+    op_flags        = {op_all, 3'd0};
+    op_aux          = {9'd0, op_first};
     op_arg          = op_row;
   end
 
-  assign rel_done = (state == E_OP_WAIT) && resp_valid && resp_ok && resp_row[37]
-                    && (resp_row[46:38] == rel_first);
+  // Responses come in order, and the look-ahead PEEK is issued only while nothing else is due.
+  assign own_resp   = resp_valid && !ahead_wait;
+  assign rel_done   = (state == E_OP_WAIT) && own_resp && resp_ok && resp_row[37]
+                      && (resp_row[46:38] == op_first);
+  assign op_live    = (state == E_OP) || (state == E_OP_WAIT);
+  assign check_fail = (state == E_OP_WAIT) && own_resp && resp_ok && !rel_done;
+  assign refused    = (state == E_OP_WAIT) && own_resp && !resp_ok;
+  assign rewalk     = (state == E_LOCK) && head_clear && relock && dirty;
+
+  // The collected pieces go to the operation once enough have been walked, or all of them.
+  assign hand = (state == E_RUN) && !walk_ahead && (rel_count != 5'd0)
+                && ((walk == W_DONE) || (rel_count >= 5'(SPLIT)));
 
   always_comb begin
     finish = 1'b0;
     case (state)
       E_PEEK_WAIT: begin
-        finish = resp_valid && !(resp_row[37] && resp_row[35:18] == queue_ack[0]);
+        finish = own_resp && !(resp_row[37] && resp_row[35:18] == queue_ack[0]);
       end
-      E_WALK: begin
-        finish = rel_arrival && !rel_below && (rel_count == 5'd0);
+      E_RUN: begin
+        finish = (walk == W_DONE) && (rel_count == 5'd0);
       end
       E_OP_WAIT: begin
-        finish = resp_valid && resp_ok && (!rel_done || rel_stop);
+        finish = own_resp && resp_ok && (!rel_done || op_final);
       end
       default: begin
       end
@@ -274,23 +387,26 @@ module release_engine (
   end
 
   // POOL PORT
-  // The walk follows the queue one piece per cycle through the pool's next pointer. It leaves
-  // on the piece that ends the batch, and the reads already issued past it return during the
-  // operation, at least four cycles before the walk can start again, so they are never seen.
-  assign rel_arrival = (state == E_WALK) && pool_rd_valid;
+  // The walk follows the queue one piece per cycle through the pool's next pointer. Reads
+  // issued past the walk's end return unused, and a new walk starts only once none is in flight.
+  assign rel_arrival = (walk == W_WALK) && pool_rd_valid;
 
   // The pieces held, collected and in flight grow by at most one a cycle. The room is decided
   // a cycle early, which keeps the adder off the pool's request path, and the list then holds
   // at most 30 of its 32 entries.
   always_ff @(posedge gclk) begin
-    rel_room <= (rel_ok + 6'(rel_count) + 6'(rel_inflight)) < 6'd29;
+    rel_room <= (rel_ok + 6'((op_live || relock) ? op_count : 5'd0) + 6'(rel_count) + 6'(rel_inflight)) < 6'd29;
   end
+
+  assign rel_open = (rel_count + 5'(rel_inflight)) < 5'(BATCH);
 
   always_comb begin
     pool_req    = 1'b0;
     pool_follow = 1'b0;
     pool_idx    = rel_next;
-    if (state == E_WALK && rel_room) begin
+    if (walk == W_START) begin
+      pool_req = rel_room && (rel_inflight == 2'd0);
+    end else if (walk == W_WALK && rel_room && rel_open) begin
       if (rel_granted) begin
         pool_req    = 1'b1;
         pool_follow = 1'b1;
@@ -298,6 +414,14 @@ module release_engine (
         pool_req = 1'b1;
         pool_idx = rel_arrival ? pool_rd_data[26:18] : rel_next;
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rel_inflight <= 2'd0;
+    end else begin
+      rel_inflight <= rel_inflight + 2'(pool_req && pool_gnt) - 2'(pool_rd_valid);
     end
   end
 
@@ -318,15 +442,138 @@ module release_engine (
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      rel_rd   <= 5'd0;
-      rel_ok   <= 6'd0;
-      rel_base <= 5'd0;
+      rel_rd <= 5'd0;
+      rel_ok <= 6'd0;
     end else begin
       rel_rd <= rel_rd + 5'(rel_free);
-      if (rel_done) begin
-        rel_base <= rel_base + rel_count;
+      rel_ok <= rel_ok - 6'(rel_free) + (rel_done ? 6'(op_count) : 6'd0);
+    end
+  end
+
+  // WALK
+  // A failed check, or a relock after the packer touched the bearer, drops the walk and every
+  // batch not yet released, and the list goes back to the released pieces. An early walk whose
+  // bearer the packer touched is dropped with its pieces.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      walk       <= W_IDLE;
+      walk_ahead <= 1'b0;
+      rel_count  <= 5'd0;
+      rel_base   <= 5'd0;
+    end else begin
+      case (walk)
+        W_START: begin
+          if (pool_gnt) begin
+            walk <= W_WALK;
+          end
+        end
+
+        W_WALK: begin
+          if (rel_arrival && (!rel_below || pool_rd_idx == tail)) begin
+            walk <= W_DONE;
+          end
+        end
+
+        default: begin
+        end
+      endcase
+
+      if (hand) begin
+        rel_base  <= rel_base + rel_count;
+        rel_count <= 5'(rel_arrival && rel_below);
+      end else if (rel_arrival && rel_below) begin
+        rel_count <= rel_count + 5'd1;
       end
-      rel_ok <= rel_ok - 6'(rel_free) + (rel_done ? 6'(rel_count) : 6'd0);
+
+      if (check_fail || rewalk) begin
+        walk       <= W_IDLE;
+        walk_ahead <= 1'b0;
+        rel_count  <= 5'd0;
+        rel_base   <= rel_rd + 5'(rel_ok);
+      end else if (walk_ahead && (ahead_stale || (finish && !next_clear))) begin
+        walk       <= W_IDLE;
+        walk_ahead <= 1'b0;
+        rel_count  <= 5'd0;
+      end else if (finish) begin
+        walk_ahead <= 1'b0;
+      end
+
+      if (ahead_walk) begin
+        walk       <= W_START;
+        walk_ahead <= 1'b1;
+      end else if (state == E_PEEK_WAIT && own_resp && !finish) begin
+        walk <= W_START;
+      end else if (finish && queue_valid[1] && next_clear && fresh_walk) begin
+        walk <= W_START;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rel_granted <= pool_req && pool_gnt;
+    if (rel_arrival && rel_below) begin
+      rel_list[rel_base + rel_count] <= pool_rd_idx;
+      if (hand || rel_count == 5'd0) begin
+        rel_first <= pool_rd_idx;
+      end
+      rel_last <= pool_rd_idx;
+      rel_next <= pool_rd_data[26:18];
+    end
+    if (rel_arrival && rel_below && pool_rd_idx == tail) begin
+      rel_all <= 1'b1;
+    end else if (hand) begin
+      rel_all <= 1'b0;
+    end
+
+    if (ahead_walk) begin
+      tail     <= ahead_tail;
+      rel_next <= ahead_head;
+      rel_all  <= 1'b0;
+    end else if (state == E_PEEK_WAIT && own_resp) begin
+      tail     <= resp_row[55:47];
+      rel_next <= resp_row[46:38];
+      rel_all  <= 1'b0;
+    end else if (finish && fresh_walk) begin
+      tail     <= ahead_tail;
+      rel_next <= ahead_head;
+      rel_all  <= 1'b0;
+    end
+  end
+
+  // BATCH TO THE OPERATION
+  always_ff @(posedge gclk) begin
+    if (hand) begin
+      op_first <= rel_first;
+      op_last  <= rel_last;
+      op_next  <= rel_next;
+      op_all   <= rel_all;
+      op_count <= rel_count;
+      op_final <= (walk == W_DONE);
+    end else if (op_live && rel_arrival && !rel_below && rel_count == 5'd0) begin
+      op_final <= 1'b1;
+    end
+  end
+
+  // RELOCK
+  // While the head is unlocked after a refused operation, its walk and batches stay. If neither
+  // the linker nor a re-establishment named its bearer meanwhile, the row is as the operation
+  // found it, and the operation goes again as soon as the lock is back. Otherwise the batches
+  // not yet released are dropped and the request starts again from its PEEK.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      relock <= 1'b0;
+    end else if (refused) begin
+      relock <= 1'b1;
+    end else if (state == E_LOCK && head_clear) begin
+      relock <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (refused) begin
+      dirty <= head_touched;
+    end else begin
+      dirty <= dirty | head_touched;
     end
   end
 
@@ -335,8 +582,6 @@ module release_engine (
     if (!rst_n) begin
       state        <= E_IDLE;
       release_busy <= 1'b0;
-      rel_count    <= 5'd0;
-      rel_inflight <= 2'd0;
     end else begin
       case (state)
         E_IDLE: begin
@@ -348,7 +593,7 @@ module release_engine (
         E_LOCK: begin
           if (head_clear) begin
             release_busy <= 1'b1;
-            state        <= E_PEEK;
+            state        <= (relock && !dirty) ? E_OP : E_PEEK;
           end
         end
 
@@ -359,45 +604,14 @@ module release_engine (
         end
 
         E_PEEK_WAIT: begin
-          if (resp_valid) begin
-            tail         <= resp_row[55:47];
-            rel_next     <= resp_row[46:38];
-            rel_count    <= 5'd0;
-            rel_stop     <= 1'b0;
-            rel_all      <= 1'b0;
-            rel_granted  <= 1'b0;
-            rel_inflight <= 2'd0;
-            if (!finish) begin
-              state <= E_WALK;
-            end
+          if (own_resp) begin
+            state <= E_RUN;
           end
         end
 
-        E_WALK: begin
-          rel_granted  <= pool_req && pool_gnt;
-          rel_inflight <= rel_inflight + 2'(pool_req && pool_gnt) - 2'(pool_rd_valid);
-          if (rel_arrival) begin
-            if (rel_below) begin
-              rel_list[rel_base + rel_count] <= pool_rd_idx;
-              rel_count                      <= rel_count + 5'd1;
-              if (rel_count == 5'd0) begin
-                rel_first <= pool_rd_idx;
-              end
-              rel_last                       <= pool_rd_idx;
-              rel_next                       <= pool_rd_data[26:18];
-              if (pool_rd_idx == tail) begin
-                rel_stop <= 1'b1;
-                rel_all  <= 1'b1;
-                state    <= E_OP;
-              end else if (rel_count == 5'(BATCH - 1)) begin
-                state <= E_OP;
-              end
-            end else begin
-              rel_stop <= 1'b1;
-              if (rel_count != 5'd0) begin
-                state <= E_OP;
-              end
-            end
+        E_RUN: begin
+          if (hand) begin
+            state <= E_OP;
           end
         end
 
@@ -408,18 +622,15 @@ module release_engine (
         end
 
         // A failed check means that only a re-establishment can have moved the head, so the
-        // request ends; a grant holding the bearer makes the operation go again.
+        // request ends. A refused operation gives up the lock until the grant has ended, so that
+        // the linker never waits through a grant (see RELOCK).
         E_OP_WAIT: begin
-          if (resp_valid) begin
-            if (!resp_ok) begin
-              state <= E_OP;
+          if (own_resp) begin
+            if (resp_ok) begin
+              state <= E_RUN;
             end else begin
-              rel_count    <= 5'd0;
-              rel_granted  <= 1'b0;
-              rel_inflight <= 2'd0;
-              if (!finish) begin
-                state <= E_WALK;
-              end
+              release_busy <= 1'b0;
+              state        <= E_LOCK;
             end
           end
         end
@@ -429,9 +640,12 @@ module release_engine (
         end
       endcase
 
-      // The next request takes the lock as this one leaves when its bearer is free.
+      // The next request takes the lock as this one leaves when its bearer is free, and goes
+      // on with its early walk or its row read ahead when the packer left them valid.
       if (finish) begin
-        if (queue_valid[1] && next_clear) begin
+        if (queue_valid[1] && next_clear && (keep_walk || fresh_walk)) begin
+          state <= E_RUN;
+        end else if (queue_valid[1] && next_clear) begin
           state <= E_PEEK;
         end else begin
           release_busy <= 1'b0;
