@@ -161,7 +161,7 @@ reason = "the MBIST compare flags a fail only when the register file returns oth
 [[coverage.exclude]]
 module = "ingress_packer"
 text = ["default: begin"]
-reason = "recovery arms of the pin, packet and linker state registers, which use 5 of 8, 20 of 32 and 11 of 16 codes; each is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+reason = "recovery arms of the front and linker state registers, which use 18 of 32 and 9 of 16 codes; each is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
 
 [[coverage.exclude]]
 module = "status_ingress"
@@ -171,12 +171,17 @@ reason = "recovery arm of the framing state register, which uses 5 of 8 codes; i
 [[coverage.exclude]]
 module = "status_parser"
 text = ["default: begin"]
-reason = "recovery arm of the parser state register, which uses 52 of 64 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+reason = "recovery arm of the parser state register, which uses 47 of 64 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one. The same text stands on the empty default arms of the operation and retransmission decodes, which the runs reach, so those two points leave the count as well"
 
 [[coverage.exclude]]
 module = "grant_scheduler"
 text = ["default: begin"]
-reason = "recovery arm of the scheduler state register, which uses 14 of 16 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
+reason = "recovery arm of the scheduler state register, which uses 13 of 16 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one. The same text stands on the empty default arm of the walk and read decode, which the runs reach, so that point leaves the count as well"
+
+[[coverage.exclude]]
+module = "release_engine"
+text = ["default: begin"]
+reason = "recovery arm of the release engine's state register, which uses 7 of 8 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one. The same text stands on the empty default arm of the finish decode, which the runs reach, so that point leaves the count as well"
 
 [[coverage.exclude]]
 module = "status_parser"

@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails held-end
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -73,28 +73,43 @@ ingress-hold-fails: build/sim/files.f
 	    { echo "NOT CAUGHT: the held SDU check did not fire"; exit 1; }
 	@echo "CAUGHT: packer taking SDU headers blind"
 
-# $(call patched_retx,NAME,FILE,SED,MESSAGE): +test=retx on a copy of the RTL whose FILE is changed
-# by SED. The run must fail, and with MESSAGE among its errors.
-define patched_retx
+# $(call patched_run,NAME,FILE,SED,PLUSARGS,MESSAGE): one run on a copy of the RTL whose FILE is
+# changed by SED. The run must fail, and with MESSAGE among its errors.
+define patched_run
 	@mkdir -p $(RATES_CASES)/$(1)
 	cp rtl/*.sv $(RATES_CASES)/$(1)/
 	sed -f $(3) rtl/$(2) > $(RATES_CASES)/$(1)/$(2)
 	@if cmp -s rtl/$(2) $(RATES_CASES)/$(1)/$(2); then echo "the case changed nothing"; exit 1; fi
 	@sed 's#^rtl/\([^/]*\.sv\)$$#$(RATES_CASES)/$(1)/\1#' build/sim/files.f > $(RATES_CASES)/$(1).f
-	@if $(call run_simulation,$(RATES_CASES)/$(1).f,bellbird_tb,1) +test=retx +seed=1 \
+	@if $(call run_simulation,$(RATES_CASES)/$(1).f,bellbird_tb,1) $(4) +seed=1 \
 	    > $(RATES_CASES)/$(1).log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/$(1).log; then \
-	    echo "NOT CAUGHT: +test=retx passed with $(3)"; exit 1; fi
+	    echo "NOT CAUGHT: $(4) passed with $(3)"; exit 1; fi
 	@grep -E 'ERROR|BENCH' $(RATES_CASES)/$(1).log | head -n 12
-	@grep -q '$(4)' $(RATES_CASES)/$(1).log || { echo "NOT CAUGHT: no error '$(4)'"; exit 1; }
+	@grep -q '$(5)' $(RATES_CASES)/$(1).log || { echo "NOT CAUGHT: no error '$(5)'"; exit 1; }
 	@echo "CAUGHT: $(1)"
 endef
 
 # A freed block keeps its pending-NACK flag, so the NACK of a bearer that reuses the block is
 # dropped as already pending.
 stale-mark-fails: build/sim/files.f
-	$(call patched_retx,free_keeps_nack,descriptor_pool.sv,tests/cases/pool_free_keeps_nack.sed,T9: NACK of a reused block)
+	$(call patched_run,free_keeps_nack,descriptor_pool.sv,tests/cases/pool_free_keeps_nack.sed,+test=retx,T9: NACK of a reused block)
 
 # A queue emptied by a release keeps its tail, and the packer reads that descriptor on a miss of
 # its recent-bearer table, so the next SDU takes the SN after the block's new owner.
 stale-tail-fails: build/sim/files.f
-	$(call patched_retx,stale_tail,ingress_packer.sv,tests/cases/packer_stale_tail.sed,bearer 80 SN 8 SO 0: byte 1 is)
+	$(call patched_run,stale_tail,ingress_packer.sv,tests/cases/packer_stale_tail.sed,+test=retx,bearer 80 SN 8 SO 0: byte 1 is)
+
+# A fill from a tail read takes the last piece's length from the SO field, so the linker rebuilds
+# the old tail with a wrong length. The run stops on a hung grant, so its watchdog is shortened.
+tail-fill-fails: build/sim/files.f
+	$(call patched_run,tail_fill,ingress_packer.sv,tests/cases/packer_tail_fill_length.sed,+test=ingress +timeout_us=150,bearer 63 SN 2 SO 0: byte)
+
+# THE HELD FIRST BEAT
+# +test=held_end, outside the sign-off runs: a grant whose first PDU is one beat and leaves just
+# enough bytes for the next bearer. The target passes only when the bench passes, which the RTL of
+# this tree does not: its first beat comes 19 cycles after the grant.
+held-end: build/sim/files.f
+	@mkdir -p $(RATES_DIR)
+	@$(call run_simulation,build/sim/files.f,bellbird_tb,1) +test=held_end +seed=1 > $(RATES_DIR)/held_end.log 2>&1; \
+	grep -E 'ERROR|BENCH' $(RATES_DIR)/held_end.log | head -n 12; \
+	grep -qx 'BENCH PASS' $(RATES_DIR)/held_end.log && ! grep -q 'BENCH FAIL' $(RATES_DIR)/held_end.log
