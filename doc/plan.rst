@@ -264,7 +264,7 @@ The path from a grant to its first output beat is, in cycles:
      - 10
      - 12
 
-The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output: ``gnt_ready`` rises once the scheduler has cut the current grant's last PDU and so few of its beats wait ahead of the output that they leave before the next grant's first beat can come. Its state read then overlaps those beats, so a waiting grant costs no bubble, and every grant it accepts still meets the bound.
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is planned. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. A grant change then costs about 2.6 idle output cycles and a bearer change inside a grant about 1.1, against 12 and 6 before.
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
 
@@ -289,7 +289,9 @@ The release engine frees the pieces below a bearer's new TX_NEXT_ACK, oldest fir
 
 The engine takes a bearer only in a cycle in which neither the linker, nor a re-establishment, nor a grant holds it, and its hold is a register, so of two sides that reach for one bearer in the same cycle only one goes on. The linker and the packer's re-establishment wait on the engine's hold. A request queued before a re-establishment of its bearer is dropped at its PEEK, because the cleared row no longer holds the request's TX_NEXT_ACK: the new queue's SNs start again from 0, below the old TX_NEXT_ACK, and must not be released. A CONFIG that keeps the SN length and enable keeps the data and the request. The parser holds its bearer until its request is queued, so a re-establishment never falls between its TXACK and its request.
 
-The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of 28 takes 28 walk cycles when the pool port is free and about 5 for its operation, and its frees overlap the next batch's walk. Each request also costs about 10 fixed cycles (lock, PEEK, the read that finds the stop), and the scheduler's walk takes the engine's macro in about a quarter of the cycles. In the workload a request frees 26 pieces in about 51 cycles, about 0.5 blocks a cycle while busy.
+Two things keep the engine ahead of the workload. The next request's PEEK and walk start while the current request's last RELEASE is in flight, before the engine holds that bearer; their result is used only if neither the linker nor a re-establishment named the bearer between the PEEK and the hold, and is otherwise read again under the hold. The walk also goes on while a batch of 20 or more is in its RELEASE. A RELEASE that a grant refuses gives up the hold until the grant ends, so that the linker is never held behind a long grant, and the batches collected so far are kept only if the packer did not touch the bearer meanwhile; otherwise the request starts again from its PEEK.
+
+The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of up to 28 pieces takes a walk cycle a piece when the pool port is free, and the scheduler's walk or an urgent packer write takes the engine's macro in about a fifth of the cycles. In the workload a request frees about 29 pieces in about 46 busy cycles, and the engine is busy about 82% of the window.
 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
