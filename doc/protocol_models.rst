@@ -25,19 +25,22 @@ The packer stores one piece at a time. Its bank writes land after a free number 
 
 The parser starts a status PDU only when no re-establishment holds the bearer and no request of the bearer is queued or running. It reads the row and takes either an ACK_SN or one NACK. The NACK walk reads the queue from the head to the NACKed piece and posts one entry when none is waiting. TXACK follows, then a DROP of the entry when the new TX_NEXT_ACK made it stale (after a refused DROP the row is read again), and last the request when TXACK found the queue valid. Room in the engine's queue and the request's turn at its head are free choices, because requests of other bearers are not modelled.
 
-The engine takes its lock only in a cycle in which ``link_lock``, ``config_lock`` and the scheduler's hold are all down. It reads the row and ends the request when the queue is empty or TX_NEXT_ACK differs from the request's. Otherwise it walks from the head, one piece a cycle when the pool port allows, and collects the pieces below the request's TX_NEXT_ACK into a batch. A batch ends at the tail, at the batch size or at the first piece not below. Each batch goes out as one RELEASE, which changes nothing unless its first piece is still the head and which moves next-new on when next-new names the batch's last piece. The released pieces are freed afterwards in order, at one a cycle or slower, while the walk goes on.
+The engine takes its lock only in a cycle in which ``link_lock``, ``config_lock`` and the scheduler's hold are all down. It reads the row and ends the request when the queue is empty or TX_NEXT_ACK differs from the request's. Otherwise it walks from the head, one piece a cycle when the pool port allows, and collects the pieces below the request's TX_NEXT_ACK into a batch. A batch ends at the tail, at the batch size or at the first piece not below. Each batch goes out as one RELEASE, which changes nothing unless its first piece is still the head and which moves next-new on when next-new names the batch's last piece. The walk goes on while the RELEASE is out and collects the next batch. The released pieces are freed afterwards in order, at one a cycle or slower.
+
+While the request waits for its lock, another bearer's request runs in the RTL, and the engine may read the row early (a PEEK at the lowest port priority) and, once that row says go, start the walk. Both steps come at free moments in the model, which also lets the early results meet a lock taken at any time, not only as the other request leaves. At the lock the early walk goes on, or the walk starts from the early row, only if neither ``link_lock`` nor ``config_lock`` was seen up from the early PEEK's issue to the lock. Otherwise the row is read again under the lock. A RELEASE refused for a grant's hold gives the lock up. The engine takes it again under the same conditions as the first time, and the walk may go on meanwhile. If neither lock was seen up since the refusal, the RELEASE goes out again with its batch. Otherwise every batch not yet released is dropped and the request starts again from its PEEK. A walk read without the lock that finds a piece off its queue only marks the walk, because the RTL reads whatever the block then holds. Such a walk must be dropped.
 
 ``new_pending`` follows the RTL. APPEND sets it, a RELEASE that empties the queue and CONFIG clear it, and the final operation clears it when the grant sent everything up to the tail it read and no append has come since.
 
 Pieces are numbered in append order and a freed piece is never used again, which stands for its block going to another bearer. One piece is one SDU and one send, and the SN of a piece is its number less the first number after the last re-establishment.
 
-Size: 4 pieces, batches of 2, one retransmission entry. When every piece is freed and every unit is idle the model starts over at SN 0, so a state with no change left is a deadlock.
+Size: 4 pieces, batches of 2 (a batch is handed to its RELEASE when full or when the walk has ended), one retransmission entry. When every piece is freed and every unit is idle the model starts over at SN 0, so a state with no change left is a deadlock.
 
 Checked:
 
 - the queue names only linked pieces, in order (head, next-new, tail);
 - every linked piece lies between head and tail (no lost update, no piece lost or linked twice);
 - no read of a freed piece, of a piece taken off its queue or of a piece whose writes have not retired, and no walk across a next pointer that the linker has not written;
+- no walk kept at the lock after one of its reads without the lock found a piece off its queue;
 - no piece freed twice or while it is still on its queue;
 - no piece released by the engine unless it is acknowledged (its SN lies below a TX_NEXT_ACK that TXACK wrote), and none while an unacknowledged piece is still linked ahead of it;
 - TX_NEXT_ACK never moves back and never passes the sent data, and only sent pieces are acknowledged;
@@ -46,12 +49,12 @@ Checked:
 
 Acknowledgements cover a prefix of the queue and the engine frees from the head in order, so the check on an unacknowledged piece ahead can fail only together with the one before it. It was seen to fail alone only on a scratch copy that acknowledges just the newest piece and takes a batch off from its end.
 
-Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants, uplink and core resets, and other bearers except as the waits named above. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
+Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants, uplink and core resets, and other bearers except as the waits named above and the free moments of the early PEEK and walk. A freed block is never used again, so a RELEASE whose batch was freed by a re-establishment always fails its head check in the model, and a harm that needs the block to come back (a free of a new SDU) is argued from the trace, not checked. The RTL hands a batch at 20 of its 28 pieces while the walk goes on, and the model only when the batch is full. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
 
 Guards
 ~~~~~~
 
-Besides the ``FIX_...`` switches, the model has switches named ``GUARD_...``. Each removes one wait or check of the RTL when set to false, and the first error the run then reports is given below (runs of 2026-12-20 on copies of the model with the one switch changed, 2 threads).
+Besides the ``FIX_...`` switches, the model has switches named ``GUARD_...``. Each removes one wait or check of the RTL when set to false, and the first error the run then reports is given below (runs of 2026-12-20 after 16:55 UTC on copies of the model with read-ahead and relock, the one switch changed, 2 threads).
 
 .. list-table::
    :header-rows: 1
@@ -63,15 +66,23 @@ Besides the ``FIX_...`` switches, the model has switches named ``GUARD_...``. Ea
    * - ``GUARD_PEEK_ACK``
      - the engine's end of a request whose PEEK finds another TX_NEXT_ACK
      - piece freed before its acknowledgement
-     - 43,462
+     - 79,392
    * - ``GUARD_LINK_LOCK``
      - the engine's wait on ``link_lock`` and the linker's wait on ``release_busy``
      - use of a piece taken off its queue
-     - 10,275
+     - 13,597
    * - ``GUARD_CONFIG_LOCK``
      - the engine's wait on ``config_lock`` and the re-establishment's wait on ``release_busy``
      - use of a released piece
-     - 1,248
+     - 2,343
+   * - ``GUARD_READ_AHEAD``
+     - the check that neither lock named the bearer from the early PEEK to the lock
+     - use of a released piece
+     - 1,325
+   * - ``GUARD_RELOCK``
+     - the check that neither lock named the bearer while a refused RELEASE waited for the lock
+     - use of a released piece
+     - 80,942
 
 ``GUARD_PEEK_ACK``: TXACK moves TX_NEXT_ACK to 1 and the request for 1 is queued. A CONFIG re-establishes the bearer and a new SDU (SN 0) is stored and linked. The engine's PEEK finds TX_NEXT_ACK 0 but walks on, and releases the new SDU, which was never sent. This is reviewer case T1 with the request already queued.
 
@@ -79,7 +90,11 @@ Besides the ``FIX_...`` switches, the model has switches named ``GUARD_...``. Ea
 
 ``GUARD_CONFIG_LOCK``: the engine reads the row, CONFIG clears it and frees the queue, and the engine's walk reads the freed head. This is the hazard of reviewer case T2. With the guards in, the registered locks let one side through in any cycle, and the model finds neither a double free nor a deadlock.
 
-The other checks were seen to fail on scratch copies of the model, which are not kept:
+``GUARD_READ_AHEAD``: a request for TX_NEXT_ACK 1 waits for its lock, and the engine reads the row early (head and tail piece 0) in the cycle in which a re-establishment of the bearer raises ``config_lock``. CONFIG clears the row and frees piece 0. The engine then takes its lock, walks from the early head and reads the freed block. In the RTL that block can already hold a new SDU of the bearer or of another one, whose SN the walk compares with the old TX_NEXT_ACK. A second run with the switch off and no re-establishment gives the linker's half (31,955 states, "release moves the head past the tail"). The early walk reads piece 0, the tail, before the linker has written its next pointer, the linker appends piece 1, and the engine keeps the early walk at its lock. The RELEASE finds a tail other than its batch's last piece, so it moves the head to the next pointer it read, and piece 1 is lost.
+
+``GUARD_RELOCK``: the engine holds pieces 0 to 3, all acknowledged, and sends the batch of pieces 0 and 1 while a grant holds the bearer. The RELEASE is refused and the engine gives the lock up. A re-establishment takes the bearer, clears the row and frees all four pieces. The engine takes its lock again, sends the RELEASE again and walks on to piece 2, a freed block. In the RTL the retried RELEASE finds the new queue's head, and when a new SDU was stored in the batch's first block the head check passes and the engine frees the new SDU's blocks, which are unacknowledged. The linker's half (an append behind a refused batch that ends at the tail) was not reached. With the switch off and no re-establishment the run found no error (121,592 states), because in the model a grant holds the bearer only with data or an entry to send, and an acknowledged batch that ends at the tail leaves neither.
+
+The other checks were seen to fail on scratch copies of the model before read-ahead and relock came in, and these runs were not repeated. The copies are not kept.
 
 .. list-table::
    :header-rows: 1
@@ -103,14 +118,14 @@ The other checks were seen to fail on scratch copies of the model, which are not
      - TX_NEXT_ACK within the sent data
      - 4,172
 
-Two changes gave no error: taking the engine's lock without the wait on the scheduler's hold (143,043 states), which the RTL has for speed only, and RELEASE without its head check (129,681 states), which agrees with reviewer case T11. With the locks in place a RELEASE always finds its first piece at the head.
+The check that a walk kept at the lock read no piece off its queue has not been seen to fail, because with either new switch off another error comes first. Before read-ahead and relock, two changes gave no error: taking the engine's lock without the wait on the scheduler's hold (143,043 states), which the RTL has for speed only, and RELEASE without its head check (129,681 states), which agrees with reviewer case T11. With the locks in place a RELEASE always finds its first piece at the head.
 
-We also ran a copy with ``cover`` statements (run of 2026-12-20, 129,681 states). Every wait above occurred (the engine behind the linker, a re-establishment and a hold, the linker and the re-establishment behind the engine, the parser behind a request and a re-establishment), as did a refused RELEASE, TXACK, POST, DROP and CONFIG, a second batch, a batch joining frees still in flight, a request ended at its PEEK after a re-establishment, a request for TX_NEXT_ACK 0 walking a new queue, and a grant dropping a stale entry. Two were never reached, an APPEND while a request runs and a RELEASE whose head check fails, as the locks require.
+We also ran a copy with ``cover`` statements (run of 2026-12-20 on the model before read-ahead and relock, 129,681 states). The new paths have no cover run yet. Every wait above occurred (the engine behind the linker, a re-establishment and a hold, the linker and the re-establishment behind the engine, the parser behind a request and a re-establishment), as did a refused RELEASE, TXACK, POST, DROP and CONFIG, a second batch, a batch joining frees still in flight, a request ended at its PEEK after a re-establishment, a request for TX_NEXT_ACK 0 walking a new queue, and a grant dropping a stale entry. Two were never reached, an APPEND while a request runs and a RELEASE whose head check fails, as the locks require.
 
 Last run
 --------
 
-Run of 2026-12-20 15:51 UTC, ``make model`` with rumur 2025.02.02 (2 threads each, 2 min 32 s in all with generation and compile):
+Run of 2026-12-20 16:57 UTC, ``make model`` with rumur 2025.02.02 (2 threads each, 3 min 20 s in all with generation and compile):
 
 .. list-table::
    :header-rows: 1
@@ -123,15 +138,15 @@ Run of 2026-12-20 15:51 UTC, ``make model`` with rumur 2025.02.02 (2 threads eac
    * - arq_messages
      - 3,189,368
      - 22,707,032
-     - 131 s
+     - 134 s
      - no error
    * - state_pipeline
-     - 129,681
-     - 2,665,497
-     - 9 s
+     - 325,187
+     - 10,479,155
+     - 46 s
      - no error
 
-Each model runs under its own 5-minute time-out. The message model takes 131 s of it, so any growth of its size must be paid for by a cut elsewhere. The pipeline model with 5 pieces instead of 4 took 40 s for 473,403 states (a trial run of the same day, not part of ``make model``).
+Each model runs under its own 5-minute time-out. The message model takes 134 s of it, so any growth of its size must be paid for by a cut elsewhere. Read-ahead, relock and the walk during a RELEASE took the pipeline model from 129,681 states in 9 s to 325,187 states in 46 s. The trial with 5 pieces instead of 4 (40 s for 473,403 states) was run before that change and has not been repeated.
 
 Counterexamples
 ---------------
@@ -177,4 +192,7 @@ The top-level testbench must test each of these:
 - a re-establishment of a bearer with unsent data in each of the cycles around the scheduler's pick of that bearer, with an SDU stored before the grant's final operation;
 - a re-establishment of a bearer with unsent data in the two cycles before the scheduler reads its row ahead during another bearer's long grant, then an SDU of the re-established bearer stored in block 0 before that row is taken up, and the SDU must be sent by a later grant (``FIX_EMPTY_FINAL``, expected to fail on the RTL of today);
 - a status PDU's request queued behind requests of other bearers, then a re-establishment of its bearer and a new SDU stored before the request reaches the engine (``GUARD_PEEK_ACK``, reviewer case T1);
-- a re-establishment timed from 3 cycles before to 3 cycles after the engine takes its lock for the same bearer, and an SDU of that bearer linked in the same window (``GUARD_CONFIG_LOCK`` and ``GUARD_LINK_LOCK``, reviewer case T2).
+- a re-establishment timed from 3 cycles before to 3 cycles after the engine takes its lock for the same bearer, and an SDU of that bearer linked in the same window (``GUARD_CONFIG_LOCK`` and ``GUARD_LINK_LOCK``, reviewer case T2);
+- a request queued behind another bearer's request, with a re-establishment of its bearer and, in a second run, an SDU of its bearer linked, each timed from the cycle of its early PEEK to the cycle in which it takes the lock as the other request leaves (``GUARD_READ_AHEAD``);
+- a RELEASE refused by a grant of its bearer, then a re-establishment of that bearer with a new SDU stored in the first block of the refused batch before the engine takes the lock again (``GUARD_RELOCK``);
+- a RELEASE of a batch that ends at the tail refused by a grant, then an SDU of the bearer linked before the engine takes the lock again (``GUARD_RELOCK``, the linker's half, which the model did not reach).

@@ -21,19 +21,23 @@ const
   GUARD_PEEK_ACK: true;           -- a request whose PEEK finds another TX_NEXT_ACK ends unwalked
   GUARD_LINK_LOCK: true;          -- engine and linker wait on each other's lock
   GUARD_CONFIG_LOCK: true;        -- engine and re-establishment wait on each other's lock
+  GUARD_READ_AHEAD: true;         -- a row or walk read before the lock is kept only if the packer left the bearer alone
+  GUARD_RELOCK: true;             -- batches kept through a refused RELEASE only if the packer left the bearer alone
 
 type
   Pc: 0..NP-1;
   Ptr: 0..NP;                     -- NP is a next pointer not yet written
   Sn: 0..NP;
   Life: enum { FREE, WRITING, WRITTEN, LINKING, LINKED, DETACHED, RELEASED };
-  Op: enum { SREAD, FINAL, APPEND, LPEEK, CONFIG, PPEEK, POST, TXACK, DROP, EPEEK, RELEASE };
+  Op: enum { SREAD, FINAL, APPEND, LPEEK, CONFIG, PPEEK, POST, TXACK, DROP, EPEEK, APEEK, RELEASE };
   Sched: enum { IDLE, READING, SERVING, FINISHING };
   Linker: enum { L_IDLE, L_LANDED, L_LOCK, L_PEEK, L_PEEK_WAIT, L_WRITE, L_APPEND, L_APPEND_WAIT };
   Reest: enum { K_IDLE, K_LOCK, K_CONFIG, K_CONFIG_WAIT, K_FREE };
   Parser: enum { P_IDLE, P_PEEK, P_PEEK_WAIT, P_POST, P_POST_WAIT, P_TXACK, P_TXACK_WAIT,
                  P_DROP, P_DROP_WAIT, P_PURGE, P_PURGE_WAIT, P_REQUEST };
-  Engine: enum { E_IDLE, E_LOCK, E_PEEK, E_PEEK_WAIT, E_WALK, E_OP, E_OP_WAIT };
+  Engine: enum { E_IDLE, E_LOCK, E_PEEK, E_PEEK_WAIT, E_RUN, E_OP, E_OP_WAIT };
+  Ahead: enum { A_NONE, A_WAIT, A_VALID };
+  Walk: enum { W_IDLE, W_WALK, W_DONE };
 
   Row: record
     q_valid: boolean;
@@ -94,13 +98,27 @@ var
   req_valid: boolean;
   req_ack: Sn;
   engine: Engine;
+  relock: boolean;                -- hold given up after a refused RELEASE, batches kept
+  dirty: boolean;                 -- the packer named the bearer since the refusal
+  ahead: Ahead;                   -- row read before the lock
+  ahead_stale: boolean;           -- the packer named the bearer since that read's issue
+  ahead_go: boolean;
+  ahead_head: Pc;
+  ahead_tail: Pc;
+  walk: Walk;
+  w_early: boolean;               -- walk started before the lock
+  w_bad: boolean;                 -- a read without the lock found a piece off its queue
   w_next: Ptr;
   w_tail: Pc;
   w_first: Pc;
   w_last: Pc;
   w_count: 0..BATCH;
   w_all: boolean;                 -- batch ends at the tail
-  w_stop: boolean;                -- last batch of the request
+  o_first: Pc;                    -- batch in the RELEASE
+  o_last: Pc;
+  o_next: Ptr;
+  o_all: boolean;
+  o_final: boolean;               -- no piece of the request after this batch
   to_free: array [Pc] of boolean; -- released by the engine, freed one a cycle in order
 
 function unsent(r: Row): boolean;
@@ -159,18 +177,62 @@ begin
   undefine p_due;
 end;
 
-procedure engine_finish();
+function packer_named(): boolean;
 begin
-  req_valid := false;
-  undefine req_ack;
-  engine := E_IDLE;
+  return (link != L_IDLE & link != L_LANDED) | reest != K_IDLE;
+end;
+
+procedure walk_drop();
+begin
+  walk := W_IDLE;
+  w_early := false;
+  w_bad := false;
   undefine w_next;
   undefine w_tail;
   undefine w_first;
   undefine w_last;
   undefine w_count;
   undefine w_all;
-  undefine w_stop;
+end;
+
+procedure walk_start(head: Pc; tail: Pc);
+begin
+  walk_drop();
+  walk := W_WALK;
+  w_next := head;
+  w_tail := tail;
+  w_count := 0;
+  w_all := false;
+end;
+
+procedure ahead_drop();
+begin
+  ahead := A_NONE;
+  ahead_stale := false;
+  undefine ahead_go;
+  undefine ahead_head;
+  undefine ahead_tail;
+end;
+
+procedure op_drop();
+begin
+  undefine o_first;
+  undefine o_last;
+  undefine o_next;
+  undefine o_all;
+  undefine o_final;
+end;
+
+procedure engine_finish();
+begin
+  req_valid := false;
+  undefine req_ack;
+  engine := E_IDLE;
+  relock := false;
+  dirty := false;
+  ahead_drop();
+  walk_drop();
+  op_drop();
 end;
 
 procedure after_purge();
@@ -195,7 +257,7 @@ begin
   st.data := r;
   st.ok := true;
   switch st.op
-  case SREAD, LPEEK, PPEEK, EPEEK, CONFIG:
+  case SREAD, LPEEK, PPEEK, EPEEK, APEEK, CONFIG:
     if st.op = CONFIG then st.ok := !held; endif;
 
   case FINAL:
@@ -240,18 +302,18 @@ begin
     -- nothing changes unless the batch's first piece is still the head
     st.ok := !held;
     st.match := r.q_valid;
-    if st.match then st.match := r.head = w_first; endif;
-    if w_all & r.tail = w_tail then
+    if st.match then st.match := r.head = o_first; endif;
+    if o_all & r.tail = o_last then
       st.data.q_valid := false;
       undefine st.data.head;
       undefine st.data.tail;
       undefine st.data.next_new;
       undefine st.data.at_end;
     else
-      if st.match & w_next = NP then error "release moves the head past the tail"; endif;
-      if w_next < NP then st.data.head := w_next; endif;
-      if FIX_RELEASE_MOVES & r.next_new = w_last & w_next < NP then
-        st.data.next_new := w_next;
+      if st.ok & st.match & o_next = NP then error "release moves the head past the tail"; endif;
+      if o_next < NP then st.data.head := o_next; endif;
+      if FIX_RELEASE_MOVES & r.next_new = o_last & o_next < NP then
+        st.data.next_new := o_next;
         st.data.at_end := false;
       endif;
     endif;
@@ -412,36 +474,43 @@ begin
     if !r.q_valid | (GUARD_PEEK_ACK & r.tx_next_ack != req_ack) then
       engine_finish();
     else
-      w_next := r.head;
-      w_tail := r.tail;
-      w_count := 0;
-      w_all := false;
-      w_stop := false;
-      engine := E_WALK;
+      walk_start(r.head, r.tail);
+      engine := E_RUN;
+    endif;
+
+  case APEEK:
+    -- a response after the lock was taken is dropped
+    if ahead = A_WAIT then
+      ahead := A_VALID;
+      ahead_go := r.q_valid & (!GUARD_PEEK_ACK | r.tx_next_ack = req_ack);
+      if r.q_valid then
+        ahead_head := r.head;
+        ahead_tail := r.tail;
+      endif;
     endif;
 
   case RELEASE:
     if !s2.ok then
-      engine := E_OP;
+      -- the hold is given up until the grant ends, and the batches wait
+      engine := E_LOCK;
+      relock := true;
+      dirty := packer_named();
     elsif !s2.match then
       engine_finish();
     else
       row := r;
       if !r.q_valid then new_pending := false; endif;
       for q: Pc do
-        if w_first <= q & q <= w_last then
+        if o_first <= q & q <= o_last then
           detach(q, true);
           to_free[q] := true;
         endif;
       end;
-      if w_stop then
+      if o_final then
         engine_finish();
       else
-        w_count := 0;
-        undefine w_first;
-        undefine w_last;
-        w_all := false;
-        engine := E_WALK;
+        op_drop();
+        engine := E_RUN;
       endif;
     endif;
   endswitch;
@@ -485,33 +554,52 @@ end;
 -- RELEASE ENGINE WALK
 -- One piece a cycle from the head: pieces below the request's TX_NEXT_ACK
 -- go into the batch, which ends at the tail, at BATCH pieces or at the first
--- piece not below.
-procedure walk();
-var p: Pc;
+-- piece not below. Without the lock the RTL reads whatever the block holds,
+-- so a read of a piece off its queue only marks the walk, which must then
+-- be dropped.
+procedure walk_step(locked: boolean);
+var p: Pc; live: boolean;
 begin
   if w_next = NP then error "release walk reads past the tail"; endif;
   p := w_next;
-  use_piece(p);
-  if sn(p) < req_ack then
-    if w_count = 0 then w_first := p; endif;
-    w_last := p;
-    w_count := w_count + 1;
-    if linked_next[p] then w_next := p + 1; else w_next := NP; endif;
-    if p = w_tail then
-      w_all := true;
-      w_stop := true;
-      engine := E_OP;
-    elsif w_count = BATCH then
-      engine := E_OP;
-    endif;
-  else
-    w_stop := true;
-    if w_count > 0 then
-      engine := E_OP;
+  live := true;
+  if locked then
+    use_piece(p);
+  elsif life[p] != LINKED then
+    w_bad := true;
+    walk := W_DONE;
+    live := false;
+  endif;
+
+  if live then
+    if sn(p) < req_ack then
+      if w_count = 0 then w_first := p; endif;
+      w_last := p;
+      w_count := w_count + 1;
+      if linked_next[p] then w_next := p + 1; else w_next := NP; endif;
+      if p = w_tail then
+        w_all := true;
+        walk := W_DONE;
+      endif;
     else
-      engine_finish();
+      walk := W_DONE;
+      if w_count = 0 & (engine = E_OP | engine = E_OP_WAIT) then o_final := true; endif;
     endif;
   endif;
+end;
+
+procedure hand();
+begin
+  o_first := w_first;
+  o_last := w_last;
+  o_next := w_next;
+  o_all := w_all;
+  o_final := walk = W_DONE;
+  w_count := 0;
+  w_all := false;
+  undefine w_first;
+  undefine w_last;
+  engine := E_OP;
 end;
 
 startstate
@@ -556,23 +644,28 @@ end;
 -- (go), a CONFIG packet, a bank write landing or the pool port for the
 -- packer (pack), a status PDU and its content (pdu), the request's turn at
 -- the head of the engine's queue, room in it or the pool port for the walk
--- (turn), a free of a released piece (free), and whether the block just
+-- (turn), a step of the engine while it lacks the lock (early: the row read
+-- ahead or a walk read, as another bearer's request allows), a free of a
+-- released piece (free), and whether the block just
 -- appended has the index of an emptied row's tail field (reuse). Each choice serves units that are
 -- never waiting on it in the same cycle. The guard only drops choices that
 -- no unit can use in that cycle, which saves firings and no states.
-ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; free: boolean; reuse: boolean do
+ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean; free: boolean;
+        reuse: boolean do
   rule "cycle"
     (!go | sched != FINISHING | (s2.valid & s2.op = FINAL)) &
     (!pack | (link != L_LOCK & link != L_PEEK & link != L_APPEND)) &
     (pdu <= 1 | (parser = P_PEEK_WAIT & s2.valid & s2.op = PPEEK)) &
-    (!turn | (engine != E_IDLE & engine != E_PEEK & engine != E_OP) |
+    (!turn | engine = E_LOCK | engine = E_PEEK_WAIT | engine = E_OP_WAIT |
+     (walk = W_WALK & (engine = E_RUN | engine = E_OP)) |
      (parser != P_IDLE & parser != P_PEEK & parser != P_POST & parser != P_POST_WAIT &
       parser != P_TXACK & parser != P_DROP & parser != P_PURGE)) &
+    (!early | engine = E_LOCK | engine = E_OP_WAIT) &
     (!free | exists p: Pc do to_free[p] end) &
     (!reuse | (!FIX_EMPTY_FINAL & s2.valid & s2.op = FINAL))
   ==>
   var hold: boolean; link_lock: boolean; config_lock: boolean; release_busy: boolean;
-      status_busy: boolean; pending: boolean; op: Op; have: boolean;
+      status_busy: boolean; pending: boolean; op: Op; have: boolean; ahead_issue: boolean;
   begin
 
     -- locks and holds as registered at the edge
@@ -582,6 +675,10 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; free: boolean; 
     release_busy := engine != E_IDLE & engine != E_LOCK;
     status_busy := parser != P_IDLE;
     pending := req_valid;
+
+    -- the packer naming the bearer while the engine lacks the lock
+    if relock then dirty := dirty | link_lock | config_lock; endif;
+    if ahead != A_NONE then ahead_stale := ahead_stale | link_lock | config_lock; endif;
 
     -- engine frees; the RTL frees one a cycle, slower frees stand for a longer batch
     if free then
@@ -663,15 +760,63 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; free: boolean; 
     endswitch;
 
     -- release engine, ahead of the parser so that a new request waits a cycle
+    ahead_issue := false;
     switch engine
     case E_LOCK:
       if turn & !hold & !(GUARD_LINK_LOCK & link_lock) & !(GUARD_CONFIG_LOCK & config_lock) then
-        engine := E_PEEK;
+        if relock then
+          if GUARD_RELOCK & dirty then
+            walk_drop();
+            engine := E_PEEK;
+          else
+            if w_bad then error "walk kept after reading a piece off its queue"; endif;
+            engine := E_OP;
+          endif;
+          relock := false;
+          dirty := false;
+
+        -- early results are kept (or the walk started again from the early row, early)
+        elsif w_early & !early & !(GUARD_READ_AHEAD & ahead_stale) then
+          if w_bad then error "walk kept after reading a piece off its queue"; endif;
+          w_early := false;
+          engine := E_RUN;
+        elsif ahead = A_VALID & ahead_go & !(GUARD_READ_AHEAD & ahead_stale) then
+          walk_start(ahead_head, ahead_tail);
+          engine := E_RUN;
+        else
+          walk_drop();
+          engine := E_PEEK;
+        endif;
+        ahead_drop();
+
+      elsif early then
+        if relock then
+          if walk = W_WALK & w_count < BATCH then walk_step(false); endif;
+        elsif ahead = A_NONE then
+          ahead_issue := true;
+        elsif ahead = A_VALID & walk = W_IDLE then
+          if ahead_go & !(GUARD_READ_AHEAD & (ahead_stale | link_lock | config_lock)) then
+            walk_start(ahead_head, ahead_tail);
+            w_early := true;
+          endif;
+        elsif walk = W_WALK & w_count < BATCH then
+          walk_step(false);
+        endif;
       endif;
-    case E_WALK:
-      if turn then walk(); endif;
+
+    case E_RUN:
+      if w_count > 0 & (walk = W_DONE | w_count = BATCH) then
+        hand();
+      elsif walk = W_DONE then
+        engine_finish();
+      endif;
     else
     endswitch;
+
+    -- walk under the lock, also while a RELEASE is out
+    if turn & walk = W_WALK & (engine = E_RUN | engine = E_OP | engine = E_OP_WAIT) then
+      if w_count < BATCH then walk_step(true); endif;
+    endif;
 
     -- parser
     switch parser
@@ -724,6 +869,10 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; free: boolean; 
     elsif engine = E_OP then
       op := RELEASE;
       engine := E_OP_WAIT;
+    elsif ahead_issue then
+      op := APEEK;
+      ahead := A_WAIT;
+      ahead_stale := link_lock | config_lock;
     else
       have := false;
     endif;
