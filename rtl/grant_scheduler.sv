@@ -311,15 +311,24 @@ module grant_scheduler (
     return pending[b] && fits_least(pdu_least[b], ge);
   endfunction
 
+  function automatic logic [1:0] pending_least(input logic [7:0] b);
+    if (release_busy && b == release_bearer) begin
+      return final_least;
+    end
+    return pdu_least[b];
+  endfunction
+
   // The pending bits of the grant's bearers are registered before they steer the state
   // read. A bit set in the last cycle is seen one cycle late, which only means that data
   // stored in that cycle waits for a later grant.
   logic [3:0]      pend_q;
+  logic [3:0][1:0] pend_least;      // header of the next PDU, kept to check the budget after a cut
   logic [3:0]      take_raw;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      pend_q[i] <= (state == S_IDLE) ? take_raw[i] : pending_fits(list[i], budget_ge);
+      pend_q[i]     <= (state == S_IDLE) ? take_raw[i] : pending_fits(list[i], budget_ge);
+      pend_least[i] <= (state == S_IDLE) ? pending_least(gq_bearer[8 * i +: 8]) : pending_least(list[i]);
     end
   end
 
@@ -372,6 +381,8 @@ module grant_scheduler (
   logic [16:0]  room_so_q;
   logic [16:0]  room_plain_q3;    // and what must be left for a further PDU
   logic [16:0]  room_so_q3;
+  logic [16:0]  room_plain_q4;
+  logic [16:0]  room_so_q5;
   logic [16:0]  room_plain_q6;
   logic [16:0]  room_so_q6;
   logic [16:0]  room_plain_qb1;
@@ -385,6 +396,8 @@ module grant_scheduler (
     room_so_q      <= {1'b0, remain} - 17'(base_len) - 17'd2;
     room_plain_q3  <= {1'b0, remain} - 17'(base_len) - 17'd3;
     room_so_q3     <= {1'b0, remain} - 17'(base_len) - 17'd5;
+    room_plain_q4  <= {1'b0, remain} - 17'(base_len) - 17'd4;
+    room_so_q5     <= {1'b0, remain} - 17'(base_len) - 17'd7;
     room_plain_q6  <= {1'b0, remain} - 17'(base_len) - 17'd6;
     room_so_q6     <= {1'b0, remain} - 17'(base_len) - 17'd8;
     room_plain_qb1 <= {1'b0, remain} - 17'(base_len) - 17'(base_len) - 17'd1;
@@ -570,7 +583,11 @@ module grant_scheduler (
   logic [3:0] later_certain;
   logic [3:0] later_possible;
   logic [3:0] later_open;       // later_possible outside the cut, from registers alone
-  logic [3:0] later_sure;       // later_certain without the budget, from registers alone
+  logic [3:0] later_sure;       // later_certain outside the cut, from registers alone
+  logic [3:0] fit_least;        // the bearer's smallest next PDU fits the budget left
+  logic [3:0] fit_most;         // its next PDU fits even with an SO field
+  logic [3:0] fit_open;         // fit_least outside the cut, from registers alone
+  logic [3:0] fit_sure;         // fit_most outside the cut, from registers alone
   logic       here_certain;
   logic       here_possible;
   logic       more_certain;
@@ -627,29 +644,61 @@ module grant_scheduler (
     end
   end
 
+  // The pending flags were registered against the budget before the cut, so the budget
+  // after it is checked here against each bearer's next header. A bearer whose next PDU may
+  // be a retransmission with an SO field sends for certain only if that header fits too,
+  // except the bearer read ahead, whose row tells whether it retransmits. In the cut each
+  // bearer's budget register is chosen ahead of the payload compare, to keep the compare
+  // the last step before the grant end decision.
+  logic [3:0][16:0] room_plain_ge;    // budget left after a cut at least 3, 4, 5, 6
+  logic [3:0][16:0] room_so_ge;
+
+  assign room_plain_ge = {room_plain_q6, room_so_q3, room_plain_q4, room_plain_q3};
+  assign room_so_ge    = {room_so_q6, room_so_q5, room_plain_q6, room_so_q3};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0]  least_sel;
+      logic [1:0]  most_sel;
+      logic [16:0] least_room;
+      logic [16:0] most_room;
+      least_sel   = {pend_least[i][0], pend_least[i][1]};
+      most_sel    = {1'b1, pend_least[i][1]};
+      least_room  = cut_so_field ? room_so_ge[least_sel] : room_plain_ge[least_sel];
+      most_room   = cut_so_field ? room_so_ge[most_sel] : room_plain_ge[most_sel];
+      fit_open[i] = fits_least(pend_least[i], budget_ge);
+      fit_sure[i] = fits_least({pend_least[i][1], 1'b1}, budget_ge);
+      if (decide_single && !cut_none) begin
+        fit_least[i] = cut_whole && fits(cut_avail, least_room);
+        fit_most[i]  = cut_whole && fits(cut_avail, most_room);
+      end else begin
+        fit_least[i] = fit_open[i];
+        fit_most[i]  = fit_sure[i];
+      end
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       logic was_served;
+      logic ahead;
+      logic look_here;
       was_served = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (served[k] && list[k] == list[i]) begin
           was_served = 1'b1;
         end
       end
-      later_certain[i]  = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
-                           || (look_valid && look_pos == 2'(i)))
-                          && pend_q[i] && rem_ge6;
+      ahead     = (3'(i) >= list_next) && (3'(i) < list_count) && !was_served;
+      look_here = look_valid && look_pos == 2'(i);
       // A bearer already served in this grant sends nothing more in it: data stored since
       // then waits for a later grant.
-      later_possible[i] = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
-                           || (look_valid && look_pos == 2'(i) && rem_look))
-                          && pend_q[i];
-      later_open[i]     = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
-                           || (look_valid && look_pos == 2'(i) && (remain >= 16'(look_least))))
-                          && pend_q[i];
-      later_sure[i]     = (((3'(i) >= list_next) && (3'(i) < list_count) && !was_served)
-                           || (look_valid && look_pos == 2'(i)))
-                          && pend_q[i];
+      later_possible[i] = (ahead || (look_here && rem_look)) && pend_q[i] && fit_least[i];
+      later_certain[i]  = (ahead ? fit_most[i] : (look_here && rem_look && (!st_row[82] || fit_most[i])))
+                          && pend_q[i] && fit_least[i];
+      later_open[i]     = (ahead || (look_here && (remain >= 16'(look_least)))) && pend_q[i] && fit_open[i];
+      later_sure[i]     = (ahead ? fit_sure[i] : (look_here && (remain >= 16'(look_least)) && (!st_row[82] || fit_sure[i])))
+                          && pend_q[i] && fit_open[i];
     end
   end
 
@@ -1230,7 +1279,7 @@ module grant_scheduler (
   logic       drain_room;
 
   assign drain_stop  = !look_valid && ((remain < 16'd3) || !(|later_open));
-  assign drain_more  = (remain >= 16'd6) && (|later_sure);
+  assign drain_more  = (remain >= 16'd3) && (|later_sure);
   assign drain_start = (state == S_EMIT) && final_sent && walk_done && !held_valid && (drain_stop || drain_more)
                        && !(emit_go && emit_last);
   assign emit_ahead  = 4'(plan_valid && !plan_ready) + 4'(pdu_left[7:4]) + 4'(pdu_left[3:0] != 4'd0);
@@ -1628,6 +1677,10 @@ module grant_scheduler (
   a_take_ahead: assert property (@(posedge clk) disable iff (!rst_n)
     take_grant |-> 4'(plan_valid) + (drain_valid ? 4'(drain_left[7:4]) + 4'(drain_left[3:0] != 4'd0) : 4'd0)
                    <= 4'(AHEAD_MAX));
+  // A beat held for the grant end decision is never the grant's first (it would leave the
+  // plan register empty past the seventh edge)
+  a_first_held: assert property (@(posedge clk) disable iff (!rst_n)
+    beat_to_held |-> grant_sent);
   a_first_plan: assert property (@(posedge clk) disable iff (!rst_n)
     $past(take_grant, 6) && !$past(take_grant, 5) && !$past(take_grant, 4) && !$past(take_grant, 3)
     && !$past(take_grant, 2) && !$past(take_grant, 1) && !grant_sent |-> beat_fire || extra_fire || !plan_free);
