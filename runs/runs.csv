@@ -43,3 +43,6 @@ route-14,2026-12-20,fe805be,routed,28.8,0.0,8.7,0,0,,65321,56.1,M8 and M9 straps
 ir-14,2026-12-20,fe805be,sign-off,,,,,,,,,power and ir only: 67.3 mW; drop 1.58% VDD and 1.57% VSS (limit 2.4%)
 signoff-15,2026-12-20,fe805be,sign-off,54.9,0.0,8.6,0,0,10005,65321,56.1,first make signoff in 45 min: SIGNOFF FAIL on electrical alone (ul_rst_n port buffer taken out by a later repair); goal out_beats 742 open; own checks all passed
 signoff-16,2026-12-20,b05d4a3,sign-off,75.8,0.0,9.9,0,0,9982,64941,56.0,make signoff from the sources: SIGNOFF OPEN with 27 checks passed in every mode and corner and the output-rate goal open (742 of 950); own checks passed (insertion 328.5 ps skew 34.1 ps at SS; IR 1.58%; SLVT 1.4%; chains 783-784)
+trial-ce304,2026-12-20,ce304a3,sign-off,33.1,0.0,5.9,0,0,,,56.1,release engine packer front end and grant overlap at the frozen outline: slack electrical crossings clocks and exceptions only; all pass (10492 excepted endpoints after the MBIST case analysis was removed)
+route-43e7-1,2026-12-20,43e7a90,global route,,,,2,,,,56.1,two gcells of the east region one track over after the drain; placement made routability-driven
+trial-43e7,2026-12-20,fc06b52,sign-off,57.6,0.0,8.1,0,0,,,56.1,routability-driven placement: slack and electrical only; both pass

@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails held-end
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails held-end
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -103,6 +103,11 @@ stale-tail-fails: build/sim/files.f
 # the old tail with a wrong length. The run stops on a hung grant, so its watchdog is shortened.
 tail-fill-fails: build/sim/files.f
 	$(call patched_run,tail_fill,ingress_packer.sv,tests/cases/packer_tail_fill_length.sed,+test=ingress +timeout_us=150,bearer 63 SN 2 SO 0: byte)
+
+# The pool answers every packer write as a read as well, so a tail read granted in the cycle
+# after a write takes the written block's old descriptor and fills the recent-bearer table from it.
+tail-read-fails: build/sim/files.f
+	$(call patched_run,write_as_read,descriptor_pool.sv,tests/cases/pool_write_answers_read.sed,+test=ingress,bearer 1[4-7][0-9] SN)
 
 # THE HELD FIRST BEAT
 # +test=held_end, outside the sign-off runs: a grant whose first PDU is one beat and leaves just

@@ -1,0 +1,1 @@
+s/pk_read      <= pk_gnt \& !pk_we;/pk_read      <= pk_gnt;/
