@@ -38,7 +38,7 @@ module ingress_packer (
   output logic                 pool_we,
   output logic [8:0]           pool_idx,
   output logic [63:0]          pool_wdata,
-  output logic                 pool_urgent,       // a descriptor write that has waited 2 cycles, or the tail write
+  output logic                 pool_urgent,       // a descriptor write that cannot wait, or the tail write
   input  logic                 pool_gnt,
   input  logic                 pool_rd_valid,
   input  logic [63:0]          pool_rd_data,
@@ -82,7 +82,7 @@ module ingress_packer (
 
   localparam int CACHE = 32;
   localparam int WAY   = $clog2(CACHE);
-  localparam int QUEUE = 4;
+  localparam int QUEUE = 6;
 
   // ROW FIELDS
   typedef struct packed {
@@ -126,16 +126,14 @@ module ingress_packer (
     K_UNLOCK
   } state_t;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     L_IDLE,
     L_LANDED,
     L_LOCK,
     L_PEEK,
     L_PEEK_WAIT,
     L_WRITE,
-    L_APPEND,
-    L_APPEND_WAIT,
-    L_UNLOCK
+    L_APPEND
   } link_state_t;
 
   state_t      state;
@@ -377,8 +375,8 @@ module ingress_packer (
   logic [QUEUE-1:0][1:0]   descq_tag;
   logic [QUEUE-1:0][8:0]   descq_idx;
   logic [QUEUE-1:0][58:0]  descq_word;
-  logic [QUEUE-1:0][1:0]   descq_age;     // cycles waited, up to 2
   logic                    desc_pending;
+  logic                    desc_needed;   // the linker or the front waits for the queue to drain
   logic                    desc_urgent;
   logic                    desc_issue;    // the oldest write is on the pool port
   logic                    desc_any;
@@ -423,7 +421,7 @@ module ingress_packer (
   // HAND-OFF SLOT
   // A stored packet goes to the slot with its last beat, or from K_HANDOFF once the slot has
   // room, so the front can take the next packet while the linker works. The linker takes the
-  // slot when it is idle or unlocking.
+  // slot when it is idle.
   logic           slot_valid;
   logic [7:0]     slot_bearer;
   logic [1:0]     slot_tag;
@@ -445,7 +443,7 @@ module ingress_packer (
   logic [8:0]     hand_last;
   logic [9:0]     hand_mark;
 
-  assign link_take = slot_valid && ((link_state == L_IDLE) || (link_state == L_UNLOCK));
+  assign link_take = slot_valid && (link_state == L_IDLE);
   assign slot_room = !slot_valid || link_take;
 
   // A fill never takes the entry of a packet in the slot or the linker, which the row does not
@@ -487,7 +485,8 @@ module ingress_packer (
   logic clock_en;
   logic idle;
 
-  assign idle     = (state == K_HEADER) && !link_busy && !slot_valid && !desc_any
+  // The linker leaves before the response of its append, so the clock runs until it comes.
+  assign idle     = (state == K_HEADER) && !link_busy && !slot_valid && !desc_any && !op_outstanding
                     && !hd_valid && !wr_done && (return_q == 10'd0) && (back_q == 10'd0);
   assign clock_en = !idle || !rst_n;
 
@@ -647,15 +646,18 @@ module ingress_packer (
   assign next_so_after = so_hi + 11'd1;
 
   // POOL PORT
-  // A descriptor write that has waited two cycles comes first, then the linker's tail write,
-  // then the other descriptor writes and last the front's reads. The tail write is one access
-  // a packet and the linker waits on it, so it is marked urgent like an old descriptor write
-  // and goes ahead of the release engine and the parser. Only the front reads, so every read
-  // response is the front's.
+  // An urgent descriptor write comes first, then the linker's tail write, then the other
+  // descriptor writes and last the front's reads. An urgent write goes ahead of the release
+  // engine's walk, which is busy almost all the time under load, so a descriptor write is
+  // urgent only when the queue is one slot short of full or when the linker or the front waits
+  // for it. The tail write is one access a packet and the linker holds its lock while it
+  // waits, so it is always urgent. Only the front reads, so every read response is the front's.
   logic link_pool;       // L_WRITE, in a register of its own for the pool grant path
   logic link_pool_use;
 
-  assign desc_urgent   = desc_pending && descq_age[0][1];
+  assign desc_needed   = ((link_state == L_LANDED) && link_queued)
+                         || (state == K_DRAIN) || (state == K_LINKER_WAIT);
+  assign desc_urgent   = desc_pending && (descq_valid[QUEUE-2] || desc_needed);
   assign link_pool_use = link_pool && !desc_urgent;
   assign desc_issue    = desc_pending && !link_pool_use;
   assign front_pool    = !desc_pending && !link_pool && ((state == K_TAIL) || (state == K_FREE_READ));
@@ -765,7 +767,7 @@ module ingress_packer (
                          || (state == K_FREE_WAIT && kind == KIND_CONFIG)
                          || (state == K_RETX_READ) || (state == K_RETX_WAIT);
   assign config_bearer = bearer;
-  assign link_lock     = (link_state != L_IDLE) && (link_state != L_LANDED);
+  assign link_lock     = link_busy && ((link_state != L_LANDED) || link_landed);
 
   // WRITE COUNTS
   always_ff @(posedge gclk) begin
@@ -852,7 +854,6 @@ module ingress_packer (
   logic [QUEUE-1:0][8:0]   moved_idx;
   logic [QUEUE-1:0][58:0]  moved_word;
   logic [QUEUE-1:0][1:0]   moved_tag;
-  logic [QUEUE-1:0][1:0]   moved_age;
 
   assign desc_push  = beat_take && piece_end;
   assign desc_after = desc_write ? (descq_valid >> 1) : descq_valid;
@@ -862,13 +863,11 @@ module ingress_packer (
     moved_idx  = descq_idx;
     moved_word = descq_word;
     moved_tag  = descq_tag;
-    moved_age  = descq_age;
     if (desc_write) begin
       for (int k = 0; k < QUEUE - 1; k++) begin
         moved_idx[k]  = descq_idx[k + 1];
         moved_word[k] = descq_word[k + 1];
         moved_tag[k]  = descq_tag[k + 1];
-        moved_age[k]  = descq_age[k + 1];
       end
     end
   end
@@ -891,18 +890,6 @@ module ingress_packer (
         descq_idx[k]  <= moved_idx[k];
         descq_word[k] <= moved_word[k];
         descq_tag[k]  <= moved_tag[k];
-      end
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int k = 0; k < QUEUE; k++) begin
-      if (desc_slot[k]) begin
-        descq_age[k] <= 2'd0;
-      end else if (!moved_age[k][1]) begin
-        descq_age[k] <= moved_age[k] + 2'd1;
-      end else begin
-        descq_age[k] <= moved_age[k];
       end
     end
   end
@@ -1265,6 +1252,10 @@ module ingress_packer (
     end
   end
 
+  // The lock is held from the PEEK to the append. It goes up in the cycle in which the
+  // packet is found stored, so the release engine cannot start on the bearer at that edge and
+  // one that runs already shows in release_busy. It is let go as the append issues, since
+  // every later operation on the row, the release engine's PEEK included, sees the append.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       link_state <= L_IDLE;
@@ -1272,19 +1263,18 @@ module ingress_packer (
     end else begin
       case (link_state)
         L_IDLE: begin
-          if (slot_valid) begin
+          if (link_take) begin
             link_state <= L_LANDED;
           end
         end
 
         L_LANDED: begin
           if (link_landed) begin
-            link_state <= L_LOCK;
+            link_state <= (release_busy && release_bearer == link_bearer) ? L_LOCK : L_PEEK;
           end
         end
 
         L_LOCK: begin
-          // The lock request is up from this cycle; the release engine may have started the same cycle.
           if (!(release_busy && release_bearer == link_bearer)) begin
             link_state <= L_PEEK;
           end
@@ -1313,19 +1303,8 @@ module ingress_packer (
 
         L_APPEND: begin
           if (op_ready && link_op) begin
-            link_state <= L_APPEND_WAIT;
+            link_state <= L_IDLE;
           end
-        end
-
-        L_APPEND_WAIT: begin
-          if (link_resp) begin
-            link_state <= L_UNLOCK;
-          end
-        end
-
-        // A packet waiting in the slot is taken in the same cycle.
-        L_UNLOCK: begin
-          link_state <= slot_valid ? L_LANDED : L_IDLE;
         end
 
         default: begin
@@ -1339,6 +1318,8 @@ module ingress_packer (
   // CHECKS
   a_link_pool: assert property (@(posedge clk) disable iff (!rst_n)
     link_pool == (link_state == L_WRITE));
+  a_link_locked: assert property (@(posedge clk) disable iff (!rst_n)
+    (link_op || link_pool) |-> link_lock);
   a_victim_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_valid && ((link_busy && victim == link_way) || (slot_valid && victim == slot_way))));
 

@@ -27,8 +27,8 @@ module payload_store #(
   output logic [3:0]                         bist_fail_bank
 );
 
-  // A write that has waited this many cycles holds the plan stream, so that the
-  // next cycle has no reads and the write lands after at most four cycles of waiting.
+  // A head write that has waited this many cycles holds the plan stream, so that a
+  // cycle comes with no reads and the write lands.
   localparam int HOLD_AGE = 3;
 
   // BANK READS
@@ -51,60 +51,64 @@ module payload_store #(
   end
 
   // WRITE BUFFER
-  // Two entries in a ring; the head is the oldest write and the only one that
-  // competes for its bank, so writes land in the order the packer gave them.
-  logic [1:0]        buffer_valid;
-  logic [1:0][9:0]   buffer_beat;
-  logic [1:0][127:0] buffer_data;
-  logic [1:0][2:0]   buffer_age;
-  logic              head;
-  logic              tail;
-  logic              accept;
-  logic [1:0]        entry_land;
-  logic              land;
-  logic [9:0]        head_beat;
+  // A ring of three entries; the head is the oldest write and the only one that competes
+  // for its bank, so writes land in the order the packer gave them. The packer writes a
+  // beat in every cycle of a packet, so each cycle that a read takes the head's bank leaves
+  // one more entry full until the packet ends.
+  localparam int WRITES = 3;
+  localparam int SLOT   = $clog2(WRITES);
+
+  logic [WRITES-1:0]        buffer_valid;
+  logic [WRITES-1:0][9:0]   buffer_beat;
+  logic [WRITES-1:0][127:0] buffer_data;
+  logic [SLOT-1:0]          head;
+  logic [SLOT-1:0]          tail;
+  logic                     accept;
+  logic [WRITES-1:0]        entry_land;
+  logic                     land;
+  logic [9:0]               head_beat;
 
   assign wr_ready  = !buffer_valid[tail];
   assign accept    = wr_valid & wr_ready;
   assign head_beat = buffer_beat[head];
 
-  // Both entries look at their banks, so that the head pointer only gates the result
+  // Every entry looks at its bank, so that the head pointer only gates the result
   always_comb begin
-    for (int k = 0; k < 2; k++)
-      entry_land[k] = buffer_valid[k] & (head == 1'(k)) & !bank_read[buffer_beat[k][1:0]];
+    for (int k = 0; k < WRITES; k++)
+      entry_land[k] = buffer_valid[k] & (head == SLOT'(k)) & !bank_read[buffer_beat[k][1:0]];
   end
 
-  assign land = entry_land != 2'b00;
+  assign land = entry_land != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_valid <= '0;
-      head         <= 1'b0;
-      tail         <= 1'b0;
+      head         <= '0;
+      tail         <= '0;
     end else begin
-      for (int k = 0; k < 2; k++) begin
-        if (accept && tail == 1'(k))
+      for (int k = 0; k < WRITES; k++) begin
+        if (accept && tail == SLOT'(k))
           buffer_valid[k] <= 1'b1;
-        else if (land && head == 1'(k))
+        else if (land && head == SLOT'(k))
           buffer_valid[k] <= 1'b0;
       end
       if (accept)
-        tail <= !tail;
+        tail <= (tail == SLOT'(WRITES - 1)) ? '0 : tail + 1'b1;
       if (land)
-        head <= !head;
+        head <= (head == SLOT'(WRITES - 1)) ? '0 : head + 1'b1;
     end
   end
 
   // The write data mux has its own copy of the head pointer, so that the bank
   // enables do not wait behind a select that fans out to 128 bits.
-  logic         data_head;
-  logic [127:0] head_data;
+  logic [SLOT-1:0] data_head;
+  logic [127:0]    head_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      data_head <= 1'b0;
+      data_head <= '0;
     else if (land)
-      data_head <= !data_head;
+      data_head <= (data_head == SLOT'(WRITES - 1)) ? '0 : data_head + 1'b1;
   end
 
   assign head_data = buffer_data[data_head];
@@ -128,21 +132,20 @@ module payload_store #(
   end
 
   // Wait
+  // Only the head competes for a bank, so only its wait is counted. A write behind it
+  // waits for its turn, which the hold does not shorten.
+  logic [2:0] head_wait;
+
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (accept && tail == 1'(k))
-        buffer_age[k] <= 3'd0;
-      else if (buffer_age[k] != 3'd7)
-        buffer_age[k] <= buffer_age[k] + 3'd1;
-    end
+    if (!rst_n)
+      head_wait <= 3'd0;
+    else if (land || !buffer_valid[head])
+      head_wait <= 3'd0;
+    else if (head_wait != 3'd7)
+      head_wait <= head_wait + 3'd1;
   end
 
-  always_comb begin
-    write_hold = 1'b0;
-    for (int k = 0; k < 2; k++)
-      if (buffer_valid[k] && buffer_age[k] >= 3'(HOLD_AGE))
-        write_hold = 1'b1;
-  end
+  assign write_hold = buffer_valid[head] && head_wait >= 3'(HOLD_AGE);
 
   // Landed writes
   always_ff @(posedge clk) begin
@@ -165,8 +168,10 @@ module payload_store #(
 
   always_comb begin
     for (int n = 0; n < 4; n++) begin
-      bank_we[n]   = (entry_land[0] && buffer_beat[0][1:0] == 2'(n))
-                   | (entry_land[1] && buffer_beat[1][1:0] == 2'(n));
+      bank_we[n] = 1'b0;
+      for (int k = 0; k < WRITES; k++)
+        if (entry_land[k] && buffer_beat[k][1:0] == 2'(n))
+          bank_we[n] = 1'b1;
       bank_ce[n]   = bank_read[n] | bank_we[n];
       bank_addr[n] = bank_read[n] ? bank_read_row[n] : head_beat[9:2];
     end
