@@ -255,7 +255,7 @@ Every PDU starts on a new beat, with its header in byte 0 onward and the payload
      - reserved
      - 0
 
-Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited 4 cycles takes one cycle from the builders), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose last PDU is a retransmission when every retransmission entry behind it turns out stale (its SN was acknowledged after the entry was posted) and nothing else follows. That PDU then carries no ``grant_end``: its first beat leaves before the next entry is read, to keep the 12-cycle bound, so it cannot know that the entries behind it will be dropped. For the same reason a grant whose first PDU is a single beat may end the same way: when the bytes that beat leaves fit a later bearer's next PDU only if that PDU needs no SO field, or only if that bearer's retransmission entries are live, the beat leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends.
+Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited takes one cycle from the builders, at most once in any 8 cycles), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose last PDU is a retransmission when every retransmission entry behind it turns out stale (its SN was acknowledged after the entry was posted) and nothing else follows. That PDU then carries no ``grant_end``: its first beat leaves before the next entry is read, to keep the 12-cycle bound, so it cannot know that the entries behind it will be dropped. For the same reason a grant whose first PDU is a single beat may end the same way: when the bytes that beat leaves fit a later bearer's next PDU only if that PDU needs no SO field, or only if that bearer's retransmission entries are live, the beat leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends.
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 

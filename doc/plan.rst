@@ -218,7 +218,7 @@ Packer front end
 
 The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops. A reservation or a returned one can move it by up to 282 blocks in a cycle, and frees reach it a cycle late, so it never shows more blocks than there are and the decision never looks into the pool. An SDU that does not fit waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The input register and the buffer hold four beats, so at most three payload beats of a waiting SDU are taken (the interface specification allows four). The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
 
-The linker joins each stored packet to its bearer's queue: it reads the row (PEEK), writes the old tail's descriptor with the new next pointer, and appends. It does not read the old tail first, because the tail is the last piece of the bearer's previous linked packet, whose SN, SDU total and last byte the front already holds, and the descriptor word is built from those. A one-packet slot between the front and the linker lets the front start the next packet while the linker still works on one, so short packets do not wait for the linker.
+The linker joins each stored packet to its bearer's queue: it reads the row (PEEK), writes the old tail's descriptor with the new next pointer, and appends. It raises its lock in the cycle in which its packet is found stored and lets it go once the append is issued, because the state unit orders operations by issue, so every later operation sees the append. It does not read the old tail first, because the tail is the last piece of the bearer's previous linked packet, whose SN, SDU total and last byte the front already holds, and the descriptor word is built from those. A one-packet slot between the front and the linker lets the front start the next packet while the linker still works on one, so short packets do not wait for the linker.
 
 A packet of a bearer that the recent-bearer table does not hold still needs the row (PEEK) and its tail descriptor, about six cycles, which the buffer cannot hide. The table holds the last 32 bearers seen. Against 16 entries it costs about 900 flip-flops and saves about 380 misses in the workload run.
 
@@ -273,7 +273,7 @@ Builders and banks
 
 Builder ``i`` takes output beats ``i``, ``i+N``, ``i+2N`` and so on, from plans that the output stage hands out round-robin, one a cycle. A builder reads the banks only in the cycle after it takes a plan, so two builders never read in the same cycle, and the two stored beats of one plan always lie in different banks (their half bits differ). Reads therefore never collide. A stored beat that the previous plan also named is taken from that builder's crossbar register instead of the bank, which removes about 40% of the bank reads of a stream.
 
-A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. The payload store keeps the packer's writes in order in a two-entry buffer and lands the oldest one in any cycle in which no read uses its bank. A write that has waited 3 cycles holds the next plan back for one cycle, so it lands by its fourth cycle and no builder ever stalls mid-beat. The gap this leaves in the output stream may fall inside a PDU.
+A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. The payload store keeps the packer's writes in order in a three-entry buffer and lands the oldest one in any cycle in which no read uses its bank. A write that has waited 3 cycles at the buffer's head asks to hold the next plan back for one cycle, and the output stage grants such a hold at most once in any 8 cycles, so that a grant's first beat keeps its bound; the write lands at the latest in the cycle of the hold, and no builder ever stalls mid-beat. The gap this leaves in the output stream may fall inside a PDU.
 
 Status parser
 ~~~~~~~~~~~~~
@@ -291,12 +291,14 @@ The engine takes a bearer only in a cycle in which neither the linker, nor a re-
 
 Two things keep the engine ahead of the workload. The next request's PEEK and walk start while the current request's last RELEASE is in flight, before the engine holds that bearer; their result is used only if neither the linker nor a re-establishment named the bearer between the PEEK and the hold, and is otherwise read again under the hold. The walk also goes on while a batch of 20 or more is in its RELEASE. A RELEASE that a grant refuses gives up the hold until the grant ends, so that the linker is never held behind a long grant, and the batches collected so far are kept only if the packer did not touch the bearer meanwhile; otherwise the request starts again from its PEEK.
 
+A request that frees many pieces can run for several hundred cycles, and the in-order linker would wait on the engine's hold for all of that time. So the engine also gives up its hold at a batch boundary, after a RELEASE has moved the head and before the next batch is released, when the linker waits on the same bearer. No operation is in flight there, and the released batch is freed as usual. The engine takes the bearer again under the usual rules once the linker has appended, and because the linker has named the bearer, the request starts again from a new PEEK. A linker therefore waits at most for the batch in progress and its RELEASE.
+
 The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. A batch of up to 28 pieces takes a walk cycle a piece when the pool port is free, and the scheduler's walk or an urgent packer write takes the engine's macro in about a fifth of the cycles. In the workload a request frees about 29 pieces in about 46 busy cycles, and the engine is busy about 82% of the window.
 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write that has waited two cycles or more, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). A descriptor write therefore waits at most two cycles behind the release engine and the parser, and only the scheduler's walk, which runs one piece ahead of the plans, can hold it longer. The packer keeps four descriptor writes queued, so that a walk burst does not stop the stream.
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write when the packer's queue of six is one short of full or the linker, a drain or a re-establishment waits on it, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). The packer keeps six descriptor writes queued and lets them go urgent only when the queue is nearly full, so that the release engine keeps its share of the macros while the stream never waits for the queue.
 
 Clocks, resets and modes
 ------------------------

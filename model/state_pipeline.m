@@ -179,7 +179,9 @@ end;
 
 function packer_named(): boolean;
 begin
-  return (link != L_IDLE & link != L_LANDED) | reest != K_IDLE;
+  -- A packet found stored in this same cycle raises link_lock too; the rule's own update of dirty
+  -- sees that case.
+  return (link != L_IDLE & link != L_LANDED & link != L_APPEND_WAIT) | reest != K_IDLE;
 end;
 
 procedure walk_drop();
@@ -670,7 +672,9 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean;
 
     -- locks and holds as registered at the edge
     hold := sched != IDLE;
-    link_lock := link != L_IDLE & link != L_LANDED;
+    -- The linker raises its lock in the cycle its packet is found stored and lets it go once
+    -- its append is issued, since the state port orders operations by issue.
+    link_lock := link != L_IDLE & (link != L_LANDED | pack) & link != L_APPEND_WAIT;
     config_lock := reest != K_IDLE;
     release_busy := engine != E_IDLE & engine != E_LOCK;
     status_busy := parser != P_IDLE;
@@ -743,7 +747,11 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean;
     case L_LANDED:
       if pack then
         life[pk] := WRITTEN;
-        link := L_LOCK;
+        if GUARD_LINK_LOCK & release_busy then
+          link := L_LOCK;
+        else
+          link := L_PEEK;
+        endif;
       endif;
     case L_LOCK:
       if !(GUARD_LINK_LOCK & release_busy) then link := L_PEEK; endif;

@@ -155,6 +155,8 @@ module release_engine (
   logic             own_resp;      // a response to the head's operation
   logic             check_fail;
   logic             refused;       // a grant holds the bearer, so RELEASE did nothing
+  logic             link_waits;    // the linker waits on the head's bearer
+  logic             yield;         // a batch boundary at which the hold goes to the linker
 
   // LOOK-AHEAD
   logic             ahead_want;    // PEEK of the request behind the running one
@@ -365,6 +367,15 @@ module release_engine (
   assign refused    = (state == E_OP_WAIT) && own_resp && !resp_ok;
   assign rewalk     = (state == E_LOCK) && head_clear && relock && dirty;
 
+  // A long request would keep the in-order linker, and every bearer behind it, waiting for its
+  // whole length. So when the linker waits on the bearer at a batch boundary, that is after a
+  // RELEASE that moved the head and before the next batch is released, the hold is given up as
+  // after a refused operation and taken again under the same rules. No operation is in flight
+  // there, and the linker has named the bearer, so the walk is dropped at once and the request
+  // starts again from its PEEK (see RELOCK).
+  assign link_waits = link_lock && link_bearer == queue_bearer[0];
+  assign yield      = rel_done && !op_final && link_waits;
+
   // The collected pieces go to the operation once enough have been walked, or all of them.
   assign hand = (state == E_RUN) && !walk_ahead && (rel_count != 5'd0)
                 && ((walk == W_DONE) || (rel_count >= 5'(SPLIT)));
@@ -452,7 +463,8 @@ module release_engine (
 
   // WALK
   // A failed check, or a relock after the packer touched the bearer, drops the walk and every
-  // batch not yet released, and the list goes back to the released pieces. An early walk whose
+  // batch not yet released, and the list goes back to the released pieces. A yield drops the
+  // walk too, and rel_base already points past the batch just released. An early walk whose
   // bearer the packer touched is dropped with its pieces.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -490,6 +502,9 @@ module release_engine (
         walk_ahead <= 1'b0;
         rel_count  <= 5'd0;
         rel_base   <= rel_rd + 5'(rel_ok);
+      end else if (yield) begin
+        walk      <= W_IDLE;
+        rel_count <= 5'd0;
       end else if (walk_ahead && (ahead_stale || (finish && !next_clear))) begin
         walk       <= W_IDLE;
         walk_ahead <= 1'b0;
@@ -558,11 +573,12 @@ module release_engine (
   // While the head is unlocked after a refused operation, its walk and batches stay. If neither
   // the linker nor a re-establishment named its bearer meanwhile, the row is as the operation
   // found it, and the operation goes again as soon as the lock is back. Otherwise the batches
-  // not yet released are dropped and the request starts again from its PEEK.
+  // not yet released are dropped and the request starts again from its PEEK. A yield always
+  // takes the second way, since link_waits sets dirty.
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       relock <= 1'b0;
-    end else if (refused) begin
+    end else if (refused || yield) begin
       relock <= 1'b1;
     end else if (state == E_LOCK && head_clear) begin
       relock <= 1'b0;
@@ -570,7 +586,7 @@ module release_engine (
   end
 
   always_ff @(posedge gclk) begin
-    if (refused) begin
+    if (refused || yield) begin
       dirty <= head_touched;
     end else begin
       dirty <= dirty | head_touched;
@@ -623,10 +639,13 @@ module release_engine (
 
         // A failed check means that only a re-establishment can have moved the head, so the
         // request ends. A refused operation gives up the lock until the grant has ended, so that
-        // the linker never waits through a grant (see RELOCK).
+        // the linker never waits through a grant, and a yield gives it up to the linker.
         E_OP_WAIT: begin
           if (own_resp) begin
-            if (resp_ok) begin
+            if (yield) begin
+              release_busy <= 1'b0;
+              state        <= E_LOCK;
+            end else if (resp_ok) begin
               state <= E_RUN;
             end else begin
               release_busy <= 1'b0;

@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails held-end
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -109,12 +109,7 @@ tail-fill-fails: build/sim/files.f
 tail-read-fails: build/sim/files.f
 	$(call patched_run,write_as_read,descriptor_pool.sv,tests/cases/pool_write_answers_read.sed,+test=ingress,bearer 1[4-7][0-9] SN)
 
-# THE HELD FIRST BEAT
-# +test=held_end, outside the sign-off runs: a grant whose first PDU is one beat and leaves just
-# enough bytes for the next bearer. The target passes only when the bench passes, which the RTL of
-# this tree does not: its first beat comes 19 cycles after the grant.
-held-end: build/sim/files.f
-	@mkdir -p $(RATES_DIR)
-	@$(call run_simulation,build/sim/files.f,bellbird_tb,1) +test=held_end +seed=1 > $(RATES_DIR)/held_end.log 2>&1; \
-	grep -E 'ERROR|BENCH' $(RATES_DIR)/held_end.log | head -n 12; \
-	grep -qx 'BENCH PASS' $(RATES_DIR)/held_end.log && ! grep -q 'BENCH FAIL' $(RATES_DIR)/held_end.log
+# Bit 0 of pdu_least of bearer 104 (its next PDU carries an SO field) is held at 0, so the scheduler
+# takes that bearer's header as 2 bytes shorter and waits for its row before a grant's first beat.
+least-so-fails: build/sim/files.f
+	$(call patched_run,least_so,bearer_state.sv,tests/cases/state_least_so_stuck.sed,+test=grants,bearers 105 106 104 0)
