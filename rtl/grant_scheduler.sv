@@ -579,7 +579,8 @@ module grant_scheduler (
   assign row_skip  = !st_cfg[0] || grant_end_sent || (remain < 16'(row_least));
 
   // GRANT END DECISION
-  // The last beat of a PDU carries grant_end, so it waits when the rest of the grant is unknown.
+  // The last beat of a PDU carries grant_end, so a beat after the grant's first waits when the
+  // rest of the grant is unknown.
   logic [3:0] later_certain;
   logic [3:0] later_possible;
   logic [3:0] later_open;       // later_possible outside the cut, from registers alone
@@ -704,10 +705,7 @@ module grant_scheduler (
 
   always_comb begin
     if (pdu_retx) begin
-      // A later entry is only stale when an acknowledgement overtook it, so the first beat
-      // of a grant takes it as sent rather than wait; a wrong guess ends the grant with an
-      // empty beat.
-      here_certain  = decide_whole && (new_unsent || (!entry_last && !grant_sent)) && rem_gb3;
+      here_certain  = decide_whole && new_unsent && rem_gb3;
       here_possible = decide_whole && (!entry_last || (new_unsent && rem_gb1));
     end else begin
       here_certain  = decide_sdu_end && decide_more_sdu && rem_gb1;
@@ -779,8 +777,11 @@ module grant_scheduler (
     end
   end
 
+  // The grant's first beat is never held: with the end still open it leaves without
+  // grant_end, and an empty beat ends the grant when nothing more is sent. That covers a
+  // later entry that turns out stale and a later bearer whose next header is not known yet.
   assign beat_fire    = cut_go | emit_go;
-  assign beat_to_held = beat_fire && beat_is_last && !more_certain && !end_certain;
+  assign beat_to_held = beat_fire && beat_is_last && !more_certain && !end_certain && grant_sent;
 
   // Piece pops: the head leaves once the next payload byte lies past it. A short last
   // piece of an SDU can end in the same beat as the piece before it, so two may leave.
