@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -110,6 +110,28 @@ tail-read-fails: build/sim/files.f
 	$(call patched_run,write_as_read,descriptor_pool.sv,tests/cases/pool_write_answers_read.sed,+test=ingress,bearer 1[4-7][0-9] SN)
 
 # Bit 0 of pdu_least of bearer 104 (its next PDU carries an SO field) is held at 0, so the scheduler
-# takes that bearer's header as 2 bytes shorter and waits for its row before a grant's first beat.
+# takes that bearer's header as 2 bytes shorter. The grant's first beat then leaves without grant_end,
+# and the empty beat that ends the grant is not one the interface allows there.
 least-so-fails: build/sim/files.f
 	$(call patched_run,least_so,bearer_state.sv,tests/cases/state_least_so_stuck.sed,+test=grants,bearers 105 106 104 0)
+
+# The grant driver flips bit 0 of gnt_bytes in the first cycle that a presented grant waits, so the
+# bench's own check of a waiting grant must stop the run.
+grant-hold-fails: build/sim/files.f
+	@mkdir -p $(RATES_CASES)/grant_hold
+	cp tb/bellbird_ref.sv tb/bellbird_tests.svh $(RATES_CASES)/grant_hold/
+	sed -f tests/cases/grant_driver_moves.sed tb/bellbird_tb.sv > $(RATES_CASES)/grant_hold/bellbird_tb.sv
+	@if cmp -s tb/bellbird_tb.sv $(RATES_CASES)/grant_hold/bellbird_tb.sv; then echo "the case changed nothing"; exit 1; fi
+	@sed 's#^tb/\(bellbird_[a-z]*\.sv\)$$#$(RATES_CASES)/grant_hold/\1#' build/sim/files.f > $(RATES_CASES)/grant_hold.f
+	@if $(call run_simulation,$(RATES_CASES)/grant_hold.f,bellbird_tb,1) +test=grants +seed=1 \
+	    > $(RATES_CASES)/grant_hold.log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/grant_hold.log; then \
+	    echo "NOT CAUGHT: +test=grants passed with a driver that changes a waiting grant"; exit 1; fi
+	@grep -E 'ERROR|BENCH' $(RATES_CASES)/grant_hold.log | head -n 12
+	@grep -q 'grant changed while gnt_ready was low' $(RATES_CASES)/grant_hold.log || \
+	    { echo "NOT CAUGHT: no error on the waiting grant"; exit 1; }
+	@echo "CAUGHT: grant_hold"
+
+# The scheduler holds a grant's first beat until it knows whether a later bearer sends, as before
+# commit 8186e30. The one-beat PDU ahead of a retransmission with an SO field then carries grant_end.
+first-held-fails: build/sim/files.f
+	$(call patched_run,first_held,grant_scheduler.sv,tests/cases/sched_first_beat_held.sed,+test=grants,ahead of a retransmission with SO.*beats)
