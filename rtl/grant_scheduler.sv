@@ -142,6 +142,18 @@ module grant_scheduler (
   assign take_grant    = gq_valid & gq_ready;
   assign gq_list_count = (gq_count > 3'd4) ? 3'd4 : gq_count;
 
+  // EARLY START
+  // A grant that waited at the last edge keeps its fields, so while ready is high its input
+  // registers already hold the grant taken at the next edge, and its first row is read a
+  // cycle ahead of the take.
+  logic             take_next;       // the waiting grant is taken at the next edge
+  logic             early_clear;     // no bearer of the grant held too recently
+  logic             early_q;         // the grant was started a cycle ahead of its take
+  logic             early_dropped;   // and then not taken
+
+  assign take_next     = gq_valid & gnt_ready;
+  assign early_dropped = early_q & !take_grant;
+
   // BEARER REGISTERS
   logic [7:0]   bearer;
   logic         sn18;
@@ -372,6 +384,56 @@ module grant_scheduler (
   // In the response cycle the final operation waits in the write stage, where a read is
   // given its row.
   assign pick_blocked = release_busy && !st_resp_valid && release_bearer == list[found_pos];
+
+  // Hold slots one cycle back
+  logic [2:0]      hold_last_valid;
+  logic [2:0][7:0] hold_last_bearer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_last_valid <= 3'd0;
+    end else begin
+      hold_last_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_last_bearer <= hold_bearer;
+  end
+
+  // The state unit refuses a POST, RELEASE or re-establishing CONFIG of a held bearer. With
+  // empty grants of one bearer back to back, early reads would hold it every other cycle,
+  // and a retry with an even period (the release engine's is 6) could meet a hold each time.
+  // An early read therefore needs its bearer free in this cycle and the last, and every other
+  // bearer of the grant free in this cycle, as they may be read at the next edge. Otherwise
+  // the read waits for the take, which leaves two free cycles as before. This also keeps a
+  // bearer whose final operation is in flight (slot 1) from being read ahead of the take.
+  logic [3:0] held_now;
+  logic [3:0] held_last;
+
+  always_comb begin
+    held_now  = 4'd0;
+    held_last = 4'd0;
+    for (int i = 0; i < 4; i++) begin
+      for (int h = 0; h < 3; h++) begin
+        if (hold_valid[h] && hold_bearer[h] == gq_bearer[8 * i +: 8]) begin
+          held_now[i] = 1'b1;
+        end
+        if (hold_last_valid[h] && hold_last_bearer[h] == gq_bearer[8 * i +: 8]) begin
+          held_last[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    early_clear = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < gq_list_count && (held_now[i] || (held_last[i] && take_pos == 2'(i)))) begin
+        early_clear = 1'b0;
+      end
+    end
+  end
 
   // CUT
   // Payload P = min(E - S + 1, R - H), with the budget left for the next PDU in the same cycle.
@@ -837,7 +899,7 @@ module grant_scheduler (
 
   assign end_now = (state == S_END)
                    || (state == S_CUT && piece_count != 3'd0 && cut_none && !later_any && !grant_end_sent)
-                   || (state == S_ROW1 && spec_miss && !st_rd_valid);
+                   || (state == S_ROW1 && spec_miss && !st_rd_valid && !early_dropped);
 
   always_comb begin
     extra_beat         = '0;
@@ -1088,10 +1150,11 @@ module grant_scheduler (
     rx_free_valid = 1'b0;
     rx_free_idx   = entry_idx;
     case (state)
-      // The first bearer's row is read at once; its pending bit, seen a cycle later, may
-      // call the read off.
+      // The first bearer's row is read a cycle ahead of the take, or at the take; its
+      // pending bit, seen a cycle later, may call the read off.
       S_IDLE: begin
-        st_rd_valid = take_grant && (gq_list_count != 3'd0) && (gq_bytes >= 16'd3);
+        st_rd_valid = (take_grant || (take_next && early_clear))
+                      && (gq_list_count != 3'd0) && (gq_bytes >= 16'd3);
       end
       S_PICK: begin
         st_rd_valid = !look_valid && found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent;
@@ -1100,7 +1163,7 @@ module grant_scheduler (
       // nothing that fits.
       S_ROW1: begin
         st_rd_valid = found && !pick_blocked && (remain >= 16'd3) && !grant_end_sent
-                      && (spec_miss || list[found_pos] != bearer);
+                      && (spec_miss || list[found_pos] != bearer) && !early_dropped;
       end
       // A bearer whose next PDU cannot fit is left at once, with no operation, and the next
       // bearer's row is read in the same cycle.
@@ -1300,6 +1363,7 @@ module grant_scheduler (
       bc_add         <= 1'b0;
       bc_clear       <= 1'b0;
       final_sent     <= 1'b0;
+      early_q        <= 1'b0;
     end else begin
       // Hold slots
       if (st_resp_valid) begin
@@ -1350,7 +1414,8 @@ module grant_scheduler (
         S_IDLE: begin
           gnt_ready <= !take_grant && !gnt_ready && ready_next && drain_room;
           spec      <= 1'b0;
-          if (take_grant) begin
+          early_q   <= !take_grant;
+          if (take_grant || st_rd_valid) begin
             remain         <= gq_bytes;
             list           <= gq_bearer;
             list_count     <= gq_list_count;
@@ -1393,7 +1458,8 @@ module grant_scheduler (
         end
 
         S_ROW1: begin
-          spec <= 1'b0;
+          spec    <= 1'b0;
+          early_q <= 1'b0;
           if (!spec_miss) begin
             state <= S_ROW2;
           end else if (st_rd_valid) begin
@@ -1417,6 +1483,12 @@ module grant_scheduler (
             list_next         <= 3'(found_pos) + 3'd1;
             served[found_pos] <= 1'b1;
             slot_bearer       <= slot_bearer;
+          end
+          // A waiting grant withdrawn against the handshake gives up the hold of its early read
+          if (early_dropped) begin
+            slot_busy <= 1'b0;
+            gnt_ready <= 1'b0;
+            state     <= S_IDLE;
           end
         end
 
@@ -1671,7 +1743,9 @@ module grant_scheduler (
 
   // CHECKS
   a_take_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    take_grant |-> state == S_IDLE);
+    take_grant |-> state == S_IDLE || (state == S_ROW1 && early_q));
+  a_early_take: assert property (@(posedge clk) disable iff (!rst_n)
+    state == S_ROW1 && early_q |-> take_grant);
 
   // The 12-cycle bound: few enough plans ahead at a take, and the first plan ready by the
   // seventh edge unless the previous grant still fills the plan register.
@@ -1682,9 +1756,13 @@ module grant_scheduler (
   // plan register empty past the seventh edge)
   a_first_held: assert property (@(posedge clk) disable iff (!rst_n)
     beat_to_held |-> grant_sent);
+  // A next grant started early clears grant_sent a cycle before its take, so in its S_ROW1
+  // the flag of the grant taken six edges back is the one of the cycle before.
   a_first_plan: assert property (@(posedge clk) disable iff (!rst_n)
     $past(take_grant, 6) && !$past(take_grant, 5) && !$past(take_grant, 4) && !$past(take_grant, 3)
-    && !$past(take_grant, 2) && !$past(take_grant, 1) && !grant_sent |-> beat_fire || extra_fire || !plan_free);
+    && !$past(take_grant, 2) && !$past(take_grant, 1)
+    && !((state == S_ROW1 && early_q) ? $past(grant_sent) : grant_sent)
+    |-> beat_fire || extra_fire || !plan_free);
 
   // A read of the bearer whose final operation is in flight comes at least two cycles after
   // it with no read between, or in its response cycle, so that it is given the operation's
