@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and a coverage sequence of the testbench added S2. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,13 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - Plan text completed; the trial synthesis is recorded (59,653 cells and 13,887 registers against 56,606 and 12,622).
      - runs/output-rate.rst
+   * - M7
+     - A CONFIG re-establishes a bearer with unsent data just as the scheduler picks it; the scheduler reads the cleared row, a new SDU is appended into block 0 meanwhile, and the grant's final operation, which saw tail 0, clears new_pending, so the SDU waits unseen.
+     - high
+     - The final operation carries the queue-valid bit that the scheduler read; after a read of an empty queue, new_pending is cleared only while the queue is still empty.
+     - state pipeline model (``FIX_EMPTY_FINAL``); ``test=config``
+   * - S3
+     - A grant whose first PDU is one beat of new data and leaves 3 to 5 bytes holds that beat until a later bearer's row is read, and the first beat comes 15 to 19 cycles after the take.
+     - high
+     - The grant-end decision checks the budget left against each later bearer's smallest next header, and where it still cannot decide in time the first beat leaves without ``grant_end`` and the grant may end with the empty beat, which the interface specification now allows.
+     - ``test=grants`` (the held-end case and the one-beat first PDU ahead of a retransmission with SO)
