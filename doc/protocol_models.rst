@@ -49,7 +49,7 @@ Checked:
 
 Acknowledgements cover a prefix of the queue and the engine frees from the head in order, so the check on an unacknowledged piece ahead can fail only together with the one before it. It was seen to fail alone only on a scratch copy that acknowledges just the newest piece and takes a batch off from its end.
 
-Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants, uplink and core resets, and other bearers except as the waits named above and the free moments of the early PEEK and walk. A freed block is never used again, so a RELEASE whose batch was freed by a re-establishment always fails its head check in the model, and a harm that needs the block to come back (a free of a new SDU) is argued from the trace, not checked. The RTL hands a batch at 20 of its 28 pieces while the walk goes on, and the model only when the batch is full. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
+Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants and its read of a waiting grant before the take, the release engine's yield of its hold to a waiting linker at a batch boundary (it takes the same path as a hold given up under a grant, with the linker's lock always seen), uplink and core resets, and other bearers except as the waits named above and the free moments of the early PEEK and walk. A freed block is never used again, so a RELEASE whose batch was freed by a re-establishment always fails its head check in the model, and a harm that needs the block to come back (a free of a new SDU) is argued from the trace, not checked. The RTL hands a batch at 20 of its 28 pieces while the walk goes on, and the model only when the batch is full. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
 
 Guards
 ~~~~~~
