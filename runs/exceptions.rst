@@ -13,6 +13,16 @@ break them without any check seeing it. No proof or testbench assertion covers t
 Every other exception covers synchronizer inputs, selects that stay static in the mode, scan paths
 or pins that the tester holds. Figures are from run signoff-16 on commit b05d4a3.
 
+After this record
+-----------------
+
+The case analysis on the MBIST-running register was then removed (commit 5d0d444), so its paths are
+timed in every mode; the crossings check passed without it in run trial-ce304 and in release-1.0.
+In release-1.0 (commit 97dc2e9) sign-off counts 20 exceptions and 9,696 excepted endpoints of
+123,678 timed, against 21 and 12,496 of 107,648 here: the same eight bounds and eight hold cuts and
+four case-analysis statements, on a larger netlist. The per-statement counts below were not taken
+again on the release layout.
+
 What was run
 ------------
 

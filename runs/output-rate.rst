@@ -36,49 +36,49 @@ packer, the parser is busy and the release is busy. Workload, seed 1:
      - release engine, packer front end, grant overlap (ce304a3)
      - linker and walk yield (65533cb)
      - drain (43e7a90)
-     - final RTL (FINAL_COMMIT)
+     - final RTL (91c7977)
    * - plan issued
      - 758
      - 874
      - 885
      - 946
-     - FINAL_PLAN
+     - 958
    * - waiting for a grant
      - 24
      - 2
      - 2
      - 3
-     - FINAL_GRANT
+     - 3
    * - ingress held by the pool
      - 54
      - 15
      - 70
      - 15
-     - FINAL_POOL
+     - 18
    * - ingress held by the packer
      - 205
      - 107
      - 32
      - 40
-     - FINAL_PACKER
+     - 13
    * - status parser busy
      - 967
      - 418
      - 229
      - 556
-     - FINAL_PARSER
+     - 236
    * - release busy
      - 700
      - 943
      - 870
      - 965
-     - FINAL_RELEASE
+     - 808
    * - ``out_beats_per_kcycle`` (simulator)
      - 746
      - 873
      - 885
      - 943
-     - FINAL_SIM
+     - 957
 
 Changes
 -------
@@ -106,7 +106,10 @@ of the RTL (FIX_EMPTY_FINAL), now fixed and covered.
 #. A three-entry payload write buffer, six queued descriptor writes that go urgent only when needed,
    and the linker's lock from the last store to the append (857c5b2); the engine gives up its hold
    to a waiting linker at a batch boundary (b37a436). 948 to 949.
-FINAL_STEP
+#. A grant's first beat never waits for the grant's end decision, and the waiting grant's first row
+   is read a cycle before its take when no bearer of the grant is held (8186e30, 91c7977), which
+   the interface now allows: a waiting grant's fields hold while ``gnt_ready`` is low, and a
+   single-beat first PDU may be followed by the empty end beat. 949 to 958.
 
 Each step kept all twelve runs passing with the largest grant latency at 12.
 
@@ -125,14 +128,59 @@ Each step kept all twelve runs passing with the largest grant latency at 12.
    * - 43e7a90
      - 60,218
      - 13,949
-   * - FINAL_COMMIT
-     - FINAL_CELLS
-     - FINAL_REGS
+   * - 91c7977
+     - 62,947
+     - 14,475
 
 Result
 ------
 
-FINAL_RESULT
+The release run (release-1.0, ``make signoff`` from a clean checkout of commit 97dc2e9, which
+carries the RTL of 91c7977) reads ``bench_out_beats_per_kcycle`` 958 against 950, with the run's
+ingress bound at 988, and the goal passes. The small run reads 359 (bound 860) and the backpressure
+run 592.
+
+The same layout closes at the frozen outline with 57.5% utilization at the floorplan (53.7% for the
+frozen netlist) and 60.2% routed. Against signoff-16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-16 (b05d4a3)
+     - release-1.0 (97dc2e9)
+   * - setup WNS at SS, func, capture, MBIST (ps)
+     - +75.8
+     - +55.2
+   * - setup WNS at SS, shift (ps)
+     - +3169.2
+     - +3064.2
+   * - hold WNS at SS, TT, FF (ps)
+     - +29.5, +15.5, +9.9
+     - +31.6, +16.7, +8.5
+   * - insertion and skew at SS (ps)
+     - 328.5, 34.1
+     - 340.3, 30.9
+   * - SLVT share
+     - 1.4%
+     - 1.5%
+   * - chains (flip-flops)
+     - 783 to 784
+     - 899 to 900
+   * - IR drop, power at TT
+     - 1.58%, 67.3 mW
+     - 1.58%, 65.6 mW
+   * - excepted endpoints of timed
+     - 12,496 of 107,648
+     - 9,696 of 123,678
+
+Setup margin at SS fell by 20.6 ps, with the placed cells grown from 64,941 to 74,112 in the same
+outline. The worst paths at SS in func are the packer's unreserved count (from its returned
+reservation into the count, +55.2 ps) and the scheduler's budget limit from a retransmission entry
+(+71.0 ps), both logic of this change. The excepted endpoints fell because
+the case analysis on the MBIST-running register is gone (runs/exceptions.rst); those that remain are
+synchronizer inputs, static selects, scan paths and held test pins. Insertion rose by 11.8 ps with
+the larger tree (14,274 sinks against 12,421) and stays under the 350 ps limit.
 
 Not run or unchecked
 --------------------
