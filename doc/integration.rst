@@ -8,11 +8,12 @@ SoC's south-west clock spine, an uplink clock for status PDUs from the north, an
 interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
 plan).
 
-Every measured figure in these notes comes from run signoff-16 on commit b05d4a3: the routed DEF
-of the run, the sign-off report, the project's own checks that ``make signoff`` ran after it, and
-the hand-off views made from the run's routed database.
-The figures stand in the tables marked (signoff-16), which will be refreshed from a later run. The
-budgets in the text are the specification's and do not change with a run.
+The measured figures in these notes come from the release run release-1.0, ``make signoff`` from a
+clean checkout of commit 97dc2e9: the routed DEF of the run, the sign-off report, the project's own
+checks that ``make signoff`` ran after it, and the hand-off views made from the run's routed
+database. They stand in the tables marked (release-1.0). The few figures that were measured once
+outside sign-off name their own run. The budgets in the text are the specification's and do not
+change with a run.
 
 Outline and pins
 ----------------
@@ -21,7 +22,7 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline (signoff-16)
+.. list-table:: Outline (release-1.0)
    :header-rows: 1
 
    * - item
@@ -31,7 +32,9 @@ the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.0
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 64,941 (56,486 logic cells), 9,982 um2, 9,714 um2
+     - 74,112 (62,758 logic cells from synthesis, buffers and ties aside), 11,473 um2, 9,714 um2
+   * - utilization
+     - 57.5% at the floorplan, 60.2% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -39,7 +42,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge (signoff-16)
+.. list-table:: Pins by edge (release-1.0)
    :header-rows: 1
 
    * - edge, layer
@@ -49,61 +52,64 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - 2.652
      - ``clk``
    * -
-     - 4.236 to 5.388
-     - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[6]``
+     - 4.236 to 5.292
+     - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[5]``
    * -
-     - 58.380 to 60.396
+     - 53.292 to 55.500
      - ``scan_out[15:0]``
    * -
-     - 62.124 to 62.316
-     - ``scan_in[7]`` to ``[9]``
+     - 60.396 to 60.684
+     - ``scan_in[6]`` to ``[9]``
    * -
      - 62.412 to 62.988
-     - ``trst_n``, ``tms``, ``test_mode``, ``tdo``, ``tdi``, ``tck``, ``scan_en``, in that order
+     - ``scan_en``, ``tck``, ``tdi``, ``tdo``, ``test_mode``, ``tms``, ``trst_n``, in that order
    * - west, M4 (148)
      - 2.028 to 3.084
      - ``in_tkeep`` bits 1 to 9 and 13 to 15
    * -
-     - 77.004 to 92.652
-     - ``in_tdata[127:0]``, ``in_tvalid`` (77.580), ``in_tlast`` (77.676), ``in_tready`` (82.860)
+     - 71.820 to 93.516
+     - ``in_tdata[127:0]``, ``in_tlast`` (78.732)
    * -
-     - 144.876
+     - 95.148, 95.436
+     - ``in_tvalid``, ``in_tready``
+   * -
+     - 106.380
      - ``rst_n``
    * -
-     - 144.972 to 145.260
+     - 150.636 to 150.924
      - ``in_tkeep`` bits 0, 10, 11 and 12
    * - north, M5 (69)
-     - 175.980
+     - 175.212
      - ``ul_rst_n``
    * -
-     - 183.084 to 183.756
-     - ``st_tvalid``, ``st_tready`` (183.180), ``st_tlast``
+     - 183.660 to 184.044
+     - ``st_tready``, ``st_tlast``, ``st_tvalid``, in that order
    * -
-     - 185.292
+     - 185.388
      - ``ul_clk``
    * -
-     - 185.676 to 191.820
+     - 185.484 to 191.724
      - ``st_tdata[63:0]``
    * - east, M4 (216)
-     - 2.028 to 18.828
-     - ``out_tvalid``, ``out_tready``, ``out_tdata[127:0]``, ``out_tkeep[15:0]``, ``out_tlast``, ``out_tuser[15:0]``, in that order of groups
+     - 2.028 to 17.676
+     - ``out_tdata[127:0]`` with ``out_tkeep`` bits 7 to 10, 12 and 14 among them, then the other ``out_tkeep`` bits, ``out_tlast`` (15.948), ``out_tready`` (16.044) and ``out_tuser[15:0]`` with ``out_tvalid`` (17.196) among its bits. ``gnt_bytes[3]`` sits among the data pins at 7.020.
    * -
-     - 63.948 to 86.412
-     - ``gnt_bearer[31:0]``, ``gnt_count[2:0]``, ``gnt_bytes`` but bit 5
+     - 48.972 to 87.852
+     - ``gnt_bearer[31:0]``, ``gnt_count[2:0]``, ``gnt_valid`` (67.788), ``gnt_ready`` (80.268), ``gnt_bytes`` but bits 1, 3, 11 and 12
    * -
-     - 141.708, 146.604, 149.292
-     - ``gnt_ready``, ``gnt_bytes[5]``, ``gnt_valid``
+     - 150.924 to 151.116
+     - ``gnt_bytes[1]``, ``[11]``, ``[12]``
 
-Note that the grant group reaches from y = 63.9 to 149.3 um on the east edge, and that ``in_tkeep``
-sits at both ends of the west edge. The block never reads ``in_tkeep``, but the pins are still
-ports and must be driven.
+Note that the grant group is spread along the whole east edge, from ``gnt_bytes[3]`` at y = 7.0 um
+among the output pins to ``gnt_bytes[12]`` at 151.1 um, and that ``in_tkeep`` sits at both ends of
+the west edge. The block never reads ``in_tkeep``, but the pins are still ports and must be driven.
 
 Clocks
 ------
 
 The block has three clocks, each with its own pin. The SoC's clock spine ends at the ``clk`` pin,
-2.652 um from the south-west corner, and the block's own tree runs from there to every register,
-the farthest about 360 um of wire away. ``ul_clk`` and ``tck`` are asynchronous to ``clk`` and to
+2.652 um from the south-west corner, and the block's own tree runs from there to every register.
+The farthest register lies about 350 um from the pin, measured along x and y. ``ul_clk`` and ``tck`` are asynchronous to ``clk`` and to
 each other. Every crossing between them goes through synchronizers (Bellbird-RLC plan, section
 Crossings), so the SoC need not relate their phases.
 
@@ -121,12 +127,12 @@ Crossings), so the SoC need not relate their phases.
      - 10 ns from the tester
      - a jitter within the 35.3 ps setup uncertainty (3% of the period) and the 8 ps hold uncertainty that the block's timing sets aside
    * - ``ul_clk``
-     - north, x = 185.292 um
+     - north, x = 185.388 um
      - 2.034 ns (491.52 MHz)
      - 10 ns, in phase with ``clk``
      - 61.1 ps setup and 8 ps hold uncertainty. It must run whenever MBIST runs, because the status FIFO's write clock switch needs both clocks.
    * - ``tck``
-     - south, x = 62.892 um
+     - south, x = 62.508 um
      - 20 ns (50 MHz) at most
      - held or free (the TAP is on no chain)
      - 600 ps setup and 8 ps hold uncertainty. TDI and TMS change on the falling edge, and TDO changes on the falling edge and is sampled on the rising one.
@@ -136,7 +142,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report (signoff-16)
+.. list-table:: Clock tree on extracted wires, own clock report (release-1.0)
    :header-rows: 1
 
    * - clock
@@ -149,52 +155,52 @@ table below, not against the pin.
      - worst port register from the mean (ps)
    * - ``clk``
      - SS
-     - 12,421
-     - 328.5
-     - 270.4, 304.6
-     - 34.1
-     - 283.8
-     - -10.8
+     - 14,274
+     - 340.3
+     - 284.2, 315.1
+     - 30.9
+     - 298.6
+     - -13.5
    * - ``clk``
      - FF
-     - 12,421
-     - 212.5
-     - 174.8, 197.8
-     - 23.0
-     - 186.3
-     - -11.2
+     - 14,274
+     - 222.4
+     - 184.5, 206.3
+     - 21.7
+     - 195.5
+     - -7.9
    * - ``ul_clk``
      - SS
      - 126
-     - 102.9
-     - 93.3, 94.8
-     - 1.5
-     - 94.1
-     - +0.7
+     - 107.5
+     - 95.9, 99.2
+     - 3.4
+     - 98.2
+     - -2.4
    * - ``ul_clk``
      - FF
      - 126
-     - 62.4
-     - 56.6, 58.0
-     - 1.4
-     - 57.4
-     - +0.6
+     - 65.4
+     - 58.9, 61.0
+     - 2.2
+     - 59.5
+     - +1.5
    * - ``tck``
      - SS
      - 85
-     - 139.1
-     - 124.4, 129.6
-     - 5.2
-     - 125.5
-     - +4.1
+     - 134.3
+     - 121.6, 125.6
+     - 4.0
+     - 122.3
+     - +1.9
    * - ``tck``
      - FF
      - 85
-     - 94.8
-     - 82.5, 88.5
-     - 6.1
-     - 84.8
-     - +3.7
+     - 89.7
+     - 81.2, 83.8
+     - 2.6
+     - 82.4
+     - -0.8
 
 Resets
 ------
@@ -238,7 +244,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist (signoff-16)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist (release-1.0)
    :header-rows: 1
 
    * - figure
@@ -333,6 +339,21 @@ The mode files take the mean clock arrival from the sign-off's own SDC procedure
 read on the routed layout, with the reference pins resolved, so each stands alone. The exceptions
 and what they cover are in the record of timing exceptions (Timing exceptions of the routed design).
 
+Grant and ingress rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the interface specification bind the SoC's side of the ports (Bellbird-RLC interface,
+sections Grant and Ingress). The block relies on both.
+
+* While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count``
+  must hold their values. The block may read a waiting grant before it takes it, so a grant whose
+  fields change while it waits can be served with the old ones.
+* The sender must not start an SDU that needs more than 512 blocks of 32 bytes less those reserved
+  by the SDUs still open at its header. An SDU reserves ``ceil(length/32)`` blocks at its header, and
+  the blocks of an open SDU are freed only after its REFILLs are stored and acknowledged. Two open
+  SDUs of 9,000 bytes (282 blocks each) therefore break the rule and can hold the ingress in a
+  deadlock with ``in_tready`` low.
+
 Test pins by mode
 -----------------
 
@@ -372,10 +393,12 @@ Test pins by mode
 
 With ``test_mode`` high the reset synchronizers pass ``rst_n`` and ``ul_rst_n`` straight through,
 the FIFO's write clock stays on ``ul_clk`` and the TAP cannot start MBIST. ``scan_en`` and
-``test_mode`` are constant in every mode, so no mode times their own paths. Measured with them
-timed (Timing exceptions of the routed design), ``scan_en`` reaches the last of its 13,068 pins
-1.97 ns after it changes at SS, and ``test_mode`` its last pin after 1.32 ns. The tester must leave
-at least that much time after a change of ``scan_en`` before the next clock edge. During MBIST the
+``test_mode`` are constant in every mode, so no mode times their own paths. Measured once with
+them timed, on the layout of run signoff-16 (Timing exceptions of the routed design), ``scan_en``
+reached the last of its 13,068 pins 1.97 ns after it changed at SS, and ``test_mode`` its last pin
+after 1.32 ns. The release layout has more scan flops and was not measured again. The tester must
+leave at least that much time, with a margin, after a change of ``scan_en`` before the next clock
+edge. During MBIST the
 functional valids stay low.
 
 MBIST through the TAP
@@ -440,7 +463,7 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In signoff-16 the own check ``mbist-sim`` played patterns/idcode.svf and then mbist.svf on the
+In release-1.0 the own check ``mbist-sim`` played patterns/idcode.svf and then mbist.svf on the
 routed netlist, without delays, and passed with 140 TDO bits checked in 2,020 ``tck`` cycles.
 
 Scan chains
@@ -452,25 +475,25 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains (signoff-16)
+.. list-table:: Chains (release-1.0)
    :header-rows: 1
 
    * - chains
      - length
      - ``scan_out`` against ``scan_in``
      - lockup latches (after the cell at the position given, 0 next to ``scan_in``)
-   * - 0 to 8
-     - 784
+   * - 0 to 5
+     - 900
      - not inverted
-     - chain 6: one after cell 61, between ``clk`` branches
-   * - 9 to 15
-     - 783
+     -
+   * - 6 to 15
+     - 899
      - inverted
-     - chain 10: one after cell 562, between ``clk`` branches. Chain 15: one after cell 655, into ``ul_clk``, and one after cell 781, back to ``clk``.
+     - chain 7: one after cell 42, between ``clk`` branches. Chain 11: one after cell 11, between ``clk`` branches. Chain 15: one after cell 771, into ``ul_clk``, and one after cell 897, back to ``clk``.
 
-The chains hold 12,537 flops, spread 0.13% in length, with 4 DLLx1 lockup latches. The 126
-``ul_clk`` flops are cells 656 to 781 of chain 15, and every chain ends on a ``clk`` flop. In
-signoff-16 ``scan-sim`` shifted a flush and a pattern through all 16 chains on the routed netlist
+The chains hold 14,390 flops, spread 0.11% in length, with 4 DLLx1 lockup latches. The 126
+``ul_clk`` flops are cells 772 to 897 of chain 15, and every chain ends on a ``clk`` flop. In
+release-1.0 ``scan-sim`` shifted a flush and a pattern through all 16 chains on the routed netlist
 and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
@@ -488,19 +511,19 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop (signoff-16)
+.. list-table:: Power and IR drop (release-1.0)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 67.3 mW
+     - 65.6 mW
    * - of which the macros, at the specification's full-load figures
-     - 51.2 mW
+     - 51.1 mW
    * - of which registers, clock tree, other logic
-     - 8.0, 5.3 and 2.8 mW
+     - 6.5, 5.2 and 2.8 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
-     - 1.58% (11.1 mV) and 1.57% (11.0 mV)
+     - 1.58% (11.1 mV) on each rail
    * - share of the 2.4% limit
      - 66% (VDD) and 66% (VSS)
 
@@ -525,9 +548,9 @@ Hand-off views
 ``make handoff`` writes every view into build/handoff from the routed database and reads each one
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the flow, and nothing in build/handoff is committed. The figures in this section come
-from ``make handoff`` on the routed database of run signoff-16.
+from ``make handoff`` on the routed database of run release-1.0.
 
-.. list-table:: Views (signoff-16)
+.. list-table:: Views (release-1.0)
    :header-rows: 1
 
    * - file
@@ -539,11 +562,11 @@ from ``make handoff`` on the routed database of run signoff-16.
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 64,941 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 74,112 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 517,347 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 467,966 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -584,9 +607,10 @@ SoC must add its own (see Keep-outs).
 
 The pins lie on the block's own M4 and M5 tracks, at a pitch of 0.048 um. The block must therefore
 be placed at x and y offsets on which the SoC's tracks repeat, that is at multiples of 0.576 um, the
-least common multiple of the M2 to M7 pitches. A routing trial was made once, outside any target.
-With the block at (57.6, 48.96) um in a top, two buffers were routed to ``in_tvalid`` and
-``in_tready`` with no violation. With the block at (60, 40) um, both pins had no access point.
+least common multiple of the M2 to M7 pitches. A routing trial was made once, outside any target and
+on the abstract of a layout older than release-1.0. With the block at (57.6, 48.96) um in a top, two
+buffers were routed to ``in_tvalid`` and ``in_tready`` with no violation. With the block at (60, 40)
+um, both pins had no access point.
 
 Timing views
 ~~~~~~~~~~~~
@@ -597,7 +621,7 @@ without ``set_driving_cell``, which would otherwise count into every arc, and th
 SPEF as handed off. They leave out the exceptions that end on a clock (the crossings' bounds and
 their hold false paths), so a view is tighter than the block, never looser.
 
-.. list-table:: Arcs of the timing views (signoff-16)
+.. list-table:: Arcs of the timing views (release-1.0)
    :header-rows: 1
 
    * - related pin
@@ -622,8 +646,8 @@ Parasitics
 Sign-off times SS with the slow RC, FF with the fast RC and TT with the typical RC. The kit has one
 RC model, so the three SPEF files come from the same model and the same wires, and they differ only
 in the last digits of a few values. They are extracted by the router with the kit's RC rules and via
-resistances, with coupling capacitances kept. Their total net capacitance is 103.5 pF, against
-94.7 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
+resistances, with coupling capacitances kept. Their total net capacitance is 116.4 pF, against
+106.5 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
 timing views are therefore slower than sign-off's timing of the block.
 
 Constraints
@@ -675,11 +699,11 @@ The procedures hold the pins of Test pins by mode for shift and capture. The TAP
 stays in reset throughout. The chain script refuses to write the files when constraints/shift.sdc
 or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 
-``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL names
-the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from the
-STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (1,840 cycles). The capture pins are read and checked
-against the summary but not simulated.
+``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
+names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
+the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
+pseudo-random pattern through all 16 chains (2,072 cycles in release-1.0). The capture pins are read
+and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
 procedures for one. Its ``capture`` procedure holds the pins only, and the at-speed launch and
@@ -706,7 +730,7 @@ build/readback only when the read-back passes.
        output arcs are related to each of ``clk``, ``ul_clk`` and ``tck``.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
-     - no warning, no fill or tap cell, and every net with a load annotated. The 47 drivers without
+     - no warning, no fill or tap cell, and every net with a load annotated. The 54 drivers without
        parasitics drive nets with no load, such as unused adder outputs.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
@@ -729,7 +753,8 @@ the views of a routed database, and neither ``make ci`` nor ``make signoff`` run
 Not checked
 ~~~~~~~~~~~
 
-* Pin access was tried once, for two pins, in the trial above. No target routes to the abstract.
+* Pin access was tried once, for two pins, in the trial above on an older layout. No target routes
+  to the abstract.
 * The SDCs' reference registers are chosen from clock arrivals before extraction.
 * The read-back reads each view. It does not time the block, which is sign-off's task.
 * The copies of the patterns in build/handoff are not read back.
@@ -737,19 +762,18 @@ Not checked
 Open items
 ----------
 
-* The sustained output rate, 742 beats per 1,000 cycles against 950, is open (Output rate of the
-  workload run), so sign-off ends SIGNOFF OPEN.
+* The mutant bar is open. Sign-off caught 25 of 30 mutants over all modules against the 26 it
+  requires (19 of 20 in control), which is the one open item of signoff/pending, so release-1.0
+  ends SIGNOFF OPEN and the block is not signed off. The five survivors are listed in the testbench
+  notes (Bellbird-RLC testbench, section Mutants).
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 677 of chain 8, for example),
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 78 of chain 7, for example),
   which the interface specification leaves off, so ATPG will have to mask them in capture.
-* The case analysis on the MBIST-running register takes the at-speed paths into 50 registers
-  inside ``clk`` out of timing in func, capture and MBIST. They meet in signoff-16 when timed, but no
-  check holds them in a later layout (Timing exceptions of the routed design).
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
-  once, outside sign-off.
+  once, outside sign-off, on the layout of signoff-16.
 * The IDCODE value is a placeholder until the specification fixes it.
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 74,282 markers in 17 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 73,490 markers in 15 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
