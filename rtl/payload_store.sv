@@ -68,9 +68,16 @@ module payload_store #(
   logic                     land;
   logic [9:0]               head_beat;
 
-  assign wr_ready  = !buffer_valid[tail];
+  // The pointers never reach 3. Their code 3 reads the last entry, so that no select is left
+  // unknown in a state the ring cannot reach, and the netlist is proven equal to the RTL from
+  // any power-up.
+  function automatic logic [SLOT-1:0] slot(input logic [SLOT-1:0] pointer);
+    return (pointer > SLOT'(WRITES - 1)) ? SLOT'(WRITES - 1) : pointer;
+  endfunction
+
+  assign wr_ready  = !buffer_valid[slot(tail)];
   assign accept    = wr_valid & wr_ready;
-  assign head_beat = buffer_beat[head];
+  assign head_beat = buffer_beat[slot(head)];
 
   // Every entry looks at its bank, so that the head pointer only gates the result
   always_comb begin
@@ -111,7 +118,7 @@ module payload_store #(
       data_head <= (data_head == SLOT'(WRITES - 1)) ? '0 : data_head + 1'b1;
   end
 
-  assign head_data = buffer_data[data_head];
+  assign head_data = buffer_data[slot(data_head)];
 
   // Buffer clock
   logic buffer_clock_en;
@@ -127,8 +134,12 @@ module payload_store #(
   );
 
   always_ff @(posedge buffer_gclk) begin
-    buffer_beat[tail] <= wr_beat;
-    buffer_data[tail] <= wr_data;
+    for (int k = 0; k < WRITES; k++) begin
+      if (tail == SLOT'(k)) begin
+        buffer_beat[k] <= wr_beat;
+        buffer_data[k] <= wr_data;
+      end
+    end
   end
 
   // Wait
@@ -139,13 +150,13 @@ module payload_store #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       head_wait <= 3'd0;
-    else if (land || !buffer_valid[head])
+    else if (land || !buffer_valid[slot(head)])
       head_wait <= 3'd0;
     else if (head_wait != 3'd7)
       head_wait <= head_wait + 3'd1;
   end
 
-  assign write_hold = buffer_valid[head] && head_wait >= 3'(HOLD_AGE);
+  assign write_hold = buffer_valid[slot(head)] && head_wait >= 3'(HOLD_AGE);
 
   // Landed writes
   always_ff @(posedge clk) begin
