@@ -71,13 +71,15 @@ module payload_store #(
   // The pointers never reach 3. Their code 3 reads the last entry, so that no select is left
   // unknown in a state the ring cannot reach, and the netlist is proven equal to the RTL from
   // any power-up.
-  function automatic logic [SLOT-1:0] slot(input logic [SLOT-1:0] pointer);
-    return (pointer > SLOT'(WRITES - 1)) ? SLOT'(WRITES - 1) : pointer;
-  endfunction
+  logic [SLOT-1:0] tail_slot;
+  logic [SLOT-1:0] head_slot;
 
-  assign wr_ready  = !buffer_valid[slot(tail)];
+  assign tail_slot = (tail > SLOT'(WRITES - 1)) ? SLOT'(WRITES - 1) : tail;
+  assign head_slot = (head > SLOT'(WRITES - 1)) ? SLOT'(WRITES - 1) : head;
+
+  assign wr_ready  = !buffer_valid[tail_slot];
   assign accept    = wr_valid & wr_ready;
-  assign head_beat = buffer_beat[slot(head)];
+  assign head_beat = buffer_beat[head_slot];
 
   // Every entry looks at its bank, so that the head pointer only gates the result
   always_comb begin
@@ -118,7 +120,10 @@ module payload_store #(
       data_head <= (data_head == SLOT'(WRITES - 1)) ? '0 : data_head + 1'b1;
   end
 
-  assign head_data = buffer_data[slot(data_head)];
+  logic [SLOT-1:0] data_slot;
+
+  assign data_slot = (data_head > SLOT'(WRITES - 1)) ? SLOT'(WRITES - 1) : data_head;
+  assign head_data = buffer_data[data_slot];
 
   // Buffer clock
   logic buffer_clock_en;
@@ -134,12 +139,8 @@ module payload_store #(
   );
 
   always_ff @(posedge buffer_gclk) begin
-    for (int k = 0; k < WRITES; k++) begin
-      if (tail == SLOT'(k)) begin
-        buffer_beat[k] <= wr_beat;
-        buffer_data[k] <= wr_data;
-      end
-    end
+    buffer_beat[tail_slot] <= wr_beat;
+    buffer_data[tail_slot] <= wr_data;
   end
 
   // Wait
@@ -150,13 +151,13 @@ module payload_store #(
   always_ff @(posedge clk) begin
     if (!rst_n)
       head_wait <= 3'd0;
-    else if (land || !buffer_valid[slot(head)])
+    else if (land || !buffer_valid[head_slot])
       head_wait <= 3'd0;
     else if (head_wait != 3'd7)
       head_wait <= head_wait + 3'd1;
   end
 
-  assign write_hold = buffer_valid[slot(head)] && head_wait >= 3'(HOLD_AGE);
+  assign write_hold = buffer_valid[head_slot] && head_wait >= 3'(HOLD_AGE);
 
   // Landed writes
   always_ff @(posedge clk) begin
