@@ -42,6 +42,8 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make ci` | the test command (CI runs its steps through .ci/run): the bench, mutants and coverage under sign-off, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off, the floorplan and scan check, and the checks seen failing on bad inputs |
 | `make bench` | the testbench runs under sign-off |
 | `make sim TEST=retx SEED=1` | one bench run in the four-state simulator |
+| `make rates` | the workload, small and backpressure runs in the simulator with the stall accounting (where each window cycle goes) |
+| `make mbist-faults` | the twenty MBIST fault cases on the RTL: a stuck-at and a transition fault in each macro, each setting its own flag alone |
 | `make model` | the protocol models (outside CI) |
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
 | `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off) |
@@ -52,7 +54,7 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 | check | target |
 |---|---|
 | `clock-report-final` | insertion at most 350 ps, skew at most 80 ps, port registers within 25 ps, at SS and FF on extracted wires |
-| `check-layout` | utilization, outline, pin sides, macro placement, routing layers, chains balanced within 1% with lockup latches, SLVT share at most 25% |
+| `check-layout` | the frozen outline and the utilization in it, pin sides, macro placement, routing layers, chains balanced within 1% with lockup latches, SLVT share at most 25% |
 | `scan-chains`, `scan-sim` | chain files traced from the handed-off netlist, then a flush and a pattern through every chain in shift, driven from those files |
 | `mbist-sim` | the committed TAP patterns start MBIST and read its status on the routed netlist |
 | `mbist-fault-netlist` | the same patterns on the routed netlist with bit 0 of row 0 of `u_fifo_ram` unable to fall must read MBIST_STATUS as 801, done and the FIFO's flag alone |
