@@ -9,11 +9,11 @@ interface specification (Bellbird-RLC interface), and its construction in the pl
 plan).
 
 The measured figures in these notes come from the release run release-1.0, ``make signoff`` from a
-clean checkout of commit 97dc2e9: the routed DEF of the run, the sign-off report, the project's own
-checks that ``make signoff`` ran after it, and the hand-off views made from the run's routed
-database. They stand in the tables marked (release-1.0). The few figures that were measured once
-outside sign-off name their own run. The budgets in the text are the specification's and do not
-change with a run.
+clean checkout of commit 95d9d88. They are taken from the routed DEF of the run, the sign-off
+report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
+from the run's routed database, and they stand in the tables marked release-1.0 (commit 95d9d88).
+The few figures that were measured once outside sign-off name their own run. The budgets in the
+text are the specification's and do not change with a run.
 
 Outline and pins
 ----------------
@@ -22,7 +22,7 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline (release-1.0)
+.. list-table:: Outline, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - item
@@ -32,9 +32,9 @@ the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.0
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 74,112 (62,758 logic cells from synthesis, buffers and ties aside), 11,473 um2, 9,714 um2
+     - 73,111 (62,709 logic cells from synthesis, buffers and ties aside), 11,361 um2, 9,714 um2
    * - utilization
-     - 57.5% at the floorplan, 60.2% routed
+     - 57.4% at the floorplan, 59.9% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -42,7 +42,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge (release-1.0)
+.. list-table:: Pins by edge, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - edge, layer
@@ -52,57 +52,59 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - 2.652
      - ``clk``
    * -
-     - 4.236 to 5.292
-     - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[5]``
+     - 4.236 to 5.388
+     - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[6]``
    * -
-     - 53.292 to 55.500
+     - 56.940 to 59.052
      - ``scan_out[15:0]``
    * -
-     - 60.396 to 60.684
-     - ``scan_in[6]`` to ``[9]``
+     - 62.124 to 62.316
+     - ``scan_in[7]`` to ``[9]``
    * -
      - 62.412 to 62.988
-     - ``scan_en``, ``tck``, ``tdi``, ``tdo``, ``test_mode``, ``tms``, ``trst_n``, in that order
+     - ``trst_n``, ``tms``, ``test_mode``, ``tdo``, ``tdi``, ``tck``, ``scan_en``, in that order
    * - west, M4 (148)
      - 2.028 to 3.084
      - ``in_tkeep`` bits 1 to 9 and 13 to 15
    * -
-     - 71.820 to 93.516
-     - ``in_tdata[127:0]``, ``in_tlast`` (78.732)
+     - 79.404 to 99.852
+     - ``in_tdata[127:0]`` with ``in_tlast`` (87.276), ``in_tready`` (98.508) and ``in_tvalid`` (99.180) among its bits
    * -
-     - 95.148, 95.436
-     - ``in_tvalid``, ``in_tready``
-   * -
-     - 106.380
+     - 139.116
      - ``rst_n``
    * -
      - 150.636 to 150.924
-     - ``in_tkeep`` bits 0, 10, 11 and 12
+     - ``in_tkeep`` bits 12, 11, 10 and 0, in that order
    * - north, M5 (69)
-     - 175.212
+     - 171.372
      - ``ul_rst_n``
    * -
-     - 183.660 to 184.044
-     - ``st_tready``, ``st_tlast``, ``st_tvalid``, in that order
+     - 183.084 to 183.372
+     - ``st_tready``, ``st_tvalid``, ``st_tlast``, in that order
    * -
-     - 185.388
-     - ``ul_clk``
-   * -
-     - 185.484 to 191.724
-     - ``st_tdata[63:0]``
+     - 185.100 to 191.724
+     - ``st_tdata[63:0]`` with ``ul_clk`` (185.196) among its bits
    * - east, M4 (216)
-     - 2.028 to 17.676
-     - ``out_tdata[127:0]`` with ``out_tkeep`` bits 7 to 10, 12 and 14 among them, then the other ``out_tkeep`` bits, ``out_tlast`` (15.948), ``out_tready`` (16.044) and ``out_tuser[15:0]`` with ``out_tvalid`` (17.196) among its bits. ``gnt_bytes[3]`` sits among the data pins at 7.020.
+     - 2.028 to 14.220
+     - ``out_tdata[127:0]``
    * -
-     - 48.972 to 87.852
-     - ``gnt_bearer[31:0]``, ``gnt_count[2:0]``, ``gnt_valid`` (67.788), ``gnt_ready`` (80.268), ``gnt_bytes`` but bits 1, 3, 11 and 12
+     - 14.316 to 15.756
+     - ``out_tkeep[15:0]``
    * -
-     - 150.924 to 151.116
-     - ``gnt_bytes[1]``, ``[11]``, ``[12]``
+     - 15.852, 15.948
+     - ``out_tlast``, ``out_tready``
+   * -
+     - 16.044 to 17.484
+     - ``out_tuser[15:0]``
+   * -
+     - 17.580
+     - ``out_tvalid``
+   * -
+     - 60.012 to 81.132
+     - ``gnt_bearer[31:0]``, ``gnt_bytes[15:0]`` and ``gnt_count[2:0]`` interleaved, with ``gnt_ready`` (77.484) and ``gnt_valid`` (77.964) among them
 
-Note that the grant group is spread along the whole east edge, from ``gnt_bytes[3]`` at y = 7.0 um
-among the output pins to ``gnt_bytes[12]`` at 151.1 um, and that ``in_tkeep`` sits at both ends of
-the west edge. The block never reads ``in_tkeep``, but the pins are still ports and must be driven.
+Note that ``in_tkeep`` sits at both ends of the west edge. The block never reads ``in_tkeep``, but
+the pins are still ports and must be driven.
 
 Clocks
 ------
@@ -127,12 +129,12 @@ Crossings), so the SoC need not relate their phases.
      - 10 ns from the tester
      - a jitter within the 35.3 ps setup uncertainty (3% of the period) and the 8 ps hold uncertainty that the block's timing sets aside
    * - ``ul_clk``
-     - north, x = 185.388 um
+     - north, x = 185.196 um
      - 2.034 ns (491.52 MHz)
      - 10 ns, in phase with ``clk``
      - 61.1 ps setup and 8 ps hold uncertainty. It must run whenever MBIST runs, because the status FIFO's write clock switch needs both clocks.
    * - ``tck``
-     - south, x = 62.508 um
+     - south, x = 62.892 um
      - 20 ns (50 MHz) at most
      - held or free (the TAP is on no chain)
      - 600 ps setup and 8 ps hold uncertainty. TDI and TMS change on the falling edge, and TDO changes on the falling edge and is sampled on the rising one.
@@ -142,7 +144,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report (release-1.0)
+.. list-table:: Clock tree on extracted wires, own clock report, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - clock
@@ -156,51 +158,51 @@ table below, not against the pin.
    * - ``clk``
      - SS
      - 14,274
-     - 340.3
-     - 284.2, 315.1
-     - 30.9
-     - 298.6
-     - -13.5
+     - 341.7
+     - 283.5, 317.2
+     - 33.6
+     - 298.3
+     - +11.4
    * - ``clk``
      - FF
      - 14,274
-     - 222.4
-     - 184.5, 206.3
-     - 21.7
-     - 195.5
-     - -7.9
+     - 220.3
+     - 184.6, 205.6
+     - 21.0
+     - 194.9
+     - +9.3
    * - ``ul_clk``
      - SS
      - 126
-     - 107.5
-     - 95.9, 99.2
-     - 3.4
-     - 98.2
-     - -2.4
+     - 107.8
+     - 97.4, 99.6
+     - 2.2
+     - 98.4
+     - +1.1
    * - ``ul_clk``
      - FF
      - 126
      - 65.4
-     - 58.9, 61.0
-     - 2.2
-     - 59.5
-     - +1.5
+     - 59.4, 60.8
+     - 1.5
+     - 60.1
+     - -0.8
    * - ``tck``
      - SS
      - 85
-     - 134.3
-     - 121.6, 125.6
-     - 4.0
-     - 122.3
-     - +1.9
+     - 134.2
+     - 119.9, 125.1
+     - 5.2
+     - 122.6
+     - -0.7
    * - ``tck``
      - FF
      - 85
-     - 89.7
-     - 81.2, 83.8
-     - 2.6
-     - 82.4
-     - -0.8
+     - 90.3
+     - 79.5, 84.6
+     - 5.1
+     - 82.1
+     - -1.1
 
 Resets
 ------
@@ -244,7 +246,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist (release-1.0)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - figure
@@ -463,8 +465,9 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In release-1.0 the own check ``mbist-sim`` played patterns/idcode.svf and then mbist.svf on the
-routed netlist, without delays, and passed with 140 TDO bits checked in 2,020 ``tck`` cycles.
+In release-1.0 (commit 95d9d88) the own check ``mbist-sim`` played patterns/idcode.svf and then
+mbist.svf on the routed netlist, without delays, and passed with 140 TDO bits checked in 2,020
+``tck`` cycles.
 
 Scan chains
 -----------
@@ -475,7 +478,7 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains (release-1.0)
+.. list-table:: Chains, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - chains
@@ -489,12 +492,12 @@ netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
    * - 6 to 15
      - 899
      - inverted
-     - chain 7: one after cell 42, between ``clk`` branches. Chain 11: one after cell 11, between ``clk`` branches. Chain 15: one after cell 771, into ``ul_clk``, and one after cell 897, back to ``clk``.
+     - chain 7: one after cell 24, between ``clk`` branches. Chain 11: one after cell 37, between ``clk`` branches. Chain 15: one after cell 771, into ``ul_clk``, and one after cell 897, back to ``clk``.
 
 The chains hold 14,390 flops, spread 0.11% in length, with 4 DLLx1 lockup latches. The 126
 ``ul_clk`` flops are cells 772 to 897 of chain 15, and every chain ends on a ``clk`` flop. In
-release-1.0 ``scan-sim`` shifted a flush and a pattern through all 16 chains on the routed netlist
-and passed.
+release-1.0 (commit 95d9d88) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
+the routed netlist and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
 procedures for an ATPG tool (see Chain files).
@@ -511,17 +514,17 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop (release-1.0)
+.. list-table:: Power and IR drop, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 65.6 mW
+     - 65.4 mW
    * - of which the macros, at the specification's full-load figures
      - 51.1 mW
    * - of which registers, clock tree, other logic
-     - 6.5, 5.2 and 2.8 mW
+     - 6.5, 5.1 and 2.8 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
      - 1.58% (11.1 mV) on each rail
    * - share of the 2.4% limit
@@ -548,9 +551,9 @@ Hand-off views
 ``make handoff`` writes every view into build/handoff from the routed database and reads each one
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the flow, and nothing in build/handoff is committed. The figures in this section come
-from ``make handoff`` on the routed database of run release-1.0.
+from ``make handoff`` on the routed database of run release-1.0 (commit 95d9d88).
 
-.. list-table:: Views (release-1.0)
+.. list-table:: Views, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - file
@@ -562,11 +565,11 @@ from ``make handoff`` on the routed database of run release-1.0.
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 74,112 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 73,111 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 467,966 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 471,928 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -621,7 +624,7 @@ without ``set_driving_cell``, which would otherwise count into every arc, and th
 SPEF as handed off. They leave out the exceptions that end on a clock (the crossings' bounds and
 their hold false paths), so a view is tighter than the block, never looser.
 
-.. list-table:: Arcs of the timing views (release-1.0)
+.. list-table:: Arcs of the timing views, release-1.0 (commit 95d9d88)
    :header-rows: 1
 
    * - related pin
@@ -646,8 +649,8 @@ Parasitics
 Sign-off times SS with the slow RC, FF with the fast RC and TT with the typical RC. The kit has one
 RC model, so the three SPEF files come from the same model and the same wires, and they differ only
 in the last digits of a few values. They are extracted by the router with the kit's RC rules and via
-resistances, with coupling capacitances kept. Their total net capacitance is 116.4 pF, against
-106.5 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
+resistances, with coupling capacitances kept. Their total net capacitance is 113.2 pF, against
+103.3 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
 timing views are therefore slower than sign-off's timing of the block.
 
 Constraints
@@ -702,8 +705,8 @@ or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 ``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
 names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
 the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (2,072 cycles in release-1.0). The capture pins are read
-and checked against the summary but not simulated.
+pseudo-random pattern through all 16 chains (2,072 cycles in release-1.0, commit 95d9d88). The
+capture pins are read and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
 procedures for one. Its ``capture`` procedure holds the pins only, and the at-speed launch and
@@ -730,7 +733,7 @@ build/readback only when the read-back passes.
        output arcs are related to each of ``clk``, ``ul_clk`` and ``tck``.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
-     - no warning, no fill or tap cell, and every net with a load annotated. The 54 drivers without
+     - no warning, no fill or tap cell, and every net with a load annotated. The 59 drivers without
        parasitics drive nets with no load, such as unused adder outputs.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
@@ -762,12 +765,16 @@ Not checked
 Open items
 ----------
 
-* The mutant bar is open. Sign-off caught 25 of 30 mutants over all modules against the 26 it
-  requires (19 of 20 in control), which is the one open item of signoff/pending, so release-1.0
-  ends SIGNOFF OPEN and the block is not signed off. The five survivors are listed in the testbench
-  notes (Bellbird-RLC testbench, section Mutants).
+* The mutant bar is open. In release-1.0 (commit 95d9d88) sign-off caught 24 of 30 mutants over
+  all modules against the 26 it requires (19 of 20 in control), so the run ends SIGNOFF OPEN and
+  the block is not signed off. The six survivors lie in the grant scheduler's final state
+  operation, the payload store's clamp of a pointer code that the ring never reaches, the release
+  engine's compare against the scheduler's holds, the BIST command pipeline of the status FIFO's
+  RAM, the MBIST compare of the state RAM and the reset value of the FIFO clock switch. The
+  testbench notes (Bellbird-RLC testbench, section Mutants) describe the five survivors of an
+  earlier run that caught 25, and not the payload store's clamp.
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 78 of chain 7, for example),
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 302 of chain 9, for example),
   which the interface specification leaves off, so ATPG will have to mask them in capture.
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
   once, outside sign-off, on the layout of signoff-16.
@@ -775,5 +782,5 @@ Open items
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 73,490 markers in 15 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 74,801 markers in 16 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.

@@ -128,39 +128,39 @@ Each step kept all twelve runs passing with the largest grant latency at 12.
    * - 43e7a90
      - 60,218
      - 13,949
-   * - 91c7977
-     - 62,947
+   * - 95d9d88
+     - 62,845
      - 14,475
 
 Result
 ------
 
-The release run (release-1.0, ``make signoff`` from a clean checkout of commit 97dc2e9, which
-carries the RTL of 91c7977) reads ``bench_out_beats_per_kcycle`` 958 against 950, with the run's
+The release run (release-1.0, ``make signoff`` from a clean checkout of commit 95d9d88, the RTL of
+91c7977 with the payload store's unreachable pointer code made defined) reads ``bench_out_beats_per_kcycle`` 958 against 950, with the run's
 ingress bound at 988, and the goal passes. The small run reads 359 (bound 860) and the backpressure
 run 592.
 
-The same layout closes at the frozen outline with 57.5% utilization at the floorplan (53.7% for the
-frozen netlist) and 60.2% routed. Against signoff-16:
+The same layout closes at the frozen outline with 57.4% utilization at the floorplan (53.7% for the
+frozen netlist) and 59.9% routed. Against signoff-16:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - signoff-16 (b05d4a3)
-     - release-1.0 (97dc2e9)
+     - release-1.0 (95d9d88)
    * - setup WNS at SS, func, capture, MBIST (ps)
      - +75.8
-     - +55.2
+     - +31.3
    * - setup WNS at SS, shift (ps)
      - +3169.2
-     - +3064.2
+     - +3139.1
    * - hold WNS at SS, TT, FF (ps)
      - +29.5, +15.5, +9.9
-     - +31.6, +16.7, +8.5
+     - +24.0, +15.1, +7.1
    * - insertion and skew at SS (ps)
      - 328.5, 34.1
-     - 340.3, 30.9
+     - 341.7, 33.6
    * - SLVT share
      - 1.4%
      - 1.5%
@@ -169,17 +169,18 @@ frozen netlist) and 60.2% routed. Against signoff-16:
      - 899 to 900
    * - IR drop, power at TT
      - 1.58%, 67.3 mW
-     - 1.58%, 65.6 mW
+     - 1.58%, 65.4 mW
    * - excepted endpoints of timed
      - 12,496 of 107,648
      - 9,696 of 123,678
 
-Setup margin at SS fell by 20.6 ps, with the placed cells grown from 64,941 to 74,112 in the same
-outline. The worst paths at SS in func are the packer's unreserved count (from its returned
-reservation into the count, +55.2 ps) and the scheduler's budget limit from a retransmission entry
-(+71.0 ps), both logic of this change. The excepted endpoints fell because
+Setup margin at SS fell by 44.5 ps, with the placed cells grown from 64,941 to 73,111 in the same
+outline. The worst paths at SS in func are now the parser's NACK walk, from the descriptor it
+holds into its state register (+31.3 ps); in signoff-17 (commit 97dc2e9) they were the packer's
+unreserved count (+55.2 ps) and the scheduler's budget limit (+71.0 ps). Placement moves these
+margins by tens of picoseconds between layouts of nearly the same netlist. The excepted endpoints fell because
 the case analysis on the MBIST-running register is gone (runs/exceptions.rst); those that remain are
-synchronizer inputs, static selects, scan paths and held test pins. Insertion rose by 11.8 ps with
+synchronizer inputs, static selects, scan paths and held test pins. Insertion rose by 13.2 ps with
 the larger tree (14,274 sinks against 12,421) and stays under the 350 ps limit.
 
 Not run or unchecked

@@ -46,6 +46,7 @@ signoff-16,2026-12-20,b05d4a3,sign-off,75.8,0.0,9.9,0,0,9982,64941,56.0,make sig
 trial-ce304,2026-12-20,ce304a3,sign-off,33.1,0.0,5.9,0,0,,,56.1,release engine packer front end and grant overlap at the frozen outline: slack electrical crossings clocks and exceptions only; all pass (10492 excepted endpoints after the MBIST case analysis was removed)
 route-43e7-1,2026-12-20,43e7a90,global route,,,,2,,,,56.1,two gcells of the east region one track over after the drain; placement made routability-driven
 trial-43e7,2026-12-20,fc06b52,sign-off,57.6,0.0,8.1,0,0,,,56.1,routability-driven placement: slack and electrical only; both pass
-signoff-17,2026-12-20,97dc2e9,sign-off,55.2,0.0,8.5,0,0,11473,74112,60.2,make signoff from a clean checkout: SIGNOFF OPEN with 27 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); open: mutants 25 of 30 (bar 26); own checks passed (insertion 340.3 ps skew 30.9 ps at SS; IR 1.58%; SLVT 1.5%; chains 899-900)
+signoff-17,2026-12-20,97dc2e9,sign-off,55.2,0.0,8.5,0,0,11473,74112,60.2,make signoff from a clean checkout (first release attempt): SIGNOFF OPEN with 27 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); open: mutants 25 of 30 (bar 26); own checks passed (insertion 340.3 ps skew 30.9 ps at SS; IR 1.58%; SLVT 1.5%; chains 899-900)
 ci-97dc,2026-12-20,97dc2e9,placed,,,,,,,,,CI dry run: the flow step's equivalence of the placed netlist with the RTL INCONCLUSIVE after 1800 s (no register relation); a copy with the two-entry payload store is proven at once; the store's unreachable pointer code made defined
 ci-e8f2,2026-12-20,e8f21fc,sign-off,,,,,,,,,CI dry run and first release attempt: the coverage build's workload run read bytes 18 and 19 of most PDUs wrong with the payload store's pointer selects written as a function; the plain bench passed; selects rewritten as signals (95d9d88); release attempt stopped
+release-1.0,2026-12-20,95d9d88,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,make signoff from a clean checkout: SIGNOFF OPEN with 27 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); open: mutants 24 of 30 (bar 26); own checks passed (insertion 341.7 ps skew 33.6 ps at SS; IR 1.58% at 65.4 mW; SLVT 1.5%; chains 899-900)
