@@ -82,7 +82,7 @@
    "+test=ingress",
    "+test=grants",
    "+test=resets",
-   "+test=mbist",
+   "+test=mbist +fault_macro=all +fault_kind=stuck1 +fault_row=45 +fault_bit=19 +fault_from_ns=50000",
    "+test=config",
    "+test=wrap"
   ]

@@ -105,7 +105,7 @@ Memories
      - 8.36 x 28
      - status words, written on ``ul_clk`` and read on ``clk``
 
-The fakeram macros are single-port with a 218 ps read and 50 ps of setup and hold. None has a write mask, so every partial update of a state row, descriptor or retransmission entry is a read-modify-write. Their views are typical only, so their timing carries a 10% derate and every figure that rests on them is an estimate. The kit's Verilog models of the fakeram OR a write into the old word, and the fakeregfile model has the wrong ports, so the project keeps its own models in rtl/models/.
+The fakeram macros are single-port with a 218 ps read and 50 ps of setup and hold. None has a write mask, so every partial update of a state row, descriptor or retransmission entry is a read-modify-write. Their views are typical only, so their timing carries a 10% derate and every figure that rests on them is an estimate. The kit's Verilog models of the fakeram OR a write into the old word, and the fakeregfile model has the wrong ports, so the project keeps its own models in rtl/models/. These also take a faulty cell from plusargs, for the MBIST tests.
 
 Memory words
 ~~~~~~~~~~~~

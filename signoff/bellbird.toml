@@ -149,21 +149,6 @@ reason = "FIFO write registers into the FIFO RAM while MBIST runs: the command p
 
 # COVERAGE
 [[coverage.exclude]]
-module = "ram_256x*"
-text = ["check_q && rdata != {WIDTH{expect_q}}"]
-reason = "the MBIST compare flags a fail only when the macro returns other data than the March element wrote, which needs a faulty macro; the macro models are fault-free and the testbench cannot inject a fault from the ports"
-
-[[coverage.exclude]]
-module = "regfile_64x64"
-text = ["check_q && rdata != {WIDTH{expect_q}}"]
-reason = "the MBIST compare flags a fail only when the register file returns other data than the March element wrote, which needs a faulty macro; the model is fault-free and the testbench cannot inject a fault from the ports"
-
-[[coverage.exclude]]
-module = "ingress_packer"
-text = ["default: begin"]
-reason = "recovery arms of the front and linker state registers, which use 18 of 32 and 9 of 16 codes; each is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"
-
-[[coverage.exclude]]
 module = "status_ingress"
 text = ["default: begin"]
 reason = "recovery arm of the framing state register, which uses 5 of 8 codes; it is reset to a used code and loaded only with used codes, so only a scan load could reach an unused one"

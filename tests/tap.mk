@@ -10,7 +10,7 @@ TAP_MAKE = $(MAKE) -f Makefile
 
 .PHONY: tap-patterns tap-patterns-update mbist-sim mbist-sim-rtl reset-x reset-x-rtl
 .PHONY: tap-checks-fail tap-patterns-fails mbist-sim-fails mbist-sim-fails-netlist reset-x-fails
-.PHONY: mbist-faults mbist-fault-netlist mbist-faults-fails
+.PHONY: mbist-faults mbist-fault-netlist mbist-faults-fails mbist-compare-fails
 
 # PATTERNS
 tap-patterns:
@@ -62,8 +62,8 @@ reset-x-rtl: $(TAP_DIR)/rtl.f
 	@$(call tap_run,$(TAP_DIR)/reset_rtl.f,reset_x_tb,$(TAP_DIR)/reset_rtl.log,$(RESET_X_ARGS),RESET X PASS,run_simulation)
 
 # MBIST FAULT INJECTION
-# The models in tb/fault/ replace the four macro models, and plusargs make one cell of one macro
-# faulty. A case is shown when the final MBIST_STATUS read differs from 001 in its flag bit alone.
+# The macro models of rtl/models/ take a faulty cell from plusargs, here one cell of one macro.
+# A case is shown when the final MBIST_STATUS read differs from 001 in its flag bit alone.
 MBIST_FAULTS = tests/cases/mbist_faults.txt
 MBIST_FAULTS_BAD = tests/cases/mbist_faults_bad.txt
 MBIST_FAULT_DIR ?= $(TAP_DIR)/faults
@@ -72,9 +72,9 @@ MBIST_FAULT_NETLIST_CASE = fifo_ram_fall
 MBIST_STATUS_MACROS = u_bank0 u_bank1 u_bank2 u_bank3 u_desc0 u_desc1 u_state_ram u_config_ram u_retx_ram u_fifo_ram
 MBIST_FAULT_TARGETS = $(addprefix mbist-fault-,$(shell awk '$$1 ~ /^[a-z]/ { print $$1 }' $(MBIST_FAULTS)))
 
-# $(call fault_file_list,IN,OUT)
-fault_file_list = sed -E 's|^(-v )?rtl/models/(fake[a-z0-9_]+\.v)$$|\1tb/fault/\2|' $(1) > $(2); \
-	test $$(grep -c 'tb/fault/fake' $(2)) -eq 4 || { echo "$(2): the four macro models were not all replaced"; exit 1; }
+# $(call fault_file_list,IN,OUT): a copy of the list, which must hold the four macro models.
+fault_file_list = cp $(1) $(2); \
+	test $$(grep -cE '^(-v )?rtl/models/fake[a-z0-9_]+\.v$$' $(2)) -eq 4 || { echo "$(2): the four macro models are not all in the list"; exit 1; }
 
 # $(call fault_case,CASES,NAME,FILE_LIST,SIMULATION,DIR): one run of the patterns with the case's fault.
 fault_case = test "$$(awk -v name=$(2) '$$1 == name { print NF }' $(1))" = 6 || \
@@ -138,7 +138,7 @@ mbist-fault-netlist: tap-patterns $(TAP_DIR)/tap.vec $(NETSIM_DIR)/cells.f
 TAP_CASES = $(TAP_DIR)/cases
 TAP_IDCODE_BAD = tests/cases/idcode_wrong_bit.svf
 
-tap-checks-fail: tap-patterns-fails mbist-sim-fails mbist-faults-fails reset-x-fails
+tap-checks-fail: tap-patterns-fails mbist-sim-fails mbist-faults-fails mbist-compare-fails reset-x-fails
 
 tap-patterns-fails:
 	@mkdir -p $(TAP_CASES)/stale
@@ -195,6 +195,16 @@ mbist-faults-fails: $(TAP_DIR)/tap.vec $(MBIST_FAULT_DIR)/rtl.f
 	@cat $(TAP_CASES)/desc2_stuck0.verdict
 	@grep -q "^FAULT NOT SHOWN desc2_stuck0: the fault was armed in 0 macros" $(TAP_CASES)/desc2_stuck0.verdict
 	@echo "CAUGHT: fault in a macro that does not exist"
+
+# The register file's MBIST compare never looks at the data (tests/cases/regfile_compare_off.sed), so
+# the FIFO RAM passes MBIST with its faulty cell. The testbench's MBIST run, with the plusargs of
+# design.json that make a cell of every macro faulty after the fault-free part, must stop on the
+# missing flag of u_fifo_ram (bit 11).
+MBIST_BENCH_FAULTS = +fault_macro=all +fault_kind=stuck1 +fault_row=45 +fault_bit=19 +fault_from_ns=50000
+mbist-compare-fails: build/sim/files.f
+	@grep -qF -- '"+test=mbist $(MBIST_BENCH_FAULTS)"' design.json || \
+	    { echo "design.json has no run +test=mbist $(MBIST_BENCH_FAULTS)"; exit 1; }
+	$(call patched_run,compare_off,regfile_64x64.sv,tests/cases/regfile_compare_off.sed,+test=mbist $(MBIST_BENCH_FAULTS),MBIST_STATUS 011111111101 with faulty macros all)
 
 reset-x-fails: $(TAP_DIR)/rtl.f
 	@mkdir -p $(TAP_CASES)
