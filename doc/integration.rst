@@ -13,7 +13,10 @@ clean checkout of commit 95d9d88. They are taken from the routed DEF of the run,
 report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
 from the run's routed database, and they stand in the tables marked release-1.0 (commit 95d9d88).
 The few figures that were measured once outside sign-off name their own run. The budgets in the
-text are the specification's and do not change with a run.
+text are the specification's and do not change with a run. Release run release-1.1, ``make signoff``
+from a clean checkout of commit e452b1f (the same RTL, constraints and flow, with a stronger MBIST
+run in the testbench), rebuilt the same layout: its sign-off figures and own check results equal
+release-1.0's, and its routed picture is byte for byte the same.
 
 Outline and pins
 ----------------
@@ -765,14 +768,14 @@ Not checked
 Open items
 ----------
 
-* The mutant bar is open. In release-1.0 (commit 95d9d88) sign-off caught 24 of 30 mutants over
-  all modules against the 26 it requires (19 of 20 in control), so the run ends SIGNOFF OPEN and
-  the block is not signed off. The six survivors lie in the grant scheduler's final state
-  operation, the payload store's clamp of a pointer code that the ring never reaches, the release
-  engine's compare against the scheduler's holds, the BIST command pipeline of the status FIFO's
-  RAM, the MBIST compare of the state RAM and the reset value of the FIFO clock switch. The
-  testbench notes (Bellbird-RLC testbench, section Mutants) describe the five survivors of an
-  earlier run that caught 25, and not the payload store's clamp.
+* The block is signed off by release-1.1 (commit e452b1f): SIGNOFF PASS with 28 checks. In
+  release-1.0 the mutant bar had been open at 24 of 30. The testbench's MBIST run now makes a cell
+  of every macro faulty after its fault-free part and expects all ten fail flags, which catches the
+  two MBIST compare mutants, and release-1.1 caught 26 of 30 (the bar) and 19 of 20 in control. Its
+  four survivors lie in the grant scheduler's final state operation and the release engine's
+  compare against the scheduler's holds (timing that the specification leaves free), the payload
+  store's clamp of a pointer code that the ring never reaches, and the reset value of the FIFO
+  clock switch (testbench notes, section Mutants).
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
   stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 302 of chain 9, for example),
   which the interface specification leaves off, so ATPG will have to mask them in capture.

@@ -4,28 +4,28 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of release run release-1.0 (commit 95d9d88; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of release run release-1.1 (commit e452b1f; the supply mesh left out; the same as release-1.0's): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: not signed off.** Release run release-1.0 (`make signoff` from a clean checkout of commit 95d9d88, with the hand-off views; runs/release-1.0.rst) ends SIGNOFF OPEN: 27 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), and one check stands open in signoff/pending, the mutant bar (24 of 30 caught over all modules, bar 26). Every project check passes. `signoff run --release` was not run, since the sign-off did not pass.
+**Status: signed off.** Release run release-1.1 (`make signoff` from a clean checkout of commit e452b1f, with the hand-off views; runs/release-1.1.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bar is met (26 of 30), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release-1.0 (commit 95d9d88, runs/release-1.0.rst) built the same layout with the same figures, and ended SIGNOFF OPEN on the mutant bar (24 of 30), which the testbench's MBIST run with faulty macros closed.
 
 ## Targets and results
 
-Figures from release run release-1.0 (commit 95d9d88) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures from release run release-1.1 (commit e452b1f) unless the run column says otherwise; release-1.0 (commit 95d9d88) gave the same layout figures. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +31.3 ps in func, capture and MBIST at SS (+3139.1 ps in shift); hold WNS +7.1 ps at FF, every mode | release-1.0 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.0 |
-| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 988) | `test=workload`, release-1.0 |
-| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 33.6 ps at SS, 220.3 and 21.0 ps at FF | own clock report, release-1.0 |
-| port registers | within 25 ps of the mean arrival | within 11.4 ps at SS and FF | own clock report, release-1.0 |
-| SLVT share | at most 25% of cells | 1.5% (9.0% LVT) | own layout check, release-1.0 |
-| static IR drop | 2.4% at the workload's power | 1.58% (65.4 mW at TT) | release-1.0 |
-| outline, utilization | the outline of the RTL freeze (die 37,101 um2), 54% at freeze | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); 57.4% at the floorplan, 59.9% routed | release-1.0 |
-| scan chains | 16, within 1% | 899 to 900 flip-flops (0.11%), 4 lockup latches | own chain check, release-1.0 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.0 |
-| coverage | 90% of lines and branches | 97.7% of lines, 96.4% of branches | release-1.0 |
-| mutants caught | 26 of 30, 14 of 20 in control | **24 of 30 (open)**, 19 of 20 | release-1.0 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +31.3 ps in func, capture and MBIST at SS (+3139.1 ps in shift); hold WNS +7.1 ps at FF, every mode | release-1.1 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.1 |
+| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 988) | `test=workload`, release-1.1 |
+| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 33.6 ps at SS, 220.3 and 21.0 ps at FF | own clock report, release-1.1 |
+| port registers | within 25 ps of the mean arrival | within 11.4 ps at SS and FF | own clock report, release-1.1 |
+| SLVT share | at most 25% of cells | 1.5% (9.0% LVT) | own layout check, release-1.1 |
+| static IR drop | 2.4% at the workload's power | 1.58% (65.4 mW at TT) | release-1.1 |
+| outline, utilization | the outline of the RTL freeze (die 37,101 um2), 54% at freeze | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); 57.4% at the floorplan, 59.9% routed | release-1.1 |
+| scan chains | 16, within 1% | 899 to 900 flip-flops (0.11%), 4 lockup latches | own chain check, release-1.1 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.1 |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.3% of branches | release-1.1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | release-1.1 |
 
 The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline.
 
@@ -91,5 +91,5 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 ## Open
 
-- The mutant bar: 24 of 30 caught over all modules against 26 (19 of 20 in control). Of the six survivors, the two MBIST compares are caught only by the project's fault runs (a faulty macro, which the sign-off bench may not reach), a clock-switch reset value shows at no port, the payload store's select for a pointer code that its ring never reaches has no effect that a proof decided in time, and two move only timing that the specification leaves free (tests/README.rst, Mutants). The design is therefore not signed off.
-- Not run: `signoff run --release`, timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
+- Mutants 1, 4, 8 and 17 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free, one is the payload store's select for a pointer code that its ring never reaches (its proof of no effect did not end in time), and one is a clock-switch reset value that no port sees (tests/README.rst, Mutants).
+- Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
