@@ -52,3 +52,4 @@ ci-e8f2,2026-12-20,e8f21fc,sign-off,,,,,,,,,CI dry run and first release attempt
 release-1.0,2026-12-20,95d9d88,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,make signoff from a clean checkout: SIGNOFF OPEN with 27 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); open: mutants 24 of 30 (bar 26); own checks passed (insertion 341.7 ps skew 33.6 ps at SS; IR 1.58% at 65.4 mW; SLVT 1.5%; chains 899-900)
 ci-e452,2026-12-20,e452b1f,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 8.4 min; the bench's MBIST run with ten faulty macros; mutants 26 of 30 (bar 26) and 19 of 20 in control; coverage 97.5% lines 96.3% branches; mbist-compare-fails caught
 release-1.1,2026-12-20,e452b1f,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 26 of 30; own checks passed (insertion 341.7 ps skew 33.6 ps at SS; IR 1.58% at 65.4 mW; SLVT 1.5%; chains 899-900); figures equal to release-1.0
+release-1.1-bars,2026-12-20,e452b1f,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,signoff run --release on the checkout and build of release-1.1: SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of runs/signoff.csv)
