@@ -14,8 +14,8 @@ bar is met, and the pending list, whose last row it was, is gone (e452b1f). The 
 same: every figure below, the own checks' results and the routed picture equal release-1.0's, and
 ``--record`` left runs/signoff.csv unchanged.
 
-Before it, the CI dry run ci-e452 (``.ci/run`` on a clean clone of e452b1f, with ``../shared``
-beside it, an empty HOME and no other environment) passed all seven steps in 8.4 minutes, with
+Before it, the CI dry run ci-e452 (``.ci/run`` on a clean clone of e452b1f, with an empty HOME
+and no other environment) passed all seven steps in 8.4 minutes, with
 mutants 26 of 30 and coverage 97.5% of lines and 96.3% of branches.
 
 Verdict
