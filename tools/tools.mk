@@ -44,3 +44,23 @@ run_simulation = poppy sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREAD
 # $(call run_netlist_simulation,FILE_LIST,TOP,SEED): a netlist with the kit's cell models, without
 # their timing checks and path delays.
 run_netlist_simulation = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify --threads $(SIM_THREADS)
+
+# UNIT REPORT
+# make synth-units: the synthesis script again with each unit kept whole (synth_units.tcl), and from it
+# units.tsv with every unit's cells, area, registers and clock gates beside the flat run's totals, and
+# registers.rst with the flat run's registers that have an enable but no clock gate and those reported
+# unused. UNITS_BASELINE=(units.tsv of another run) adds units.rst, the two runs side by side.
+UNITS_DIR = build/flow/synth_units
+UNITS_NAME ?= this run
+UNITS_BASELINE_NAME ?= baseline
+.PHONY: synth-units
+synth-units: synth
+	@mkdir -p $(UNITS_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(UNITS_DIR)/rtl.f
+	FLOW_THREADS=$(FLOW_THREADS) gatesyn --run-record $(UNITS_DIR)/synth.run.json tools/synth_units.tcl $(UNITS_DIR) \
+	    constraints/func.sdc $(UNITS_DIR)/rtl.f > $(UNITS_DIR)/synth.log 2>&1
+	@$(call synthesis_summary,$(UNITS_DIR)/synth.log)
+	python3 tools/unit_table.py units $(UNITS_DIR) $(FLOW_DIR)/synth > $(UNITS_DIR)/units.tsv
+	python3 tools/unit_table.py registers $(FLOW_DIR)/synth > $(UNITS_DIR)/registers.rst
+	$(if $(UNITS_BASELINE),python3 tools/unit_table.py compare $(UNITS_BASELINE) $(UNITS_DIR)/units.tsv \
+	    '$(UNITS_BASELINE_NAME)' '$(UNITS_NAME)' > $(UNITS_DIR)/units.rst)
