@@ -21,7 +21,7 @@ SIGNOFF_JOBS ?= 8
 TEST ?= workload
 SEED ?= 1
 
-.PHONY: ci bench bench-ci sim sims signoff signoff-only clean
+.PHONY: ci bench bench-ci sim sims signoff signoff-only clean area-classes
 
 # CONTINUOUS INTEGRATION
 # The bench, mutants and coverage on the RTL, then the flow through placement with its checks.
@@ -59,6 +59,14 @@ signoff: route handoff
 	    else echo "FAIL  $$check (build/own-checks/$$check.log)"; status=1; fi; \
 	done; \
 	exit $$status
+
+# AREA BY CLASS
+# The standard-cell area of the database after the scan swap by class, on the LEFs that the layout reads.
+AREA_DEF ?= $(FLOW_DIR)/2_scan.def
+AREA_LEFS = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+	fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(lef).lef)
+area-classes:
+	python3 scripts/area_classes.py $(AREA_DEF) $(AREA_LEFS)
 
 clean:
 	rm -rf build/*
