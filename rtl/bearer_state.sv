@@ -220,7 +220,6 @@ module bearer_state (
 
   // STAGE 2: FORWARD AND APPLY
   logic [255:0] new_pending;
-  logic [255:0] retx_pending;
   row_t        fwd_row;
   logic [31:0] fwd_cfg;
   row_t        arg_row;
@@ -477,11 +476,9 @@ module bearer_state (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       new_pending  <= '0;
-      retx_pending <= '0;
       any_pending  <= '0;
       pdu_least    <= '0;
     end else if (upd_valid) begin
-      retx_pending[upd_bearer] <= upd_retx;
       any_pending[upd_bearer]  <= upd_retx | (upd_set_new ? upd_new : new_pending[upd_bearer]);
       pdu_least[upd_bearer]    <= upd_least;
       if (upd_set_new) begin

@@ -1,6 +1,6 @@
 // Bellbird-RLC: 5G NR RLC AM transmit segmentation and ARQ for 256 bearers.
 module bellbird #(
-  parameter int BUILDERS = 3
+  parameter int BUILDERS = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

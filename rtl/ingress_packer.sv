@@ -82,7 +82,7 @@ module ingress_packer (
 
   localparam int CACHE = 32;
   localparam int WAY   = $clog2(CACHE);
-  localparam int QUEUE = 6;
+  localparam int QUEUE = 4;
 
   // ROW FIELDS
   typedef struct packed {

@@ -51,11 +51,11 @@ module payload_store #(
   end
 
   // WRITE BUFFER
-  // A ring of three entries; the head is the oldest write and the only one that competes
+  // A ring of two entries; the head is the oldest write and the only one that competes
   // for its bank, so writes land in the order the packer gave them. The packer writes a
   // beat in every cycle of a packet, so each cycle that a read takes the head's bank leaves
   // one more entry full until the packet ends.
-  localparam int WRITES = 3;
+  localparam int WRITES = 2;
   localparam int SLOT   = $clog2(WRITES);
 
   logic [WRITES-1:0]        buffer_valid;
