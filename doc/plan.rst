@@ -68,7 +68,7 @@ Units
      - tck
      - IEEE 1149.1 controller, IR, BYPASS, IDCODE, MBIST and diagnostic registers
 
-The builder count is the top's parameter ``BUILDERS``. Two builders, each producing a beat every other cycle, already sustain one output beat per cycle. The count was set once, at the first synthesis of the complete RTL, to the value whose cell count lay nearest 50,000: 42,036, 46,051 and 48,606 cells for one, two and three builders, so ``BUILDERS`` is 3 (runs/sizing.rst). Each builder then has three cycles per beat.
+The builder count is the top's parameter ``BUILDERS``, and it is 2. Two builders, each producing a beat every other cycle, sustain one output beat per cycle. The first synthesis of the complete RTL had chosen 3, the count whose cell count lay nearest the first estimate of 50,000 (42,036, 46,051 and 48,606 cells for one, two and three builders). Once the output-rate work had grown the core, two builders kept the rate and the builders' slack and saved about 3,200 cells at the same synthesis settings (runs/sizing.rst). With its parameter set as it is, the block is about 57,000 cells after synthesis (56,865 for release 1.2) and ten macros.
 
 Memories
 --------
