@@ -5,16 +5,30 @@ set sdc [expr {[info exists env(READBACK_SDC)] ? $env(READBACK_SDC) : ""}]
 set physical [info exists env(READBACK_PHYSICAL)]
 set problems {}
 
-# Runs the commands with their messages caught, prints them, and counts a warning as a problem. Linked
-# to the LEF cells alone, each cell of the physical netlist draws a note that it has no timing view.
+# Warnings that a read-back lets pass, each code with its reason. Any other warning or error fails it.
+set allowed {
+    STA-1212 {the kit's SS libraries of simple cells give FAx1's SN timing groups related to its own output
+              CON (ten a library); the timer drops those and times SN from the inputs, as the flow and sign-off do}
+}
+# Linked to the LEF cells alone, each cell of the physical netlist has no timing view, by design.
+if {$physical} { lappend allowed ORD-2011 {the physical netlist is linked to the kit's LEF cells alone, without Liberty} }
+
+# Runs the commands with their messages caught, prints them and returns them. A warning or error whose
+# code is not allowed above is a problem.
 proc read_view {view commands} {
     utl::redirectStringBegin
     set failed [catch { uplevel 1 $commands } error]
     set messages [utl::redirectStringEnd]
     puts -nonewline $messages
     if {$failed} { error "READBACK FAIL: $view: $error" }
-    if {$::physical} { set messages [regsub -all -line {^\[WARNING ORD-2011\] LEF master .* has no liberty cell\.$} $messages {}] }
-    if {[regexp {\[(WARNING|ERROR)} $messages]} { lappend ::problems "$view was read with warnings" }
+    set codes {}
+    foreach {- code} [regexp -all -inline -line {^\[(?:WARNING|ERROR) (\S+)\]} $messages] {
+        if {![dict exists $::allowed $code]} { dict incr codes $code }
+    }
+    if {[dict size $codes]} {
+        lappend ::problems "$view was read with warnings ([join [lmap {code count} $codes { string cat $code " x" $count }] {, }])"
+    }
+    return $messages
 }
 
 foreach view [list $netlist $spef $sdc] {
@@ -22,24 +36,26 @@ foreach view [list $netlist $spef $sdc] {
 }
 
 # KIT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
-    read_lef $platform/lef/$macro.lef
-}
-# The macros' timing views have no supply pins, so the physical netlist is linked to the LEF cells alone.
-if {!$physical} {
-    foreach vt {RVT LVT SLVT} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+read_view "the kit's views" {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavour {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
     foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
-        read_liberty $platform/lib/NLDM/$macro.lib
+        read_lef $platform/lef/$macro.lef
+    }
+    # The macros' timing views have no supply pins, so the physical netlist is linked to the LEF cells alone.
+    if {!$physical} {
+        foreach vt {RVT LVT SLVT} {
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+            read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+        }
+        foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+            read_liberty $platform/lib/NLDM/$macro.lib
+        }
     }
 }
 
@@ -80,18 +96,23 @@ if {$physical} {
 # A driver may lack parasitics only where its net reaches no other pin (an unused adder carry, say).
 if {$spef ne ""} {
     read_view $spef { read_spef $spef }
-    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    set report [read_view "the annotation of $spef" { report_parasitic_annotation -report_unannotated }]
     if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
         error "READBACK FAIL: no annotation report for $spef"
     }
-    set loaded {}
-    foreach line [split $report \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Found *" $name]} continue
-        set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
-        set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-        if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-            lappend loaded $name
+    read_view "the loads of the drivers without parasitics" {
+        set loaded {}
+        foreach line [split $report \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match "Found *" $name] || [string match {\[*} $name]} continue
+            set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
+            # A driver that no net joins, such as a full adder's unused carry output, has no load. Asked
+            # for its net, the timer would warn (STA-0101, STA-0361).
+            if {$pin ne "" && [$pin net] eq "NULL"} continue
+            set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+            if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+                lappend loaded $name
+            }
         }
     }
     puts "READBACK parasitics $spef: [llength [$block getNets]] nets, $unannotated drivers without parasitics,\
