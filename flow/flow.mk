@@ -193,24 +193,44 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/bellbird,.gds .v _physical.v .lef) $(
 	$(HANDOFF_SDC) $(HANDOFF_CHAINS) $(HANDOFF_PATTERNS)
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
-# $(call handoff_session,CORNER): SPEF at the corner, with its timing view at SS and FF and the
-# abstract at SS. The timing views leave out the exceptions that end on a clock (the crossings' bounds
-# and their hold false paths), which the layout tool reports: a view is then tighter than the block,
-# never looser.
+# SIGN-OFF'S PARASITICS
+# The SPEF files are sign-off's own extraction of the routed layout at each corner, taken from the
+# parasitics folder of a sign-off run on it, with that run's report.json for the read-back's timing
+# agreement. By default the run is one of its own, of the parasitics and slack checks (17 minutes at
+# 4 cores on release-1.1's layout, nearly all of it the timing of every mode and corner, which the
+# parasitics check needs too). make signoff names its whole run instead, which has no rule here, so
+# that a missing report fails rather than being made.
+HANDOFF_SIGNOFF ?= build/signoff-handoff
+HANDOFF_SIGNOFF_INPUTS = $(FLOW_DIR)/final.def $(SIGNOFF_CONFIG) signoff/bellbird.limits.toml design.json $(SDC_FILES)
+ifeq ($(HANDOFF_SIGNOFF),build/signoff-handoff)
+$(HANDOFF_SIGNOFF)/report.json: $(HANDOFF_SIGNOFF_INPUTS)
+	@mkdir -p $(FLOW_DIR)/logs
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) --only parasitics,slack --out $(HANDOFF_SIGNOFF) \
+	    > $(FLOW_DIR)/logs/handoff_signoff.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/handoff_signoff.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/handoff_signoff.log
+endif
+
+$(HANDOFF_SPEF): $(HANDOFF_DIR)/bellbird_%.spef: $(HANDOFF_SIGNOFF)/report.json
+	@mkdir -p $(@D)
+	cp $(HANDOFF_SIGNOFF)/parasitics/$$(echo $* | tr a-z A-Z).spef $@
+
+# $(call handoff_session,CORNER): the timing view at the corner, timed on its SPEF, and at SS the
+# abstract. The timing views leave out the exceptions that end on a clock (the crossings' bounds and
+# their hold false paths), which the layout tool reports: a view is then tighter than the block, never
+# looser.
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)
 	$(FLOW_ENV) FLOW_IN_DB=$(FLOW_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/bellbird_$(2).spef \
 	    $(call run_layout,flow/handoff.tcl,$(FLOW_DIR)/logs/handoff_$(1).log,$(TIMING_VIEW_ALLOW))
 endef
 
-$(HANDOFF_DIR)/bellbird_ss.spef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird.lef &: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
-	$(call handoff_session,SS)
+$(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird.lef &: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/bellbird_ss.spef \
+	flow/handoff.tcl $(SETUP)
+	$(call handoff_session,SS,ss)
 
-$(HANDOFF_DIR)/bellbird_ff.spef $(HANDOFF_DIR)/bellbird_ff.lib &: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
-	$(call handoff_session,FF)
-
-$(HANDOFF_DIR)/bellbird_tt.spef: $(FLOW_DIR)/final.odb flow/handoff.tcl $(SETUP)
-	$(call handoff_session,TT)
+$(HANDOFF_DIR)/bellbird_ff.lib: $(FLOW_DIR)/final.odb $(HANDOFF_DIR)/bellbird_ff.spef flow/handoff.tcl $(SETUP)
+	$(call handoff_session,FF,ff)
 
 $(HANDOFF_SDC): $(HANDOFF_DIR)/bellbird_%.sdc: $(FLOW_DIR)/final.odb flow/handoff_sdc.tcl $(SETUP)
 	@mkdir -p $(@D)

@@ -1,5 +1,5 @@
 # One session a corner: with several corners loaded, a timing view takes the slow clock-to-output at
-# the fast corner too.
+# the fast corner too. The SS session writes the abstract as well.
 set corner $env(HANDOFF_CORNER)
 set flow_corners [list $corner]
 set ::clock_tree_built 1
@@ -9,18 +9,13 @@ set out $env(HANDOFF_DIR)
 set name [string tolower $corner]
 
 # PARASITICS
-# The kit has one RC model, so every corner's SPEF comes from model 0, as sign-off's do. The cut
-# layers already hold the kit's via resistances from setRC.tcl. The timing view below is timed on the
-# SPEF as written, not on the extraction in memory.
-define_process_corner -ext_model_index 0 $name
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/bellbird_$name.spef
-read_spef $out/bellbird_$name.spef
+# The SPEF handed off is sign-off's own extraction of the routed layout (HANDOFF_SPEF), which is what
+# sign-off timed. The timing view is timed on it, not on an extraction of this tool's own, whose
+# capacitance came out about 10% above sign-off's.
+read_spef $env(HANDOFF_SPEF)
 
 # TIMING VIEW
-if {$corner in {SS FF}} {
-    write_timing_model -library_name bellbird_$name $out/bellbird_$name.lib
-}
+write_timing_model -library_name bellbird_$name $out/bellbird_$name.lib
 
 # ABSTRACT
 # The writer blocks every layer in use over the whole block and gives the supplies their M9 block
