@@ -260,14 +260,18 @@ $(HANDOFF_PATTERNS): $(HANDOFF_DIR)/%.svf: patterns/%.svf
 READBACK_DIR = build/readback
 READBACK_LOGS = $(foreach corner,ss ff,$(READBACK_DIR)/abstract_$(corner).log) $(READBACK_DIR)/physical.log \
 	$(foreach corner,ss ff tt,$(READBACK_DIR)/spef_$(corner).log) \
-	$(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log) $(READBACK_DIR)/gds.log
+	$(foreach mode,$(HANDOFF_MODES),$(READBACK_DIR)/sdc_$(mode).log) $(READBACK_DIR)/timing_func_ss.log $(READBACK_DIR)/gds.log
 READBACK_ENV = FLOW_HOME=$(FLOW_HOME) READBACK_CLOCKS="$(HANDOFF_CLOCKS)" READBACK_DIR=$(READBACK_DIR)
 
-# $(call readback_abstract,LEF,LIBERTY), $(call readback_netlist,NETLIST,MORE), $(call readback_gds,GDS)
+# $(call readback_abstract,LEF,LIBERTY), $(call readback_netlist,NETLIST,MORE), $(call readback_gds,GDS),
+# $(call readback_timing,SPEF,REPORT): the func mode's worst setup slack at SS from the views against
+# sign-off's figure in REPORT, on the layout that REPORT names.
 readback_abstract = $(READBACK_ENV) READBACK_LEF=$(1) READBACK_LIBERTY=$(2) READBACK_NETLIST=$(HANDOFF_DIR)/bellbird.v \
 	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/readback_abstract.tcl
 readback_netlist = $(READBACK_ENV) READBACK_NETLIST=$(1) $(2) \
 	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/readback_netlist.tcl
+readback_timing = $(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(1) READBACK_SDC=$(HANDOFF_DIR)/bellbird_func.sdc \
+	READBACK_SIGNOFF=$(2) READBACK_FIGURE=setup_slack_func_SS_ns READBACK_LAYOUT=$(FLOW_DIR)/final.def)
 readback_gds = $(HANDOFF_PYTHON) scripts/readback_gds.py --gds $(1) --lef $(HANDOFF_DIR)/bellbird.lef \
 	--netlist $(HANDOFF_DIR)/bellbird.v --technology $(PLATFORM_DIR)/KLayout/asap7.lyt
 
@@ -288,6 +292,10 @@ $(READBACK_DIR)/spef_%.log: $(HANDOFF_DIR)/bellbird_%.spef $(HANDOFF_DIR)/bellbi
 $(READBACK_DIR)/sdc_%.log: $(HANDOFF_DIR)/bellbird_%.sdc $(HANDOFF_DIR)/bellbird.v scripts/readback_netlist.tcl
 	$(call readback,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SDC=$<))
 
+$(READBACK_DIR)/timing_func_ss.log: $(HANDOFF_DIR)/bellbird_ss.spef $(HANDOFF_DIR)/bellbird_func.sdc $(HANDOFF_DIR)/bellbird.v \
+	$(HANDOFF_SIGNOFF)/report.json $(FLOW_DIR)/final.def scripts/readback_netlist.tcl
+	$(call readback,$(call readback_timing,$<,$(HANDOFF_SIGNOFF)/report.json))
+
 $(READBACK_DIR)/gds.log: $(HANDOFF_DIR)/bellbird.gds $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird.v scripts/readback_gds.py
 	$(call readback,$(call readback_gds,$<))
 
@@ -299,7 +307,9 @@ handoff: tap-patterns $(HANDOFF_FILES) $(READBACK_LOGS)
 # READ-BACK SEEN TO FAIL
 # Each bad view must stop its read-back with its own message, or this target fails: a truncated
 # abstract, the abstract without its M8 straps, a timing view whose TAP arcs name clk, a SPEF cut off
-# inside a net, an SDC that names a pin the netlist lacks, and a missing GDS.
+# inside a net, a SPEF with a net the netlist lacks (an unexpected warning), an SDC that names a pin the
+# netlist lacks, a SPEF with every capacitance 10% higher against sign-off's slack, a sign-off report
+# of another layout and one without the figure, and a missing GDS.
 READBACK_CASES = $(READBACK_DIR)/cases
 
 # $(call readback_caught,CASE,COMMAND,MESSAGE)
@@ -312,15 +322,24 @@ define readback_caught
 endef
 
 handoff-readback-fails: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ss.spef \
-	$(HANDOFF_DIR)/bellbird.v
+	$(HANDOFF_DIR)/bellbird.v $(HANDOFF_DIR)/bellbird_func.sdc $(HANDOFF_SIGNOFF)/report.json
 	@mkdir -p $(READBACK_CASES)
 	sed -f tests/cases/abstract_no_m8.sed $(HANDOFF_DIR)/bellbird.lef > $(READBACK_CASES)/no_m8.lef
 	sed -f tests/cases/timing_view_no_tck.sed $(HANDOFF_DIR)/bellbird_ss.lib > $(READBACK_CASES)/no_tck.lib
 	sed -f tests/cases/spef_cut.sed $(HANDOFF_DIR)/bellbird_ss.spef > $(READBACK_CASES)/cut.spef
+	sed -f tests/cases/spef_stray_net.sed $(HANDOFF_DIR)/bellbird_ss.spef > $(READBACK_CASES)/stray_net.spef
+	awk -f tests/cases/spef_heavier.awk $(HANDOFF_DIR)/bellbird_ss.spef > $(READBACK_CASES)/heavier.spef
+	sed -f tests/cases/report_other_layout.sed $(HANDOFF_SIGNOFF)/report.json > $(READBACK_CASES)/other_layout.json
+	sed -f tests/cases/report_no_figure.sed $(HANDOFF_SIGNOFF)/report.json > $(READBACK_CASES)/no_figure.json
 	$(call readback_caught,truncated,$(call readback_abstract,tests/cases/bellbird_truncated.lef,$(HANDOFF_DIR)/bellbird_ss.lib),ODB-0292)
 	$(call readback_caught,no_m8,$(call readback_abstract,$(READBACK_CASES)/no_m8.lef,$(HANDOFF_DIR)/bellbird_ss.lib),supply pin VDD is on M9)
 	$(call readback_caught,no_tck,$(call readback_abstract,$(HANDOFF_DIR)/bellbird.lef,$(READBACK_CASES)/no_tck.lib),no input check is related to tck)
 	$(call readback_caught,cut_spef,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(READBACK_CASES)/cut.spef),STA-1670)
+	$(call readback_caught,stray_net,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(READBACK_CASES)/stray_net.spef),stray_net.spef was read with warnings)
+	$(call readback_caught,heavier_spef,$(call readback_timing,$(READBACK_CASES)/heavier.spef,$(HANDOFF_SIGNOFF)/report.json),off sign-off's)
+	$(call readback_caught,other_layout,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/other_layout.json),is of another layout)
+	$(call readback_caught,no_figure,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/no_figure.json),has no figure setup_slack_func_SS_ns)
+	$(call readback_caught,missing_report,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/missing.json),no sign-off report)
 	$(call readback_caught,unmatched_sdc,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SDC=tests/cases/unmatched.sdc),tests/cases/unmatched.sdc was read with warnings)
 	$(call readback_caught,missing_gds,$(call readback_gds,$(READBACK_CASES)/missing.gds),no view $(READBACK_CASES)/missing.gds)
 	@echo "handoff-readback-fails: every bad view was caught"

@@ -3,6 +3,7 @@ set netlist $env(READBACK_NETLIST)
 set spef [expr {[info exists env(READBACK_SPEF)] ? $env(READBACK_SPEF) : ""}]
 set sdc [expr {[info exists env(READBACK_SDC)] ? $env(READBACK_SDC) : ""}]
 set physical [info exists env(READBACK_PHYSICAL)]
+set signoff [expr {[info exists env(READBACK_SIGNOFF)] ? $env(READBACK_SIGNOFF) : ""}]
 set problems {}
 
 # Warnings that a read-back lets pass, each code with its reason. Any other warning or error fails it.
@@ -33,6 +34,38 @@ proc read_view {view commands} {
 
 foreach view [list $netlist $spef $sdc] {
     if {$view ne "" && ![file isfile $view]} { error "READBACK FAIL: no view $view" }
+}
+
+# TIMING AGREEMENT
+# With READBACK_SIGNOFF, the worst setup slack of the SDC's mode, timed from the views as sign-off
+# times (propagated clocks as the SDC sets them, on-chip variation with the SDC's derates, recovery
+# and clock-gating checks), must agree with the figure READBACK_FIGURE of that sign-off report.json,
+# which must be of the layout READBACK_LAYOUT by its SHA-256. Netlist, parasitics, libraries and
+# constraints are then sign-off's, so the two differ only by the SDC's values as written (to 0.0001 ps),
+# the report's rounding (0.001 ps) and the timer's order of reading them: 2 ps is ample for that. On
+# release-1.1's layout they agreed to 0.1 ps, and every capacitance 10% higher moved the slack by
+# 5.5 ps. The report is read before the views, so that a missing or unreadable report, figure or
+# layout fails at once.
+set tolerance_ps 2.0
+if {$signoff ne ""} {
+    if {$spef eq "" || $sdc eq ""} { error "READBACK FAIL: the timing agreement needs a SPEF and an SDC" }
+    if {![file isfile $signoff]} { error "READBACK FAIL: no sign-off report $signoff" }
+    package require json
+    set source [open $signoff]
+    set report [json::json2dict [read $source]]
+    close $source
+    set figure $env(READBACK_FIGURE)
+    set layout $env(READBACK_LAYOUT)
+    if {![dict exists $report figures $figure]} { error "READBACK FAIL: $signoff has no figure $figure" }
+    if {![string is double -strict [dict get $report figures $figure]]} {
+        error "READBACK FAIL: $signoff gives $figure as '[dict get $report figures $figure]'"
+    }
+    if {![dict exists $report inputs $layout]} { error "READBACK FAIL: $signoff names no layout $layout" }
+    set reference [expr {[dict get $report figures $figure] * 1e3}]
+    set hash [lindex [exec sha256sum $layout] 0]
+    if {[dict get $report inputs $layout] ne $hash} {
+        error "READBACK FAIL: $signoff is of another layout than $layout ($hash)"
+    }
 }
 
 # KIT
@@ -105,12 +138,18 @@ if {$spef ne ""} {
         foreach line [split $report \n] {
             set name [string trim $line]
             if {$name eq "" || [string match "Found *" $name] || [string match {\[*} $name]} continue
+            # A driver is a cell's output pin or an input port, such as the unread in_tkeep. An output
+            # pin that no net joins, such as a full adder's unused carry, has no load: asked for its net,
+            # the timer would warn (STA-0101, STA-0361).
             set pin [get_pins -quiet [string map {\[ \\\[ \] \\\]} $name]]
-            # A driver that no net joins, such as a full adder's unused carry output, has no load. Asked
-            # for its net, the timer would warn (STA-0101, STA-0361).
-            if {$pin ne "" && [$pin net] eq "NULL"} continue
-            set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-            if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            if {$pin ne ""} {
+                if {[$pin net] eq "NULL"} continue
+                set db_net [$block findNet [string map {\\ {}} [get_full_name [$pin net]]]]
+            } else {
+                set port [$block findBTerm $name]
+                set db_net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+            }
+            if {$db_net eq "NULL" || [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] > 1} {
                 lappend loaded $name
             }
         }
@@ -137,10 +176,29 @@ if {$sdc ne ""} {
     }
 }
 
+# TIMING AGREEMENT
+if {$signoff ne ""} {
+    read_view "the timing of $sdc" {
+        set_operating_conditions -analysis_type on_chip_variation
+        set ::sta_recovery_removal_checks_enabled 1
+        set ::sta_gated_clock_checks_enabled 1
+        set slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+        set from [get_full_name [get_property $path startpoint]]
+        set to [get_full_name [get_property $path endpoint]]
+    }
+    set difference [expr {$slack - $reference}]
+    puts [format "READBACK timing %s: worst setup slack %.1f ps from %s to %s; sign-off's %s %.1f ps (%s); difference %+.1f ps" \
+        $sdc $slack $from $to $figure $reference $signoff $difference]
+    if {abs($difference) > $tolerance_ps} {
+        lappend problems [format "the views' worst setup slack is %+.1f ps off sign-off's, beyond %.1f ps" $difference $tolerance_ps]
+    }
+}
+
 # VERDICT
 foreach problem $problems { puts "READBACK problem: $problem" }
 if {[llength $problems]} {
     puts "READBACK FAIL: [llength $problems] problems"
     exit 1
 }
-puts "READBACK PASS: [join [concat $netlist $spef $sdc] {, }]"
+puts "READBACK PASS: [join [concat $netlist $spef $sdc $signoff] {, }]"
