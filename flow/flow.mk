@@ -9,7 +9,7 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place clock global-route route handoff handoff-readback-fails clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place clock global-route route handoff handoff-readback-fails pin-access clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
@@ -343,3 +343,25 @@ handoff-readback-fails: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.l
 	$(call readback_caught,unmatched_sdc,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SDC=tests/cases/unmatched.sdc),tests/cases/unmatched.sdc was read with warnings)
 	$(call readback_caught,missing_gds,$(call readback_gds,$(READBACK_CASES)/missing.gds),no view $(READBACK_CASES)/missing.gds)
 	@echo "handoff-readback-fails: every bad view was caught"
+
+# PIN ACCESS OF THE ABSTRACT
+# A small top holds the block from the abstract at a legal offset, on multiples of 0.576 um (the least
+# common multiple of the M2 to M7 pitches), with a kit buffer routed to every signal pin on M2 to M7:
+# the router must leave no violation and reach every pin. The same top with the block at (60, 40) um,
+# off that grid, must fail, since there the pins have no access point.
+PIN_ACCESS_DIR = build/pin-access
+PIN_ACCESS_OFFSET = 57.6 48.96
+PIN_ACCESS_BAD_OFFSET = 60 40
+run_pin_access = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_LEF=$(HANDOFF_DIR)/bellbird.lef PIN_ACCESS_OFFSET="$(1)" \
+	PIN_ACCESS_DIR=$(PIN_ACCESS_DIR)/$(2) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/pin_access.tcl \
+	> $(PIN_ACCESS_DIR)/$(2).log 2>&1
+
+pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl
+	@mkdir -p $(PIN_ACCESS_DIR)
+	@$(call run_pin_access,$(PIN_ACCESS_OFFSET),legal) || { grep '^PIN ACCESS\|ERROR' $(PIN_ACCESS_DIR)/legal.log || \
+	    tail -20 $(PIN_ACCESS_DIR)/legal.log; echo "pin access failed: $(PIN_ACCESS_DIR)/legal.log"; exit 1; }
+	@grep '^PIN ACCESS' $(PIN_ACCESS_DIR)/legal.log
+	@if $(call run_pin_access,$(PIN_ACCESS_BAD_OFFSET),off_grid); then \
+	    echo "pin access passed the block at ($(PIN_ACCESS_BAD_OFFSET)) um, off the tracks' grid"; exit 1; fi
+	@grep -q '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log || { tail -20 $(PIN_ACCESS_DIR)/off_grid.log; exit 1; }
+	@echo "pin access caught the block at ($(PIN_ACCESS_BAD_OFFSET)) um: $$(grep -m1 '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log)"
