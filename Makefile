@@ -45,18 +45,22 @@ sim: build/sim/files.f
 	$(call run_simulation,build/sim/files.f,bellbird_tb,$(SEED)) +test=$(TEST) +seed=$(SEED)
 
 # SIGN-OFF
-# Rebuilds the layout and the hand-off views from the sources, runs the sign-off command and records
-# its figures, then runs the project's own checks of what the command does not measure: insertion and
-# skew, the layout targets (SLVT share, utilization, outline, chains), the scan shift and MBIST
-# simulations and the reset from X on the routed netlist. Every check runs; any failure fails the target.
-OWN_CHECKS = clock-report-final check-layout scan-chains scan-sim mbist-sim mbist-fault-netlist reset-x
-signoff: route handoff
+# Rebuilds the layout from the sources, runs the sign-off command and records its figures, then makes
+# the hand-off views from that run's own parasitics and report, and runs the project's own checks of
+# what the command does not measure: insertion and skew, the layout targets (SLVT share, utilization,
+# outline, chains), the scan shift and MBIST simulations and the reset from X on the routed netlist,
+# the read-back seen failing on bad views, and pin access of the abstract. Every check runs; any
+# failure fails the target.
+SIGNOFF_OUT = build/signoff/bellbird
+OWN_CHECKS = handoff clock-report-final check-layout scan-chains scan-sim mbist-sim mbist-fault-netlist reset-x \
+	handoff-readback-fails pin-access
+signoff: route
 	@mkdir -p build/own-checks
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > build/own-checks/$$check.log 2>&1; then echo "PASS  $$check"; \
-	    else echo "FAIL  $$check (build/own-checks/$$check.log)"; status=1; fi; \
+	    if $(MAKE) --no-print-directory $$check HANDOFF_SIGNOFF=$(SIGNOFF_OUT) > build/own-checks/$$check.log 2>&1; \
+	    then echo "PASS  $$check"; else echo "FAIL  $$check (build/own-checks/$$check.log)"; status=1; fi; \
 	done; \
 	exit $$status
 
