@@ -194,12 +194,10 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/bellbird,.gds .v _physical.v .lef) $(
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
 # SIGN-OFF'S PARASITICS
-# The SPEF files are sign-off's own extraction of the routed layout at each corner, taken from the
-# parasitics folder of a sign-off run on it, with that run's report.json for the read-back's timing
-# agreement. By default the run is one of its own, of the parasitics and slack checks (17 minutes at
-# 4 cores on release-1.1's layout, nearly all of it the timing of every mode and corner, which the
-# parasitics check needs too). make signoff names its whole run instead, which has no rule here, so
-# that a missing report fails rather than being made.
+# The SPEF files are copied from the parasitics folder of a sign-off run on the layout, whose report
+# the timing read-back compares with. By default that is a run of the parasitics and slack checks
+# alone (17 minutes at 4 cores, nearly all of it timing every mode and corner). make signoff passes
+# its own run's folder, for which no rule exists, so that a missing report fails instead of being made.
 HANDOFF_SIGNOFF ?= build/signoff-handoff
 HANDOFF_SIGNOFF_INPUTS = $(FLOW_DIR)/final.def $(SIGNOFF_CONFIG) signoff/bellbird.limits.toml design.json $(SDC_FILES)
 ifeq ($(HANDOFF_SIGNOFF),build/signoff-handoff)
@@ -214,8 +212,8 @@ $(HANDOFF_SPEF): $(HANDOFF_DIR)/bellbird_%.spef: $(HANDOFF_SIGNOFF)/report.json
 	@mkdir -p $(@D)
 	cp $(HANDOFF_SIGNOFF)/parasitics/$$(echo $* | tr a-z A-Z).spef $@
 
-# $(call handoff_session,CORNER): the timing view at the corner, timed on its SPEF, and at SS the
-# abstract. The timing views leave out the exceptions that end on a clock (the crossings' bounds and
+# $(call handoff_session,CORNER,corner): the timing view at the corner, timed on its SPEF, and at SS
+# the abstract. The timing views leave out the exceptions that end on a clock (the crossings' bounds and
 # their hold false paths), which the layout tool reports: a view is then tighter than the block, never
 # looser.
 define handoff_session
@@ -264,8 +262,7 @@ READBACK_LOGS = $(foreach corner,ss ff,$(READBACK_DIR)/abstract_$(corner).log) $
 READBACK_ENV = FLOW_HOME=$(FLOW_HOME) READBACK_CLOCKS="$(HANDOFF_CLOCKS)" READBACK_DIR=$(READBACK_DIR)
 
 # $(call readback_abstract,LEF,LIBERTY), $(call readback_netlist,NETLIST,MORE), $(call readback_gds,GDS),
-# $(call readback_timing,SPEF,REPORT): the func mode's worst setup slack at SS from the views against
-# sign-off's figure in REPORT, on the layout that REPORT names.
+# $(call readback_timing,SPEF,REPORT): the func mode's worst setup slack at SS against REPORT's.
 readback_abstract = $(READBACK_ENV) READBACK_LEF=$(1) READBACK_LIBERTY=$(2) READBACK_NETLIST=$(HANDOFF_DIR)/bellbird.v \
 	openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/readback_abstract.tcl
 readback_netlist = $(READBACK_ENV) READBACK_NETLIST=$(1) $(2) \
@@ -307,9 +304,9 @@ handoff: tap-patterns $(HANDOFF_FILES) $(READBACK_LOGS)
 # READ-BACK SEEN TO FAIL
 # Each bad view must stop its read-back with its own message, or this target fails: a truncated
 # abstract, the abstract without its M8 straps, a timing view whose TAP arcs name clk, a SPEF cut off
-# inside a net, a SPEF with a net the netlist lacks (an unexpected warning), an SDC that names a pin the
-# netlist lacks, a SPEF with every capacitance 10% higher against sign-off's slack, a sign-off report
-# of another layout and one without the figure, and a missing GDS.
+# inside a net, a SPEF with a net the netlist lacks (an unexpected warning), a SPEF with every
+# capacitance 10% higher, a sign-off report of another layout, one without the slack and a missing
+# one, an SDC that names a pin the netlist lacks, and a missing GDS.
 READBACK_CASES = $(READBACK_DIR)/cases
 
 # $(call readback_caught,CASE,COMMAND,MESSAGE)
@@ -344,19 +341,17 @@ handoff-readback-fails: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.l
 	$(call readback_caught,missing_gds,$(call readback_gds,$(READBACK_CASES)/missing.gds),no view $(READBACK_CASES)/missing.gds)
 	@echo "handoff-readback-fails: every bad view was caught"
 
-# PIN ACCESS OF THE ABSTRACT
-# A small top holds the block from the abstract at a legal offset, on multiples of 0.576 um (the least
-# common multiple of the M2 to M7 pitches), with a kit buffer routed to every signal pin on M2 to M7:
-# the router must leave no violation and reach every pin. The same top with the block at (60, 40) um,
-# off that grid, must fail, since there the pins have no access point.
+# PIN ACCESS
+# The legal offset is a multiple of 0.576 um, the least common multiple of the M2 to M7 pitches. The
+# case's offset is off that grid, where the pins have no access point, and must fail.
 PIN_ACCESS_DIR = build/pin-access
 PIN_ACCESS_OFFSET = 57.6 48.96
-PIN_ACCESS_BAD_OFFSET = 60 40
+PIN_ACCESS_BAD_OFFSET = $(file < tests/cases/pin_access_off_grid.txt)
 run_pin_access = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_LEF=$(HANDOFF_DIR)/bellbird.lef PIN_ACCESS_OFFSET="$(1)" \
 	PIN_ACCESS_DIR=$(PIN_ACCESS_DIR)/$(2) openroad -no_splash -threads $(FLOW_THREADS) -exit scripts/pin_access.tcl \
 	> $(PIN_ACCESS_DIR)/$(2).log 2>&1
 
-pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl
+pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl tests/cases/pin_access_off_grid.txt
 	@mkdir -p $(PIN_ACCESS_DIR)
 	@$(call run_pin_access,$(PIN_ACCESS_OFFSET),legal) || { grep '^PIN ACCESS\|ERROR' $(PIN_ACCESS_DIR)/legal.log || \
 	    tail -20 $(PIN_ACCESS_DIR)/legal.log; echo "pin access failed: $(PIN_ACCESS_DIR)/legal.log"; exit 1; }

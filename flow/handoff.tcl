@@ -9,9 +9,7 @@ set out $env(HANDOFF_DIR)
 set name [string tolower $corner]
 
 # PARASITICS
-# The SPEF handed off is sign-off's own extraction of the routed layout (HANDOFF_SPEF), which is what
-# sign-off timed. The timing view is timed on it, not on an extraction of this tool's own, whose
-# capacitance came out about 10% above sign-off's.
+# Sign-off's own extraction, not this tool's, whose wires came out about 10% heavier.
 read_spef $env(HANDOFF_SPEF)
 
 # TIMING VIEW

@@ -1,14 +1,8 @@
-# Pin access of the abstract: a small top holds the block from PIN_ACCESS_LEF at PIN_ACCESS_OFFSET
-# (x y in um from the top's south-west corner), with a kit buffer outside the block for every signal
-# pin, joined to it by a net of two pins. The top is placed and routed on M2 to M7 as an SoC would.
-# It passes when the router leaves no violation and every pin's net reaches its pin. A pin that the
-# router cannot enter stops the route, and that fails the check too.
 set platform $env(FLOW_HOME)/platforms/asap7
 set lef $env(PIN_ACCESS_LEF)
 lassign $env(PIN_ACCESS_OFFSET) offset_x offset_y
 set work $env(PIN_ACCESS_DIR)
-# The buffers stand this far outside the block's edge, and the top reaches as far again beyond them.
-set reach 4.0
+set reach 4.0 ;# um from the block's edge to the buffers, and again to the die's edge
 set problems {}
 
 if {![file isfile $lef]} { error "PIN ACCESS FAIL: no abstract $lef" }
@@ -17,7 +11,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef
 
-# PINS OF THE ABSTRACT
+# PINS
 set db [ord::get_db]
 set master [$db findMaster bellbird]
 if {$master eq "NULL"} { error "PIN ACCESS FAIL: $lef has no macro bellbird" }
@@ -38,8 +32,8 @@ foreach mterm [$master getMTerms] {
 }
 if {![dict size $pins]} { error "PIN ACCESS FAIL: $lef has no signal pins" }
 
-# TOP
-# Buses are joined bit by bit through a concatenation, most significant bit first.
+# TOP NETLIST
+# A bus port of the abstract takes its bits as one concatenation, most significant first.
 set buses {}
 set index 0
 dict for {pin info} $pins {
@@ -84,7 +78,7 @@ $instance setOrigin [expr {round($offset_x * $micron)}] [expr {round($offset_y *
 $instance setPlacementStatus FIRM
 if {$offset_x < $margin || $offset_y < $margin} { error "PIN ACCESS FAIL: the block must stand at least $margin um inside the top" }
 
-# Each buffer starts outside its pin, and the legalizer spreads them along the edge.
+# BUFFERS
 dict for {pin info} $pins {
     lassign $info direction side layer x y
     set x [expr {$offset_x + $x + ($side eq "west" ? -$reach : $side eq "east" ? $reach : 0)}]
@@ -97,7 +91,7 @@ detailed_placement
 check_placement
 
 # ROUTE
-# A pin without an access point stops the router (DRT-0073).
+# A pin without an access point stops the router (DRT-0073), so an error here is a failed check.
 set_routing_layers -signal M2-M7
 set report $work/drc.rpt
 file delete $report
@@ -115,7 +109,7 @@ if {[file exists $report]} {
 }
 if {$violations} { lappend problems "$violations violations left by the router ($report)" }
 
-# Every pin: its net is routed and its wire reaches the pin's shape, on the pin's layer or by a via to it.
+# A pin counts as reached where a wire or via shape of its net overlaps it on the pin's layer.
 set reached {}
 set tried {}
 dict for {pin info} $pins {

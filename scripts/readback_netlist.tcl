@@ -6,16 +6,15 @@ set physical [info exists env(READBACK_PHYSICAL)]
 set signoff [expr {[info exists env(READBACK_SIGNOFF)] ? $env(READBACK_SIGNOFF) : ""}]
 set problems {}
 
-# Warnings that a read-back lets pass, each code with its reason. Any other warning or error fails it.
-set allowed {
-    STA-1212 {the kit's SS libraries of simple cells give FAx1's SN timing groups related to its own output
-              CON (ten a library); the timer drops those and times SN from the inputs, as the flow and sign-off do}
-}
-# Linked to the LEF cells alone, each cell of the physical netlist has no timing view, by design.
-if {$physical} { lappend allowed ORD-2011 {the physical netlist is linked to the kit's LEF cells alone, without Liberty} }
+# ALLOWED WARNINGS
+# STA-1212 is let pass because the kit's full adder (FAx1) has SN arcs related to its own output CON,
+# ten in each SS library. The timer drops them and times SN from the inputs, as the flow and sign-off do.
+set allowed {STA-1212}
+# ORD-2011 is let pass for the physical netlist, which is linked to the LEF cells without Liberty.
+if {$physical} { lappend allowed ORD-2011 }
 
-# Runs the commands with their messages caught, prints them and returns them. A warning or error whose
-# code is not allowed above is a problem.
+# Runs the commands with their messages caught, prints and returns them, and counts any warning or
+# error that is not allowed as a problem.
 proc read_view {view commands} {
     utl::redirectStringBegin
     set failed [catch { uplevel 1 $commands } error]
@@ -24,7 +23,7 @@ proc read_view {view commands} {
     if {$failed} { error "READBACK FAIL: $view: $error" }
     set codes {}
     foreach {- code} [regexp -all -inline -line {^\[(?:WARNING|ERROR) (\S+)\]} $messages] {
-        if {![dict exists $::allowed $code]} { dict incr codes $code }
+        if {$code ni $::allowed} { dict incr codes $code }
     }
     if {[dict size $codes]} {
         lappend ::problems "$view was read with warnings ([join [lmap {code count} $codes { string cat $code " x" $count }] {, }])"
@@ -36,16 +35,10 @@ foreach view [list $netlist $spef $sdc] {
     if {$view ne "" && ![file isfile $view]} { error "READBACK FAIL: no view $view" }
 }
 
-# TIMING AGREEMENT
-# With READBACK_SIGNOFF, the worst setup slack of the SDC's mode, timed from the views as sign-off
-# times (propagated clocks as the SDC sets them, on-chip variation with the SDC's derates, recovery
-# and clock-gating checks), must agree with the figure READBACK_FIGURE of that sign-off report.json,
-# which must be of the layout READBACK_LAYOUT by its SHA-256. Netlist, parasitics, libraries and
-# constraints are then sign-off's, so the two differ only by the SDC's values as written (to 0.0001 ps),
-# the report's rounding (0.001 ps) and the timer's order of reading them: 2 ps is ample for that. On
-# release-1.1's layout they agreed to 0.1 ps, and every capacitance 10% higher moved the slack by
-# 5.5 ps. The report is read before the views, so that a missing or unreadable report, figure or
-# layout fails at once.
+# SIGN-OFF REPORT
+# Read ahead of the views, so that a missing report, figure or layout fails at once. The tolerance
+# covers the SDC's rounding as written and the report's: the views are sign-off's own netlist,
+# parasitics and constraints, and every capacitance 10% higher moved the slack by 5.5 ps.
 set tolerance_ps 2.0
 if {$signoff ne ""} {
     if {$spef eq "" || $sdc eq ""} { error "READBACK FAIL: the timing agreement needs a SPEF and an SDC" }
@@ -177,6 +170,7 @@ if {$sdc ne ""} {
 }
 
 # TIMING AGREEMENT
+# Sign-off times with on-chip variation and with recovery and clock-gating checks on.
 if {$signoff ne ""} {
     read_view "the timing of $sdc" {
         set_operating_conditions -analysis_type on_chip_variation
