@@ -101,12 +101,10 @@ if {[catch { global_route; detailed_route -output_drc $report } error]} {
 }
 
 # VERDICT
-set violations 0
-if {[file exists $report]} {
-    set source [open $report]
-    set violations [regexp -all -line {^\s*violation type:} [read $source]]
-    close $source
-}
+if {![file exists $report]} { error "PIN ACCESS FAIL: the router wrote no violation report $report" }
+set source [open $report]
+set violations [regexp -all -line {^\s*violation type:} [read $source]]
+close $source
 if {$violations} { lappend problems "$violations violations left by the router ($report)" }
 
 # A pin counts as reached where a wire or via shape of its net overlaps it on the pin's layer.
