@@ -333,7 +333,7 @@ handoff-readback-fails: $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.l
 	$(call readback_caught,no_tck,$(call readback_abstract,$(HANDOFF_DIR)/bellbird.lef,$(READBACK_CASES)/no_tck.lib),no input check is related to tck)
 	$(call readback_caught,cut_spef,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(READBACK_CASES)/cut.spef),STA-1670)
 	$(call readback_caught,stray_net,$(call readback_netlist,$(HANDOFF_DIR)/bellbird.v,READBACK_SPEF=$(READBACK_CASES)/stray_net.spef),stray_net.spef was read with warnings)
-	$(call readback_caught,heavier_spef,$(call readback_timing,$(READBACK_CASES)/heavier.spef,$(HANDOFF_SIGNOFF)/report.json),off sign-off's)
+	$(call readback_caught,heavier_spef,$(call readback_timing,$(READBACK_CASES)/heavier.spef,$(HANDOFF_SIGNOFF)/report.json),worst setup slack is)
 	$(call readback_caught,other_layout,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/other_layout.json),is of another layout)
 	$(call readback_caught,no_figure,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/no_figure.json),has no figure setup_slack_func_SS_ns)
 	$(call readback_caught,missing_report,$(call readback_timing,$(HANDOFF_DIR)/bellbird_ss.spef,$(READBACK_CASES)/missing.json),no sign-off report)
