@@ -553,8 +553,11 @@ Hand-off views
 
 ``make handoff`` writes every view into build/handoff from the routed database and reads each one
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
-runs it after the flow, and nothing in build/handoff is committed. The figures in this section come
-from ``make handoff`` on the routed database of run release-1.0 (commit 95d9d88).
+runs it after the sign-off run, with that run's parasitics, and nothing in build/handoff is
+committed. The figures in this section come from ``make handoff`` on the routed database of run
+release-1.0 (commit 95d9d88). Those of the parasitics, the timing read-back and pin access come from
+``make handoff`` and ``make pin-access`` of branch handoff-views on the layout of release-1.1
+(commit e452b1f), which is release-1.0's.
 
 .. list-table:: Views, release-1.0 (commit 95d9d88)
    :header-rows: 1
@@ -579,15 +582,15 @@ from ``make handoff`` on the routed database of run release-1.0 (commit 95d9d88)
    * - ``bellbird.lef``
      - the abstract
      - flow/handoff.tcl, SS session
-     - OpenROAD, with each timing view and the netlist's ports
+     - OpenROAD, with each timing view and the netlist's ports, and routed to in a small top
    * - ``bellbird_ss.lib``, ``bellbird_ff.lib``
-     - timing views at SS and FF
+     - timing views at SS and FF, timed on the SPEF of their corner
      - flow/handoff.tcl, one session a corner
      - OpenROAD, with the abstract
    * - ``bellbird_ss.spef``, ``bellbird_ff.spef``, ``bellbird_tt.spef``
-     - parasitics of every routed net
-     - flow/handoff.tcl, one session a corner
-     - OpenROAD, with the netlist
+     - parasitics of every routed net, as sign-off extracted and timed them
+     - the sign-off command, copied from its run's parasitics folder
+     - OpenROAD, with the netlist, and at SS timed against sign-off's slack
    * - ``bellbird_func.sdc``, ``bellbird_shift.sdc``, ``bellbird_capture.sdc``, ``bellbird_mbist.sdc``
      - the constraints of each mode as the layout reads them
      - flow/handoff_sdc.tcl, one session a mode
@@ -613,10 +616,15 @@ SoC must add its own (see Keep-outs).
 
 The pins lie on the block's own M4 and M5 tracks, at a pitch of 0.048 um. The block must therefore
 be placed at x and y offsets on which the SoC's tracks repeat, that is at multiples of 0.576 um, the
-least common multiple of the M2 to M7 pitches. A routing trial was made once, outside any target and
-on the abstract of a layout older than release-1.0. With the block at (57.6, 48.96) um in a top, two
-buffers were routed to ``in_tvalid`` and ``in_tready`` with no violation. With the block at (60, 40)
-um, both pins had no access point.
+least common multiple of the M2 to M7 pitches.
+
+``make pin-access``, one of ``make signoff``'s own checks, places the abstract at (57.6, 48.96) um in
+a top of its own, puts a kit buffer outside every signal pin and routes the top on M2 to M7 in
+OpenROAD (scripts/pin_access.tcl). It passes when the router leaves no violation and every pin's net
+has metal on the pin. On the layout of release-1.1 (commit e452b1f) all 473 pins were reached with
+no violation in under a minute: 148 on the west edge and 216 on the east on M4, 40 on the south and
+69 on the north on M5. With the block at (60, 40) um, off that grid, the check must fail, and it
+does, because the router finds no access point for the pins (DRT-0073).
 
 Timing views
 ~~~~~~~~~~~~
@@ -624,8 +632,9 @@ Timing views
 Each corner's view is written in a session of its own, because with several corners loaded a view
 takes the slow clock-to-output at the fast corner too. The views are written from the functional SDC
 without ``set_driving_cell``, which would otherwise count into every arc, and they are timed on the
-SPEF as handed off. They leave out the exceptions that end on a clock (the crossings' bounds and
-their hold false paths), so a view is tighter than the block, never looser.
+SPEF as handed off, which is sign-off's own extraction. They leave out the exceptions that end on a
+clock (the crossings' bounds and their hold false paths), so a view is tighter than the block, never
+looser.
 
 .. list-table:: Arcs of the timing views, release-1.0 (commit 95d9d88)
    :header-rows: 1
@@ -649,12 +658,18 @@ because the functional mode holds them by case analysis.
 Parasitics
 ~~~~~~~~~~
 
-Sign-off times SS with the slow RC, FF with the fast RC and TT with the typical RC. The kit has one
-RC model, so the three SPEF files come from the same model and the same wires, and they differ only
-in the last digits of a few values. They are extracted by the router with the kit's RC rules and via
-resistances, with coupling capacitances kept. Their total net capacitance is 113.2 pF, against
-103.3 pF in sign-off's own extraction of the same layout, and the median net is 15% higher. The
-timing views are therefore slower than sign-off's timing of the block.
+The three SPEF files are sign-off's own extraction of the routed DEF, copied from the parasitics
+folder of a sign-off run on the layout. Sign-off extracts with OpenROAD's extractor, the kit's RC
+rules and via resistances, and grounds couplings under 0.1 fF. ``make signoff`` takes the files from
+its own run. ``make handoff`` on its own runs the sign-off command's parasitics and slack checks for
+them, which took about 18 minutes at 4 cores on the layout of release-1.1 (commit e452b1f), nearly
+all of it spent timing every mode and corner. The kit has one RC model, so the three files hold the
+same values. On that layout they total 103.3 pF, the figure of sign-off's report, and they equal
+sign-off's files net for net.
+
+Up to release-1.1 the files came from the router's own extractor, which is not the one sign-off
+runs. On the same layout it gave 113.2 pF, with the median net 15% higher, so the timing views were
+slower than sign-off's timing of the block.
 
 Constraints
 ~~~~~~~~~~~
@@ -736,11 +751,19 @@ build/readback only when the read-back passes.
        output arcs are related to each of ``clk``, ``ul_clk`` and ``tck``.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
-     - no warning, no fill or tap cell, and every net with a load annotated. The 59 drivers without
-       parasitics drive nets with no load, such as unused adder outputs.
+     - no warning but the kit's STA-1212 (the full adder's arcs from its own output, which the timer
+       drops), no fill or tap cell, and every net with a load annotated. The 75 drivers without
+       parasitics drive nets with no load, such as unused adder outputs and ``in_tkeep``.
+   * - timing agreement, func mode at SS
+     - OpenROAD times ``bellbird.v`` with ``bellbird_ss.spef``, ``bellbird_func.sdc`` (with its
+       derates), the kit's SS cells and the macros' views, on-chip variation, recovery and gating
+       checks on
+     - the worst setup slack within 2 ps of ``setup_slack_func_SS_ns`` in the report.json of the
+       sign-off run whose parasitics were handed off, and that report names the routed DEF's
+       SHA-256. On the layout of release-1.1 (commit e452b1f), 31.3 ps against 31.3 ps.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
-     - no warning, and ``clk``, ``ul_clk`` and ``tck`` defined
+     - no warning but STA-1212, and ``clk``, ``ul_clk`` and ``tck`` defined
    * - physical netlist
      - OpenROAD links ``bellbird_physical.v`` to the kit's LEF cells
      - fill and tap cells present, and every supply pin of the cells connected
@@ -752,17 +775,25 @@ build/readback only when the read-back passes.
 ``make handoff-readback-fails`` shows each read-back failing on a bad view. The cases are an abstract
 cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without its M8 straps
 (tests/cases/abstract_no_m8.sed), a timing view whose TAP arcs name ``clk``
-(tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), an SDC
-that names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs
-the views of a routed database, and neither ``make ci`` nor ``make signoff`` runs it.
+(tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), a SPEF
+that names a net the netlist lacks, which raises a warning that is not allowed
+(tests/cases/spef_stray_net.sed), a SPEF with every capacitance 10% higher, which moved the slack
+by 5.5 ps on the layout of release-1.1 (tests/cases/spef_heavier.awk), a sign-off report of another
+layout, one without the slack figure and a missing one (tests/cases/report_*.sed), an SDC that
+names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs the
+views of a routed database, so ``make signoff`` runs it among its own checks and ``make ci`` does
+not.
 
 Not checked
 ~~~~~~~~~~~
 
-* Pin access was tried once, for two pins, in the trial above on an older layout. No target routes
-  to the abstract.
 * The SDCs' reference registers are chosen from clock arrivals before extraction.
-* The read-back reads each view. It does not time the block, which is sign-off's task.
+* The read-back times the views in one mode and corner, func at SS for setup. Hold, the other modes
+  and corners, and the timing views (Liberty) against sign-off are not compared. Registers behind a
+  clock gate whose enable is held at 1 are untimed in the read-back's timer, while sign-off times
+  them.
+* Pin access is routed from a top that holds only the block and its buffers, so a crowded SoC
+  around it is not tried.
 * The copies of the patterns in build/handoff are not read back.
 
 Open items

@@ -196,7 +196,7 @@ HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 # SIGN-OFF'S PARASITICS
 # The SPEF files are copied from the parasitics folder of a sign-off run on the layout, whose report
 # the timing read-back compares with. By default that is a run of the parasitics and slack checks
-# alone (17 minutes at 4 cores, nearly all of it timing every mode and corner). make signoff passes
+# alone (about 18 minutes at 4 cores, nearly all of it timing every mode and corner). make signoff passes
 # its own run's folder, for which no rule exists, so that a missing report fails instead of being made.
 HANDOFF_SIGNOFF ?= build/signoff-handoff
 HANDOFF_SIGNOFF_INPUTS = $(FLOW_DIR)/final.def $(SIGNOFF_CONFIG) signoff/bellbird.limits.toml design.json $(SDC_FILES)

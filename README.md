@@ -46,8 +46,8 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make mbist-faults` | the twenty MBIST fault cases on the RTL: a stuck-at and a transition fault in each macro, each setting its own flag alone |
 | `make model` | the protocol models (outside CI) |
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
-| `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off) |
-| `make signoff` | everything from the sources, the sign-off command with `--record`, then the project's own checks |
+| `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off), with the SPEF of a sign-off run of the parasitics and slack checks (about 18 minutes at 4 cores) |
+| `make signoff` | everything from the sources, the sign-off command with `--record`, then the hand-off views from that run's parasitics and the project's own checks |
 
 The project's own checks in `make signoff`, for what the sign-off command does not measure:
 
@@ -59,24 +59,26 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 | `mbist-sim` | the committed TAP patterns start MBIST and read its status on the routed netlist |
 | `mbist-fault-netlist` | the same patterns on the routed netlist with bit 0 of row 0 of `u_fifo_ram` unable to fall must read MBIST_STATUS as 801, done and the FIFO's flag alone |
 | `reset-x` | a four-state run from unknown state: no control output unknown after reset |
+| `handoff`, `handoff-readback-fails` | the hand-off views read back, and the read-back stopping on each bad view of tests/cases |
+| `pin-access` | a top with the block from the abstract at (57.6, 48.96) um routes a buffer to every signal pin with no violation, and at (60, 40) um, off the tracks' grid, it must fail |
 
 ## Hand-off
 
-`make handoff` writes the views for chip integration and for the test group into build/handoff from the routed database. It reads every one of them back with an open tool before it passes. None of them is committed, except the TAP and MBIST patterns, which are committed in patterns/ with their generator and copied.
+`make handoff` writes the views for chip integration and for the test group into build/handoff from the routed database and from sign-off's own extraction of it. It reads every one of them back with an open tool before it passes. None of them is committed, except the TAP and MBIST patterns, which are committed in patterns/ with their generator and copied.
 
 | file | contents | read back by |
 |---|---|---|
 | bellbird.gds | the merged layout, the macros as empty cells | KLayout |
 | bellbird.v | the routed netlist without fill and tap cells | OpenROAD, with each SPEF and each SDC |
 | bellbird_physical.v | the routed netlist with fill and tap cells and supply pins | OpenROAD, on the kit's LEF cells |
-| bellbird.lef | the abstract, with pins on the edges, blockages on M1 to M7, and VDD and VSS on the M8 and M9 mesh | OpenROAD, with each timing view |
-| bellbird_ss.lib, bellbird_ff.lib | timing views at SS and FF, port arcs related to clk, ul_clk and tck | OpenROAD, with the abstract |
-| bellbird_ss.spef, bellbird_ff.spef, bellbird_tt.spef | parasitics at sign-off's three corners | OpenROAD, with the netlist |
+| bellbird.lef | the abstract, with pins on the edges, blockages on M1 to M7, and VDD and VSS on the M8 and M9 mesh | OpenROAD, with each timing view, and routed to in a small top (`make pin-access`) |
+| bellbird_ss.lib, bellbird_ff.lib | timing views at SS and FF, timed on the SPEF below, port arcs related to clk, ul_clk and tck | OpenROAD, with the abstract |
+| bellbird_ss.spef, bellbird_ff.spef, bellbird_tt.spef | sign-off's own extraction at its three corners, copied from the sign-off run's parasitics folder | OpenROAD, with the netlist, and at SS timed with the func SDC to within 2 ps of the sign-off run's worst setup slack |
 | bellbird_func.sdc, bellbird_shift.sdc, bellbird_capture.sdc, bellbird_mbist.sdc | the constraints of each mode as the layout reads them | OpenROAD, with the netlist |
 | bellbird_chains.stil, bellbird_chains.txt, bellbird_chains_summary.txt | the 16 scan chains and the pins held in shift and capture | the scan shift simulation |
 | idcode.svf, mbist.svf | the TAP and MBIST patterns | not as copies (the MBIST simulation plays patterns/) |
 
-`make handoff-readback-fails` shows that the read-back stops on six bad views (tests/cases). It needs the views of a routed database, so CI does not run it. Capture patterns from an ATPG tool are not produced. The chain files define the chains and the scan modes for one. doc/integration.rst describes each view.
+`make handoff-readback-fails` shows that the read-back stops on eleven bad views (tests/cases), among them a SPEF with 10% more capacitance, which misses sign-off's slack. It needs the views of a routed database, so `make signoff` runs it and CI does not. A read-back fails on any tool warning that its script does not allow with a reason. Capture patterns from an ATPG tool are not produced. The chain files define the chains and the scan modes for one. doc/integration.rst describes each view.
 
 ## Documents
 
