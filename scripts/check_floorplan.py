@@ -141,6 +141,7 @@ def check_floorplan(report, layout, sizes):
         if master in sizes:
             area += sizes[master][0] * sizes[master][1]
     utilization = area / (width * height)
+    print("FIGURE floorplan_utilization_pct %.2f floorplan_area_um2 %.1f" % (100 * utilization, area))
     report.check(abs(width - CORE_OUTLINE[0]) < 0.005 and abs(height - CORE_OUTLINE[1]) < 0.005, "frozen outline",
                  "core %.2f x %.2f um, frozen %.2f x %.2f um; utilization at floorplan %.1f%% (54%% at the freeze)"
                  % (width, height, CORE_OUTLINE[0], CORE_OUTLINE[1], 100 * utilization))
