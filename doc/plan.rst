@@ -68,7 +68,7 @@ Units
      - tck
      - IEEE 1149.1 controller, IR, BYPASS, IDCODE, MBIST and diagnostic registers
 
-The builder count is the top's parameter ``BUILDERS``, and it is 2. Two builders, each producing a beat every other cycle, sustain one output beat per cycle. The first synthesis of the complete RTL had chosen 3, the count whose cell count lay nearest the first estimate of 50,000 (42,036, 46,051 and 48,606 cells for one, two and three builders). Once the output-rate work had grown the core, two builders kept the rate and the builders' slack and saved about 3,200 cells at the same synthesis settings (runs/sizing.rst). With its parameter set as it is, the block is about 57,000 cells after synthesis (56,865 for release 1.2) and ten macros.
+The builder count is the top's parameter ``BUILDERS``, and it is 2. Two builders, each producing a beat every other cycle, sustain one output beat per cycle. The first synthesis of the complete RTL had chosen 3, the count whose cell count lay nearest the first estimate of 50,000 (42,036, 46,051 and 48,606 cells for one, two and three builders). Once the output-rate work had grown the core, two builders kept the rate and the builders' slack and saved about 3,200 cells at the same synthesis settings (runs/sizing.rst). With its parameter set as it is, the block is about 57,000 cells after synthesis (56,855 for release 1.2) and ten macros.
 
 Memories
 --------
@@ -273,7 +273,7 @@ Builders and banks
 
 Builder ``i`` takes output beats ``i``, ``i+N``, ``i+2N`` and so on, from plans that the output stage hands out round-robin, one a cycle. A builder reads the banks only in the cycle after it takes a plan, so two builders never read in the same cycle, and the two stored beats of one plan always lie in different banks (their half bits differ). Reads therefore never collide. A stored beat that the previous plan also named is taken from that builder's crossbar register instead of the bank, which removes about 40% of the bank reads of a stream.
 
-A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. The payload store keeps the packer's writes in order in a three-entry buffer and lands the oldest one in any cycle in which no read uses its bank. A write that has waited 3 cycles at the buffer's head asks to hold the next plan back for one cycle, and the output stage grants such a hold at most once in any 8 cycles, so that a grant's first beat keeps its bound; the write lands at the latest in the cycle of the hold, and no builder ever stalls mid-beat. The gap this leaves in the output stream may fall inside a PDU.
+A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps with derate, over at most about 40 um), and rotation and header merge take the next cycle. The payload store keeps the packer's writes in order in a two-entry buffer and lands the oldest one in any cycle in which no read uses its bank. A write that has waited 3 cycles at the buffer's head asks to hold the next plan back for one cycle, and the output stage grants such a hold at most once in any 8 cycles, so that a grant's first beat keeps its bound; the write lands at the latest in the cycle of the hold, and no builder ever stalls mid-beat. The gap this leaves in the output stream may fall inside a PDU.
 
 Status parser
 ~~~~~~~~~~~~~
@@ -298,7 +298,7 @@ The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write when the packer's queue of six is one short of full or the linker, a drain or a re-establishment waits on it, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). The packer keeps six descriptor writes queued and lets them go urgent only when the queue is nearly full, so that the release engine keeps its share of the macros while the stream never waits for the queue.
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write when the packer's queue of four is one short of full or the linker, a drain or a re-establishment waits on it, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). The packer keeps four descriptor writes queued and lets them go urgent only when the queue is nearly full, so that the release engine keeps its share of the macros while the stream never waits for the queue. Six slots and a third write-buffer entry bought about one beat per 1,000 cycles and were taken back for area (runs/area-recovery.rst); with two slots every write would go urgent and the workload lost six beats.
 
 Clocks, resets and modes
 ------------------------
@@ -453,7 +453,7 @@ The SoC's clock spine ends at the southwest corner, so the far sinks lie about 3
 
 Port registers at the west and east edges get their leaves trimmed after the tree, ahead of timing repair, so that they sit within 25 ps of the mean arrival. Clock gates (ASAP7 ICG, test enable on ``scan_en``) gate the packer, each builder, the parser, the retransmission list, MBIST and the TAP's data registers.
 
-With three builders the tree has 12,421 sinks, and an LVT trunk and tree took 393 ps at SS, over the limit. The trunk, the tree's buffers, the macros' clock buffers and the 533 clock gates are therefore SLVT cells (about 900 cells, under 2% of the design against the 25% SLVT share). The gates matter as much as the buffers, because the builder delays every ungated branch to match a gated one.
+With three builders the tree had 12,421 sinks, and an LVT trunk and tree took 393 ps at SS, over the limit (13,461 at release 1.2, with two builders and the output-rate work). The trunk, the tree's buffers, the macros' clock buffers and the 533 clock gates are therefore SLVT cells (about 900 cells, under 2% of the design against the 25% SLVT share). The gates matter as much as the buffers, because the builder delays every ungated branch to match a gated one.
 
 Power grid
 ----------

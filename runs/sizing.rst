@@ -44,10 +44,10 @@ builders' own paths.
      - ``BUILDERS = 3``, release-1.1 (e452b1f)
      - ``BUILDERS = 2``, same RTL otherwise
      - ``BUILDERS = 2``, release 1.2 RTL (7d49124)
-   * - cells after synthesis
+   * - cells after synthesis, macros not counted
      - 62,845
-     - 57,220
-     - 56,865
+     - 57,210
+     - 56,855
    * - registers
      - 14,475
      - 13,946
@@ -75,7 +75,7 @@ builders' own paths.
 
 The first column is release-1.1's synthesis at medium effort and its placed database; the other two
 are synthesized at high effort, which alone gave 148 um2 less area than medium with two builders
-(59,663 cells and 18,470.0 um2 at medium, against 62,845 cells with three builders). The slacks are the worst over all builders, from the placed database with
+(59,653 cells and 18,470.0 um2 at medium, against 62,845 cells with three builders). The slacks are the worst over all builders, from the placed database with
 estimated wires at SS, ideal clocks. The third column also has the two-entry payload write buffer
 and four queued descriptor writes (runs/area-recovery.rst, Recovery).
 
