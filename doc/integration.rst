@@ -8,15 +8,16 @@ SoC's south-west clock spine, an uplink clock for status PDUs from the north, an
 interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
 plan).
 
-The measured figures in these notes come from the release run release-1.0, ``make signoff`` from a
-clean checkout of commit 95d9d88. They are taken from the routed DEF of the run, the sign-off
+The measured figures in these notes come from the release run release-1.2, ``make signoff`` from a
+clean checkout of commit d1f7bc0. They are taken from the routed DEF of the run, the sign-off
 report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
-from the run's routed database, and they stand in the tables marked release-1.0 (commit 95d9d88).
-The few figures that were measured once outside sign-off name their own run. The budgets in the
-text are the specification's and do not change with a run. Release run release-1.1, ``make signoff``
-from a clean checkout of commit e452b1f (the same RTL, constraints and flow, with a stronger MBIST
-run in the testbench), rebuilt the same layout: its sign-off figures and own check results equal
-release-1.0's, and its routed picture is byte for byte the same.
+from the run's routed database, and they stand in the tables marked release-1.2 (commit d1f7bc0).
+The few figures that were measured once outside sign-off, or were not measured again on this
+layout, name their own run. The budgets in the text are the specification's and do not change with
+a run. Release 1.2 changed the design for area, with two builders instead of three, synthesis at
+high effort, a two-entry payload write buffer and four queued descriptor writes, so its layout is
+new. The earlier layout, which the release runs release-1.0 and release-1.1 (commits 95d9d88 and
+e452b1f) both built, is named only where a figure was not measured again or is kept as history.
 
 Outline and pins
 ----------------
@@ -25,7 +26,7 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline, release-1.0 (commit 95d9d88)
+.. list-table:: Outline, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - item
@@ -35,9 +36,9 @@ the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.0
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 73,111 (62,709 logic cells from synthesis, buffers and ties aside), 11,361 um2, 9,714 um2
+     - 66,294 (56,714 logic cells from synthesis, buffers and ties aside), 10,576 um2, 9,714 um2
    * - utilization
-     - 57.4% at the floorplan, 59.9% routed
+     - 55.1% at the floorplan, 57.7% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -45,7 +46,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge, release-1.0 (commit 95d9d88)
+.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - edge, layer
@@ -58,7 +59,7 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - 4.236 to 5.388
      - ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[6]``
    * -
-     - 56.940 to 59.052
+     - 58.284 to 60.300
      - ``scan_out[15:0]``
    * -
      - 62.124 to 62.316
@@ -70,29 +71,32 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - 2.028 to 3.084
      - ``in_tkeep`` bits 1 to 9 and 13 to 15
    * -
-     - 79.404 to 99.852
-     - ``in_tdata[127:0]`` with ``in_tlast`` (87.276), ``in_tready`` (98.508) and ``in_tvalid`` (99.180) among its bits
+     - 70.764 to 91.596
+     - ``in_tdata[127:0]`` with ``in_tlast`` (80.172), ``in_tvalid`` (88.620) and ``in_tready`` (90.636) among its bits
    * -
-     - 139.116
+     - 102.540
      - ``rst_n``
    * -
      - 150.636 to 150.924
      - ``in_tkeep`` bits 12, 11, 10 and 0, in that order
    * - north, M5 (69)
-     - 171.372
+     - 169.836
      - ``ul_rst_n``
    * -
-     - 183.084 to 183.372
-     - ``st_tready``, ``st_tvalid``, ``st_tlast``, in that order
+     - 183.660, 184.044
+     - ``st_tlast``, ``st_tvalid``
    * -
-     - 185.100 to 191.724
-     - ``st_tdata[63:0]`` with ``ul_clk`` (185.196) among its bits
+     - 185.100 to 191.628
+     - ``st_tdata[63:0]`` with ``ul_clk`` (185.196) and ``st_tready`` (186.732) among its bits
    * - east, M4 (216)
-     - 2.028 to 14.220
+     - 2.028 to 2.316
+     - ``out_tkeep`` bits 8, 7, 12 and 10, in that order
+   * -
+     - 2.412 to 14.604
      - ``out_tdata[127:0]``
    * -
-     - 14.316 to 15.756
-     - ``out_tkeep[15:0]``
+     - 14.700 to 15.756
+     - ``out_tkeep`` bits 0 to 6, 9, 11 and 13 to 15
    * -
      - 15.852, 15.948
      - ``out_tlast``, ``out_tready``
@@ -103,18 +107,23 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - 17.580
      - ``out_tvalid``
    * -
-     - 60.012 to 81.132
-     - ``gnt_bearer[31:0]``, ``gnt_bytes[15:0]`` and ``gnt_count[2:0]`` interleaved, with ``gnt_ready`` (77.484) and ``gnt_valid`` (77.964) among them
+     - 62.220 to 77.676
+     - ``gnt_bearer[31:0]``, ``gnt_count[2:0]`` and ``gnt_bytes`` bits 0 to 2, 6 to 11 and 13 interleaved, with ``gnt_valid`` (67.788) among them and ``gnt_ready`` (77.676) last
+   * -
+     - 138.828 to 151.116
+     - ``gnt_bytes`` bits 4, 3, 5, 12, 14 and 15, in that order
 
 Note that ``in_tkeep`` sits at both ends of the west edge. The block never reads ``in_tkeep``, but
-the pins are still ports and must be driven.
+the pins are still ports and must be driven. Six bits of ``gnt_bytes`` sit apart from the rest of
+the grant, at the north end of the east edge, about 61 um beyond ``gnt_ready``, and ``out_tkeep``
+sits on both sides of ``out_tdata``.
 
 Clocks
 ------
 
 The block has three clocks, each with its own pin. The SoC's clock spine ends at the ``clk`` pin,
 2.652 um from the south-west corner, and the block's own tree runs from there to every register.
-The farthest register lies about 350 um from the pin, measured along x and y. ``ul_clk`` and ``tck`` are asynchronous to ``clk`` and to
+The farthest register lies about 360 um from the pin, measured along x and y. ``ul_clk`` and ``tck`` are asynchronous to ``clk`` and to
 each other. Every crossing between them goes through synchronizers (Bellbird-RLC plan, section
 Crossings), so the SoC need not relate their phases.
 
@@ -147,7 +156,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report, release-1.0 (commit 95d9d88)
+.. list-table:: Clock tree on extracted wires, own clock report, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - clock
@@ -160,52 +169,52 @@ table below, not against the pin.
      - worst port register from the mean (ps)
    * - ``clk``
      - SS
-     - 14,274
+     - 13,461
      - 341.7
-     - 283.5, 317.2
-     - 33.6
-     - 298.3
-     - +11.4
+     - 280.1, 317.4
+     - 37.3
+     - 300.0
+     - -10.7
    * - ``clk``
      - FF
-     - 14,274
-     - 220.3
-     - 184.6, 205.6
-     - 21.0
-     - 194.9
-     - +9.3
+     - 13,461
+     - 222.7
+     - 184.8, 208.4
+     - 23.7
+     - 196.8
+     - -8.2
    * - ``ul_clk``
      - SS
      - 126
-     - 107.8
-     - 97.4, 99.6
-     - 2.2
-     - 98.4
-     - +1.1
+     - 105.4
+     - 96.6, 97.4
+     - 0.8
+     - 97.0
+     - +0.4
    * - ``ul_clk``
      - FF
      - 126
-     - 65.4
-     - 59.4, 60.8
-     - 1.5
-     - 60.1
-     - -0.8
+     - 64.7
+     - 59.4, 60.3
+     - 0.9
+     - 59.9
+     - -0.4
    * - ``tck``
      - SS
      - 85
-     - 134.2
-     - 119.9, 125.1
-     - 5.2
-     - 122.6
-     - -0.7
+     - 143.1
+     - 127.5, 133.8
+     - 6.3
+     - 130.8
+     - +2.7
    * - ``tck``
      - FF
      - 85
-     - 90.3
-     - 79.5, 84.6
-     - 5.1
-     - 82.1
-     - -1.1
+     - 91.3
+     - 82.1, 85.6
+     - 3.5
+     - 83.0
+     - +2.4
 
 Resets
 ------
@@ -249,7 +258,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.0 (commit 95d9d88)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - figure
@@ -468,7 +477,7 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In release-1.0 (commit 95d9d88) the own check ``mbist-sim`` played patterns/idcode.svf and then
+In release-1.2 (commit d1f7bc0) the own check ``mbist-sim`` played patterns/idcode.svf and then
 mbist.svf on the routed netlist, without delays, and passed with 140 TDO bits checked in 2,020
 ``tck`` cycles.
 
@@ -481,25 +490,25 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains, release-1.0 (commit 95d9d88)
+.. list-table:: Chains, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - chains
      - length
      - ``scan_out`` against ``scan_in``
      - lockup latches (after the cell at the position given, 0 next to ``scan_in``)
-   * - 0 to 5
-     - 900
-     - not inverted
-     -
-   * - 6 to 15
-     - 899
+   * - 0 to 8
+     - 849
      - inverted
-     - chain 7: one after cell 24, between ``clk`` branches. Chain 11: one after cell 37, between ``clk`` branches. Chain 15: one after cell 771, into ``ul_clk``, and one after cell 897, back to ``clk``.
+     - chain 6: one after cell 634, between ``clk`` branches
+   * - 9 to 15
+     - 848
+     - not inverted
+     - chain 10: one after cell 748, between ``clk`` branches. Chain 15: one after cell 720, into ``ul_clk``, and one after cell 846, back to ``clk``.
 
-The chains hold 14,390 flops, spread 0.11% in length, with 4 DLLx1 lockup latches. The 126
-``ul_clk`` flops are cells 772 to 897 of chain 15, and every chain ends on a ``clk`` flop. In
-release-1.0 (commit 95d9d88) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
+The chains hold 13,577 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
+``ul_clk`` flops are cells 721 to 846 of chain 15, and every chain ends on a ``clk`` flop. In
+release-1.2 (commit d1f7bc0) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
 the routed netlist and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
@@ -517,21 +526,21 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop, release-1.0 (commit 95d9d88)
+.. list-table:: Power and IR drop, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 65.4 mW
+     - 65.0 mW
    * - of which the macros, at the specification's full-load figures
-     - 51.1 mW
+     - 51.0 mW
    * - of which registers, clock tree, other logic
-     - 6.5, 5.1 and 2.8 mW
+     - 6.4, 5.0 and 2.7 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
-     - 1.58% (11.1 mV) on each rail
+     - 1.58% (11.1 mV) on VDD and 1.57% (11.0 mV) on VSS
    * - share of the 2.4% limit
-     - 66% (VDD) and 66% (VSS)
+     - 66% (VDD) and 65% (VSS)
 
 The macros' views are typical only, so their power, and the drop that rests on it, are estimates.
 
@@ -554,12 +563,11 @@ Hand-off views
 ``make handoff`` writes every view into build/handoff from the routed database and reads each one
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the sign-off run, with that run's parasitics, and nothing in build/handoff is
-committed. The figures in this section come from ``make handoff`` on the routed database of run
-release-1.0 (commit 95d9d88). Those of the parasitics, the timing read-back and pin access come from
-``make handoff`` and ``make pin-access`` of branch handoff-views on the layout of release-1.1
-(commit e452b1f), which is release-1.0's.
+committed. The figures in this section come from ``make handoff`` and ``make pin-access`` on the
+routed database of run release-1.2 (commit d1f7bc0), with that run's parasitics and report. The few
+that were not measured again name their own run.
 
-.. list-table:: Views, release-1.0 (commit 95d9d88)
+.. list-table:: Views, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - file
@@ -571,11 +579,11 @@ release-1.0 (commit 95d9d88). Those of the parasitics, the timing read-back and 
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 73,111 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 66,294 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 471,928 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 497,376 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -621,9 +629,10 @@ least common multiple of the M2 to M7 pitches.
 ``make pin-access``, one of ``make signoff``'s own checks, places the abstract at (57.6, 48.96) um in
 a top of its own, puts a kit buffer outside every signal pin and routes the top on M2 to M7 in
 OpenROAD (scripts/pin_access.tcl). It passes when the router leaves no violation and every pin's net
-has metal on the pin. On the layout of release-1.1 (commit e452b1f) all 473 pins were reached with
-no violation in under a minute: 148 on the west edge and 216 on the east on M4, 40 on the south and
-69 on the north on M5. With the block at (60, 40) um, off that grid, the check must fail, and it
+has metal on the pin. On the layout of release-1.2 (commit d1f7bc0) all 473 pins were reached with
+no violation: 148 on the west edge and 216 on the east on M4, 40 on the south and 69 on the north
+on M5. The route took under a minute on the layout of release-1.1 (commit e452b1f), and its time
+was not measured again. With the block at (60, 40) um, off that grid, the check must fail, and it
 does, because the router finds no access point for the pins (DRT-0073).
 
 Timing views
@@ -636,7 +645,7 @@ SPEF as handed off, which is sign-off's own extraction. They leave out the excep
 clock (the crossings' bounds and their hold false paths), so a view is tighter than the block, never
 looser.
 
-.. list-table:: Arcs of the timing views, release-1.0 (commit 95d9d88)
+.. list-table:: Arcs of the timing views, release-1.2 (commit d1f7bc0)
    :header-rows: 1
 
    * - related pin
@@ -663,13 +672,14 @@ folder of a sign-off run on the layout. Sign-off extracts with OpenROAD's extrac
 rules and via resistances, and grounds couplings under 0.1 fF. ``make signoff`` takes the files from
 its own run. ``make handoff`` on its own runs the sign-off command's parasitics and slack checks for
 them, which took about 18 minutes at 4 cores on the layout of release-1.1 (commit e452b1f), nearly
-all of it spent timing every mode and corner. The kit has one RC model, so the three files hold the
-same values. On that layout they total 103.3 pF, the figure of sign-off's report, and they equal
-sign-off's files net for net.
+all of it spent timing every mode and corner. That time was not measured again. The kit has one RC
+model, so the three files hold the same values. On the layout of release-1.2 (commit d1f7bc0) they
+total 92.9 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
 
 Up to release-1.1 the files came from the router's own extractor, which is not the one sign-off
-runs. On the same layout it gave 113.2 pF, with the median net 15% higher, so the timing views were
-slower than sign-off's timing of the block.
+runs. On the layout of release-1.1 (commit e452b1f) it gave 113.2 pF against sign-off's 103.3 pF,
+with the median net 15% higher, so the timing views were slower than sign-off's timing of the
+block.
 
 Constraints
 ~~~~~~~~~~~
@@ -723,7 +733,7 @@ or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 ``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
 names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
 the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (2,072 cycles in release-1.0, commit 95d9d88). The
+pseudo-random pattern through all 16 chains (1,970 cycles in release-1.2, commit d1f7bc0). The
 capture pins are read and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
@@ -752,7 +762,7 @@ build/readback only when the read-back passes.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
      - no warning but the kit's STA-1212 (the full adder's arcs from its own output, which the timer
-       drops), no fill or tap cell, and every net with a load annotated. The 75 drivers without
+       drops), no fill or tap cell, and every net with a load annotated. The 63 drivers without
        parasitics drive nets with no load, such as unused adder outputs and ``in_tkeep``.
    * - timing agreement, func mode at SS
      - OpenROAD times ``bellbird.v`` with ``bellbird_ss.spef``, ``bellbird_func.sdc`` (with its
@@ -760,7 +770,7 @@ build/readback only when the read-back passes.
        checks on
      - the worst setup slack within 2 ps of ``setup_slack_func_SS_ns`` in the report.json of the
        sign-off run whose parasitics were handed off, and that report names the routed DEF's
-       SHA-256. On the layout of release-1.1 (commit e452b1f), 31.3 ps against 31.3 ps.
+       SHA-256. On the layout of release-1.2 (commit d1f7bc0), 69.3 ps against 69.3 ps.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
      - no warning but STA-1212, and ``clk``, ``ul_clk`` and ``tck`` defined
@@ -778,7 +788,7 @@ cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without 
 (tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), a SPEF
 that names a net the netlist lacks, which raises a warning that is not allowed
 (tests/cases/spef_stray_net.sed), a SPEF with every capacitance 10% higher, which moved the slack
-by 5.5 ps on the layout of release-1.1 (tests/cases/spef_heavier.awk), a sign-off report of another
+by 7.5 ps on the layout of release-1.2 (tests/cases/spef_heavier.awk), a sign-off report of another
 layout, one without the slack figure and a missing one (tests/cases/report_*.sed), an SDC that
 names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs the
 views of a routed database, so ``make signoff`` runs it among its own checks and ``make ci`` does
@@ -799,16 +809,16 @@ Not checked
 Open items
 ----------
 
-* The block is signed off by release-1.1 (commit e452b1f): SIGNOFF PASS with 28 checks. In
-  release-1.0 the mutant bar had been open at 24 of 30. The testbench's MBIST run now makes a cell
-  of every macro faulty after its fault-free part and expects all ten fail flags, which catches the
-  two MBIST compare mutants, and release-1.1 caught 26 of 30 (the bar) and 19 of 20 in control. Its
-  four survivors lie in the grant scheduler's final state operation and the release engine's
-  compare against the scheduler's holds (timing that the specification leaves free), the payload
-  store's clamp of a pointer code that the ring never reaches, and the reset value of the FIFO
-  clock switch (testbench notes, section Mutants).
+* The block is signed off by release-1.2 (commit d1f7bc0): SIGNOFF PASS with 28 checks. It caught
+  27 of 30 mutants (the bar is 26) and 19 of 20 in control. Survivors 1 and 7 move only timing that
+  the specification leaves free (a final state operation one state later, one bit of the release
+  engine's compare against the scheduler's holds), 17 is a reset value of the FIFO clock switch
+  that no port sees, and the control survivor is 109 (testbench notes, section Mutants).
+* The utilization at the floorplan is 55.1%, against the specification's 54%. Three attempts to
+  recover area (two builders, synthesis at high effort, smaller output-rate buffers) brought it from
+  57.3% on the same count at release-1.1 to 55.1%, and 54% was not reached (runs/area-recovery.rst).
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 302 of chain 9, for example),
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 595 of chain 9, for example),
   which the interface specification leaves off, so ATPG will have to mask them in capture.
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
   once, outside sign-off, on the layout of signoff-16.
@@ -816,5 +826,5 @@ Open items
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 74,801 markers in 16 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 74,737 markers in 16 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.
