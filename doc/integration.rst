@@ -649,7 +649,7 @@ looser.
    :header-rows: 1
 
    * - related pin
-     - inputs with setup and hold checks
+     - inputs with setup checks (all but the resets with hold checks too)
      - outputs with clock-to-output arcs
    * - ``clk``
      - 201 (ingress, grant, ``out_tready``, ``scan_in``, both resets)
