@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,23 @@ The plan was reviewed against the requirements before design work began, by revi
      - high
      - The grant-end decision checks the budget left against each later bearer's smallest next header, and where it still cannot decide in time the first beat leaves without ``grant_end`` and the grant may end with the empty beat, which the interface specification now allows.
      - ``test=grants`` (the held-end case and the one-beat first PDU ahead of a retransmission with SO)
+   * - U1
+     - A retransmission grant after a write hold and a bubble: the old plans leave at edges 3 to 7, a write to bank 0 waits behind one-beat PDUs that read banks 0 and 1, its hold comes at cycle 8, and the first plan, loaded 8 cycles after the take as the plan's table gives it, is refused at edge 9, so the first beat comes at 13.
+     - medium
+     - None in the RTL, by reading it: its first plan is loaded by the seventh edge after the grant's edge, so the hold spacing lets it be taken by the eighth, and drained beats alternate halves, so no bank is read three cycles running behind it. A monitor in 24 bench runs (eight tests, seeds 1 to 3, not committed) saw the first plan taken by the eighth edge every time. The plan's table of that path counts every read in full, and a note under it now gives the overlap.
+     - every bench run's 12-cycle check (``bench_max_grant_latency_cycles`` 12)
+   * - U2
+     - A bearer's last drained plan, which reads block b, waits in the plan register while ``out_tready`` is low and the in-flight count is 6. The bearer's hold ends when that plan is loaded, so a CONFIG that re-establishes the bearer (or a RELEASE after an acknowledgement of a retransmitted piece) frees b, the free list gives b to the next SDU, its bank writes land because no plan is taken, and the waiting plan then reads the new SDU's bytes.
+     - medium
+     - Open. The RTL holds the bearer until its last beat is planned, not taken, and the case holds in it. The fix is a hold slot for the bearer of a plan that carries reads, kept until the output stage takes it (a take is followed by its read in the next cycle, and a read wins its bank). It widens the state pipeline's hold rule, which the protocol model and a bench case must cover first, and the testbench is frozen for release 1.2, so the fix is not in it.
+     - none yet. The backpressure run holds plans up to 8 cycles after their bearer's hold ends, but no run re-establishes or acknowledges that bearer meanwhile.
+   * - U3
+     - Three descriptor writes queued and the head urgent on macro 0; a scheduler walk's first three reads, which never yield, fall on macro 0 while a fourth piece ends, so the next piece end is refused and the ingress waits, which the plan said never happens.
+     - low
+     - The plan now says that the stream can wait on the queue for a cycle or two. The stall accounting counts it among the cycles that the packer holds the ingress (24 per 1,000 in the workload).
+     - ``make rates`` (``stall_ingress_packer_per_kcycle``)
+   * - U4
+     - A hold lands write W0 in cycle 1, W1 reaches the head in cycle 2 and its bank is read in cycles 2 to 7; W1 asks for a hold from cycle 5, the spacing delays it to cycle 8, and W1 lands in cycle 9, against the plan's "writes wait at most 4 cycles".
+     - low
+     - The plan now gives a write at most 8 cycles at the buffer's head.
+     - ``test=grants`` (SDUs written and granted at once while the builders stream)

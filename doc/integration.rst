@@ -809,6 +809,13 @@ Not checked
 Open items
 ----------
 
+* Review finding U2 is open (design review, cases marked U). While ``out_tready`` is low, a bearer's
+  last planned beat can wait after the bearer's hold has ended. A CONFIG that re-establishes that
+  bearer, or an acknowledgement of a retransmitted piece of it, can then free the beat's block, and
+  a new SDU written into the block before ``out_tready`` rises is read into the waiting beat. The
+  SoC can avoid it by not re-establishing a bearer while the MAC holds ``out_tready`` low. A
+  retransmission whose piece the peer has already acknowledged is a duplicate that the peer
+  discards.
 * The block is signed off by release-1.2 (commit d1f7bc0): SIGNOFF PASS with 28 checks. It caught
   27 of 30 mutants (the bar is 26) and 19 of 20 in control. Survivors 1 and 7 move only timing that
   the specification leaves free (a final state operation one state later, one bit of the release

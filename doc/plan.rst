@@ -30,7 +30,7 @@ Units
      - header decode and checks, block allocation, bank writes, descriptor write, queue append after the writes retire, CONFIG writes and re-establishment requests
    * - ``payload_store``
      - clk
-     - four bank wrappers, write buffer, bank arbiter (reads first, writes wait at most 4 cycles), one read port per builder
+     - four bank wrappers, write buffer, bank arbiter (reads first, a write waits at most 8 cycles at the buffer's head), one read port per builder
    * - ``descriptor_pool``
      - clk
      - two 256x64 wrappers, the free list of 512 blocks, read and write arbitration with the scheduler first
@@ -264,6 +264,8 @@ The path from a grant to its first output beat is, in cycles:
      - 10
      - 12
 
+The table counts each read in full. In the RTL the first row of a waiting grant is read in the cycle before its take when no bearer of the grant is held, and a retransmission's first plan is then in the plan register 7 cycles after the grant's edge, the new data's worst case. The 12-cycle bound is checked in every bench run.
+
 The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is planned. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
@@ -298,7 +300,7 @@ The workload needs about 0.47 released blocks a cycle at 950 beats a kilocycle. 
 Descriptor pool ports
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write when the packer's queue of four is one short of full or the linker, a drain or a re-establishment waits on it, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). The packer keeps four descriptor writes queued and lets them go urgent only when the queue is nearly full, so that the release engine keeps its share of the macros while the stream never waits for the queue. Six slots and a third write-buffer entry bought about one beat per 1,000 cycles and were taken back for area (runs/area-recovery.rst); with two slots every write would go urgent and the workload lost six beats.
+Each descriptor macro serves one access a cycle. The scheduler's walk goes first, for the 12-cycle bound, and uses at most one macro a cycle. Then come, in order, the packer's urgent accesses (a descriptor write when the packer's queue of four is one short of full or the linker, a drain or a re-establishment waits on it, and the linker's write of the old tail), the release engine's walk, the parser's NACK walk, and the packer's other accesses (fresh descriptor writes, the front's tail read on a recent-bearer miss and the re-establishment's walk of the bearer's pieces). A walk read of the scheduler yields its macro to the engine's follow read while the scheduler already holds three pieces ahead of its plans: three cycles of plans use at most three pieces, so a read issued again in the next cycle still comes before any plan needs it. The first three reads of a walk, and so the reads behind a grant's first beat, never yield. The free list takes two frees a cycle, one from the engine and one from the packer (a rejected packet's pieces or a re-establishment's). The packer keeps four descriptor writes queued and lets them go urgent only when the queue is nearly full, so that the release engine keeps its share of the macros. The stream can still wait on the queue for a cycle or two: with three writes queued and the head urgent, the first three reads of a scheduler walk, which never yield, can all fall on the head's macro while a fourth piece ends. Six slots and a third write-buffer entry bought about one beat per 1,000 cycles and were taken back for area (runs/area-recovery.rst); with two slots every write would go urgent and the workload lost six beats.
 
 Clocks, resets and modes
 ------------------------

@@ -53,3 +53,8 @@ release-1.0,2026-12-20,95d9d88,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,make s
 ci-e452,2026-12-20,e452b1f,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 8.4 min; the bench's MBIST run with ten faulty macros; mutants 26 of 30 (bar 26) and 19 of 20 in control; coverage 97.5% lines 96.3% branches; mbist-compare-fails caught
 release-1.1,2026-12-20,e452b1f,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,make signoff from a clean checkout: SIGNOFF PASS with 28 checks passed and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 26 of 30; own checks passed (insertion 341.7 ps skew 33.6 ps at SS; IR 1.58% at 65.4 mW; SLVT 1.5%; chains 899-900); figures equal to release-1.0
 release-1.1-bars,2026-12-20,e452b1f,sign-off,31.3,0.0,7.1,0,0,11361,73111,59.9,signoff run --release on the checkout and build of release-1.1: SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of runs/signoff.csv)
+area-b2,2026-12-21,ee5fa97 with BUILDERS = 2 and synthesis at high effort,placed,43.3,0.0,,,,,61409,55.5,first trial of the area recovery: 57,210 cells and 13,946 registers after synthesis; floorplan 9821.0 um2 of cells (55.5% by check-layout); rotator +254.9 ps and crossbar +247.1 ps placed; workload 957 in the simulator
+area-cache16,2026-12-21,ee5fa97 with BUILDERS = 2 and a 16-way bearer cache,simulation,,,,,,,,,rejected: workload 930 in the simulator and the bench fails its rate; ingress held by the packer 64 per 1000 cycles against 13
+area-queue2,2026-12-21,ee5fa97 with BUILDERS = 2 and write buffer 2 and descriptor queue 2,simulation,,,,,,,,,rejected: sign-off bench 952 (18110.7 um2 after synthesis); with the queue at 4 the bench read 958 (18216.0 um2) and that was kept
+trial-7d49,2026-12-21,7d49124,sign-off,69.3,0.0,6.7,0,0,10576,66294,57.7,signoff run of every group but mutants and coverage on the routed layout of release 1.2's design: 26 passed; setup +69.3 ps at SS; hold +23.5/+12.3/+6.7 ps SS/TT/FF; power 65.0 mW; floorplan 55.1%; own checks all passed with the hand-off from this run; mutants 27 of 30 and 19 of 20 and coverage 97.5%/96.5% in a separate run on the same commit
+ci-99cf,2026-12-21,99cfcb5,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed

@@ -4,34 +4,35 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of release run release-1.1 (commit e452b1f; the supply mesh left out; the same as release-1.0's): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of release run release-1.2 (commit d1f7bc0; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: signed off.** Release run release-1.1 (`make signoff` from a clean checkout of commit e452b1f, with the hand-off views; runs/release-1.1.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bar is met (26 of 30), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release-1.0 (commit 95d9d88, runs/release-1.0.rst) built the same layout with the same figures, and ended SIGNOFF OPEN on the mutant bar (24 of 30), which the testbench's MBIST run with faulty macros closed.
+**Status: signed off.** Release run release-1.2 (`make signoff` from a clean checkout of commit d1f7bc0, with the hand-off views; runs/release-1.2.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bar is met (27 of 30), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.2 gave area back in the frozen outline: two builders, as the specification plans them, synthesis at high effort and two smaller buffers of the output-rate work took the floorplan from 57.3% to 55.1% utilization. The specification's 54% was not reached after three attempts (runs/area-recovery.rst). Release-1.1 (commit e452b1f, runs/release-1.1.rst) is the layout before that recovery.
 
 ## Targets and results
 
-Figures from release run release-1.1 (commit e452b1f) unless the run column says otherwise; release-1.0 (commit 95d9d88) gave the same layout figures. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures from release run release-1.2 (commit d1f7bc0) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +31.3 ps in func, capture and MBIST at SS (+3139.1 ps in shift); hold WNS +7.1 ps at FF, every mode | release-1.1 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.1 |
-| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 988) | `test=workload`, release-1.1 |
-| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 33.6 ps at SS, 220.3 and 21.0 ps at FF | own clock report, release-1.1 |
-| port registers | within 25 ps of the mean arrival | within 11.4 ps at SS and FF | own clock report, release-1.1 |
-| SLVT share | at most 25% of cells | 1.5% (9.0% LVT) | own layout check, release-1.1 |
-| static IR drop | 2.4% at the workload's power | 1.58% (65.4 mW at TT) | release-1.1 |
-| outline, utilization | the outline of the RTL freeze (die 37,101 um2), 54% at freeze | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); 57.4% at the floorplan, 59.9% routed | release-1.1 |
-| scan chains | 16, within 1% | 899 to 900 flip-flops (0.11%), 4 lockup latches | own chain check, release-1.1 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.1 |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.3% of branches | release-1.1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | release-1.1 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +69.3 ps in func, capture and MBIST at SS (+3019.3 ps in shift); hold WNS +6.7 ps at FF, every mode | release-1.2 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.2 |
+| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 992) | `test=workload`, release-1.2 |
+| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 37.3 ps at SS, 222.7 and 23.7 ps at FF | own clock report, release-1.2 |
+| port registers | within 25 ps of the mean arrival | within 10.7 ps at SS and FF | own clock report, release-1.2 |
+| SLVT share | at most 25% of cells | 1.6% (7.8% LVT) | own layout check, release-1.2 |
+| static IR drop | 2.4% at the workload's power | 1.58% (65.0 mW at TT) | release-1.2 |
+| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2) | release-1.2 |
+| utilization at the floorplan | 54% | 55.1% (57.3% at release-1.1); 57.7% routed | own layout check, release-1.2 |
+| scan chains | 16, within 1% | 848 to 849 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.2 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.2 |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches | release-1.2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-1.2 |
 
-The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline.
+The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst).
 
 ## RTL freeze
 
-The RTL was frozen at commit 703867f. With that netlist, 54% utilization (cells, taps and macros over the core) gave a core of 237.60 x 149.04 um and a die of 241.92 x 153.36 um, which the limits now hold as a goal. The one change since, for the output-rate goal that sign-off run signoff-16 missed, kept that outline (runs/output-rate.rst).
+The RTL was frozen at commit 703867f. With that netlist, 54% utilization (cells, taps and macros over the core) gave a core of 237.60 x 149.04 um and a die of 241.92 x 153.36 um, which the limits now hold as a goal. The changes since, for the output-rate goal that sign-off run signoff-16 missed and then for area, kept that outline (runs/output-rate.rst, runs/area-recovery.rst).
 
 ## Building
 
@@ -93,5 +94,7 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 ## Open
 
-- Mutants 1, 4, 8 and 17 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free, one is the payload store's select for a pointer code that its ring never reaches (its proof of no effect did not end in time), and one is a clock-switch reset value that no port sees (tests/README.rst, Mutants).
+- Utilization at the floorplan is 55.1%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 407 um2 of cells would be needed. Flip-flops are half of the 9,682 um2 of cells (4,949 um2 of scan flip-flops), control logic 3,474 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
+- Review finding U2 (doc/design_review.rst) is open: while `out_tready` stays low, a bearer's last drained plan can wait in the plan register after the bearer's hold has ended, so a re-establishment or an acknowledgement of that bearer can free the plan's block and a new SDU can be written into it before the plan reads it. The fix (holding the bearer until the plan is taken) widens the state pipeline's hold rule and needs the protocol model and a bench case, and the testbench is frozen for this release.
+- Mutants 1, 7 and 17 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one is a clock-switch reset value that no port sees. Control mutant 109 survives too (tests/README.rst, Mutants).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
