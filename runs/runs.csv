@@ -58,3 +58,6 @@ area-cache16,2026-12-21,ee5fa97 with BUILDERS = 2 and a 16-way bearer cache,simu
 area-queue2,2026-12-21,ee5fa97 with BUILDERS = 2 and write buffer 2 and descriptor queue 2,simulation,,,,,,,,,rejected: sign-off bench 952 (18110.7 um2 after synthesis); with the queue at 4 the bench read 958 (18216.0 um2) and that was kept
 trial-7d49,2026-12-21,7d49124,sign-off,69.3,0.0,6.7,0,0,10576,66294,57.7,signoff run of every group but mutants and coverage on the routed layout of release 1.2's design: 26 passed; setup +69.3 ps at SS; hold +23.5/+12.3/+6.7 ps SS/TT/FF; power 65.0 mW; floorplan 55.1%; own checks all passed with the hand-off from this run; mutants 27 of 30 and 19 of 20 and coverage 97.5%/96.5% in a separate run on the same commit
 ci-99cf,2026-12-21,99cfcb5,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed
+ci-978b,2026-12-21,978b090,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 9.2 min
+release-1.2,2026-12-21,d1f7bc0,sign-off,69.3,0.0,6.7,0,0,10576,66294,57.7,make signoff from a clean checkout (62 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 27 of 30 and 19 of 20; every own check passed (floorplan 55.15%; insertion 341.7 ps skew 37.3 ps at SS; IR 1.58% at 65.0 mW; SLVT 1.6%; chains 848-849; hand-off slack agreement 69.3 against 69.3 ps; pin access 473 pins); runs/signoff.csv renewed
+release-1.2-bars,2026-12-21,d1f7bc0,sign-off,69.3,0.0,6.7,0,0,10576,66294,57.7,signoff run --release on the checkout and build of release-1.2 (42 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv)

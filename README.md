@@ -46,6 +46,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make rates` | the workload, small and backpressure runs in the simulator with the stall accounting (where each window cycle goes) |
 | `make mbist-faults` | the twenty MBIST fault cases on the RTL: a stuck-at and a transition fault in each macro, each setting its own flag alone |
 | `make model` | the protocol models (outside CI) |
+| `make synth-units`, `make area-classes` | synthesis again with each unit kept whole, for a table of cells, area, registers and clock gates per unit, and the cell area at the floorplan by class (runs/area-recovery.rst) |
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
 | `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off), with the SPEF of a sign-off run of the parasitics and slack checks (about 18 minutes at 4 cores) |
 | `make signoff` | everything from the sources, the sign-off command with `--record`, then the hand-off views from that run's parasitics and the project's own checks |
