@@ -9,8 +9,8 @@ module bearer_state (
   input  logic [7:0]                      sch_rd_bearer,
   output logic [127:0]                    sch_row,
   output logic [31:0]                     sch_cfg,
-  input  logic [2:0]                      hold_valid,
-  input  logic [2:0][7:0]                 hold_bearer,
+  input  logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid,
+  input  logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer,
 
   // Operation ports: 0 scheduler, 1 packer, 2 parser, 3 release engine
   input  logic [3:0]                      op_valid,
@@ -248,7 +248,7 @@ module bearer_state (
 
   always_comb begin
     held = 1'b0;
-    for (int h = 0; h < 3; h++) begin
+    for (int h = 0; h < bellbird_pkg::HOLD_SLOTS; h++) begin
       if (hold_valid[h] && hold_bearer[h] == p2_bearer) begin
         held = 1'b1;
       end

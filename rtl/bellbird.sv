@@ -125,8 +125,8 @@ module bellbird #(
   logic [7:0]           st_rd_bearer;
   logic [127:0]         st_row;
   logic [31:0]          st_cfg;
-  logic [2:0]           hold_valid;
-  logic [2:0][7:0]      hold_bearer;
+  logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid;
+  logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer;
   logic [3:0]           op_valid;
   logic [3:0]           op_ready;
   logic [3:0][2:0]      op_code;

@@ -5,6 +5,7 @@ package bellbird_pkg;
   localparam int BEARERS      = 256;
   localparam int BLOCKS       = 512;
   localparam int RETX_ENTRIES = 256;
+  localparam int HOLD_SLOTS   = 5;       // bearers held by the scheduler
 
   // ONE OUTPUT BEAT, AS PLANNED BY THE SCHEDULER
   // Output byte j is header byte j below hdr_len, else byte (shift + j - hdr_len)

@@ -21,8 +21,8 @@ module grant_scheduler (
   output logic [7:0]                 st_rd_bearer,
   input  logic [127:0]               st_row,
   input  logic [31:0]                st_cfg,
-  output logic [2:0]                 hold_valid,
-  output logic [2:0][7:0]            hold_bearer,
+  output logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid,
+  output logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer,
   output logic                       st_op_valid,
   input  logic                       st_op_ready,
   output logic [7:0]                 st_op_bearer,
@@ -279,6 +279,16 @@ module grant_scheduler (
   logic              extra_fire;
   beat_plan_t        extra_beat;
 
+  // A plan that reads blocks keeps its bearer held until the output stage takes it, because
+  // the bearer's last beat can wait here under backpressure after the drain has ended. A
+  // re-establishment or a RELEASE could otherwise free its block, and a new SDU could be
+  // written into it before the read. A taken plan reads its banks at the next edge, and a
+  // read wins its bank, so the hold may end at the take.
+  assign hold_valid[3]  = plan_valid && plan_q.rd0_en;
+  assign hold_bearer[3] = plan_q.user[7:0];
+  assign hold_valid[4]  = held_valid && held_q.rd0_en;
+  assign hold_bearer[4] = held_q.user[7:0];
+
   assign out_free  = !plan_valid | plan_ready;
   assign plan_free = out_free & !drain_valid;
   assign plan      = plan_q;
@@ -393,12 +403,12 @@ module grant_scheduler (
     if (!rst_n) begin
       hold_last_valid <= 3'd0;
     end else begin
-      hold_last_valid <= hold_valid;
+      hold_last_valid <= hold_valid[2:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    hold_last_bearer <= hold_bearer;
+    hold_last_bearer <= hold_bearer[2:0];
   end
 
   // The state unit refuses a POST, RELEASE or re-establishing CONFIG of a held bearer. With
@@ -408,6 +418,9 @@ module grant_scheduler (
   // bearer of the grant free in this cycle, as they may be read at the next edge. Otherwise
   // the read waits for the take, which leaves two free cycles as before. This also keeps a
   // bearer whose final operation is in flight (slot 1) from being read ahead of the take.
+  // The plan slots (3 and 4) are not counted here. They end at a take, so no retry can meet
+  // them every time, and counting them would delay the early read behind the last beats of
+  // the grant before.
   logic [3:0] held_now;
   logic [3:0] held_last;
 
@@ -1772,6 +1785,21 @@ module grant_scheduler (
     |-> op_quiet && !$past(final_issue));
 
   // The drained bearer stays held, and its pieces are all queued
+  // Every plan that reads blocks is loaded while slots 0 to 2 hold its bearer, so with the plan
+  // slots the hold has no gap from the row read to the take.
+  logic beat_held;
+
+  always_comb begin
+    beat_held = 1'b0;
+    for (int h = 0; h < 3; h++) begin
+      if (hold_valid[h] && hold_bearer[h] == beat.user[7:0]) begin
+        beat_held = 1'b1;
+      end
+    end
+  end
+
+  a_plan_held: assert property (@(posedge clk) disable iff (!rst_n)
+    (beat_fire && beat.rd0_en) |-> beat_held);
   a_drain_hold: assert property (@(posedge clk) disable iff (!rst_n)
     drain_valid |-> hold_valid[1] && hold_bearer[1] == drain_bearer);
   a_drain_start: assert property (@(posedge clk) disable iff (!rst_n)

@@ -46,8 +46,8 @@ module release_engine (
   input  logic [7:0]           link_bearer,
 
   // Bearers held by the scheduler
-  input  logic [2:0]           hold_valid,
-  input  logic [2:0][7:0]      hold_bearer
+  input  logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid,
+  input  logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer
 );
 
   // OPERATION CODES
@@ -264,7 +264,7 @@ module release_engine (
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       granted[e] = 1'b0;
-      for (int h = 0; h < 3; h++) begin
+      for (int h = 0; h < bellbird_pkg::HOLD_SLOTS; h++) begin
         if (hold_valid[h] && hold_bearer[h] == queue_bearer[e]) begin
           granted[e] = 1'b1;
         end
