@@ -211,7 +211,7 @@ Atomic updates
 
 Every change to a state row is one operation of the read-modify-write pipeline in ``bearer_state``: read the row, apply the operation, write it back. Operations on one row are serialized, and each sees the writes before it through forwarding. An operation changes only its owner's fields (see the table above), so the scheduler's read never waits for another unit's update in flight, and no update is lost. The operations are APPEND (packer), SCHED (the scheduler's last write for a bearer in a grant), TXACK, POST, RELEASE and DROP (parser), CONFIG (packer, with re-establishment) and PEEK (a read without a change). The retransmission list has its own atomic READ, WRITE, LINK and UPDATE operations on its entries, so a partly sent entry and a parser link on the same entry cannot clobber each other.
 
-The scheduler holds a bearer from its state read to its last operation on it. The parser posts and releases nothing for a held bearer, and a re-establishment waits too. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
+The scheduler holds a bearer from its state read to its last operation on it, and after that for as long as a planned beat that reads one of the bearer's blocks waits in the plan register or the held last-beat register, until the output stage takes it (review U2). With ``out_tready`` low that can be any number of cycles. The parser posts and releases nothing for a held bearer, and a re-establishment waits too, so a block is never freed, and never given to a new SDU, while a beat that reads it is still to be built. A taken plan reads its banks at the next edge and a read wins its bank, so the hold ends at the take. The hold has five slots: the bearer being read or served, the bearer of the final operation or of the drain, the row read ahead for the next bearer or grant, and the bearers of the plan register and of the held beat. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
 
 Packer front end
 ~~~~~~~~~~~~~~~~
@@ -266,7 +266,7 @@ The path from a grant to its first output beat is, in cycles:
 
 The table counts each read in full. In the RTL the first row of a waiting grant is read in the cycle before its take when no bearer of the grant is held, and a retransmission's first plan is then in the plan register 7 cycles after the grant's edge, the new data's worst case. The 12-cycle bound is checked in every bench run.
 
-The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is planned. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is taken by the output stage. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
 
@@ -433,6 +433,8 @@ The die is about 1.6:1, long east-west, sized for 54% utilization (cells, taps a
      - status, ``ul_clk``, ``ul_rst_n``
    * - south
      - TAP, scan, ``clk`` at the southwest corner
+
+Since release 1.2 the outline and every pin are frozen for the SoC. The floorplan places each signal pin at the layer and position of release 1.2's abstract (flow/pins.tcl, generated from that abstract), and ``make release-compare`` checks a new abstract against it.
 
 Clock tree
 ----------
