@@ -104,14 +104,12 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
     -halo_width_x 1.08 -halo_width_y 0.54
 
 # PINS
-set_io_pin_constraint -pin_names [concat rst_n in_tvalid in_tready in_tdata* in_tkeep* in_tlast] -region left:*
-set_io_pin_constraint -pin_names [concat gnt_* out_*] -region right:*
-set_io_pin_constraint -pin_names [concat st_* ul_clk ul_rst_n] \
-    -region top:[expr {$fifo_x - 30}]-[expr {$fifo_x + 30}]
-set_io_pin_constraint -pin_names [concat tck tms tdi tdo trst_n scan_en test_mode scan_in* scan_out*] \
-    -region bottom:[expr {$left + 2}]-[expr {$b0 - 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {$left + 0.5}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+# Every signal pin stands where the abstract of release 1.2 put it, because the SoC's floorplan is
+# built around that abstract. flow/pins.tcl is generated from it by scripts/pin_file.py. Those pins
+# came from place_pins on M4 and M5 with ingress and rst_n west, grant and output east, the status
+# port and ul_clk north over the status FIFO, the TAP and scan ports south-west, and clk 0.5 um from
+# the south-west corner.
+source flow/pins.tcl
 
 # POWER GRID
 source flow/pdn.tcl

@@ -9,7 +9,7 @@ SETUP = flow/setup.tcl $(SDC_FILES)
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS)
 RTL_FILES = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: synth floorplan place clock global-route route handoff handoff-readback-fails pin-access clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
+.PHONY: release-compare release-compare-fails synth floorplan place clock global-route route handoff handoff-readback-fails pin-access clock-report clock-report-final clock-report-fails check-layout flow-ci flow-checks flow-checks-fail flow-pictures route-picture check-floorplan check-floorplan-fails \
 	equivalence signoff-early FORCE
 
 synth: $(FLOW_DIR)/synth/bellbird.v
@@ -41,7 +41,7 @@ $(FLOW_DIR)/synth/bellbird.v: $(FLOW_DIR)/stamps/synth.sha
 	@$(call synthesis_summary,$(FLOW_DIR)/synth/synth.log)
 
 # LAYOUT STAGES
-$(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/synth/bellbird.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl
+$(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/synth/bellbird.v $(SETUP) flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
 	$(FLOW_ENV) FLOW_NETLIST=$(FLOW_DIR)/synth/bellbird.v $(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/1_floorplan.log)
@@ -360,3 +360,36 @@ pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl tests/cases/pin_a
 	    echo "pin access passed the block at ($(PIN_ACCESS_BAD_OFFSET)) um, off the tracks' grid"; exit 1; fi
 	@grep -q '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log || { tail -20 $(PIN_ACCESS_DIR)/off_grid.log; exit 1; }
 	@echo "pin access caught the block at ($(PIN_ACCESS_BAD_OFFSET)) um: $$(grep -m1 '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log)"
+
+# AGAINST THE RELEASE IN USE
+# The abstract's outline and pins must equal those of release 1.2 (commit d1f7bc0), which the SoC's
+# floorplan uses, and the timing views' port arcs are listed with their largest shifts. The base views
+# are rebuilt from that commit in a worktree of their own unless RELEASE_BASE names a folder that holds
+# them. A moved pin and a view with the TAP's arcs on clk must each fail the comparison.
+RELEASE_BASE_COMMIT = d1f7bc0
+RELEASE_BASE_TREE = build/release-base
+RELEASE_BASE ?= $(RELEASE_BASE_TREE)/build/handoff
+RELEASE_BASE_VIEWS = $(RELEASE_BASE)/bellbird.lef $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_BASE)/bellbird_ff.lib
+RELEASE_CASES = build/release-compare
+
+$(RELEASE_BASE_TREE)/build/handoff/bellbird.lef $(RELEASE_BASE_TREE)/build/handoff/bellbird_ss.lib \
+	$(RELEASE_BASE_TREE)/build/handoff/bellbird_ff.lib &:
+	test -d $(RELEASE_BASE_TREE) || git worktree add --detach $(RELEASE_BASE_TREE) $(RELEASE_BASE_COMMIT)
+	$(MAKE) -C $(RELEASE_BASE_TREE) build/handoff/bellbird.lef build/handoff/bellbird_ss.lib build/handoff/bellbird_ff.lib
+
+release-compare: $(RELEASE_BASE_VIEWS) $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ff.lib
+	python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(HANDOFF_DIR)/bellbird.lef
+	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ss.lib
+	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ff.lib $(HANDOFF_DIR)/bellbird_ff.lib
+
+release-compare-fails: $(RELEASE_BASE_VIEWS)
+	@mkdir -p $(RELEASE_CASES)
+	sed -f tests/cases/abstract_pin_moved.sed $(RELEASE_BASE)/bellbird.lef > $(RELEASE_CASES)/pin_moved.lef
+	sed -f tests/cases/timing_view_no_tck.sed $(RELEASE_BASE)/bellbird_ss.lib > $(RELEASE_CASES)/no_tck.lib
+	@if python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(RELEASE_CASES)/pin_moved.lef \
+	    > $(RELEASE_CASES)/pin_moved.log; then cat $(RELEASE_CASES)/pin_moved.log; echo "NOT CAUGHT: moved pin"; exit 1; fi
+	@grep '^ABSTRACT DIFFERS pin gnt_valid' $(RELEASE_CASES)/pin_moved.log || { echo "NOT CAUGHT: moved pin"; exit 1; }
+	@if python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_CASES)/no_tck.lib \
+	    > $(RELEASE_CASES)/no_tck.log; then tail -3 $(RELEASE_CASES)/no_tck.log; echo "NOT CAUGHT: TAP arcs on clk"; exit 1; fi
+	@grep '^LIBERTY FAIL' $(RELEASE_CASES)/no_tck.log || { echo "NOT CAUGHT: TAP arcs on clk"; exit 1; }
+	@echo "CAUGHT: a moved pin and a timing view with the TAP's arcs on clk"
