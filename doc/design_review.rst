@@ -202,3 +202,123 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - The plan now gives a write at most 8 cycles at the buffer's head.
      - ``test=grants`` (SDUs written and granted at once while the builders stream)
+
+Blocks freed against their readers
+----------------------------------
+
+Finding U2 is one case of a wider class, in which a block is freed and written for a new piece while some unit can still read the block or its descriptor. We took every path that frees or reuses a block against every such reader, on the RTL of commit 8ba47c8. Two counts recur below. A taken plan reads its banks at the next edge and a read wins its bank, and a hold refuses an operation in the state unit's apply stage, so a RELEASE or re-establishing CONFIG passes at the earliest at the edge of that read. An engine free reaches the pool's map 3 edges after its RELEASE passes, a re-establishment's first free 5 edges after its CONFIG, and the packer writes a block no earlier than 3 edges after it reaches the map. A monitor bound into the RTL (not committed) ran with the twelve runs of the testbench's Runs table in the simulator (``make sim`` with the monitor in the file list, seed 1, and seed 2 for the second backpressure run). It saw no builder read a block freed since its plan was loaded, no block freed twice, and no plan, bank write, descriptor write or live retransmission entry naming a free block. No run freed a block within 24 cycles of its last read (42 at the closest, in ``test=retx``), so the rows that rest on a cycle count are covered by reading of the RTL alone. On the RTL before the U2 fix the same monitor caught both cases of U2, with a short sequence of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 16 46 18
+
+   * - #
+     - path that frees or reuses
+     - holder that may still read
+     - why it is safe or how it is made safe
+     - covered by
+   * - V1
+     - Re-establishment (the packer frees the old queue and the entries after its CONFIG clears the row)
+     - plan register and held last beat
+     - Made safe by the U2 fix. Slots 3 and 4 name the bearer of a plan or held beat that reads a bank, and the state unit refuses a re-establishing CONFIG of a held bearer. The hold has no gap from the row read to the take, since slots 0 to 2 hold the bearer while its beats are planned (``a_plan_held``), slot 1 through the drain (``a_drain_hold``), and slot 4 passes to slot 3 as the held beat moves on.
+     - ``test=drain``
+   * - V2
+     - ACK release (TXACK, the release engine's walk, a RELEASE with its head check, frees one a cycle)
+     - plan register and held last beat
+     - Made safe by the U2 fix. TXACK and RELEASE are refused while slot 3 or 4 names the bearer, and the engine does not take its lock then. Before the fix the block could be reused while the plan waited on ``out_tready`` (U2).
+     - ``test=drain``
+   * - V3
+     - Release after a retransmission (the SN acknowledged while its retransmitted piece is still planned)
+     - plan register and held last beat
+     - Made safe by the U2 fix, as in V2. A retransmission has no drain, so after its final operation its last beat is held by slots 3 and 4 alone. This case needs no misbehaving peer, since the peer may already hold the original PDU.
+     - reading of the RTL
+   * - V4
+     - Re-establishment
+     - plans taken by the output stage, in a builder's stages or forwarded between builders
+     - Safe by cycle count. A taken plan reads its banks at the next edge, and a forwarded beat was read one edge earlier by the plan before it. The CONFIG passes at the earliest at the edge of that read, and the packer must end its walk and take a header before it allocates, so the block's first new write lands at least 8 edges after the read.
+     - reading of the RTL
+   * - V5
+     - ACK release, also after a retransmission
+     - plans taken, in a builder's stages or forwarded
+     - Safe by cycle count. The RELEASE passes at the earliest at the edge of the read, its first free reaches the map 3 edges later, and the block can be written 3 edges after that, 6 edges after the read.
+     - reading of the RTL
+   * - V6
+     - Any free, and a core reset
+     - beat register, skid queue and output register
+     - Nothing to protect. The builder copies both stored beats into its crossbar register at the second edge after the take, and the later stages hold the built beat. A core reset clears them, and the interface specification says that beats not yet sent are lost.
+     - reading of the RTL
+   * - V7
+     - ACK release
+     - retransmission entries that name a released piece, read by the scheduler
+     - Safe by order. TXACK is refused while the scheduler holds the bearer, so the TX_NEXT_ACK it reads covers every piece released or still being freed. An entry below it is dropped on its SN in ``S_RETX_WAIT`` before its piece is read (R5), and a live entry's SN cannot alias a released one within the window (plan, section Status parser). Every free clears the block's NACK flag (T9).
+     - ``test=retx`` (R5 and T9; the monitor saw four stale entries naming free blocks dropped there)
+   * - V8
+     - Re-establishment
+     - retransmission entries, and the scheduler's update of a partly sent entry
+     - Safe by hold and order. The CONFIG is refused while the scheduler holds the bearer, and the scheduler's UPDATE has landed before its final operation issues (``rx_update_pending``). The packer frees the entries named by the row that its CONFIG cleared, and no status PDU of the bearer is being parsed, since the re-establishment waits on ``status_busy``.
+     - ``test=config`` (a bearer with 120 entries disabled, and 163 re-establishing CONFIGs refused by grants)
+   * - V9
+     - ACK release
+     - the scheduler's descriptor walk, its piece queue and the drain's block list
+     - Safe by hold and order. The RELEASE is refused while the bearer is held, and one that passed before the row read is seen by it, since the read is given the row waiting in the write stage. The batch lies before the new head and next-new is moved off its last piece (M5), so a walk from next-new or from a live entry never reaches a released piece, even while up to 28 are still being freed. A few walk reads are issued after the hold when a grant ends in mid-queue (7 in ``test=workload``, 20 in ``test=grants``). Their pieces are flushed before any plan uses the queue.
+     - pipeline model (Protocol models, Pipeline model); ``test=retx`` (the M5 case)
+   * - V10
+     - Re-establishment
+     - the scheduler's walk
+     - Safe by hold. The CONFIG is refused while the bearer is held, and one that passed before the row read leaves the queue-valid bit clear in the row read, so no walk starts.
+     - pipeline model; ``test=config``
+   * - V11
+     - ACK release
+     - the release engine's own walk
+     - Safe by order. The walk never reads a collected piece again. A follow read takes the next pointer from the macro output, and a read after a refusal uses the pointer kept at arrival. A batch is freed only after its RELEASE has passed the head check, when the walk is already past it, and reads issued past the walk's end are dropped unused.
+     - pipeline model (the walk during a RELEASE)
+   * - V12
+     - Re-establishment
+     - the release engine's walk under its lock, the early walk of the next request, and batches kept over a refused RELEASE or a yield
+     - Safe by locks. The engine's lock and ``config_lock`` exclude each other through registers (T2). An early walk is used only if neither ``config_lock`` nor ``link_lock`` named the bearer from its PEEK to the lock (``ahead_stale``), kept batches only if neither did while the engine was unlocked (``dirty``), and a request whose PEEK finds another TX_NEXT_ACK ends (T1). A dropped walk may have read a reused block, but no RELEASE goes out from it.
+     - pipeline model (``GUARD_CONFIG_LOCK``, ``GUARD_READ_AHEAD``, ``GUARD_RELOCK``, ``GUARD_PEEK_ACK``); ``test=config`` (T1, T2)
+   * - V13
+     - ACK release and re-establishment
+     - the parser's NACK walk and the pieces that its unposted entries name
+     - Safe by locks. The parser starts no status PDU for a bearer with a request queued or running, or under ``config_lock``, and a re-establishment waits on ``status_busy``. The parser's own request is queued after its walk, and the frees still in flight from a request that has left the queue lie behind the head that its PEEK returns.
+     - pipeline model (the parser waiting behind a request and a re-establishment)
+   * - V14
+     - ACK release
+     - the packer front's tail read after a recent-bearer miss
+     - Safe by order. The engine may free the tail between the miss's PEEK and the read, which takes no lock. Only the front allocates blocks, it waits for this read, and the read waits for the descriptor queue to empty, so the block still holds the tail's descriptor. The linker's PEEK then finds the queue empty and writes no tail (T3).
+     - reading of the RTL (no run frees a tail in that window)
+   * - V15
+     - Re-establishment
+     - the front's tail read and the linker's tail write
+     - Safe by order. The front starts a re-establishment only with the hand-off slot, the linker and the descriptor queue empty, and a miss's PEEK and tail read are steps of the same front.
+     - reading of the RTL
+   * - V16
+     - ACK release
+     - the linker's write of the old tail's next pointer
+     - Safe by lock. ``link_lock`` is up from the cycle in which the packet is found stored to its append, the engine takes no lock while it is up, and the linker waits on ``release_busy``. A RELEASE that emptied the queue clears queue-valid, so the linker writes no tail, and the engine yields to a waiting linker only after a batch that does not end at the tail.
+     - pipeline model (``GUARD_LINK_LOCK``); ``test=retx`` (T3)
+   * - V17
+     - Reuse from the free list
+     - writes of the block's previous owner still in the write buffer or the descriptor queue
+     - Safe by order. A piece is linked, and so can be released, only after its bank writes have landed and its descriptor has left the queue (R9). A rejected packet frees its pieces only after the same (``drain_go``), and both queues keep their order. The new owner's side, a grant that reads before the write, is R9.
+     - ``test=ingress`` (rejected packets, and SDUs written while the builders stream)
+   * - V18
+     - A rejected packet's frees
+     - any reader
+     - Safe, as no reader can name the blocks. The packet never reaches the hand-off slot, so no row, entry, walk or plan names its pieces.
+     - ``test=ingress`` (the 16 reject cases and packets cut short)
+   * - V19
+     - Return of an open SDU's reservation (re-establishment, rejected SDU or REFILL)
+     - any reader
+     - Nothing to protect. A reservation is a count (``reserved``, ``return_q``, ``back_q``) and names no block. The blocks that the open SDU used are freed by the walk, as in V1 and V4.
+     - ``test=config`` (an open SDU re-established and the pool filled exactly); ``test=ingress``
+   * - V20
+     - Core reset
+     - every reader and every free in flight
+     - Safe. The reset clears at one edge the plan and held registers, the drain, the builders, the output stage, the write buffer, the descriptor queue, the engine's frees in flight and the pool's registered packer free. The free list is rebuilt and the rows swept, so no reference outlives it and no late free or write follows.
+     - ``test=resets`` (a core reset with a grant streaming and a packet half sent, then the pool filled exactly)
+   * - V21
+     - MBIST start (March data written into every bank and descriptor macro)
+     - plan register and builders
+     - Not made safe in the RTL, and now stated. MBIST is outside the free list and overwrites every block whatever is planned, so a plan still waiting at the start is later built from March data and sent. A scratch sequence (not committed, seed 1) sent such a beat with a payload byte of 00. The interface specification (Test access port) now says that MBIST is meant for an idle block and that beats not yet sent at its start are lost as in a core reset, with undefined data. The ports are closed from the start, and a core reset must follow before traffic.
+     - none (``test=mbist`` starts MBIST only once traffic has settled, as the specification now asks)

@@ -400,7 +400,7 @@ The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Captur
 
 In the netlist each macro is the instance ``u_macro`` inside its wrapper, for example ``u_store.u_bank0.u_macro``.
 
-MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
+MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. MBIST is meant for an idle block. Output beats that are not yet sent when MBIST starts are lost as in a core reset: they may still be presented, but their data is undefined, since they can be built from the banks after the March elements have written them. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
 
 Diagnostic register
 ~~~~~~~~~~~~~~~~~~~
