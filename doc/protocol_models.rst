@@ -19,7 +19,9 @@ Pipeline model
 
 model/state_pipeline.m is one bearer's state row, cycle by cycle, under the four clients of ``bearer_state``. The row goes through a two-stage read-modify-write pipeline (read, then a full-word write). An operation in the read stage sees the write that retires in the same cycle, which stands for forwarding. The port takes one operation a cycle, in the RTL's client order: the scheduler's read and its final operation, then the packer (the linker's PEEK and APPEND, CONFIG), the parser (PEEK, POST, TXACK, DROP) and the release engine (PEEK, RELEASE). Each unit has at most one operation in flight, and the locks are seen as registered, so a lock taken in a cycle is seen by the other side in the next one.
 
-The scheduler holds the bearer from its read until its final operation retires. It sends one piece a cycle, and with nothing left to send it may keep the hold for any number of cycles, as a row read ahead does while another bearer is served. A TXACK, POST, DROP, RELEASE or CONFIG that reaches the read stage while the hold is up is refused, and its unit issues it again.
+The scheduler holds the bearer from its read until its final operation retires, and after that while a plan that reads one of the bearer's pieces waits for the output stage. It sends one piece a cycle, and with nothing left to send it may keep the hold for any number of cycles, as a row read ahead does while another bearer is served. A TXACK, POST, DROP, RELEASE or CONFIG that reaches the read stage while the hold is up is refused, and its unit issues it again.
+
+Each send, of new data or of the retransmission entry, leaves a plan that reads the sent piece, and the next send waits until the output stage has taken it. The take is a free choice, because ``out_tready`` can stay low for any number of cycles. The hold still covers the cycle of the take, and the taken plan reads its piece at the next edge, ahead of any free at that edge, with the same checks as every other read. In the RTL a beat that reads blocks enters the held last-beat register only while the plan register is empty or being taken, and leaves it only for a free plan register, so the two registers never hold such beats together and one waiting plan stands for both.
 
 The packer stores one piece at a time. Its bank writes land after a free number of cycles, and then the linker raises ``link_lock``, waits while the engine's ``release_busy`` is up, reads the row (PEEK), writes the old tail's next pointer when the pool port allows, and issues APPEND. A CONFIG packet is taken only while the linker is idle. The re-establishment raises ``config_lock``, waits until neither ``status_busy`` nor ``release_busy`` is up, and issues CONFIG, which clears the row. It then frees the old queue one piece a cycle.
 
@@ -33,7 +35,7 @@ While the request waits for its lock, another bearer's request runs in the RTL, 
 
 Pieces are numbered in append order and a freed piece is never used again, which stands for its block going to another bearer. One piece is one SDU and one send, and the SN of a piece is its number less the first number after the last re-establishment.
 
-Size: 4 pieces, batches of 2 (a batch is handed to its RELEASE when full or when the walk has ended), one retransmission entry. When every piece is freed and every unit is idle the model starts over at SN 0, so a state with no change left is a deadlock.
+Size: 4 pieces, batches of 2 (a batch is handed to its RELEASE when full or when the walk has ended), one retransmission entry, one waiting plan and one taken plan. When every piece is freed and every unit is idle the model starts over at SN 0, so a state with no change left is a deadlock.
 
 Checked:
 
@@ -42,6 +44,7 @@ Checked:
 - no read of a freed piece, of a piece taken off its queue or of a piece whose writes have not retired, and no walk across a next pointer that the linker has not written;
 - no walk kept at the lock after one of its reads without the lock found a piece off its queue;
 - no piece freed twice or while it is still on its queue;
+- no piece freed, by the engine or by a re-establishment, while a plan that reads it waits or has been taken and not yet read;
 - no piece released by the engine unless it is acknowledged (its SN lies below a TX_NEXT_ACK that TXACK wrote), and none while an unacknowledged piece is still linked ahead of it;
 - TX_NEXT_ACK never moves back and never passes the sent data, and only sent pieces are acknowledged;
 - a bearer with unsent data at rest has ``new_pending`` set;
@@ -50,6 +53,8 @@ Checked:
 Acknowledgements cover a prefix of the queue and the engine frees from the head in order, so the check on an unacknowledged piece ahead can fail only together with the one before it. It was seen to fail alone only on a scratch copy that acknowledges just the newest piece and takes a batch off from its end.
 
 Left out: SNs modulo 2^n and SO within a piece, more than one retransmission entry (a stale entry left behind a live one by the purge), NACK ranges and more than one NACK per PDU, a CONFIG that changes only the poll fields, the rejected packet's frees, the linker working while the next packet is stored, the scheduler's two overlapping grants and its read of a waiting grant before the take, the release engine's yield of its hold to a waiting linker at a batch boundary (it takes the same path as a hold given up under a grant, with the linker's lock always seen), uplink and core resets, and other bearers except as the waits named above and the free moments of the early PEEK and walk. A freed block is never used again, so a RELEASE whose batch was freed by a re-establishment always fails its head check in the model, and a harm that needs the block to come back (a free of a new SDU) is argued from the trace, not checked. The RTL hands a batch at 20 of its 28 pieces while the walk goes on, and the model only when the batch is full. The RTL's cycle counts are kept only as an order of events. The pending flags, for example, follow an operation two cycles after its read stage in the RTL and one in the model, and the engine's first free comes two cycles after the RELEASE's response in the RTL and one in the model.
+
+The plans are one per piece, not one per beat, and the drain is left out. Its beats pass through the plan register while the final operation waits for the drain to end, so in the RTL too only the bearer's last plan can outlive the grant's hold. Plans of other bearers ahead of it, the output's hold of a plan for a waiting bank write and the builder's reuse of a beat read by the plan before are all left to the free take. That a read wins its bank is assumed, not modelled. A freed block is never written in the model, so the harm of a late read (a new SDU's bytes in the PDU) is argued from the free, not checked.
 
 Guards
 ~~~~~~
@@ -120,12 +125,14 @@ The other checks were seen to fail on scratch copies of the model before read-ah
 
 The check that a walk kept at the lock read no piece off its queue has not been seen to fail, because with either new switch off another error comes first. Before read-ahead and relock, two changes gave no error: taking the engine's lock without the wait on the scheduler's hold (143,043 states), which the RTL has for speed only, and RELEASE without its head check (129,681 states), which agrees with reviewer case T11. With the locks in place a RELEASE always finds its first piece at the head.
 
-We also ran a copy with ``cover`` statements (run of 2026-12-20 on the model before read-ahead and relock, 129,681 states). The new paths have no cover run yet. Every wait above occurred (the engine behind the linker, a re-establishment and a hold, the linker and the re-establishment behind the engine, the parser behind a request and a re-establishment), as did a refused RELEASE, TXACK, POST, DROP and CONFIG, a second batch, a batch joining frees still in flight, a request ended at its PEEK after a re-establishment, a request for TX_NEXT_ACK 0 walking a new queue, and a grant dropping a stale entry. Two were never reached, an APPEND while a request runs and a RELEASE whose head check fails, as the locks require.
+We also ran a copy with ``cover`` statements (run of 2026-12-20 on the model before read-ahead and relock, 129,681 states). Read-ahead and relock have no cover run yet. Every wait above occurred (the engine behind the linker, a re-establishment and a hold, the linker and the re-establishment behind the engine, the parser behind a request and a re-establishment), as did a refused RELEASE, TXACK, POST, DROP and CONFIG, a second batch, a batch joining frees still in flight, a request ended at its PEEK after a re-establishment, a request for TX_NEXT_ACK 0 walking a new queue, and a grant dropping a stale entry. Two were never reached, an APPEND while a request runs and a RELEASE whose head check fails, as the locks require.
+
+The plan rule has a cover run of its own (runs of 2026-12-21 on copies of the model with the rule, 692,486 states each). A plan waited after its grant's final operation and on into the next grant's read, a CONFIG, a RELEASE and a TXACK were refused for a plan alone, the engine's lock waited on a plan, a plan read a retransmitted piece, and a CONFIG and a RELEASE reached the read stage at the edge at which a taken plan reads its piece. A piece acknowledged while its plan waits was never reached, because TXACK is refused meanwhile.
 
 Last run
 --------
 
-Run of 2026-12-20 16:57 UTC, ``make model`` with rumur 2025.02.02 (2 threads each, 3 min 20 s in all with generation and compile):
+Run of 2026-12-21 07:10 UTC, the commands of ``make model`` with a separate output folder, with rumur 2025.02.02 on commit 0c38c3c and the plan rule (2 threads each, 5 min 11 s in all with generation and compile):
 
 .. list-table::
    :header-rows: 1
@@ -141,12 +148,12 @@ Run of 2026-12-20 16:57 UTC, ``make model`` with rumur 2025.02.02 (2 threads eac
      - 134 s
      - no error
    * - state_pipeline
-     - 325,187
-     - 10,479,155
-     - 46 s
+     - 692,486
+     - 28,888,971
+     - 164 s
      - no error
 
-Each model runs under its own 5-minute time-out. The message model takes 134 s of it, so any growth of its size must be paid for by a cut elsewhere. Read-ahead, relock and the walk during a RELEASE took the pipeline model from 129,681 states in 9 s to 325,187 states in 46 s. The trial with 5 pieces instead of 4 (40 s for 473,403 states) was run before that change and has not been repeated.
+Each model runs under its own 5-minute time-out. The message model takes 134 s of it, so any growth of its size must be paid for by a cut elsewhere. Read-ahead, relock and the walk during a RELEASE took the pipeline model from 129,681 states in 9 s to 325,187 states in 46 s, and the linker's lock from its packet's last store to its append brought it to 316,931 states in 45 s. The plan rule took it to 692,486 states in 164 s, more than half of its time-out. The output's choice doubles the rules tried in every state with a waiting plan, and each take adds a state with the plan taken and not yet read. The trial with 5 pieces instead of 4 (40 s for 473,403 states) was run before read-ahead and relock and has not been repeated. From the growth seen then, we expect it to run past the time-out with the plan rule.
 
 Counterexamples
 ---------------
@@ -165,6 +172,8 @@ Each one was found with the switch off and is gone with it on. ``FIX_EMPTY_FINAL
 
 ``FIX_EMPTY_FINAL`` (pipeline model, open in the RTL). A CONFIG re-establishes a bearer whose SDU is still unsent, and the scheduler picks the bearer on ``new_pending`` before the flag has followed the CONFIG. The scheduler reads the cleared row (queue empty, tail field 0) and holds it. While it holds, a new SDU of the bearer is stored in block 0 and appended to the empty queue, which sets ``new_pending``. The grant sends nothing, and its SCHED operation says that all was sent up to tail 0. The row's tail is now block 0, so ``bearer_state`` clears ``new_pending``, and the SDU waits unseen until another SDU of the bearer is stored. The model stands for the block's index with a free choice at the final operation (``reuse``), since its pieces are never reused. In the RTL (``grant_scheduler`` S_ROW2 and S_FINAL, ``bearer_state`` OP_SCHED) an empty read sets ``all_sent`` and passes the row's tail field as ``aux``. By our reading, a grant's own read reaches S_FINAL within a few cycles, too soon for the packer to store and link an SDU after the CONFIG, but a row read ahead is held while another bearer's grant is served, which gives the packer the time. The pick must come within about two cycles of the CONFIG, before the pending flags follow it, and the SDU's last piece must be in block 0. No simulation of this sequence was run. After an empty read by a RELEASE the tail field names the freed old tail instead, but ``new_pending`` is already clear then and the scheduler does not pick the bearer. This is a third path of reviewer case T3 (the tail field of an emptied queue). Rule (what the switch on models): after a read that found the queue empty, SCHED clears ``new_pending`` only while the queue is still empty. The scheduler would pass the queue-valid bit it read along with the tail.
 
+``FIX_PLAN_HOLD`` (pipeline model, reviewer case U2). Piece 0 is stored and linked, and a grant reads the row in the cycle in which a CONFIG packet of the bearer is found. The CONFIG reaches the read stage while the grant holds the bearer and is refused. The grant sends piece 0, which leaves a plan that reads it, and issues its final operation, and the CONFIG is issued again right behind it. The output stage takes no plan. The final operation retires and the hold ends, so the CONFIG passes, clears the row and takes piece 0 off the queue, and the re-establishment frees it while the plan still waits ("piece freed while a plan reads it", 2,822 states). In the RTL the free list can give the block to a new SDU, whose bank writes land because no plan reads, and the PDU then carries the new SDU's bytes. Two more copies have the switch off. The one with no re-establishment gives the release engine's half (47,535 states). The peer acknowledges piece 0 after the final operation, the engine takes its lock as soon as the hold is down, and it releases piece 0 and frees it while the plan waits. The one without the new check ends at the read instead ("use of a released piece", 201 states), because the plan is taken at the edge at which the re-establishment frees piece 0, and reads the freed block at the next edge. These are runs of 2026-12-21 with 2 threads. Rule (what the switch on models): a plan that reads blocks holds its bearer until the output stage takes it. The RTL has had this rule since the hold grew to five slots.
+
 The pipeline model first failed on two back-to-back releases that both freed the head read by the parser before either had retired. We fixed the model, not the design: a release operation frees the head it reads in the pipeline, as the atomic update requires.
 
 Decisions
@@ -176,6 +185,7 @@ Decisions
 - ``nack_pending`` follows the start of an entry's remainder.
 - The scheduler's final operation leaves next-new and new_so alone when it sent no new data.
 - A release of the piece that next-new names moves next-new to its successor.
+- A plan that reads blocks holds its bearer until the output stage takes it.
 - "Below TX_NEXT_ACK" for an entry is ``(TX_NEXT_ACK - SN) mod 2^n`` in 1 to the window size, and the NACK window is ``(SN - TX_NEXT_ACK) mod 2^n`` below the count of SNs with sent bytes, so an empty window accepts nothing.
 - The window is never checked at the grant, since 512 blocks cannot hold 2048 SDUs; a change of pool size or SN length must keep the pool below the window.
 
@@ -195,4 +205,5 @@ The top-level testbench must test each of these:
 - a re-establishment timed from 3 cycles before to 3 cycles after the engine takes its lock for the same bearer, and an SDU of that bearer linked in the same window (``GUARD_CONFIG_LOCK`` and ``GUARD_LINK_LOCK``, reviewer case T2);
 - a request queued behind another bearer's request, with a re-establishment of its bearer and, in a second run, an SDU of its bearer linked, each timed from the cycle of its early PEEK to the cycle in which it takes the lock as the other request leaves (``GUARD_READ_AHEAD``);
 - a RELEASE refused by a grant of its bearer, then a re-establishment of that bearer with a new SDU stored in the first block of the refused batch before the engine takes the lock again (``GUARD_RELOCK``);
-- a RELEASE of a batch that ends at the tail refused by a grant, then an SDU of the bearer linked before the engine takes the lock again (``GUARD_RELOCK``, the linker's half, which the model did not reach).
+- a RELEASE of a batch that ends at the tail refused by a grant, then an SDU of the bearer linked before the engine takes the lock again (``GUARD_RELOCK``, the linker's half, which the model did not reach);
+- ``out_tready`` held low while a bearer's last planned beat waits after its final operation, then a re-establishment of that bearer and, in a second run, an acknowledgement of the piece that the beat reads, each followed by new SDUs that would take the freed block, and the beat must carry the bytes stored when its grant read the bearer (``FIX_PLAN_HOLD``, reviewer case U2).

@@ -15,6 +15,7 @@ const
   FIX_FINAL_MASK: true;           -- the final operation leaves next-new alone when it sent no new data
   FIX_RELEASE_MOVES: true;        -- releasing the piece next-new names moves next-new on
   FIX_EMPTY_FINAL: true;          -- after an empty read, new_pending clears only while the queue is empty
+  FIX_PLAN_HOLD: true;            -- a plan that reads a piece holds the bearer until the output takes it
 
 -- GUARDS
 -- Each removes one guard of the RTL when false, to show that the checks see its loss.
@@ -79,6 +80,12 @@ var
   moved: boolean;
   fin_req: boolean;
 
+  -- output plans
+  -- The plan register and the held last beat are never loaded together with reads, so one
+  -- waiting plan stands for both. A taken plan reads its piece at the next edge.
+  plan: 0..NP;                    -- piece read by the waiting plan, NP when none
+  taken: 0..NP;                   -- piece read by the plan taken at the last edge, NP when none
+
   -- packer: linker and re-establishment
   pk: 0..NP;                      -- piece being stored and linked, NP when idle
   link: Linker;
@@ -121,6 +128,11 @@ var
   o_final: boolean;               -- no piece of the request after this batch
   to_free: array [Pc] of boolean; -- released by the engine, freed one a cycle in order
 
+function held_now(): boolean;
+begin
+  return sched != IDLE | (FIX_PLAN_HOLD & plan != NP);
+end;
+
 function unsent(r: Row): boolean;
 begin
   return r.q_valid & !(r.next_new = r.tail & r.at_end);
@@ -161,6 +173,7 @@ end;
 
 procedure free_piece(p: Pc);
 begin
+  if p = plan | p = taken then error "piece freed while a plan reads it"; endif;
   if life[p] = RELEASED then error "piece freed twice"; endif;
   if life[p] != DETACHED then error "piece freed while on its queue"; endif;
   life[p] := RELEASED;
@@ -255,7 +268,7 @@ end;
 procedure apply(var st: Stage; r: Row);
 var held: boolean;
 begin
-  held := sched != IDLE;
+  held := held_now();
   st.data := r;
   st.ok := true;
   switch st.op
@@ -521,15 +534,24 @@ end;
 -- SCHEDULER
 -- Serves from its snapshot while it holds the bearer, one piece a cycle. With
 -- nothing left to send it may still hold the bearer for any time, as a row
--- read ahead waits while another bearer is served.
+-- read ahead waits while another bearer is served. Each send leaves a plan
+-- that reads the piece, and waits while the last one is not taken.
 procedure serve(more: boolean);
 var p: Pc;
 begin
   if snap.r_valid then
     -- an entry below TX_NEXT_ACK at the read is dropped unsent
-    if sn(snap.r_piece) >= snap.tx_next_ack then use_piece(snap.r_piece); endif;
-    snap.r_valid := false;
-    undefine snap.r_piece;
+    if sn(snap.r_piece) < snap.tx_next_ack then
+      snap.r_valid := false;
+      undefine snap.r_piece;
+    elsif plan = NP then
+      use_piece(snap.r_piece);
+      plan := snap.r_piece;
+      snap.r_valid := false;
+      undefine snap.r_piece;
+    endif;
+  elsif unsent(snap) & more & plan != NP then
+    -- no room for the plan until the output takes the last one
   elsif unsent(snap) & more then
     if snap.at_end then
       follow(snap.next_new);
@@ -538,6 +560,7 @@ begin
       p := snap.next_new;
     endif;
     use_piece(p);
+    plan := p;
     sent[p] := true;
     snap.tx_next := sn(p) + 1;
     if p = snap.tail then
@@ -628,6 +651,8 @@ begin
   undefine snap;
   undefine moved;
   fin_req := false;
+  plan := NP;
+  taken := NP;
   pk := NP;
   link := L_IDLE;
   undefine link_had;
@@ -648,12 +673,13 @@ end;
 -- the head of the engine's queue, room in it or the pool port for the walk
 -- (turn), a step of the engine while it lacks the lock (early: the row read
 -- ahead or a walk read, as another bearer's request allows), a free of a
--- released piece (free), and whether the block just
--- appended has the index of an emptied row's tail field (reuse). Each choice serves units that are
+-- released piece (free), whether the block just appended has the index of
+-- an emptied row's tail field (reuse), and the output stage's take of the
+-- waiting plan (out, low under backpressure). Each choice serves units that are
 -- never waiting on it in the same cycle. The guard only drops choices that
 -- no unit can use in that cycle, which saves firings and no states.
 ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean; free: boolean;
-        reuse: boolean do
+        reuse: boolean; out: boolean do
   rule "cycle"
     (!go | sched != FINISHING | (s2.valid & s2.op = FINAL)) &
     (!pack | (link != L_LOCK & link != L_PEEK & link != L_APPEND)) &
@@ -664,14 +690,15 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean;
       parser != P_TXACK & parser != P_DROP & parser != P_PURGE)) &
     (!early | engine = E_LOCK | engine = E_OP_WAIT) &
     (!free | exists p: Pc do to_free[p] end) &
-    (!reuse | (!FIX_EMPTY_FINAL & s2.valid & s2.op = FINAL))
+    (!reuse | (!FIX_EMPTY_FINAL & s2.valid & s2.op = FINAL)) &
+    (!out | plan != NP)
   ==>
   var hold: boolean; link_lock: boolean; config_lock: boolean; release_busy: boolean;
       status_busy: boolean; pending: boolean; op: Op; have: boolean; ahead_issue: boolean;
   begin
 
     -- locks and holds as registered at the edge
-    hold := sched != IDLE;
+    hold := held_now();
     -- The linker raises its lock in the cycle its packet is found stored and lets it go once
     -- its append is issued, since the state port orders operations by issue.
     link_lock := link != L_IDLE & (link != L_LANDED | pack) & link != L_APPEND_WAIT;
@@ -683,6 +710,13 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean;
     -- the packer naming the bearer while the engine lacks the lock
     if relock then dirty := dirty | link_lock | config_lock; endif;
     if ahead != A_NONE then ahead_stale := ahead_stale | link_lock | config_lock; endif;
+
+    -- A plan taken at the last edge reads its piece now, ahead of this edge's frees, because a
+    -- read wins its bank.
+    if taken != NP then
+      use_piece(taken);
+      taken := NP;
+    endif;
 
     -- engine frees; the RTL frees one a cycle, slower frees stand for a longer batch
     if free then
@@ -709,6 +743,12 @@ ruleset go: boolean; pack: boolean; pdu: 0..2*NP; turn: boolean; early: boolean;
       apply(s2, row);
       undefine s1;
       s1.valid := false;
+    endif;
+
+    -- output take, after the read stage so that the hold covers this edge's operation
+    if out then
+      taken := plan;
+      plan := NP;
     endif;
 
     if sched = SERVING & !fin_req then serve(go); endif;
@@ -895,7 +935,7 @@ end;
 -- state with no change left is a deadlock.
 rule "recycle"
   alloc = NP & sched = IDLE & !s1.valid & !s2.valid & !fin_req & link = L_IDLE & reest = K_IDLE &
-  parser = P_IDLE & !req_valid & (forall p: Pc do life[p] = RELEASED end)
+  parser = P_IDLE & !req_valid & plan = NP & taken = NP & (forall p: Pc do life[p] = RELEASED end)
 ==>
 begin
   if row.tx_next_ack != alloc - base | row.tx_next != alloc - base then
