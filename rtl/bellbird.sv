@@ -711,4 +711,17 @@ module bellbird #(
     .out_tuser  (out_tuser)
   );
 
+  // CHECKS
+  // No block goes back to the free list while the plan register holds a beat that reads it (U2)
+  logic [8:0] plan_block0;
+  logic [8:0] plan_block1;
+
+  assign plan_block0 = plan.rd0_beat[9:1];
+  assign plan_block1 = plan.rd1_beat[9:1];
+
+  a_plan_block_live: assert property (@(posedge clk) disable iff (!rst_n)
+    plan_valid && plan.rd0_en |->
+      !(pk_block_free && (pk_block_free_idx == plan_block0 || (plan.rd1_en && pk_block_free_idx == plan_block1)))
+      && !(rel_block_free && (rel_block_free_idx == plan_block0 || (plan.rd1_en && rel_block_free_idx == plan_block1))));
+
 endmodule

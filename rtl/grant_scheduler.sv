@@ -418,9 +418,9 @@ module grant_scheduler (
   // bearer of the grant free in this cycle, as they may be read at the next edge. Otherwise
   // the read waits for the take, which leaves two free cycles as before. This also keeps a
   // bearer whose final operation is in flight (slot 1) from being read ahead of the take.
-  // The plan slots (3 and 4) are not counted here. They end at a take, so no retry can meet
-  // them every time, and counting them would delay the early read behind the last beats of
-  // the grant before.
+  // The plan slots (3 and 4) are not counted here, so that the early read does not wait behind
+  // the last beats of the grant before. A chain of grants of one bearer whose reads come at the
+  // take can still hold it with no free cycle (review W4).
   logic [3:0] held_now;
   logic [3:0] held_last;
 

@@ -255,7 +255,9 @@ module release_engine (
   // through a RELEASE that the grant refuses for its whole length.
   // No loop of waits can form. A queued request holds nothing, so a re-establishment waits only
   // for the running one, which needs nothing from the packer or the parser to end, and a grant's
-  // hold ends with its grant. The parser may hold its bearer while it waits for queue room, but
+  // hold ends with its grant. A plan slot's hold ends when the output stage takes the plan, which
+  // waits only for out_tready and a write hold of the payload store, neither of which waits on a
+  // lock. The parser may hold its bearer while it waits for queue room, but
   // pending_match keeps it off every bearer in the queue, and a re-establishment that holds
   // config_lock while it waits for the parser does so for the parser's bearer only.
   // A request queued before a re-establishment of its bearer is dropped at its PEEK, because the
