@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +190,8 @@ The plan was reviewed against the requirements before design work began, by revi
    * - U2
      - A bearer's last drained plan, which reads block b, waits in the plan register while ``out_tready`` is low and the in-flight count is 6. The bearer's hold ends when that plan is loaded, so a CONFIG that re-establishes the bearer (or a RELEASE after an acknowledgement of a retransmitted piece) frees b, the free list gives b to the next SDU, its bank writes land because no plan is taken, and the waiting plan then reads the new SDU's bytes.
      - medium
-     - Open. The RTL holds the bearer until its last beat is planned, not taken, and the case holds in it. The fix is a hold slot for the bearer of a plan that carries reads, kept until the output stage takes it (a take is followed by its read in the next cycle, and a read wins its bank). It widens the state pipeline's hold rule, which the protocol model and a bench case must cover first, and the testbench is frozen for release 1.2, so the fix is not in it.
-     - none yet. The backpressure run holds plans up to 8 cycles after their bearer's hold ends, but no run re-establishes or acknowledges that bearer meanwhile.
+     - Fixed in release 1.3. Two more hold slots name the bearer of the plan register and of the held last beat while that plan reads blocks, so the bearer stays held until the output stage takes the plan. A taken plan reads its banks at the next edge and a read wins its bank, so the hold ends at the take. The state pipeline model holds the rule and finds the case without it. Every other path that frees or reuses a block is taken against every reader in rows V1 to V21.
+     - ``test=drain`` (a re-establishment and an acknowledgement of a retransmitted piece against a waiting plan, and a random run), which fails on the RTL of release 1.2 and with the slots tied off (``make drain-hold-fails``); state pipeline model (``FIX_PLAN_HOLD``)
    * - U3
      - Three descriptor writes queued and the head urgent on macro 0; a scheduler walk's first three reads, which never yield, fall on macro 0 while a fourth piece ends, so the next piece end is refused and the ingress waits, which the plan said never happens.
      - low
@@ -202,6 +202,26 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - The plan now gives a write at most 8 cycles at the buffer's head.
      - ``test=grants`` (SDUs written and granted at once while the builders stream)
+   * - W1
+     - A grant of 7 beats for bearer 40 under ``out_tready`` low: six beats are in the output stage and the seventh waits in the plan register. The re-establishment passes three cycles after the first beat is accepted, and bearer 42's SDU takes the freed blocks while five of bearer 40's beats are still unsent. The specification said that the re-establishment waits until the output has taken the bearer's last beat, which no port shows, and a check written from that text fails although the data is right.
+     - medium
+     - The interface specification (Configuration word, Handling) now states the wait at the ports: the re-establishment and the reuse of its blocks come no earlier than the cycle in which at most six beats of the grants serving the bearer remain unsent, and every PDU carries the bytes stored when its grant read the bearer.
+     - ``test=drain`` (payload of every held beat)
+   * - W2
+     - With hold slots 3 and 4 tied off, all twelve runs of the testbench pass, and the new assertion only checks that slots 0 to 2 hold a bearer when its plan is loaded, which was true before the fix.
+     - medium
+     - The two directed cases of U2 and a random run under backpressure with re-establishments and status traffic are in ``test=drain``, and ``make drain-hold-fails`` shows them failing with the slots tied off. The top level asserts that no block returns to the free list while the plan register holds a beat that reads it (``a_plan_block_live``). The state pipeline model holds the new rule (``FIX_PLAN_HOLD``).
+     - ``test=drain``, ``make drain-hold-fails``, state pipeline model
+   * - W3
+     - The README, the integration notes and the U2 row still called U2 open, and the release engine's argument against a loop of waits said that a grant's hold ends with its grant, which a plan slot's hold does not.
+     - low
+     - Text corrected. A plan slot's hold ends when the output stage takes the plan, which waits only for ``out_tready`` and a write hold, and neither waits on a lock.
+     - none (documentation)
+   * - W4
+     - Sixty grants of 40 to 300 bytes for bearer 50 queued back to back with ``out_tready`` high: where the early read is not allowed, the next row is read at the take while the final operation before still holds the bearer, so no cycle is free, and an acknowledgement of the bearer is refused 135 times until the bearer runs out of data. The plan said that two hold-free cycles are always left. The same counts come from the RTL before the fix.
+     - low
+     - Plan text corrected. Making a gap at the take would cost a cycle on the retransmission path against the 12-cycle bound, so the RTL is unchanged, and status processing for such a bearer waits for the chain of grants to end.
+     - none (a scratch run of the review, not committed)
 
 Blocks freed against their readers
 ----------------------------------

@@ -180,7 +180,7 @@ Configuration word
      - reserved
      - stored, no effect
 
-After a core reset every bearer is disabled with all fields 0. A CONFIG that changes ``enable`` or ``sn18`` re-establishes the bearer (TS 38.322, section 5.1.2): its stored pieces, open SDU and retransmission entries are released, its state is cleared (TX_NEXT, TX_NEXT_ACK and the poll counters to 0), and then the new word takes effect. A CONFIG that changes only the poll fields keeps the bearer's data. A re-establishment waits while a grant is serving that bearer, and later packets wait behind it. A grant serves a bearer until the output has taken the bearer's last beat from the scheduler, so while ``out_tready`` is low the re-establishment also waits for those beats. Every PDU of a grant therefore carries the bytes that were stored when the grant read the bearer, however long its beats wait, and the blocks of the released pieces are given to new SDUs only after that.
+After a core reset every bearer is disabled with all fields 0. A CONFIG that changes ``enable`` or ``sn18`` re-establishes the bearer (TS 38.322, section 5.1.2): its stored pieces, open SDU and retransmission entries are released, its state is cleared (TX_NEXT, TX_NEXT_ACK and the poll counters to 0), and then the new word takes effect. A CONFIG that changes only the poll fields keeps the bearer's data. A re-establishment waits while a grant is serving that bearer, and later packets wait behind it. While ``out_tready`` is low, the grant goes on serving the bearer until at most six of its beats for that bearer remain unsent, because the output holds up to six beats that are already built. Every PDU of a grant therefore carries the bytes that were stored when the grant read the bearer, however long its beats wait. The re-establishment, and the use of its released blocks by new SDUs, can come no earlier than the cycle in which at most six beats of the grants serving the bearer remain to be accepted on the output.
 
 Grant
 -----
@@ -280,7 +280,7 @@ Let the highest sent SN be TX_NEXT when the SDU at TX_NEXT has had bytes sent, a
 * When the retransmission list (256 entries in all) is full, the NACK is dropped and the sticky flag ``RETX_FULL`` is set. The peer repeats it in its next report.
 * When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the lowest NACKed SN that lay in the window, or ACK_SN when there was none, but never more than TX_NEXT while the SDU at TX_NEXT is partly sent. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged. A partly sent SDU is therefore never released.
 
-Posting and release wait while a grant is serving the bearer, including the time its last beats wait on ``out_tready`` (see Configuration word), so a block is never released while a beat that reads it is still to be built.
+Posting and release wait while a grant is serving the bearer, which under ``out_tready`` low lasts until at most six of its beats remain unsent (see Configuration word). No PDU of a grant carries bytes written into a block after its release.
 
 A STATUS PDU that the peer made before a re-establishment of the bearer must not reach the block after it, since its SNs name the old SDUs. The SoC's re-establishment procedure (TS 38.322, section 5.1.2) discards such reports on both sides; the block cannot tell them apart.
 
