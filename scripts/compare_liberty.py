@@ -172,6 +172,13 @@ def main():
     shifts.sort(key=lambda item: -item[0])
     for size, delta, key, table in shifts[:args.top]:
         print(f"LIBERTY SHIFT {delta:+8.2f} ps  {key[0]} from {key[1]} {key[2]} {table}")
+    largest_by_group = {}
+    for size, delta, key, table in shifts:
+        group = re.split(r"[_\[]", key[0])[0]
+        if group not in largest_by_group:
+            largest_by_group[group] = (delta, key, table)
+    for group, (delta, key, table) in sorted(largest_by_group.items()):
+        print(f"LIBERTY LARGEST {group:6s} {delta:+8.2f} ps  {key[0]} from {key[1]} {key[2]} {table}")
     if missing or added:
         print(f"LIBERTY FAIL {len(missing)} arcs missing, {len(added)} new")
         return 1
