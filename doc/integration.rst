@@ -246,7 +246,11 @@ synchronously through two-stage reset synchronizers, so their clocks must run wh
 The order is:
 
 #. Start ``clk`` and ``ul_clk``, with ``test_mode`` and ``scan_en`` low.
-#. Hold all three resets low, for at least 2 cycles of ``clk`` and of ``ul_clk``.
+#. Hold all three resets low, for at least 2 cycles of ``clk`` and of ``ul_clk``. A core reset
+   alone also empties the uplink side of the status FIFO through a synchronizer on ``ul_clk``, so
+   ``ul_clk`` must run for at least 2 of its cycles while ``rst_n`` is low. If ``ul_clk`` is stopped
+   throughout a core reset, the uplink side keeps its write pointer, and an uplink reset must come
+   before the core reset with no status word offered in between.
 #. Release them in any order. Keep ``trst_n`` low in operation, so that no TAP sequence can start
    MBIST and close the functional ports.
 #. Wait for ``gnt_ready``. ``in_tready`` rises with it when a packet is waiting. The status stream
