@@ -191,7 +191,7 @@ The plan was reviewed against the requirements before design work began, by revi
      - A bearer's last drained plan, which reads block b, waits in the plan register while ``out_tready`` is low and the in-flight count is 6. The bearer's hold ends when that plan is loaded, so a CONFIG that re-establishes the bearer (or a RELEASE after an acknowledgement of a retransmitted piece) frees b, the free list gives b to the next SDU, its bank writes land because no plan is taken, and the waiting plan then reads the new SDU's bytes.
      - medium
      - Fixed in release 1.3. Two more hold slots name the bearer of the plan register and of the held last beat while that plan reads blocks, so the bearer stays held until the output stage takes the plan. A taken plan reads its banks at the next edge and a read wins its bank, so the hold ends at the take. The state pipeline model holds the rule and finds the case without it. Every other path that frees or reuses a block is taken against every reader in rows V1 to V21.
-     - ``test=drain`` (a re-establishment and an acknowledgement of a retransmitted piece against a waiting plan, and a random run), which fails on the RTL of release 1.2 and with the slots tied off (``make drain-hold-fails``); state pipeline model (``FIX_PLAN_HOLD``)
+     - ``test=retx``, whose drain sequence (also run alone as ``test=drain``) holds a re-establishment and an acknowledgement of a retransmitted piece against a waiting plan, and a random run, and fails on the RTL of release 1.2 and with the slots tied off (``make drain-hold-fails``); state pipeline model (``FIX_PLAN_HOLD``)
    * - U3
      - Three descriptor writes queued and the head urgent on macro 0; a scheduler walk's first three reads, which never yield, fall on macro 0 while a fourth piece ends, so the next piece end is refused and the ingress waits, which the plan said never happens.
      - low
@@ -206,12 +206,12 @@ The plan was reviewed against the requirements before design work began, by revi
      - A grant of 7 beats for bearer 40 under ``out_tready`` low: six beats are in the output stage and the seventh waits in the plan register. The re-establishment passes three cycles after the first beat is accepted, and bearer 42's SDU takes the freed blocks while five of bearer 40's beats are still unsent. The specification said that the re-establishment waits until the output has taken the bearer's last beat, which no port shows, and a check written from that text fails although the data is right.
      - medium
      - The interface specification (Configuration word, Handling) now states the wait at the ports: the re-establishment and the reuse of its blocks come no earlier than the cycle in which at most six beats of the grants serving the bearer remain unsent, and every PDU carries the bytes stored when its grant read the bearer.
-     - ``test=drain`` (payload of every held beat)
+     - ``test=retx`` drain sequence: the payload of every held beat, and no reuse of the freed blocks while more than six of the bearer's beats are unsent
    * - W2
      - With hold slots 3 and 4 tied off, all twelve runs of the testbench pass, and the new assertion only checks that slots 0 to 2 hold a bearer when its plan is loaded, which was true before the fix.
      - medium
-     - The two directed cases of U2 and a random run under backpressure with re-establishments and status traffic are in ``test=drain``, and ``make drain-hold-fails`` shows them failing with the slots tied off. The top level asserts that no block returns to the free list while the plan register holds a beat that reads it (``a_plan_block_live``). The state pipeline model holds the new rule (``FIX_PLAN_HOLD``).
-     - ``test=drain``, ``make drain-hold-fails``, state pipeline model
+     - The two directed cases of U2 and a random run under backpressure with re-establishments and status traffic are in the drain sequence at the end of ``test=retx`` (the sign-off bench takes at most twelve runs), also run alone as ``test=drain``, and ``make drain-hold-fails`` shows them failing with the slots tied off. The top level asserts that no block returns to the free list while the plan register holds a beat that reads it (``a_plan_block_live``). The state pipeline model holds the new rule (``FIX_PLAN_HOLD``). Slot 4 alone is not exercised at the ports: with only it tied off the drain sequence passes, since the held beat has always had slot 0 on its bearer as well.
+     - ``test=retx``, ``make drain-hold-fails`` (which also sees ``a_plan_block_live`` fail), state pipeline model
    * - W3
      - The README, the integration notes and the U2 row still called U2 open, and the release engine's argument against a loop of waits said that a grant's hold ends with its grant, which a plan slot's hold does not.
      - low
@@ -241,17 +241,17 @@ Finding U2 is one case of a wider class, in which a block is freed and written f
      - Re-establishment (the packer frees the old queue and the entries after its CONFIG clears the row)
      - plan register and held last beat
      - Made safe by the U2 fix. Slots 3 and 4 name the bearer of a plan or held beat that reads a bank, and the state unit refuses a re-establishing CONFIG of a held bearer. The hold has no gap from the row read to the take, since slots 0 to 2 hold the bearer while its beats are planned (``a_plan_held``), slot 1 through the drain (``a_drain_hold``), and slot 4 passes to slot 3 as the held beat moves on.
-     - ``test=drain``
+     - ``test=retx`` (drain sequence)
    * - V2
      - ACK release (TXACK, the release engine's walk, a RELEASE with its head check, frees one a cycle)
      - plan register and held last beat
      - Made safe by the U2 fix. TXACK and RELEASE are refused while slot 3 or 4 names the bearer, and the engine does not take its lock then. Before the fix the block could be reused while the plan waited on ``out_tready`` (U2).
-     - ``test=drain``
+     - ``test=retx`` (drain sequence)
    * - V3
      - Release after a retransmission (the SN acknowledged while its retransmitted piece is still planned)
      - plan register and held last beat
      - Made safe by the U2 fix, as in V2. A retransmission has no drain, so after its final operation its last beat is held by slots 3 and 4 alone. This case needs no misbehaving peer, since the peer may already hold the original PDU.
-     - reading of the RTL
+     - ``test=retx`` (drain sequence, the acknowledgement of a retransmitted piece)
    * - V4
      - Re-establishment
      - plans taken by the output stage, in a builder's stages or forwarded between builders

@@ -10,7 +10,7 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails
+.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -135,3 +135,32 @@ grant-hold-fails: build/sim/files.f
 # commit 8186e30. The one-beat PDU ahead of a retransmission with an SO field then carries grant_end.
 first-held-fails: build/sim/files.f
 	$(call patched_run,first_held,grant_scheduler.sv,tests/cases/sched_first_beat_held.sed,+test=grants,ahead of a retransmission with SO.*beats)
+
+# The FIFO's clock switch leaves reset with its ul_clk gate set to close. After a core reset with
+# ul_clk stopped, the gate closes at the first ul_clk edges and opens only after a round trip
+# through clk, so the uplink's first words never reach the FIFO.
+switch-reset-fails: build/sim/files.f
+	$(call patched_run,switch_reset,clock_switch.sv,tests/cases/switch_reset_on_clk.sed,+test=resets,core reset with ul_clk stopped: DIAG)
+
+# Hold slots 3 and 4 of the scheduler are tied off, so a bearer's last plan that waits in the plan
+# register under backpressure no longer holds the bearer. Both directed cases of the drain run must
+# then report failed rounds, and the top level's a_plan_block_live assertion must fire. The run goes past
+# the usual stop after 60 errors, so that every case reports.
+DRAIN_SEED ?= 1
+drain-hold-fails: build/sim/files.f
+	@mkdir -p $(RATES_CASES)/plan_hold_off
+	cp rtl/*.sv $(RATES_CASES)/plan_hold_off/
+	sed -f tests/cases/sched_plan_hold_off.sed rtl/grant_scheduler.sv > $(RATES_CASES)/plan_hold_off/grant_scheduler.sv
+	@if cmp -s rtl/grant_scheduler.sv $(RATES_CASES)/plan_hold_off/grant_scheduler.sv; then echo "the case changed nothing"; exit 1; fi
+	@sed 's#^rtl/\([^/]*\.sv\)$$#$(RATES_CASES)/plan_hold_off/\1#' build/sim/files.f > $(RATES_CASES)/plan_hold_off.f
+	@if $(call run_simulation,$(RATES_CASES)/plan_hold_off.f,bellbird_tb,$(DRAIN_SEED)) +test=drain +seed=$(DRAIN_SEED) \
+	    +max_errors=5000 > $(RATES_CASES)/plan_hold_off.log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/plan_hold_off.log; then \
+	    echo "NOT CAUGHT: +test=drain passed with hold slots 3 and 4 tied off"; exit 1; fi
+	@grep -E '^drain: ' $(RATES_CASES)/plan_hold_off.log
+	@grep -qE '^drain: 64 re-establishment rounds, [1-9][0-9]* failed' $(RATES_CASES)/plan_hold_off.log || \
+	    { echo "NOT CAUGHT: no re-establishment round failed"; exit 1; }
+	@grep -qE '^drain: 96 acknowledgement rounds, [1-9][0-9]* failed' $(RATES_CASES)/plan_hold_off.log || \
+	    { echo "NOT CAUGHT: no acknowledgement round failed"; exit 1; }
+	@grep -q 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log || \
+	    { echo "NOT CAUGHT: the design's a_plan_block_live assertion did not fire"; exit 1; }
+	@echo "CAUGHT: plan_hold_off, with a_plan_block_live failing $$(grep -c 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log) times"
