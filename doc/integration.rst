@@ -8,16 +8,75 @@ SoC's south-west clock spine, an uplink clock for status PDUs from the north, an
 interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
 plan).
 
-The measured figures in these notes come from the release run release-1.2, ``make signoff`` from a
-clean checkout of commit d1f7bc0. They are taken from the routed DEF of the run, the sign-off
+The measured figures in these notes come from the release run release-1.3, ``make signoff`` from a
+clean checkout of commit ba260e8. They are taken from the routed DEF of the run, the sign-off
 report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
-from the run's routed database, and they stand in the tables marked release-1.2 (commit d1f7bc0).
+from the run's routed database, and they stand in the tables marked release-1.3 (commit ba260e8).
 The few figures that were measured once outside sign-off, or were not measured again on this
 layout, name their own run. The budgets in the text are the specification's and do not change with
-a run. Release 1.2 changed the design for area, with two builders instead of three, synthesis at
-high effort, a two-entry payload write buffer and four queued descriptor writes, so its layout is
-new. The earlier layout, which the release runs release-1.0 and release-1.1 (commits 95d9d88 and
-e452b1f) both built, is named only where a figure was not measured again or is kept as history.
+a run. Release 1.3 is a functional ECO of release 1.2 (commit d1f7bc0) with the same outline and
+pins, and its changes are listed below. The layouts of release 1.2 and of release-1.0 and
+release-1.1 (commits 95d9d88 and e452b1f) are named only where a figure was not measured again or
+is kept as history.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 is a functional ECO of release 1.2 in the same outline, with every pin where it was.
+
+* Function. While ``out_tready`` is low, a bearer's last planned beat could wait after the bearer's
+  hold had ended, so a CONFIG that re-established the bearer, or an acknowledgement of it (of a
+  retransmitted piece, for example), could free the beat's block, and a new SDU written into it
+  was then sent under the old PDU's header (design review, U2). The scheduler now holds the bearer
+  until the output stage has taken every beat that reads one of its blocks. At the ports, a
+  re-establishment or a release of a bearer now comes no earlier than the cycle in which at most
+  six beats of the grants serving it remain unsent, and every PDU carries the bytes stored when its
+  grant read the bearer (interface specification, Configuration word and Handling). A status PDU
+  or CONFIG of a bearer can therefore wait as long as the MAC holds ``out_tready`` low.
+* Specification text only, with no change of the design. Beats not yet sent when MBIST starts are
+  lost as at a core reset, and ``ul_clk`` must run for two of its cycles during a core reset, or an
+  uplink reset must come first (see Resets).
+* Abstract. The outline and all 475 pins (layer and rectangle) equal those of release 1.2, as
+  ``make release-compare`` shows against release 1.2's abstract rebuilt from its commit. The
+  blockages follow the new routing.
+* Timing views. The same 915 arcs, with no arc added or removed. The values moved with the new
+  placement. The table gives the largest shift of each functional port group, as
+  ``make release-compare`` reads each table at transitions of 10 and 40 ps and loads of 2 and
+  20 fF. Every port still meets the specification's budget in sign-off, which times the ports
+  with those budgets.
+
+.. list-table:: Largest arc shifts against release 1.2, release-1.3 (commit ba260e8)
+   :header-rows: 1
+
+   * - ports
+     - at SS (ps)
+     - at FF (ps)
+   * - ingress (``in_*``)
+     - -41.7 (``in_tdata[110]`` setup)
+     - +18.6 (``in_tdata[0]`` setup)
+   * - grant (``gnt_*``)
+     - -48.4 (``gnt_bytes[10]`` setup)
+     - -22.4 (``gnt_bytes[12]`` hold)
+   * - output (``out_*``)
+     - -38.6 (``out_tready`` hold)
+     - -16.9 (``out_tready`` hold)
+   * - status (``st_*``)
+     - +107.4 (``st_tvalid`` setup)
+     - +52.0 (``st_tvalid`` setup)
+   * - resets
+     - +16.9 (``rst_n`` setup)
+     - +15.4 (``rst_n`` setup)
+   * - TAP (``tdi``, ``tdo``, ``tms``, ``trst_n``)
+     - +44.6 (``tdi`` setup)
+     - +27.9 (``tdi`` setup)
+   * - scan (``scan_in``, ``scan_out``)
+     - -89.2 (``scan_out[6]`` clock to output)
+     - -50.9 (``scan_out[6]`` clock to output)
+
+* Test. The chains keep 16 lengths of 848 and 849 flip-flops and their 4 lockup latches, but the
+  placement changed, so the order of cells in every chain is new. The test group must reload
+  ``bellbird_chains.stil`` and ``bellbird_chains.txt`` and regenerate any capture patterns. The TAP
+  and MBIST patterns (``idcode.svf``, ``mbist.svf``) are unchanged and need no reload.
 
 Outline and pins
 ----------------
@@ -26,7 +85,7 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline, release-1.2 (commit d1f7bc0)
+.. list-table:: Outline, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - item
@@ -36,9 +95,9 @@ the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.0
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 66,294 (56,714 logic cells from synthesis, buffers and ties aside), 10,576 um2, 9,714 um2
+     - 65,608, 10,546 um2, 9,714 um2
    * - utilization
-     - 55.1% at the floorplan, 57.7% routed
+     - 55.16% at the floorplan, 57.6% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -46,7 +105,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0)
+.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0) and release-1.3 (commit ba260e8), which keeps every pin
    :header-rows: 1
 
    * - edge, layer
@@ -156,7 +215,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report, release-1.2 (commit d1f7bc0)
+.. list-table:: Clock tree on extracted wires, own clock report, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - clock
@@ -170,51 +229,51 @@ table below, not against the pin.
    * - ``clk``
      - SS
      - 13,461
-     - 341.7
-     - 280.1, 317.4
-     - 37.3
-     - 300.0
-     - -10.7
+     - 327.3
+     - 276.2, 303.4
+     - 27.2
+     - 290.0
+     - +12.2
    * - ``clk``
      - FF
      - 13,461
-     - 222.7
-     - 184.8, 208.4
-     - 23.7
-     - 196.8
-     - -8.2
+     - 212.8
+     - 177.7, 197.9
+     - 20.3
+     - 188.2
+     - -7.2
    * - ``ul_clk``
      - SS
      - 126
-     - 105.4
-     - 96.6, 97.4
-     - 0.8
-     - 97.0
-     - +0.4
+     - 106.4
+     - 94.6, 97.7
+     - 3.1
+     - 96.9
+     - +0.7
    * - ``ul_clk``
      - FF
      - 126
-     - 64.7
-     - 59.4, 60.3
-     - 0.9
-     - 59.9
-     - -0.4
+     - 67.9
+     - 60.5, 62.7
+     - 2.3
+     - 61.9
+     - -1.2
    * - ``tck``
      - SS
      - 85
-     - 143.1
-     - 127.5, 133.8
-     - 6.3
-     - 130.8
+     - 135.0
+     - 120.9, 126.0
+     - 5.1
+     - 121.5
+     - +0.9
+   * - ``tck``
+     - FF
+     - 85
+     - 88.9
+     - 76.0, 83.2
+     - 7.2
+     - 77.5
      - +2.7
-   * - ``tck``
-     - FF
-     - 85
-     - 91.3
-     - 82.1, 85.6
-     - 3.5
-     - 83.0
-     - +2.4
 
 Resets
 ------
@@ -262,7 +321,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.2 (commit d1f7bc0)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - figure
@@ -481,7 +540,7 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In release-1.2 (commit d1f7bc0) the own check ``mbist-sim`` played patterns/idcode.svf and then
+In release-1.3 (commit ba260e8) the own check ``mbist-sim`` played patterns/idcode.svf and then
 mbist.svf on the routed netlist, without delays, and passed with 140 TDO bits checked in 2,020
 ``tck`` cycles.
 
@@ -494,7 +553,7 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains, release-1.2 (commit d1f7bc0)
+.. list-table:: Chains, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - chains
@@ -504,15 +563,15 @@ netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
    * - 0 to 8
      - 849
      - inverted
-     - chain 6: one after cell 634, between ``clk`` branches
+     - chain 6: one after cell 365, between ``clk`` branches
    * - 9 to 15
      - 848
      - not inverted
-     - chain 10: one after cell 748, between ``clk`` branches. Chain 15: one after cell 720, into ``ul_clk``, and one after cell 846, back to ``clk``.
+     - chain 11: one after cell 65, between ``clk`` branches. Chain 15: one after cell 720, into ``ul_clk``, and one after cell 846, back to ``clk``.
 
 The chains hold 13,577 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
 ``ul_clk`` flops are cells 721 to 846 of chain 15, and every chain ends on a ``clk`` flop. In
-release-1.2 (commit d1f7bc0) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
+release-1.3 (commit ba260e8) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
 the routed netlist and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
@@ -530,19 +589,19 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop, release-1.2 (commit d1f7bc0)
+.. list-table:: Power and IR drop, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 65.0 mW
+     - 65.1 mW
    * - of which the macros, at the specification's full-load figures
      - 51.0 mW
    * - of which registers, clock tree, other logic
-     - 6.4, 5.0 and 2.7 mW
+     - 6.5, 5.0 and 2.7 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
-     - 1.58% (11.1 mV) on VDD and 1.57% (11.0 mV) on VSS
+     - 1.58% (11.0 mV) on VDD and 1.57% (11.0 mV) on VSS
    * - share of the 2.4% limit
      - 66% (VDD) and 65% (VSS)
 
@@ -568,10 +627,10 @@ Hand-off views
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the sign-off run, with that run's parasitics, and nothing in build/handoff is
 committed. The figures in this section come from ``make handoff`` and ``make pin-access`` on the
-routed database of run release-1.2 (commit d1f7bc0), with that run's parasitics and report. The few
+routed database of run release-1.3 (commit ba260e8), with that run's parasitics and report. The few
 that were not measured again name their own run.
 
-.. list-table:: Views, release-1.2 (commit d1f7bc0)
+.. list-table:: Views, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - file
@@ -583,11 +642,11 @@ that were not measured again name their own run.
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 66,294 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 65,608 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 497,376 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 498,612 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -633,7 +692,7 @@ least common multiple of the M2 to M7 pitches.
 ``make pin-access``, one of ``make signoff``'s own checks, places the abstract at (57.6, 48.96) um in
 a top of its own, puts a kit buffer outside every signal pin and routes the top on M2 to M7 in
 OpenROAD (scripts/pin_access.tcl). It passes when the router leaves no violation and every pin's net
-has metal on the pin. On the layout of release-1.2 (commit d1f7bc0) all 473 pins were reached with
+has metal on the pin. On the layout of release-1.3 (commit ba260e8) all 473 pins were reached with
 no violation: 148 on the west edge and 216 on the east on M4, 40 on the south and 69 on the north
 on M5. The route took under a minute on the layout of release-1.1 (commit e452b1f), and its time
 was not measured again. With the block at (60, 40) um, off that grid, the check must fail, and it
@@ -649,7 +708,7 @@ SPEF as handed off, which is sign-off's own extraction. They leave out the excep
 clock (the crossings' bounds and their hold false paths), so a view is tighter than the block, never
 looser.
 
-.. list-table:: Arcs of the timing views, release-1.2 (commit d1f7bc0)
+.. list-table:: Arcs of the timing views, release-1.3 (commit ba260e8)
    :header-rows: 1
 
    * - related pin
@@ -677,8 +736,8 @@ rules and via resistances, and grounds couplings under 0.1 fF. ``make signoff`` 
 its own run. ``make handoff`` on its own runs the sign-off command's parasitics and slack checks for
 them, which took about 18 minutes at 4 cores on the layout of release-1.1 (commit e452b1f), nearly
 all of it spent timing every mode and corner. That time was not measured again. The kit has one RC
-model, so the three files hold the same values. On the layout of release-1.2 (commit d1f7bc0) they
-total 92.9 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
+model, so the three files hold the same values. On the layout of release-1.3 (commit ba260e8) they
+total 92.5 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
 
 Up to release-1.1 the files came from the router's own extractor, which is not the one sign-off
 runs. On the layout of release-1.1 (commit e452b1f) it gave 113.2 pF against sign-off's 103.3 pF,
@@ -737,7 +796,7 @@ or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 ``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
 names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
 the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (1,970 cycles in release-1.2, commit d1f7bc0). The
+pseudo-random pattern through all 16 chains (1,970 cycles in release-1.3, commit ba260e8). The
 capture pins are read and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
@@ -774,7 +833,7 @@ build/readback only when the read-back passes.
        checks on
      - the worst setup slack within 2 ps of ``setup_slack_func_SS_ns`` in the report.json of the
        sign-off run whose parasitics were handed off, and that report names the routed DEF's
-       SHA-256. On the layout of release-1.2 (commit d1f7bc0), 69.3 ps against 69.3 ps.
+       SHA-256. On the layout of release-1.3 (commit ba260e8), 56.0 ps against 56.0 ps.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
      - no warning but STA-1212, and ``clk``, ``ul_clk`` and ``tck`` defined
@@ -792,7 +851,7 @@ cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without 
 (tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), a SPEF
 that names a net the netlist lacks, which raises a warning that is not allowed
 (tests/cases/spef_stray_net.sed), a SPEF with every capacitance 10% higher, which moved the slack
-by 7.5 ps on the layout of release-1.2 (tests/cases/spef_heavier.awk), a sign-off report of another
+by 8.9 ps on the layout of release-1.3 (tests/cases/spef_heavier.awk), a sign-off report of another
 layout, one without the slack figure and a missing one (tests/cases/report_*.sed), an SDC that
 names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs the
 views of a routed database, so ``make signoff`` runs it among its own checks and ``make ci`` does
@@ -813,23 +872,22 @@ Not checked
 Open items
 ----------
 
-* Review finding U2 is open (design review, cases marked U). While ``out_tready`` is low, a bearer's
-  last planned beat can wait after the bearer's hold has ended. A CONFIG that re-establishes that
-  bearer, or an acknowledgement of a retransmitted piece of it, can then free the beat's block, and
-  a new SDU written into the block before ``out_tready`` rises is read into the waiting beat. The
-  SoC can avoid it by not re-establishing a bearer while the MAC holds ``out_tready`` low. A
-  retransmission whose piece the peer has already acknowledged is a duplicate that the peer
-  discards.
-* The block is signed off by release-1.2 (commit d1f7bc0): SIGNOFF PASS with 28 checks. It caught
-  27 of 30 mutants (the bar is 26) and 19 of 20 in control. Survivors 1 and 7 move only timing that
+* The block is signed off by release-1.3 (commit ba260e8): SIGNOFF PASS with 28 checks. It caught
+  27 of 30 mutants (the bar is 26) and 18 of 20 in control. Survivors 1 and 7 move only timing that
   the specification leaves free (a final state operation one state later, one bit of the release
-  engine's compare against the scheduler's holds), 17 is a reset value of the FIFO clock switch
-  that no port sees, and the control survivor is 109 (testbench notes, section Mutants).
-* The utilization at the floorplan is 55.1%, against the specification's 54%. Three attempts to
+  engine's compare against the scheduler's holds), 24 inverts a budget flag that no decision reads
+  after a grant's take, and the control survivors are 99 and 109 (testbench notes, section Mutants).
+* Two listed misses of the testbench are open and outside the sign-off bench (testbench notes). An
+  acknowledgement of an SN that the grant serving the bearer has already sent can be judged stale
+  (``STATUS_STALE``) and dropped, and the peer's next report repeats it. With one seed, a NACK of a
+  bearer that already holds retransmission entries makes the design and the model disagree on
+  where the retransmission starts.
+* The utilization at the floorplan is 55.16%, against the specification's 54%. Three attempts to
   recover area (two builders, synthesis at high effort, smaller output-rate buffers) brought it from
-  57.3% on the same count at release-1.1 to 55.1%, and 54% was not reached (runs/area-recovery.rst).
+  57.3% on the same count at release-1.1 to 55.1% at release-1.2, and 54% was not reached
+  (runs/area-recovery.rst). The fix of release 1.3 added 13 um2 of comparators and no register.
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 595 of chain 9, for example),
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 648 of chain 9 in release-1.3, for example),
   which the interface specification leaves off, so ATPG will have to mask them in capture.
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
   once, outside sign-off, on the layout of signoff-16.
@@ -837,5 +895,5 @@ Open items
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 74,737 markers in 16 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 72,466 markers in 16 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.

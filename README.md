@@ -4,31 +4,31 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of release run release-1.2 (commit d1f7bc0; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of release run release-1.3 (commit ba260e8; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: signed off.** Release run release-1.2 (`make signoff` from a clean checkout of commit d1f7bc0, with the hand-off views; runs/release-1.2.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bar is met (27 of 30), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.2 gave area back in the frozen outline: two builders, as the specification plans them, synthesis at high effort and two smaller buffers of the output-rate work took the floorplan from 57.3% to 55.1% utilization. The specification's 54% was not reached after three attempts (runs/area-recovery.rst). Release-1.1 (commit e452b1f, runs/release-1.1.rst) is the layout before that recovery.
+**Status: signed off.** Release run release-1.3 (`make signoff` from a clean checkout of commit ba260e8, with the hand-off views; runs/release-1.3.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bars are met (27 of 30, 18 of 20 in control), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.3 is a functional ECO of release 1.2 (commit d1f7bc0, runs/release-1.2.rst): a bearer now stays held until the output has taken every beat that reads its blocks, so a re-establishment or an acknowledgement can no longer free a block that a beat waiting on `out_tready` still reads (design review, U2). The outline and every pin are those of release 1.2. The specification's 54% utilization at the floorplan is still not reached (55.16%, runs/area-recovery.rst).
 
 ## Targets and results
 
-Figures from release run release-1.2 (commit d1f7bc0) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures from release run release-1.3 (commit ba260e8) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +69.3 ps in func, capture and MBIST at SS (+3019.3 ps in shift); hold WNS +6.7 ps at FF, every mode | release-1.2 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.2 |
-| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 992) | `test=workload`, release-1.2 |
-| insertion delay, skew | 350 ps, 80 ps | 341.7 ps and 37.3 ps at SS, 222.7 and 23.7 ps at FF | own clock report, release-1.2 |
-| port registers | within 25 ps of the mean arrival | within 10.7 ps at SS and FF | own clock report, release-1.2 |
-| SLVT share | at most 25% of cells | 1.6% (7.8% LVT) | own layout check, release-1.2 |
-| static IR drop | 2.4% at the workload's power | 1.58% (65.0 mW at TT) | release-1.2 |
-| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2) | release-1.2 |
-| utilization at the floorplan | 54% | 55.1% (57.3% at release-1.1); 57.7% routed | own layout check, release-1.2 |
-| scan chains | 16, within 1% | 848 to 849 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.2 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.2 |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches | release-1.2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | release-1.2 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +56.0 ps in func, capture and MBIST at SS (+3008.1 ps in shift); hold WNS +8.5 ps at FF, every mode | release-1.3 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.3 |
+| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 988) | `test=workload`, release-1.3 |
+| insertion delay, skew | 350 ps, 80 ps | 327.3 ps and 27.2 ps at SS, 212.8 and 20.3 ps at FF | own clock report, release-1.3 |
+| port registers | within 25 ps of the mean arrival | within 12.2 ps at SS and FF | own clock report, release-1.3 |
+| SLVT share | at most 25% of cells | 1.4% (10.6% LVT) | own layout check, release-1.3 |
+| static IR drop | 2.4% at the workload's power | 1.58% (65.1 mW at TT) | release-1.3 |
+| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); outline and pins equal to release 1.2's abstract | release-1.3, `make release-compare` |
+| utilization at the floorplan | 54% | 55.16% (55.15% at release-1.2, 57.3% at release-1.1); 57.6% routed | own layout check, release-1.3 |
+| scan chains | 16, within 1% | 848 to 849 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.3 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.3 |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | release-1.3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release-1.3 |
 
-The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst).
+The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst), and release 1.3 has 56,564 cells and the same registers.
 
 ## RTL freeze
 
@@ -50,6 +50,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
 | `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off), with the SPEF of a sign-off run of the parasitics and slack checks (about 18 minutes at 4 cores) |
 | `make signoff` | everything from the sources, the sign-off command with `--record`, then the hand-off views from that run's parasitics and the project's own checks |
+| `make release-compare` | the abstract's outline and pins against those of release 1.2, which the SoC uses, and the timing views' port arcs with their largest shifts; the base views are rebuilt from commit d1f7bc0 in a worktree unless `RELEASE_BASE` names their folder |
 
 The project's own checks in `make signoff`, for what the sign-off command does not measure:
 
@@ -95,7 +96,7 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 ## Open
 
-- Utilization at the floorplan is 55.1%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 407 um2 of cells would be needed. Flip-flops are half of the 9,682 um2 of cells (4,949 um2 of scan flip-flops), control logic 3,474 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
-- Review finding U2 (doc/design_review.rst) is open: while `out_tready` stays low, a bearer's last drained plan can wait in the plan register after the bearer's hold has ended, so a re-establishment or an acknowledgement of that bearer can free the plan's block and a new SDU can be written into it before the plan reads it. The fix (holding the bearer until the plan is taken) widens the state pipeline's hold rule and needs the protocol model and a bench case, and the testbench is frozen for this release.
-- Mutants 1, 7 and 17 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one is a clock-switch reset value that no port sees. Control mutant 109 survives too (tests/README.rst, Mutants).
+- Utilization at the floorplan is 55.16%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 409 um2 of cells would be needed at release 1.3, whose fix added 13 um2 of comparators and no register. Flip-flops are half of the 9,684 um2 of cells (4,949 um2 of scan flip-flops), control logic 3,488 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
+- Two listed misses of the testbench, found while the drain sequence for U2 was written, are outside the sign-off bench (tests/README.rst): an acknowledgement of an SN that its serving grant has already sent is judged stale (`+test=status_in_grant`), and with seed 1 a NACK of a bearer that already holds retransmission entries makes the RTL and the model disagree on the SO of a retransmission (`+test=drain +nack_with_entries`).
+- Mutants 1, 7 and 24 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one inverts a budget flag that no decision reads after a grant's take. Control mutants 99 and 109 survive too (tests/README.rst, Mutants).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
