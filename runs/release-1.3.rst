@@ -84,6 +84,31 @@ Verdict
 Lock, size, structure, placement, design, grid, crossings, parasitics, electrical, corners,
 routing, macros, exceptions, constrained and sdc passed as well (28 in all).
 
+Release bars
+------------
+
+``signoff run signoff/bellbird.toml -j 8 --release --out build/signoff-release`` then ran on the
+same checkout and build, after ``make signoff`` had ended (44 minutes). It also ends SIGNOFF PASS,
+with 29 checks: the same 28 and ``record``, whose 20 items compare the run's figures with
+runs/signoff.csv as ``--record`` renewed it. No check was open or pending.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1999 s
+   PASS  mutants      2 of 2 items passed, 2258 s
+   PASS  exceptions   3 of 3 items passed, 2598 s
+   PASS  clocks       44 of 44 items passed, 2599 s
+   PASS  constrained  33 of 33 items passed, 2599 s
+   PASS  sdc          40 of 40 items passed, 2600 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS bellbird: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its mutant check drew the same 30 and this time proved mutant 24 equivalent and replaced it, so it
+caught 28 of 30 (survivors 1 and 7) and 18 of 20 in control (99 and 109).
+
 Before and after
 ----------------
 
@@ -181,7 +206,8 @@ The RTL changed, so the draw is new. 27 of 30 were caught over all modules and 1
 control, against bars of 85% and 70%. The survivors are 1 and 7 (timing that the interface
 specification leaves free, as before), 24 (the budget flag of an 18-bit bearer without an SO field
 inverted for the grant's first listed bearer only, which no decision reads after the take) and
-control 99 and 109. Release 1.2's survivor 17 was not drawn, and a new case of ``test=resets``
+control 99 and 109. The mutant check of the release bars' run proved 24 equivalent, as the
+testbench notes had argued. Release 1.2's survivor 17 was not drawn, and a new case of ``test=resets``
 catches it (``make switch-reset-fails``). The reasons are in tests/README.rst, section Mutants.
 
 Own checks
