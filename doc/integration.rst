@@ -876,7 +876,7 @@ Open items
   27 of 30 mutants (the bar is 26) and 18 of 20 in control. Survivors 1 and 7 move only timing that
   the specification leaves free (a final state operation one state later, one bit of the release
   engine's compare against the scheduler's holds), 24 inverts a budget flag that no decision reads
-  after a grant's take, and the control survivors are 99 and 109 (testbench notes, section Mutants).
+  after a grant's take (the release bars' run proved it equivalent), and the control survivors are 99 and 109 (testbench notes, section Mutants).
 * Two listed misses of the testbench are open and outside the sign-off bench (testbench notes). An
   acknowledgement of an SN that the grant serving the bearer has already sent can be judged stale
   (``STATUS_STALE``) and dropped, and the peer's next report repeats it. With one seed, a NACK of a

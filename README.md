@@ -98,5 +98,5 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 - Utilization at the floorplan is 55.16%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 409 um2 of cells would be needed at release 1.3, whose fix added 13 um2 of comparators and no register. Flip-flops are half of the 9,684 um2 of cells (4,949 um2 of scan flip-flops), control logic 3,488 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
 - Two listed misses of the testbench, found while the drain sequence for U2 was written, are outside the sign-off bench (tests/README.rst): an acknowledgement of an SN that its serving grant has already sent is judged stale (`+test=status_in_grant`), and with seed 1 a NACK of a bearer that already holds retransmission entries makes the RTL and the model disagree on the SO of a retransmission (`+test=drain +nack_with_entries`).
-- Mutants 1, 7 and 24 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one inverts a budget flag that no decision reads after a grant's take. Control mutants 99 and 109 survive too (tests/README.rst, Mutants).
+- Mutants 1, 7 and 24 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one inverts a budget flag that no decision reads after a grant's take, which the mutant check of the release bars' run proved equivalent. Control mutants 99 and 109 survive too (tests/README.rst, Mutants).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
