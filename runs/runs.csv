@@ -67,3 +67,4 @@ bench-ci-ba26,2026-12-21,ba260e8,RTL,,,,,,,,,signoff run of lock design bench mu
 ci-ba26,2026-12-21,ba260e8,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 8.6 min
 release-1.3,2026-12-21,ba260e8,sign-off,56.0,0.0,8.5,0,0,10546,65608,57.6,make signoff from a clean checkout (57 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 27 of 30 and 18 of 20; every own check passed (floorplan 55.16%; insertion 327.3 ps skew 27.2 ps at SS; IR 1.58% at 65.1 mW; SLVT 1.4%; chains 848-849; hand-off slack agreement 56.0 against 56.0 ps; pin access 473 pins); abstract equal to release 1.2's by make release-compare; runs/signoff.csv renewed
 release-1.3-bars,2026-12-21,ba260e8,sign-off,56.0,0.0,8.5,0,0,10546,65608,57.6,signoff run --release on the checkout and build of release-1.3 (44 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutant 24 proved equivalent this time: 28 of 30 and 18 of 20
+ci-ebc3,2026-12-21,ebc3637,placed,,,,,,,,,CI dry run on a clean clone with an empty environment after the release record: ci: 7 passed in 7.8 min
