@@ -126,7 +126,7 @@ Every ingress packet starts with a header beat, followed by the payload beats. `
      - bearer number, 0 to 255
    * - [31:16]
      - count
-     - payload bytes in this packet; 0 for CONFIG
+     - payload bytes in this packet; ignored for CONFIG
    * - [47:32]
      - length
      - SDU only: total length of the SDU in bytes, 1 to 9000
@@ -151,9 +151,10 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * SDU with ``length`` of 0 or over 9000, ``count`` of 0, ``count`` over ``length``, or ``count`` below ``length`` and not a multiple of 32;
 * SDU while the bearer already has an open SDU;
 * REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
-* a beat count that disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list.
+* SDU or REFILL whose beat count disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list;
+* CONFIG without ``in_tlast`` on its header beat.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four of its payload beats are taken, and ``in_tready`` then stays low until enough blocks are released, so a full pool stalls the stream and drops nothing. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released, so a full pool stalls the stream and drops nothing. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -185,7 +186,7 @@ After a core reset every bearer is disabled with all fields 0. A CONFIG that cha
 Grant
 -----
 
-A grant is taken on a rising edge with ``gnt_valid`` and ``gnt_ready`` both high. While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count`` hold their values, as in any valid/ready handshake, so the block may read a waiting grant before it takes it. ``gnt_ready`` is low during reset, during the reset sweep, from MBIST start to the next core reset, and while the block cannot promise the first output beat of a new grant within 12 cycles.
+A grant is taken on a rising edge with ``gnt_valid`` and ``gnt_ready`` both high. While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count`` hold their values, as in any valid/ready handshake, so the block may read a waiting grant before it takes it. ``gnt_ready`` is low during reset, during the reset sweep, from MBIST start to the next core reset, and while the block cannot promise the first output beat of a new grant within 12 cycles. It may be low at other times too, and an idle block takes at most one grant in any two cycles.
 
 The grant's bearers are served in order, each until the remaining budget ``R`` (starting at ``gnt_bytes``) is too small for its next PDU or it has nothing left to send. A bearer that is disabled or has nothing to send is skipped. A bearer may appear more than once in a grant; a later appearance finds what is left.
 
@@ -226,7 +227,9 @@ For new data ``S`` is the SO of the next unsent byte and ``E`` is the last byte 
 Poll bit
 ~~~~~~~~
 
-Each bearer counts PDU_WITHOUT_POLL and BYTE_WITHOUT_POLL (TS 38.322, section 5.3.3.2). A PDU of new data adds 1 and its payload bytes to them. P is set in a PDU when, after it, the bearer's retransmission queue and its unsent new data are both empty, or when it carries new data and PDU_WITHOUT_POLL has reached poll_pdu or BYTE_WITHOUT_POLL has reached 1024 times poll_byte (a field of 0 never triggers). Setting P clears both counters. Both saturate at their width (8 and 20 bits).
+Each bearer counts PDU_WITHOUT_POLL and BYTE_WITHOUT_POLL (TS 38.322, section 5.3.3.2). A PDU of new data adds 1 and its payload bytes to them. P is set in a PDU when, after it, the bearer's retransmission queue and its unsent new data are both empty, or when it carries new data and PDU_WITHOUT_POLL has reached poll_pdu or BYTE_WITHOUT_POLL has reached 1024 times poll_byte (a field of 0 never triggers). Setting P clears both counters. Both saturate at their width (8 and 20 bits). Entries whose SN lies below TX_NEXT_ACK may still stand in the queue (see Handling), so P is free while only such entries remain.
+
+The block keeps no t-PollRetransmit timer (TS 38.322, section 5.3.3.4) and never polls again on its own. When a PDU that carried P is lost and the peer sends no status PDU, its bytes are not sent again and stay stored until a status PDU or a re-establishment of the bearer.
 
 Output
 ------
@@ -255,7 +258,7 @@ Every PDU starts on a new beat, with its header in byte 0 onward and the payload
      - reserved
      - 0
 
-Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited takes one cycle from the builders, at most once in any 8 cycles), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose last PDU is a retransmission when every retransmission entry behind it turns out stale (its SN was acknowledged after the entry was posted) and nothing else follows. That PDU then carries no ``grant_end``: its first beat leaves before the next entry is read, to keep the 12-cycle bound, so it cannot know that the entries behind it will be dropped. For the same reason a grant whose first PDU is a single beat may end the same way: when the bytes that beat leaves fit a later bearer's next PDU only if that PDU needs no SO field, or only if that bearer's retransmission entries are live, the beat leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends.
+Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited takes one cycle from the builders, at most once in any 8 cycles), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose last PDU is a retransmission when nothing else of the grant follows because every retransmission entry behind it turns out stale (its SN was acknowledged after the entry was posted), or because the bearer's next live entry, or its new data when that needs an SO field, does not fit the bytes left (a grant of 19 bytes, a retransmission of 15, 4 bytes left and a next entry that needs 6). That PDU then carries no ``grant_end``: its first beat leaves before the next entry is read, to keep the 12-cycle bound, so it cannot know that the entries behind it will be dropped. For the same reason a grant whose first PDU is a single beat may end the same way: when the bytes that beat leaves fit a later bearer's next PDU only if that PDU needs no SO field, or only if that bearer's retransmission entries are live, the beat leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends.
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 
@@ -275,10 +278,11 @@ Handling
 
 Let the highest sent SN be TX_NEXT when the SDU at TX_NEXT has had bytes sent, and TX_NEXT - 1 otherwise. All SN comparisons are modulo the SN space, relative to TX_NEXT_ACK.
 
-* A STATUS PDU whose ACK_SN lies outside TX_NEXT_ACK to the highest sent SN plus one is ignored whole, with the sticky flag ``STATUS_STALE``.
-* A NACK names SDU bytes SOstart to SOend of NACK_SN (the whole SDU when E2 is 0; SOend 0xFFFF is the SDU's last byte). With a NACK range of ``n`` SNs, as in TS 38.322, SOstart applies to the first SN, SOend to the last, and every SN between is named whole. Each SN is handled alone below. An SN outside TX_NEXT_ACK to the highest sent SN is ignored. The range is cut to the bytes that have been sent, so no unsent byte is ever posted, and a range that is then empty is ignored. The range is posted to the bearer's retransmission queue unless a retransmission of the same SN starting at the same 32-byte piece is already pending (TS 38.322, section 5.3.2).
+* The window is checked first. A STATUS PDU whose ACK_SN lies outside TX_NEXT_ACK to the highest sent SN plus one is ignored whole, with the sticky flag ``STATUS_STALE`` alone, even when a later field runs past ``N``.
+* A NACK names SDU bytes SOstart to SOend of NACK_SN (the whole SDU when E2 is 0; SOend 0xFFFF is the SDU's last byte). With a NACK range of ``n`` SNs, as in TS 38.322, SOstart applies to the first SN, SOend to the last, and every SN between is named whole. Each SN is handled alone below. An SN outside TX_NEXT_ACK to the highest sent SN is ignored. The range is cut to the bytes that have been sent, so no unsent byte is ever posted, and a range that is then empty is ignored. The range is posted to the bearer's retransmission queue unless a retransmission of the same SN starting at the same 32-byte piece is already pending (TS 38.322, section 5.3.2). For an entry that a grant has cut, that is the piece in which its remaining range starts.
 * When the retransmission list (256 entries in all) is full, the NACK is dropped and the sticky flag ``RETX_FULL`` is set. The peer repeats it in its next report.
-* When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the lowest NACKed SN that lay in the window, or ACK_SN when there was none, but never more than TX_NEXT while the SDU at TX_NEXT is partly sent. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged. A partly sent SDU is therefore never released.
+* When the whole PDU has been read and found well formed, TX_NEXT_ACK becomes the lowest NACKed SN that lay in the window, an SN whose range was empty after the cut included, or ACK_SN when there was none, but never more than TX_NEXT while the SDU at TX_NEXT is partly sent. Pieces of SDUs below the new TX_NEXT_ACK are then released to the free pool, oldest first. Pieces of SDUs above a NACKed SN are released once that SN is acknowledged. A partly sent SDU is therefore never released.
+* An entry whose SN falls below TX_NEXT_ACK gives its place in the list back when the acknowledgement is applied if it heads its bearer's queue, and otherwise when a grant reaches it.
 
 Posting and release wait while a grant is serving the bearer, which under ``out_tready`` low lasts until at most six of its beats remain unsent (see Configuration word). No PDU of a grant carries bytes written into a block after its release.
 
