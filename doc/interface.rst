@@ -150,11 +150,12 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * SDU or REFILL for a disabled bearer;
 * SDU with ``length`` of 0 or over 9000, ``count`` of 0, ``count`` over ``length``, or ``count`` below ``length`` and not a multiple of 32;
 * SDU while the bearer already has an open SDU;
+* SDU that has waited for its blocks for 65,536 cycles with the status path idle (see below);
 * REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
 * SDU or REFILL whose beat count disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list;
 * CONFIG without ``in_tlast`` on its header beat.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released, so a full pool stalls the stream and drops nothing. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released. The wait is bounded, so that a packet behind the SDU that would free blocks (a re-establishment, for one) can always act. The status path is busy while a status word waits in the status FIFO on the core side, a STATUS PDU is being read or a release runs or is queued. Once the SDU has waited 65,536 consecutive cycles of ``clk`` with the status path idle, it is rejected, and any cycle with the status path busy starts the count again. A full pool therefore stalls the stream and drops nothing while a status PDU can still free blocks. The SoC sees such a loss only in ``INGRESS_REJECT``. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~

@@ -401,6 +401,7 @@ module bellbird #(
   logic [7:0]   status_bearer;
   logic         release_busy;
   logic [7:0]   release_bearer;
+  logic         status_idle;
 
   assign op_flags[1]   = 4'd0;
   assign rx_op_code[2] = 2'd0;
@@ -462,6 +463,7 @@ module bellbird #(
     .release_busy        (release_busy),
     .release_bearer      (release_bearer),
     .status_bearer       (status_bearer),
+    .status_idle         (status_idle),
     .diag_ingress_reject (diag_ingress_reject)
   );
 
@@ -475,6 +477,7 @@ module bellbird #(
   logic        fifo_ready;
   logic [63:0] fifo_data;
   logic        fifo_flush;
+  logic        parser_idle;
 
   status_ingress u_status_in (
     .clk          (ul_clk),
@@ -572,6 +575,7 @@ module bellbird #(
     .release_pending       (release_pending),
     .status_busy           (status_busy),
     .status_bearer         (status_bearer),
+    .parser_idle           (parser_idle),
     .config_lock           (config_lock),
     .config_bearer         (config_bearer),
     .diag_status_malformed (diag_status_malformed),
@@ -624,6 +628,9 @@ module bellbird #(
     .hold_valid     (hold_valid),
     .hold_bearer    (hold_bearer)
   );
+
+  // No status word, STATUS PDU or release request that could still free a block
+  assign status_idle = !fifo_valid && parser_idle && !release_engine_busy;
 
   // PAYLOAD STORE, BUILDERS AND OUTPUT
   logic                            write_hold;

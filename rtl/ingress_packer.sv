@@ -67,6 +67,7 @@ module ingress_packer (
   input  logic [7:0]           status_bearer,
   input  logic                 release_busy,      // the release engine works on release_bearer
   input  logic [7:0]           release_bearer,
+  input  logic                 status_idle,       // nothing in the status path can free a block
 
   output logic                 diag_ingress_reject
 );
@@ -83,6 +84,8 @@ module ingress_packer (
   localparam int CACHE = 32;
   localparam int WAY   = $clog2(CACHE);
   localparam int QUEUE = 4;
+
+  localparam int WAIT_BITS = 16;        // a waiting SDU is rejected after 2^16 idle cycles
 
   // ROW FIELDS
   typedef struct packed {
@@ -508,8 +511,11 @@ module ingress_packer (
   logic [9:0]   head_need;
   logic         head_fits;
   logic         head_wait;
+  logic         pool_wait;
+  logic         wait_over;
   logic         sdu_ok;
   logic         refill_ok;
+  logic [WAIT_BITS-1:0] wait_cycles;
 
   assign hd_check = buf_tag[head_rd];
   assign hd_view  = buf_tag[view_rd];
@@ -532,6 +538,26 @@ module ingress_packer (
 
   assign head_wait   = head_stores && (!hd_check.hit || (head_sdu && sdu_ok && !hd_last && !head_fits));
   assign reserve_now = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && head_fits;
+  assign pool_wait   = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && !head_fits;
+
+  // Bounded pool wait
+  // With the status path idle, only a packet behind the waiting SDU can free blocks (a
+  // re-establishment, for one). An SDU that has waited 2^16 cycles in a row with the status path
+  // idle is therefore rejected like any other packet. Its header stays at the head until
+  // K_DISCARD takes it with the payload beats, which keeps the reject off hd_ready and in_tready.
+  // A busy status path or a cycle without the wait starts the count again, and the count wraps
+  // to 0 at the reject.
+  assign wait_over = (wait_cycles == '1) && status_idle;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      wait_cycles <= '0;
+    end else if (pool_wait && status_idle) begin
+      wait_cycles <= wait_cycles + 1'b1;
+    end else begin
+      wait_cycles <= '0;
+    end
+  end
 
   // Tag corrections
   always_comb begin
@@ -1015,6 +1041,9 @@ module ingress_packer (
               end else if (!head_sdu || head_fits) begin
                 packet_tag <= packet_tag + 2'd1;
                 state      <= K_DATA;
+              end else if (wait_over) begin
+                diag_ingress_reject <= 1'b1;
+                state               <= K_DISCARD;
               end
             end else begin
               diag_ingress_reject <= 1'b1;
@@ -1322,5 +1351,7 @@ module ingress_packer (
     (link_op || link_pool) |-> link_lock);
   a_victim_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_valid && ((link_busy && victim == link_way) || (slot_valid && victim == slot_way))));
+  a_wait_on_sdu: assert property (@(posedge clk) disable iff (!rst_n)
+    (wait_cycles != '0) |-> (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last);
 
 endmodule
