@@ -47,6 +47,8 @@ module bearer_state (
   localparam logic [2:0] OP_CONFIG  = 3'd6;
   localparam logic [2:0] OP_DROP    = 3'd7;
 
+  localparam logic [1:0] PARSER_PORT = 2'd2;
+
   // ROW FIELDS
   typedef struct packed {
     logic        reserved;
@@ -355,7 +357,11 @@ module bearer_state (
         end
       end
       OP_PEEK: begin
-        writes = 1'b0;
+        // The parser judges a whole STATUS PDU on this read, so it waits until no grant holds
+        // the row. The packer and the release engine read held rows, as a grant changes nothing
+        // that they use.
+        aborted = held && (p2_client == PARSER_PORT);
+        writes  = 1'b0;
       end
       default: begin
         writes = 1'b0;
@@ -514,5 +520,10 @@ module bearer_state (
       end
     end
   end
+
+  // CHECKS
+  // Every operation of the parser, its reads included, waits while a grant holds the bearer
+  a_parser_waits: assert property (@(posedge clk) disable iff (!rst_n)
+    p2_move && p2_client == PARSER_PORT && held |-> aborted);
 
 endmodule

@@ -411,9 +411,10 @@ module grant_scheduler (
     hold_last_bearer <= hold_bearer[2:0];
   end
 
-  // The state unit refuses a POST, RELEASE or re-establishing CONFIG of a held bearer. With
-  // empty grants of one bearer back to back, early reads would hold it every other cycle,
-  // and a retry with an even period (the release engine's is 6) could meet a hold each time.
+  // The state unit refuses the parser's operations, a RELEASE or a re-establishing CONFIG of a
+  // held bearer. With empty grants of one bearer back to back, early reads would hold it every
+  // other cycle, and a retry with an even period (the release engine's is 6) could meet a hold
+  // each time.
   // An early read therefore needs its bearer free in this cycle and the last, and every other
   // bearer of the grant free in this cycle, as they may be read at the next edge. Otherwise
   // the read waits for the take, which leaves two free cycles as before. This also keeps a

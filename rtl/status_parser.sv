@@ -265,6 +265,7 @@ module status_parser (
   endfunction
 
   logic [17:0] ack_dist;
+  logic [17:0] first_dist;
   logic [17:0] post_dist;
   logic [17:0] cursor_dist;
   logic [15:0] piece_last;
@@ -274,6 +275,7 @@ module status_parser (
   logic [15:0] want_end;
 
   assign ack_dist       = distance(ack_sn, row.tx_next_ack, sn_mask);
+  assign first_dist     = distance(first_sn, row.tx_next_ack, sn_mask);
   assign post_dist      = post_dist_q;
   assign cursor_dist    = distance(cursor_desc[17:0], row.tx_next_ack, sn_mask);
   assign piece_first    = {cursor_desc[42:32], 5'd0};
@@ -292,7 +294,7 @@ module status_parser (
   logic        first_cap;
   logic [17:0] ack_capped;
 
-  // New TX_NEXT_ACK: the first NACK in the window, else ACK_SN, but never past a partly sent TX_NEXT
+  // New TX_NEXT_ACK: the lowest NACK in the window, else ACK_SN, but never past a partly sent TX_NEXT
   assign ack_pick   = first_valid ? first_sn : ack_sn;
   assign ack_capped = (row.partial && (first_valid ? first_cap : ack_cap)) ? row.tx_next : ack_pick;
 
@@ -459,7 +461,7 @@ module status_parser (
           if (fifo_valid && !fifo_flush) begin
             bearer       <= fifo_data[7:0];
             pdu_bytes    <= fifo_data[23:8];
-            words_total  <= 14'((fifo_data[23:8] + 16'd7) >> 3);
+            words_total  <= 14'((17'(fifo_data[23:8]) + 17'd7) >> 3);
             words_read   <= 14'd0;
             bytes_read   <= 16'd0;
             word_valid   <= 1'b0;
@@ -487,14 +489,20 @@ module status_parser (
           end
         end
 
+        // A read refused for a grant's hold is asked again, so the PDU is judged on the row the
+        // grant leaves.
         T_PEEK_WAIT: begin
-          if (resp_valid) begin
+          if (resp_valid && !resp_ok) begin
+            state <= T_PEEK;
+          end else if (resp_valid) begin
             row       <= resp_row;
             sn18      <= resp_cfg[1];
             next_dist <= distance(resp_row[17:0], resp_row[35:18], resp_cfg[1] ? 18'h3ffff : 18'h00fff);
             if (!resp_cfg[0]) begin
-              diag_status_malformed <= !cut_short;
-              state                 <= T_DONE;
+              if (!cut_short) begin
+                diag_status_malformed <= 1'b1;
+              end
+              state <= T_DONE;
             end else begin
               state <= T_ACK0;
             end
@@ -665,8 +673,9 @@ module status_parser (
           end
         end
 
+        // NACKs may come in any order, so the lowest one in the window is kept.
         T_WALK_START: begin
-          if (!first_valid) begin
+          if (!first_valid || post_dist < first_dist) begin
             first_valid <= 1'b1;
             first_sn    <= post_sn;
             first_cap   <= post_dist > next_dist;
@@ -841,7 +850,9 @@ module status_parser (
         end
 
         T_PURGE_PEEK_WAIT: begin
-          if (resp_valid) begin
+          if (resp_valid && !resp_ok) begin
+            state <= T_PURGE_PEEK;
+          end else if (resp_valid) begin
             purge_head <= resp_row[90:83];
             if (resp_row[82]) begin
               state <= T_PURGE_READ;
@@ -942,5 +953,14 @@ module status_parser (
       endcase
     end
   end
+
+  // CHECKS
+  a_word_count: assert property (@(posedge clk) disable iff (!rst_n)
+    state == T_LOCK |-> {words_total, 3'd0} >= 17'(pdu_bytes)
+                        && {words_total, 3'd0} < 17'(pdu_bytes) + 17'd8);
+  a_first_lowest: assert property (@(posedge clk) disable iff (!rst_n)
+    state == T_WALK_EVAL |-> first_valid && first_dist <= post_dist);
+  a_flags_sticky: assert property (@(posedge clk) disable iff (!rst_n)
+    $fell(diag_status_malformed) || $fell(diag_status_stale) || $fell(diag_retx_full) |-> $past(!rst_n));
 
 endmodule
