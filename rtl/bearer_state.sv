@@ -11,6 +11,7 @@ module bearer_state (
   output logic [31:0]                     sch_cfg,
   input  logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid,
   input  logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer,
+  input  logic                            grant_opening,   // a grant may be taken or has no plan yet
 
   // Operation ports: 0 scheduler, 1 packer, 2 parser, 3 release engine
   input  logic [3:0]                      op_valid,
@@ -51,7 +52,7 @@ module bearer_state (
 
   // ROW FIELDS
   typedef struct packed {
-    logic        reserved;
+    logic        r_so;        // the retransmission head starts past SO 0
     logic [19:0] byte_without_poll;
     logic [7:0]  pdu_without_poll;
     logic [7:0]  r_tail;
@@ -298,6 +299,7 @@ module bearer_state (
         if (p2_flags[1]) begin
           new_row.r_head  = arg_row.r_head;
           new_row.r_valid = arg_row.r_valid;
+          new_row.r_so    = arg_row.r_so;
         end
         // All sent up to the tail the scheduler saw; a later append keeps the flag set. After a
         // read of an empty queue the tail field is stale, and a block appended meanwhile can bear
@@ -308,7 +310,9 @@ module bearer_state (
         end
       end
       OP_TXACK: begin
-        aborted             = held;
+        // Flag bit 0 marks a bearer with entries, which may turn stale here. Such an
+        // acknowledgement is refused while a grant may still meet them before its first plan.
+        aborted             = held || (p2_flags[0] && grant_opening);
         new_row.tx_next_ack = arg_row.tx_next_ack;
       end
       OP_POST: begin
@@ -317,6 +321,7 @@ module bearer_state (
         if (!fwd_row.r_valid) begin
           new_row.r_head  = arg_row.r_head;
           new_row.r_valid = 1'b1;
+          new_row.r_so    = arg_row.r_so;
         end
       end
       OP_RELEASE: begin
@@ -348,12 +353,21 @@ module bearer_state (
         end
       end
       OP_DROP: begin
-        // The parser removes a stale entry at the head, but only the head it read.
-        aborted = held || !fwd_row.r_valid || fwd_row.r_head != arg_row.r_head;
-        if (fwd_row.r_tail == arg_row.r_head) begin
-          new_row.r_valid = 1'b0;
+        // The parser removes a stale entry at the head, but only the head it read. The next
+        // entry has not been read, so the SO flag is cleared. With flag bit 0 the parser marks
+        // a head it found live instead, and only the SO flag is set. A grant that holds the
+        // bearer writes that flag itself when it moves the head, so a hold does not refuse it.
+        if (p2_flags[0]) begin
+          aborted      = !fwd_row.r_valid || fwd_row.r_head != arg_row.r_head;
+          new_row.r_so = arg_row.r_so;
         end else begin
-          new_row.r_head = arg_row.r_tail;
+          aborted      = held || !fwd_row.r_valid || fwd_row.r_head != arg_row.r_head;
+          new_row.r_so = 1'b0;
+          if (fwd_row.r_tail == arg_row.r_head) begin
+            new_row.r_valid = 1'b0;
+          end else begin
+            new_row.r_head = arg_row.r_tail;
+          end
         end
       end
       OP_PEEK: begin
@@ -456,6 +470,10 @@ module bearer_state (
   // PENDING FLAGS
   // The flags of an operation are registered and written in the next cycle. Operations
   // reach the apply stage at least two cycles apart, so the next one reads them written.
+  // The SO flag is the retransmission head's, or with no entry the partly sent flag. A new_so
+  // other than 0 does not imply it. After an SDU is sent to its end the send position stays
+  // there until an append moves it on, and an append between a grant's read and its SCHED
+  // does not.
   logic       upd_valid;
   logic [7:0] upd_bearer;
   logic       upd_set_new;
@@ -476,7 +494,7 @@ module bearer_state (
     upd_set_new <= set_new_flag;
     upd_new     <= new_flag;
     upd_retx    <= new_row.r_valid;
-    upd_least   <= {new_cfg[1], !new_row.r_valid && (new_row.new_so != 16'd0)};
+    upd_least   <= {new_cfg[1], new_row.r_valid ? new_row.r_so : new_row.partial};
   end
 
   always_ff @(posedge clk) begin

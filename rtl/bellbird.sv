@@ -127,6 +127,7 @@ module bellbird #(
   logic [31:0]          st_cfg;
   logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid;
   logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer;
+  logic                 grant_opening;
   logic [3:0]           op_valid;
   logic [3:0]           op_ready;
   logic [3:0][2:0]      op_code;
@@ -150,6 +151,7 @@ module bellbird #(
     .sch_cfg          (st_cfg),
     .hold_valid       (hold_valid),
     .hold_bearer      (hold_bearer),
+    .grant_opening    (grant_opening),
     .op_valid         (op_valid),
     .op_ready         (op_ready),
     .op_code          (op_code),
@@ -329,6 +331,7 @@ module bellbird #(
   logic        plan_valid;
   logic        plan_ready;
   beat_plan_t  plan;
+  logic        status_purge;
 
   assign op_code[0]    = 3'd2;
   assign op_cfg[0]     = 32'd0;
@@ -339,6 +342,8 @@ module bellbird #(
     .rst_n            (core_rst_n),
     .sweep_done       (sweep_done),
     .mbist_lock       (mbist_lock),
+    .status_purge     (status_purge),
+    .grant_opening    (grant_opening),
     .gnt_valid        (gnt_valid),
     .gnt_ready        (gnt_ready),
     .gnt_bytes        (gnt_bytes),
@@ -523,7 +528,6 @@ module bellbird #(
   logic        release_sn18;
   logic        release_pending;
 
-  assign op_flags[2] = 4'd0;
   assign op_aux[2]   = 18'd0;
   assign op_cfg[2]   = 32'd0;
 
@@ -540,6 +544,7 @@ module bellbird #(
     .op_code               (op_code[2]),
     .op_bearer             (op_bearer[2]),
     .op_arg                (op_arg[2]),
+    .op_flags              (op_flags[2]),
     .resp_valid            (op_resp_valid[2]),
     .resp_ok               (op_resp_ok),
     .resp_row              (op_resp_row),
@@ -576,6 +581,7 @@ module bellbird #(
     .status_busy           (status_busy),
     .status_bearer         (status_bearer),
     .parser_idle           (parser_idle),
+    .status_purge          (status_purge),
     .config_lock           (config_lock),
     .config_bearer         (config_bearer),
     .diag_status_malformed (diag_status_malformed),

@@ -4,6 +4,8 @@ module grant_scheduler (
   input  logic                       rst_n,
   input  logic                       sweep_done,
   input  logic                       mbist_lock,
+  input  logic                       status_purge,
+  output logic                       grant_opening,
 
   // Grant
   input  logic                       gnt_valid,
@@ -67,7 +69,7 @@ module grant_scheduler (
 
   // STATE ROW FIELDS
   typedef struct packed {
-    logic        reserved;
+    logic        r_so;        // the retransmission head starts past SO 0
     logic [19:0] byte_without_poll;
     logic [7:0]  pdu_without_poll;
     logic [7:0]  r_tail;
@@ -646,13 +648,20 @@ module grant_scheduler (
     emit_so_next   = pdu_so + 16'(emit_pay);
   end
 
-  // Smallest PDU of a bearer whose row has just been read: a retransmission may start at
-  // SO 0, new data starts at the row's SO.
+  // Smallest PDU of a bearer whose row has just been read. The SO field comes with a
+  // retransmission head that starts past SO 0, or with no entry in a partly sent SDU.
   logic        row_skip;
+  logic        row_empty;
   logic [4:0]  row_least;
 
-  assign row_least = (st_cfg[1] ? 5'd4 : 5'd3) + ((!st_row[82] && st_row[80:65] != 16'd0) ? 5'd2 : 5'd0);
-  assign row_skip  = !st_cfg[0] || grant_end_sent || (remain < 16'(row_least));
+  // The pending flags follow another unit's operation a few cycles after its row is written,
+  // so a read can still find a bearer emptied meanwhile (by a re-establishment, for one). Such
+  // a row has no entry, and no piece or every byte up to the tail sent, and it is left like a
+  // bearer that cannot fit.
+  assign row_empty = !st_row[82] && (!st_row[37] || (st_row[64:56] == st_row[55:47] && st_row[80:65] != 16'd0
+                                                     && !st_row[36]));
+  assign row_least = (st_cfg[1] ? 5'd4 : 5'd3) + ((st_row[82] ? st_row[127] : st_row[36]) ? 5'd2 : 5'd0);
+  assign row_skip  = !st_cfg[0] || grant_end_sent || row_empty || (remain < 16'(row_least));
 
   // GRANT END DECISION
   // The last beat of a PDU carries grant_end, so a beat after the grant's first waits when the
@@ -1204,10 +1213,12 @@ module grant_scheduler (
         fsm_walk     = q_valid && (remain >= 16'd3) && !grant_end_sent;
         fsm_walk_idx = next_new;
       end
+      // The next entry is read even with the budget spent, so that the final operation
+      // knows whether the new head starts past SO 0.
       S_AFTER: begin
         if (pdu_retx && pdu_whole) begin
           rx_free_valid = 1'b1;
-          rx_rd_valid   = !entry_last && (remain >= 16'd3) && !grant_end_sent;
+          rx_rd_valid   = !entry_last;
           rx_rd_idx     = entry_next;
         end
       end
@@ -1282,6 +1293,7 @@ module grant_scheduler (
     final_row         = '0;
     final_row.r_head  = r_head;
     final_row.r_valid = r_valid;
+    final_row.r_so    = r_valid && so_field_q;      // the head entry's while entries remain
     if (final_early || final_after) begin
       final_row.tx_next           = after_tx_next;
       final_row.partial           = !pdu_sdu_end;
@@ -1320,14 +1332,18 @@ module grant_scheduler (
   // read between, so the operation waits in the write stage and the read is given its row
   // even for the same bearer (review T5). That bearer's pending flags settle after the
   // response, so ready waits for it too unless the operation leaves the bearer pending.
+  // It also stays low while the parser acknowledges and purges a bearer with retransmission
+  // entries. A grant taken then could find a stale entry at the head of its first bearer.
   logic op_safe;
   logic ready_now;
   logic ready_next;
   logic grant_over;
   state_t after_bearer;
 
+  assign grant_opening = gnt_ready || take_grant || (state != S_IDLE && !grant_sent);
+
   assign op_safe      = final_issue ? op_keeps : (!release_busy || st_resp_valid || (final_keeps && op_quiet));
-  assign ready_now    = sweep_done && !mbist_lock && op_safe;
+  assign ready_now    = sweep_done && !mbist_lock && !status_purge && op_safe;
   assign ready_next   = ready_now && !slot_busy && !look_valid;
   assign grant_over   = grant_end_sent && !held_valid;
   assign after_bearer = grant_over ? S_IDLE : S_PICK;
@@ -1338,7 +1354,7 @@ module grant_scheduler (
   logic early_ready;
 
   assign early_ready = final_sent && ((remain < 16'd3) || !(|later_open)) && sweep_done && !mbist_lock
-                       && (!release_busy || st_resp_valid);
+                       && !status_purge && (!release_busy || st_resp_valid);
 
   // OVERLAP WITH THE NEXT BEARER OR GRANT
   // Once the last PDU's pieces are all queued and it is certain whether a later bearer of
@@ -1394,7 +1410,7 @@ module grant_scheduler (
         release_busy   <= 1'b1;
         release_bearer <= bearer;
         final_keeps    <= op_keeps;
-        final_least    <= {sn18, !final_row.r_valid && final_row.new_so != 16'd0};
+        final_least    <= {sn18, final_row.r_valid ? final_row.r_so : final_row.partial};
         op_quiet       <= 1'b1;
       end
       if (final_early && st_op_ready) begin
@@ -1682,10 +1698,13 @@ module grant_scheduler (
                 state   <= S_NEW_START;
               end else begin
                 r_head <= entry_next;
-                state  <= rx_rd_valid ? S_RETX_WAIT : S_FINAL;
+                state  <= S_RETX_WAIT;
               end
             end else begin
-              state <= S_UPDATE;
+              // The rest of the entry starts past SO 0
+              retx_moved <= 1'b1;
+              so_field_q <= 1'b1;
+              state      <= S_UPDATE;
             end
           end else begin
             new_moved <= 1'b1;
@@ -1777,6 +1796,14 @@ module grant_scheduler (
     && !$past(take_grant, 2) && !$past(take_grant, 1)
     && !((state == S_ROW1 && early_q) ? $past(grant_sent) : grant_sent)
     |-> beat_fire || extra_fire || !plan_free);
+
+  // Before a grant's first beat no bearer is read only to find that its next header does not
+  // fit, since the pending flags and the row give that header exactly.
+  a_first_fits: assert property (@(posedge clk) disable iff (!rst_n)
+    state == S_CUT && !grant_sent |-> !cut_none);
+  // No grant is taken while the parser acknowledges and purges a bearer with entries
+  a_purge_take: assert property (@(posedge clk) disable iff (!rst_n)
+    take_grant |-> !$past(status_purge, 2));
 
   // A read of the bearer whose final operation is in flight comes at least two cycles after
   // it with no read between, or in its response cycle, so that it is given the operation's

@@ -89,7 +89,7 @@ module ingress_packer (
 
   // ROW FIELDS
   typedef struct packed {
-    logic        reserved;
+    logic        r_so;        // the retransmission head starts past SO 0
     logic [19:0] byte_without_poll;
     logic [7:0]  pdu_without_poll;
     logic [7:0]  r_tail;

@@ -56,7 +56,7 @@ module release_engine (
 
   // ROW FIELDS
   typedef struct packed {
-    logic        reserved;
+    logic        r_so;        // the retransmission head starts past SO 0
     logic [19:0] byte_without_poll;
     logic [7:0]  pdu_without_poll;
     logic [7:0]  r_tail;

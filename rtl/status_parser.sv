@@ -16,6 +16,7 @@ module status_parser (
   output logic [2:0]           op_code,
   output logic [7:0]           op_bearer,
   output logic [127:0]         op_arg,
+  output logic [3:0]           op_flags,
   input  logic                 resp_valid,
   input  logic                 resp_ok,
   input  logic [127:0]         resp_row,
@@ -63,6 +64,9 @@ module status_parser (
   input  logic                 config_lock,
   input  logic [7:0]           config_bearer,
 
+  // Grants held off during a purge
+  output logic                 status_purge,      // stale entries may lead the queue of status_bearer
+
   output logic                 diag_status_malformed,
   output logic                 diag_status_stale,
   output logic                 diag_retx_full
@@ -80,7 +84,7 @@ module status_parser (
 
   // ROW FIELDS
   typedef struct packed {
-    logic        reserved;
+    logic        r_so;        // the retransmission head starts past SO 0
     logic [19:0] byte_without_poll;
     logic [7:0]  pdu_without_poll;
     logic [7:0]  r_tail;
@@ -139,6 +143,8 @@ module status_parser (
     T_PURGE_WAIT,
     T_PURGE_DROP,
     T_PURGE_DROP_WAIT,
+    T_PURGE_MARK,
+    T_PURGE_MARK_WAIT,
     T_RELEASE,
     T_DONE,
     T_ABORT,
@@ -209,6 +215,7 @@ module status_parser (
   // CHAIN OF NEW ENTRIES, LINKED TO THE BEARER'S QUEUE AT THE END
   logic         chain_valid;
   logic [7:0]   chain_head;
+  logic         chain_so;       // the first entry starts past SO 0
   logic         pend_valid;
   logic [7:0]   pend_idx;
   logic [63:0]  pend_entry;
@@ -303,6 +310,18 @@ module status_parser (
 
   assign start_so = (e2 && post_first) ? so_start : 16'd0;
 
+  // PURGE WINDOW
+  // An acknowledgement can leave stale entries at the queue head until the purge has dropped
+  // them, and a live head that starts past SO 0 without its SO flag until the mark. A grant
+  // that met such a head first could not keep its 12-cycle bound. So for a bearer with entries
+  // no grant is taken from the acknowledgement to the end of the purge, and the state unit
+  // refuses the acknowledgement while a grant taken before it has no plan yet.
+  logic ack_moves;
+
+  assign ack_moves    = new_ack != row.tx_next_ack;
+  assign status_purge = row.r_valid && (state == T_TXACK || state == T_TXACK_WAIT
+                                        || (state >= T_PURGE_PEEK && state <= T_PURGE_MARK_WAIT));
+
   // BEARER STATE PORT
   row_t op_row;
 
@@ -311,6 +330,7 @@ module status_parser (
     op_valid  = 1'b0;
     op_code   = OP_PEEK;
     op_bearer = bearer;
+    op_flags  = 4'd0;
     case (state)
       T_PEEK: begin
         op_valid = 1'b1;
@@ -320,10 +340,12 @@ module status_parser (
         op_code       = OP_POST;
         op_row.r_head = chain_head;
         op_row.r_tail = pend_idx;
+        op_row.r_so   = chain_so;
       end
       T_TXACK: begin
         op_valid           = 1'b1;
         op_code            = OP_TXACK;
+        op_flags           = {3'd0, row.r_valid};
         op_row.tx_next_ack = new_ack;
       end
       T_PURGE_PEEK: begin
@@ -334,6 +356,13 @@ module status_parser (
         op_code       = OP_DROP;
         op_row.r_head = purge_head;
         op_row.r_tail = purge_next;
+      end
+      T_PURGE_MARK: begin
+        op_valid      = 1'b1;
+        op_code       = OP_DROP;
+        op_flags      = 4'd1;
+        op_row.r_head = purge_head;
+        op_row.r_so   = 1'b1;
       end
       default: begin
       end
@@ -763,6 +792,7 @@ module status_parser (
           if (!chain_valid) begin
             chain_valid <= 1'b1;
             chain_head  <= new_idx;
+            chain_so    <= (start_so != 16'd0);
           end
           state <= T_POST_NEXT;
         end
@@ -868,11 +898,16 @@ module status_parser (
           end
         end
 
+        // A live head that starts past SO 0 gets its SO flag set in the row again, since a
+        // drop before it may have cleared the flag. Without a move of TX_NEXT_ACK nothing was
+        // dropped.
         T_PURGE_WAIT: begin
           if (rx_resp_valid) begin
             purge_next <= rx_resp_data[55:48];
             if (purge_stale) begin
               state <= T_PURGE_DROP;
+            end else if (rx_resp_data[56] && ack_moves) begin
+              state <= T_PURGE_MARK;
             end else begin
               state <= release_due ? T_RELEASE : T_DONE;
             end
@@ -897,6 +932,19 @@ module status_parser (
               purge_head <= purge_next;
               state      <= T_PURGE_READ;
             end
+          end
+        end
+
+        T_PURGE_MARK: begin
+          if (op_ready) begin
+            state <= T_PURGE_MARK_WAIT;
+          end
+        end
+
+        // A head that a grant moved meanwhile has had its flag written by the grant.
+        T_PURGE_MARK_WAIT: begin
+          if (resp_valid) begin
+            state <= release_due ? T_RELEASE : T_DONE;
           end
         end
 
