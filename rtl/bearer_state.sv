@@ -540,8 +540,9 @@ module bearer_state (
   end
 
   // CHECKS
-  // Every operation of the parser, its reads included, waits while a grant holds the bearer
+  // Every operation of the parser but the mark of a live head, its reads included, waits while
+  // a grant holds the bearer
   a_parser_waits: assert property (@(posedge clk) disable iff (!rst_n)
-    p2_move && p2_client == PARSER_PORT && held |-> aborted);
+    p2_move && p2_client == PARSER_PORT && held && !(p2_code == OP_DROP && p2_flags[0]) |-> aborted);
 
 endmodule

@@ -216,6 +216,7 @@ module bellbird #(
   logic [8:0]           ps_nack_clear_idx;
   logic                 nack_move_valid;
   logic [8:0]           nack_move_idx;
+  logic                 nack_test_valid;
   logic [8:0]           nack_query_idx;
   logic                 nack_query;
   bist_cmd_t            bist_cmd_desc [2];
@@ -269,6 +270,7 @@ module bellbird #(
     .ps_nack_clear_idx   (ps_nack_clear_idx),
     .nack_move_valid     (nack_move_valid),
     .nack_move_idx       (nack_move_idx),
+    .nack_test_valid     (nack_test_valid),
     .nack_query_idx      (nack_query_idx),
     .nack_query          (nack_query),
     .bist_cmd_desc       (bist_cmd_desc),
@@ -386,6 +388,8 @@ module bellbird #(
     .nack_clear_idx   (sch_nack_clear_idx),
     .nack_move_valid  (nack_move_valid),
     .nack_move_idx    (nack_move_idx),
+    .nack_test_valid  (nack_test_valid),
+    .nack_query       (nack_query),
     .plan_valid       (plan_valid),
     .plan_ready       (plan_ready),
     .plan             (plan)
@@ -560,6 +564,7 @@ module bellbird #(
     .nack_clear_idx        (ps_nack_clear_idx),
     .nack_query_idx        (nack_query_idx),
     .nack_query            (nack_query),
+    .nack_query_busy       (nack_test_valid),
     .rx_op_valid           (rx_op_valid[1]),
     .rx_op_ready           (rx_op_ready[1]),
     .rx_op_code            (rx_op_code[1]),

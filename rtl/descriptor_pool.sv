@@ -57,6 +57,7 @@ module descriptor_pool (
   input  logic [8:0]               ps_nack_clear_idx,
   input  logic                     nack_move_valid,
   input  logic [8:0]               nack_move_idx,
+  input  logic                     nack_test_valid,     // the scheduler tests the move's piece
   input  logic [8:0]               nack_query_idx,
   output logic                     nack_query,
 
@@ -344,7 +345,11 @@ module descriptor_pool (
 
   // PENDING NACK FLAGS
   // Updates are registered once before they reach the map. A freed piece loses its flag,
-  // so a reused block never inherits one.
+  // so a reused block never inherits one. Later slots win: a free beats everything, and a
+  // move beats a parser clear of the same piece in the same cycle, because the moved entry
+  // then starts there alone.
+  localparam logic [5:0] UPD_SETS = 6'b001001;   // the parser's set and the scheduler's move
+
   logic [511:0] nack_map;
   logic [5:0]       upd_valid;
   logic [5:0][8:0]  upd_idx;
@@ -353,13 +358,13 @@ module descriptor_pool (
     if (!rst_n) begin
       upd_valid <= 6'd0;
     end else begin
-      upd_valid <= {rel_free_valid, pk_free_valid, ps_nack_clear_valid, nack_clear_valid,
-                    nack_move_valid, nack_set_valid};
+      upd_valid <= {rel_free_valid, pk_free_valid, nack_move_valid, ps_nack_clear_valid,
+                    nack_clear_valid, nack_set_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    upd_idx <= {rel_free_idx, pk_free_idx, ps_nack_clear_idx, nack_clear_idx, nack_move_idx, nack_set_idx};
+    upd_idx <= {rel_free_idx, pk_free_idx, nack_move_idx, ps_nack_clear_idx, nack_clear_idx, nack_set_idx};
   end
 
   always_ff @(posedge clk) begin
@@ -368,12 +373,38 @@ module descriptor_pool (
     end else begin
       for (int u = 0; u < 6; u++) begin
         if (upd_valid[u]) begin
-          nack_map[upd_idx[u]] <= (u < 2);
+          nack_map[upd_idx[u]] <= UPD_SETS[u];
         end
       end
     end
   end
 
-  assign nack_query = nack_map[nack_query_idx];
+  // Query
+  // One port serves the parser's test and the scheduler's, which goes first. The flag is read
+  // as it stands after every update issued before this cycle and a parser clear issued in it,
+  // so that a test and the set or move that follows it act as one step against the other side.
+  logic [8:0] query_idx;
+
+  assign query_idx = nack_test_valid ? nack_move_idx : nack_query_idx;
+
+  always_comb begin
+    nack_query = nack_map[query_idx];
+    for (int u = 0; u < 6; u++) begin
+      if (upd_valid[u] && upd_idx[u] == query_idx) begin
+        nack_query = UPD_SETS[u];
+      end
+    end
+    if (ps_nack_clear_valid && ps_nack_clear_idx == query_idx) begin
+      nack_query = 1'b0;
+    end
+  end
+
+  // CHECKS
+  // A parser set lands only where its test found no flag, and never shares the port's cycle
+  // with a scheduler test
+  a_set_fresh: assert property (@(posedge clk) disable iff (!rst_n)
+    upd_valid[0] |-> !nack_map[upd_idx[0]]);
+  a_one_test: assert property (@(posedge clk) disable iff (!rst_n)
+    nack_set_valid |-> !nack_test_valid);
 
 endmodule

@@ -58,6 +58,8 @@ module grant_scheduler (
   output logic [8:0]                 nack_clear_idx,
   output logic                       nack_move_valid,
   output logic [8:0]                 nack_move_idx,
+  output logic                       nack_test_valid,
+  input  logic                       nack_query,
 
   // Beat plans
   output logic                       plan_valid,
@@ -192,6 +194,7 @@ module grant_scheduler (
   logic [15:0]  entry_end;      // so_end plus one
   logic [7:0]   entry_next;
   logic         entry_last;
+  logic         entry_shared;   // another pending entry starts in the same piece and owns its flag
 
   // PIECE QUEUE FROM THE WALK
   logic [3:0][8:0]   piece_idx;
@@ -807,8 +810,10 @@ module grant_scheduler (
 
   // A beat that runs into the next piece names it through the head's next pointer.
   // A beat of new data that can reach past a short last piece after the head takes that
-  // piece out of the queue with the head, so it waits until that piece has arrived. A
-  // retransmission needs no wait, as the queue is walked afresh after each entry.
+  // piece out of the queue with the head, so it waits until that piece has arrived. Once the
+  // walk has queued its stop piece, that piece is the head, and the short piece was not stored
+  // when the row was read (the SDU was open then), so the cut ends at the stored end without a
+  // wait. A retransmission needs no wait, as the queue is walked afresh after each entry.
   logic       head_ready;
   logic [4:0] beat_so;
   logic [4:0] head_left;
@@ -826,7 +831,7 @@ module grant_scheduler (
   assign reach      = {1'b0, head_left} + {2'd0, piece_total[0][3:0]};
   assign to_end     = !pdu_retx && ((state == S_CUT) || pdu_sdu_end);
   assign head_ready = (piece_count != 3'd0)
-                      && !(head_short && (reach <= 6'd15) && to_end && (piece_count == 3'd1));
+                      && !(head_short && (reach <= 6'd15) && to_end && (piece_count == 3'd1) && !walk_done);
   assign cut_go  = (state == S_CUT) && head_ready && !cut_none && !grant_end_sent
                    && plan_free && !held_valid;
   assign emit_go = (state == S_EMIT) && head_ready && plan_free && !held_valid;
@@ -1227,7 +1232,12 @@ module grant_scheduler (
     endcase
   end
 
-  // NACK flags follow the entry that starts in the piece
+  // NACK flags follow the entry that starts in the piece. An entry whose remainder moves into
+  // a piece that is already flagged shares the flag with the entry that set it, which is served
+  // after it, so it leaves the flag alone when it is sent whole or moves on. The test of a cut
+  // entry uses the parser's flag port, and the parser waits in that cycle.
+  assign nack_test_valid = (state == S_AFTER) && pdu_retx && !pdu_whole;
+
   always_comb begin
     nack_clear_valid = 1'b0;
     nack_clear_idx   = entry_desc;
@@ -1235,9 +1245,9 @@ module grant_scheduler (
     nack_move_idx    = after_piece;
     if (state == S_AFTER && pdu_retx) begin
       if (pdu_whole) begin
-        nack_clear_valid = 1'b1;
+        nack_clear_valid = !entry_shared;
       end else if (after_piece != entry_desc) begin
-        nack_clear_valid = 1'b1;
+        nack_clear_valid = !entry_shared;
         nack_move_valid  = 1'b1;
       end
     end
@@ -1248,7 +1258,7 @@ module grant_scheduler (
 
   assign rx_op_valid = (state == S_UPDATE);
   assign rx_op_idx   = entry_idx;
-  assign rx_op_data  = {7'd0, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
+  assign rx_op_data  = {6'd0, entry_shared, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
 
   // Final state operation
   // A PDU of new data that runs to the bearer's stored end is the bearer's last in the
@@ -1594,6 +1604,7 @@ module grant_scheduler (
             entry_end  <= rx_rd_data[47:32] + 16'd1;
             entry_next <= rx_rd_data[55:48];
             entry_last <= (r_head == r_tail);
+            entry_shared <= rx_rd_data[57];
             pdu_retx   <= 1'b1;
             if (entry_stale) begin
               retx_moved <= 1'b1;
@@ -1705,6 +1716,9 @@ module grant_scheduler (
               retx_moved <= 1'b1;
               so_field_q <= 1'b1;
               state      <= S_UPDATE;
+              if (nack_move_valid) begin
+                entry_shared <= nack_query;
+              end
             end
           end else begin
             new_moved <= 1'b1;
@@ -1828,6 +1842,9 @@ module grant_scheduler (
 
   a_plan_held: assert property (@(posedge clk) disable iff (!rst_n)
     (beat_fire && beat.rd0_en) |-> beat_held);
+  // A beat that waits on the head has a piece still to come from the walk
+  a_head_wait: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == S_CUT || state == S_EMIT) && piece_count != 3'd0 && !head_ready |-> head_idx != walk_stop);
   a_drain_hold: assert property (@(posedge clk) disable iff (!rst_n)
     drain_valid |-> hold_valid[1] && hold_bearer[1] == drain_bearer);
   a_drain_start: assert property (@(posedge clk) disable iff (!rst_n)

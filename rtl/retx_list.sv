@@ -183,7 +183,7 @@ module retx_list (
       end
       OP_UPDATE: begin
         new_entry[31:18] = p2_data[31:18];
-        new_entry[56]    = p2_data[56];
+        new_entry[57:56] = p2_data[57:56];
       end
       OP_READ: begin
         writes = 1'b0;

@@ -34,6 +34,7 @@ module status_parser (
   output logic [8:0]           nack_clear_idx,
   output logic [8:0]           nack_query_idx,
   input  logic                 nack_query,
+  input  logic                 nack_query_busy,   // the scheduler has the flag port this cycle
 
   // Retransmission list
   output logic                 rx_op_valid,
@@ -374,8 +375,14 @@ module status_parser (
   assign pool_req = (state == T_WALK_READ);
   assign pool_idx = cursor;
 
+  // The flag is tested and set in the same cycle, so that a scheduler move into the piece
+  // comes either before the test or after the set.
+  logic clip_post;
+
+  assign clip_post      = (state == T_CLIP) && !nack_query_busy && (sent_end != 16'd0) && (start_so <= clip_end)
+                          && !nack_query;
   assign nack_query_idx = cursor;
-  assign nack_set_valid = (state == T_SET);
+  assign nack_set_valid = clip_post;
   assign nack_set_idx   = cursor;
 
   // RETRANSMISSION LIST PORT
@@ -389,6 +396,11 @@ module status_parser (
     nack_clear_valid = 1'b0;
     nack_clear_idx   = pend_entry[26:18];
     case (state)
+      // A NACK dropped on a full list gives back the flag that its test set
+      T_ALLOC: begin
+        nack_clear_valid = rx_list_full;
+        nack_clear_idx   = cursor;
+      end
       T_WRITE_PREV: begin
         rx_op_valid = pend_valid;
       end
@@ -750,10 +762,10 @@ module status_parser (
         end
 
         T_CLIP: begin
-          if (sent_end == 16'd0 || start_so > clip_end || nack_query) begin
-            state <= T_POST_NEXT;
-          end else begin
+          if (clip_post) begin
             state <= T_ALLOC;
+          end else if (!nack_query_busy) begin
+            state <= T_POST_NEXT;
           end
         end
 
