@@ -147,7 +147,9 @@ A piece is its SDU's last when its SO plus its length equals the total, so neith
      - next entry of the bearer's queue
    * - [56]
      - the range starts past SO 0, so its first PDU carries the SO field
-   * - [63:57]
+   * - [57]
+     - the range starts in a piece whose NACK flag another pending entry set
+   * - [63:58]
      - 0
 
 .. list-table:: State word, 128 bits
@@ -199,19 +201,21 @@ A piece is its SDU's last when its SO plus its length equals the total, so neith
      - BYTE_WITHOUT_POLL
      - scheduler
    * - [127]
-     - 0
-     -
+     - the retransmission head starts past SO 0
+     - scheduler, parser
 
 The next SN to assign is the tail descriptor's SN plus one, which the packer knows when it links a new piece, so it needs no field. A re-establishment or the reset sweep clears the whole row.
 
-Per-bearer "retransmission pending" and "new data pending" bits, a combined "anything pending" bit and a two-bit code of the smallest header that the bearer's next PDU can have (SN length and SO field) live in flip-flops, so the scheduler skips an empty bearer, or one whose next PDU cannot fit the remaining budget, without reading its state. A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting.
+Per-bearer "retransmission pending" and "new data pending" bits, a combined "anything pending" bit and a two-bit code of the header of the bearer's next PDU (SN length, and the SO field, which a retransmission head starting past SO 0 and new data in a partly sent SDU carry) live in flip-flops, so the scheduler skips an empty bearer, or one whose next PDU cannot fit the remaining budget, without reading its state. The flags follow an operation two cycles after its read stage, so a row read can still find a bearer emptied meanwhile (by a re-establishment, for one); such a row is passed over like a bearer that cannot fit.
+
+A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting. The bit belongs to the entry that set it. The parser tests and sets it in one cycle when it decides to post a range, and clears it again when the range is dropped on a full list. When a grant cuts an entry so that its remaining range starts in another piece, the scheduler tests that piece on the same port (its test goes first, and the parser waits a cycle), clears the old piece's bit if the entry owns it, and sets the new one. If the new piece's bit is already set, another pending entry of the SN starts there, so the cut entry is marked (bit 57) and leaves the bit alone when it is sent whole or moves on. Both tests read the bit with the updates still on their way to it.
 
 Atomic updates
 ~~~~~~~~~~~~~~
 
 Every change to a state row is one operation of the read-modify-write pipeline in ``bearer_state``: read the row, apply the operation, write it back. Operations on one row are serialized, and each sees the writes before it through forwarding. An operation changes only its owner's fields (see the table above), so the scheduler's read never waits for another unit's update in flight, and no update is lost. The operations are APPEND (packer), SCHED (the scheduler's last write for a bearer in a grant), TXACK, POST, RELEASE and DROP (parser), CONFIG (packer, with re-establishment) and PEEK (a read without a change). The retransmission list has its own atomic READ, WRITE, LINK and UPDATE operations on its entries, so a partly sent entry and a parser link on the same entry cannot clobber each other.
 
-The scheduler holds a bearer from its state read to its last operation on it, and after that for as long as a planned beat that reads one of the bearer's blocks waits in the plan register or the held last-beat register, until the output stage takes it (review U2). With ``out_tready`` low that can be any number of cycles. The parser posts and releases nothing for a held bearer, and a re-establishment waits too, so a block is never freed, and never given to a new SDU, while a beat that reads it is still to be built. A taken plan reads its banks at the next edge and a read wins its bank, so the hold ends at the take. The hold has five slots: the bearer being read or served, the bearer of the final operation or of the drain, the row read ahead for the next bearer or grant, and the bearers of the plan register and of the held beat. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
+The scheduler holds a bearer from its state read to its last operation on it, and after that for as long as a planned beat that reads one of the bearer's blocks waits in the plan register or the held last-beat register, until the output stage takes it (review U2). With ``out_tready`` low that can be any number of cycles. The parser neither reads nor changes a held bearer's row: its PEEK, like its POST, TXACK and DROP, is refused and asked again until the hold ends, so a STATUS PDU is judged on the row that the grant leaves. A re-establishment waits too, so a block is never freed, and never given to a new SDU, while a beat that reads it is still to be built. A taken plan reads its banks at the next edge and a read wins its bank, so the hold ends at the take. The hold has five slots: the bearer being read or served, the bearer of the final operation or of the drain, the row read ahead for the next bearer or grant, and the bearers of the plan register and of the held beat. A piece joins its queue only after both of its bank writes have retired, so no grant can read a block ahead of its write (R9).
 
 Packer front end
 ~~~~~~~~~~~~~~~~
@@ -266,7 +270,7 @@ The path from a grant to its first output beat is, in cycles:
 
 The table counts each read in full. In the RTL the first row of a waiting grant is read in the cycle before its take when no bearer of the grant is held, and a retransmission's first plan is then in the plan register 7 cycles after the grant's edge, the new data's worst case. The 12-cycle bound is checked in every bench run.
 
-The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is taken by the output stage. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. When that early read is not allowed, the row is read at the take while the final operation of the grant before still holds the bearer, so a chain of short grants of one bearer can hold it with no free cycle, and the parser's and the engine's operations for it wait until the chain ends (review W4). A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is taken by the output stage. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. When that early read is not allowed, the row is read at the take while the final operation of the grant before still holds the bearer, so a chain of short grants of one bearer can hold it with no free cycle, and the parser's and the engine's operations for it wait until the chain ends (review W4). A cut of new data whose first beat can reach into a short last piece waits until the walk has queued that piece. When the walk has already queued its stop piece, the SDU was open at the row read, and the PDU ends at the stored end without a wait. No grant meets a stale entry at the head of a queue before its first beat: for a bearer with entries, ``gnt_ready`` stays low from the parser's TXACK until its purge has dropped the stale entries at the head and marked a live head that starts past SO 0 (row bit 127), and the TXACK is refused while a grant is between its take and its first plan. After an entry is sent whole the next one is read even with the budget spent, so that the row records whether the new head starts past SO 0. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
 
@@ -280,7 +284,9 @@ A bank read reaches the builder's crossbar register unregistered (218 ps, 240 ps
 Status parser
 ~~~~~~~~~~~~~
 
-The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK (TXACK), drop retransmission entries at the head that the new TX_NEXT_ACK made stale, and post a release request (bearer, new TX_NEXT_ACK, SN length) to the release engine. It then takes the next status PDU without waiting for the release.
+The parser reads a header word and the PDU's words from the FIFO and parses its byte-aligned fields. It walks the bearer's queue forward from the head to find the piece of each NACKed range, cuts the range to the bytes that have been sent (TX_NEXT, the partly-sent flag and the next new SO), and posts it. TX_NEXT_ACK moves to the NACKed SN nearest the old TX_NEXT_ACK, whatever the order of the NACKs. Only when the whole PDU is read and well formed does it move TX_NEXT_ACK (TXACK), drop retransmission entries at the head that the new TX_NEXT_ACK made stale, mark a live head that starts past SO 0 (a DROP with a flag, which only sets row bit 127), and post a release request (bearer, new TX_NEXT_ACK, SN length) to the release engine. It then takes the next status PDU without waiting for the release.
+
+The parser reads the row once, after the PDU's header word, and judges the whole PDU on that read. A grant taken after that read and before the parser's writes sees the row without the update, and the writes then wait for that grant's hold to end (interface specification, Ordering where requests meet). Holding such grants off instead would tie the grant port to the uplink stream, which can pause inside a PDU for any time.
 
 The parser starts no status PDU for a bearer that has a release request queued or running, because its NACK walk reads the pieces that a release frees. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
 
