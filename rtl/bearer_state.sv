@@ -12,6 +12,7 @@ module bearer_state (
   input  logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid,
   input  logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer,
   input  logic                            grant_opening,   // a grant may be taken or has no plan yet
+  output logic                            flags_settling,  // an operation that can leave a bearer less to send is on its way
 
   // Operation ports: 0 scheduler, 1 packer, 2 parser, 3 release engine
   input  logic [3:0]                      op_valid,
@@ -316,7 +317,7 @@ module bearer_state (
         new_row.tx_next_ack = arg_row.tx_next_ack;
       end
       OP_POST: begin
-        aborted        = held;
+        aborted        = held || grant_opening;
         new_row.r_tail = arg_row.r_tail;
         if (!fwd_row.r_valid) begin
           new_row.r_head  = arg_row.r_head;
@@ -346,7 +347,7 @@ module bearer_state (
       OP_CONFIG: begin
         new_cfg = p2_cfg_arg;
         if (reestablish) begin
-          aborted      = held;
+          aborted      = held || grant_opening;
           new_row      = '0;
           set_new_flag = 1'b1;
           new_flag     = 1'b0;
@@ -475,6 +476,7 @@ module bearer_state (
   // there until an append moves it on, and an append between a grant's read and its SCHED
   // does not.
   logic       upd_valid;
+  logic       upd_shrinks;
   logic [7:0] upd_bearer;
   logic       upd_set_new;
   logic       upd_new;
@@ -488,6 +490,35 @@ module bearer_state (
       upd_valid <= p2_move && writes && !aborted;
     end
   end
+
+  // Operations that can leave a bearer less to send
+  // A grant's first bearers are judged from the flags, and the row read a few cycles later must
+  // agree, or a bearer that can no longer send costs a read and the first beat its bound. A
+  // re-establishment, a POST, a TXACK or a DROP is therefore refused while a grant opens, and no
+  // grant is taken from the request of such an operation until its flags are written. The request
+  // is seen a cycle late, which the refusal covers.
+  function automatic logic shrinks(logic [2:0] code);
+    return code == OP_CONFIG || code == OP_POST || code == OP_TXACK || code == OP_DROP;
+  endfunction
+
+  logic shrink_asked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shrink_asked <= 1'b0;
+      upd_shrinks  <= 1'b0;
+    end else begin
+      shrink_asked <= 1'b0;
+      for (int c = 1; c < 4; c++) begin
+        if (op_valid[c] && shrinks(op_code[c])) begin
+          shrink_asked <= 1'b1;
+        end
+      end
+      upd_shrinks <= p2_move && writes && !aborted && shrinks(p2_code);
+    end
+  end
+
+  assign flags_settling = shrink_asked || (p2_valid && shrinks(p2_code)) || (upd_valid && upd_shrinks);
 
   always_ff @(posedge clk) begin
     upd_bearer  <= p2_bearer;

@@ -128,6 +128,7 @@ module bellbird #(
   logic [bellbird_pkg::HOLD_SLOTS-1:0]      hold_valid;
   logic [bellbird_pkg::HOLD_SLOTS-1:0][7:0] hold_bearer;
   logic                 grant_opening;
+  logic                 flags_settling;
   logic [3:0]           op_valid;
   logic [3:0]           op_ready;
   logic [3:0][2:0]      op_code;
@@ -152,6 +153,7 @@ module bellbird #(
     .hold_valid       (hold_valid),
     .hold_bearer      (hold_bearer),
     .grant_opening    (grant_opening),
+    .flags_settling   (flags_settling),
     .op_valid         (op_valid),
     .op_ready         (op_ready),
     .op_code          (op_code),
@@ -346,6 +348,7 @@ module bellbird #(
     .mbist_lock       (mbist_lock),
     .status_purge     (status_purge),
     .grant_opening    (grant_opening),
+    .flags_settling   (flags_settling),
     .gnt_valid        (gnt_valid),
     .gnt_ready        (gnt_ready),
     .gnt_bytes        (gnt_bytes),

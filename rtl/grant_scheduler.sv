@@ -6,6 +6,7 @@ module grant_scheduler (
   input  logic                       mbist_lock,
   input  logic                       status_purge,
   output logic                       grant_opening,
+  input  logic                       flags_settling,
 
   // Grant
   input  logic                       gnt_valid,
@@ -1353,7 +1354,7 @@ module grant_scheduler (
   assign grant_opening = gnt_ready || take_grant || (state != S_IDLE && !grant_sent);
 
   assign op_safe      = final_issue ? op_keeps : (!release_busy || st_resp_valid || (final_keeps && op_quiet));
-  assign ready_now    = sweep_done && !mbist_lock && !status_purge && op_safe;
+  assign ready_now    = sweep_done && !mbist_lock && !status_purge && !flags_settling && op_safe;
   assign ready_next   = ready_now && !slot_busy && !look_valid;
   assign grant_over   = grant_end_sent && !held_valid;
   assign after_bearer = grant_over ? S_IDLE : S_PICK;
@@ -1364,7 +1365,7 @@ module grant_scheduler (
   logic early_ready;
 
   assign early_ready = final_sent && ((remain < 16'd3) || !(|later_open)) && sweep_done && !mbist_lock
-                       && !status_purge && (!release_busy || st_resp_valid);
+                       && !status_purge && !flags_settling && (!release_busy || st_resp_valid);
 
   // OVERLAP WITH THE NEXT BEARER OR GRANT
   // Once the last PDU's pieces are all queued and it is certain whether a later bearer of
