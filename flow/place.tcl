@@ -5,7 +5,9 @@ set step $env(FLOW_STEP)
 if {$step eq "global"} {
     # The netlist of the output-rate change fills the frozen outline to 56%, and its first global
     # route left two gcells of the east region one track over, so placement also spreads for routing.
-    global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+    # The larger state unit and scheduler of release 1.4 left one M4 gcell of the hub between them
+    # one track over at a density of 0.62, so the target is 0.60.
+    global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
     write_db $flow_dir/3_global.odb
 }
 
