@@ -155,7 +155,7 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * SDU or REFILL whose beat count disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list;
 * CONFIG without ``in_tlast`` on its header beat.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released. The wait is bounded, so that a packet behind the SDU that would free blocks (a re-establishment, for one) can always act. The status path is busy while a status word waits in the status FIFO on the core side, a STATUS PDU is being read or a release runs or is queued. Once the SDU has waited 65,536 consecutive cycles of ``clk`` with the status path idle, it is rejected, and any cycle with the status path busy starts the count again. A full pool therefore stalls the stream and drops nothing while a status PDU can still free blocks. The SoC sees such a loss only in ``INGRESS_REJECT``. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A piece is visible to grants only once both of its stored beats are written.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released. The wait is bounded, so that a packet behind the SDU that would free blocks (a re-establishment, for one) can always act. The status path is busy while a status word waits in the status FIFO on the core side, a STATUS PDU is being read or a release runs or is queued. Once the SDU has waited 65,536 consecutive cycles of ``clk`` with the status path idle, it is rejected, and any cycle with the status path busy starts the count again. A full pool therefore stalls the stream and drops nothing while a status PDU can still free blocks. The SoC sees such a loss only in ``INGRESS_REJECT``. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A packet's pieces become visible to grants together, once its last beat has been taken, its bank writes have landed and its queue append is done. That is 11 cycles after the edge that took the last beat in an idle block, and the block gives no fixed bound. The append waits for the appends of the packets before it, for a re-establishment before it that waits for a grant, for a release of the same bearer that is running (its batch in progress and that batch's release, which waits while a grant serves the bearer), and for the state and descriptor ports, on which grants go first.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -263,6 +263,8 @@ Every grant is answered, in the order taken, and its last beat has ``grant_end``
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 
+Inside a PDU the output sends a beat in every cycle. With the data stored, ``out_tready`` high and a grant always waiting, it is idle for 1 cycle between two PDUs of one bearer, up to 5 cycles at a change of bearer inside a grant, and about 7 cycles between the last beat of a grant and the first beat of the next (4 to 6 when the next grant starts with another bearer). The output rate therefore follows the traffic. It reaches 950 beats per 1,000 cycles for grants of 4 KiB of PDUs of 512 bytes or more, and for grants of 2 KiB only with PDUs of about 4 KB (``make rate-sweep``, in the simulator on the RTL of release 1.4: 951 and 964 for 4 KiB grants of 512- and 1,024-byte SDUs, 891 for 1 KiB grants of 1,024-byte SDUs, 998 for one PDU of 9,002 bytes).
+
 Status stream
 -------------
 
@@ -286,6 +288,8 @@ Let the highest sent SN be TX_NEXT when the SDU at TX_NEXT has had bytes sent, a
 * An entry whose SN falls below TX_NEXT_ACK gives its place in the list back when the acknowledgement is applied if it heads its bearer's queue, and otherwise when a grant reaches it.
 
 Posting and release wait while a grant is serving the bearer, which under ``out_tready`` low lasts until at most six of its beats remain unsent (see Configuration word). No PDU of a grant carries bytes written into a block after its release.
+
+The block gives no bound on the time from a STATUS PDU's last word to its effect. The parser's reads of the descriptor pool, the state and the retransmission list yield to grants, its walk of a bearer's queue takes a cycle or more for every piece it passes and starts again from the head for a NACK_SN below the one before, and its writes and the releases wait while a grant serves the bearer, for as long as ``out_tready`` holds that grant. Effects come in the order of the status PDUs.
 
 A STATUS PDU that the peer made before a re-establishment of the bearer must not reach the block after it, since its SNs name the old SDUs. The SoC's re-establishment procedure (TS 38.322, section 5.1.2) discards such reports on both sides; the block cannot tell them apart.
 

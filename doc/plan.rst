@@ -270,7 +270,7 @@ The path from a grant to its first output beat is, in cycles:
 
 The table counts each read in full. In the RTL the first row of a waiting grant is read in the cycle before its take when no bearer of the grant is held, and a retransmission's first plan is then in the plan register 7 cycles after the grant's edge, the new data's worst case. The 12-cycle bound is checked in every bench run.
 
-The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is taken by the output stage. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. When that early read is not allowed, the row is read at the take while the final operation of the grant before still holds the bearer, so a chain of short grants of one bearer can hold it with no free cycle, and the parser's and the engine's operations for it wait until the chain ends (review W4). A cut of new data whose first beat can reach into a short last piece waits until the walk has queued that piece. When the walk has already queued its stop piece, the SDU was open at the row read, and the PDU ends at the stored end without a wait. No grant meets a stale entry at the head of a queue before its first beat: for a bearer with entries, ``gnt_ready`` stays low from the parser's TXACK until its purge has dropped the stale entries at the head and marked a live head that starts past SO 0 (row bit 127), and the TXACK is refused while a grant is between its take and its first plan. After an entry is sent whole the next one is read even with the budget spent, so that the row records whether the new head starts past SO 0. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs about 2 idle output cycles and a bearer change inside a grant about 1, against 12 and 6 before.
+The bound is 12 cycles. The pending bits skip empty bearers without a state read, and the scheduler goes first on the state, retransmission and descriptor ports, so neither a packer or parser update nor empty leading bearers add cycles (R4). ``gnt_ready`` is a register. The next grant is taken while the current grant's last beats are still on their way to the output. Once a bearer's last PDU is certain (its final operation is out and its tail piece is queued), a small emitter in the scheduler, the drain, plans its remaining beats, and the state machine goes on to the next bearer of the grant or to the next grant, whose state and descriptor reads overlap those beats. The drained bearer stays held until its last beat is taken by the output stage. ``gnt_ready`` rises only while at most 5 plans of the old grant can be ahead of the output at the take, and the output stage honours at most one payload write hold in any 8 cycles, so the old plans leave within 7 edges of the take and the new grant's first plan, ready 6 cycles after the take for new data, still meets the bound. The waiting grant's fields hold while ``gnt_ready`` is low, so its first bearer's row is read in the cycle before the take when neither that bearer nor another of the grant is held, which keeps two hold-free cycles between back-to-back grants of one bearer for the parser's and the engine's operations. When that early read is not allowed, the row is read at the take while the final operation of the grant before still holds the bearer, so a chain of short grants of one bearer can hold it with no free cycle, and the parser's and the engine's operations for it wait until the chain ends (review W4). A cut of new data whose first beat can reach into a short last piece waits until the walk has queued that piece. When the walk has already queued its stop piece, the SDU was open at the row read, and the PDU ends at the stored end without a wait. No grant meets a stale entry at the head of a queue before its first beat: for a bearer with entries, ``gnt_ready`` stays low from the parser's TXACK until its purge has dropped the stale entries at the head and marked a live head that starts past SO 0 (row bit 127), and the TXACK is refused while a grant is between its take and its first plan. After an entry is sent whole the next one is read even with the budget spent, so that the row records whether the new head starts past SO 0. A grant's first beat never waits for the decision whether a later bearer sends: when that is still open it leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends. A grant change then costs 4 to 7 idle output cycles (7 when the next grant starts with the bearer the grant before ended on, which stays held until its last beat is taken) and a bearer change inside a grant up to 5 (interface specification, Output).
 
 The scheduler follows a queue one piece per cycle. The pool's next pointer goes from the macro's read data through a 2:1 mux straight to the macro's address in the same cycle: 240 ps of read with derate, about 60 ps of mux and wire, and 50 ps of setup, well inside 1,176 ps. One 32-byte piece feeds two output beats, so the walk runs ahead of the plans and the output sustains one beat per cycle within each PDU (R3). The segment cut (a 16-bit subtract, compare and select on the remaining grant) closes in one cycle, so a grant's segments issue back to back.
 

@@ -362,11 +362,11 @@ pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl tests/cases/pin_a
 	@echo "pin access caught the block at ($(PIN_ACCESS_BAD_OFFSET)) um: $$(grep -m1 '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log)"
 
 # AGAINST THE RELEASE IN USE
-# The abstract's outline and pins must equal those of release 1.2 (commit d1f7bc0), which the SoC's
+# The abstract's outline and pins must equal those of release 1.3 (commit ba260e8), which the SoC's
 # floorplan uses, and the timing views' port arcs are listed with their largest shifts. The base views
 # are rebuilt from that commit in a worktree of their own unless RELEASE_BASE names a folder that holds
 # them. A moved pin and a view with the TAP's arcs on clk must each fail the comparison.
-RELEASE_BASE_COMMIT = d1f7bc0
+RELEASE_BASE_COMMIT = ba260e8
 RELEASE_BASE_TREE = build/release-base
 RELEASE_BASE ?= $(RELEASE_BASE_TREE)/build/handoff
 RELEASE_BASE_VIEWS = $(RELEASE_BASE)/bellbird.lef $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_BASE)/bellbird_ff.lib

@@ -10,7 +10,10 @@ RATES_MAKE ?= $(MAKE) -f Makefile
 STALL_NAMES = plan_issue grant_wait ingress_pool ingress_packer parser_busy release_busy
 RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach name,$(STALL_NAMES),stall_$(name)_per_kcycle)
 
-.PHONY: rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails
+RATE_SWEEP = $(foreach grant,1024 2048 4096 8192,$(foreach sdu,256 512 1024 4000,+grant=$(grant):+sdu=$(sdu))) \
+	+grant=4096:+sdu=1024:+bearers=4 +grant=4096:+sdu=1024:+bearers=4:+alternate +grant=9002:+sdu=9000:+sdus=1
+
+.PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -164,3 +167,23 @@ drain-hold-fails: build/sim/files.f
 	@grep -q 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log || \
 	    { echo "NOT CAUGHT: the design's a_plan_block_live assertion did not fire"; exit 1; }
 	@echo "CAUGHT: plan_hold_off, with a_plan_block_live failing $$(grep -c 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log) times"
+
+# OUTPUT RATE AGAINST GRANT AND SDU SIZE
+# tb/rate_sweep_tb.sv stores SDUs of one size and serves them with grants of one size, out_tready
+# high, and prints the rate and the idle cycles before each grant, bearer change and PDU. Each case
+# stores about 15 KB (an SDU count of 15,000 bytes over the SDU size unless +sdus says otherwise).
+$(RATES_DIR)/sweep.f: build/sim/files.f FORCE
+	@mkdir -p $(@D)
+	@{ grep -v '^tb/' build/sim/files.f; echo tb/rate_sweep_tb.sv; } > $@
+
+rate-sweep: $(RATES_DIR)/sweep.f
+	@set -e; for case in $(RATE_SWEEP); do \
+	    args=$$(echo $$case | tr ':' ' '); \
+	    sdu=$$(echo "$$args" | sed -n 's/.*+sdu=\([0-9]*\).*/\1/p'); \
+	    count=$$(( 15000 / sdu )); \
+	    case "$$args" in *+sdus=*) ;; *) args="$$args +sdus=$$count" ;; esac; \
+	    $(call run_simulation,$(RATES_DIR)/sweep.f,rate_sweep_tb,1) $$args > $(RATES_DIR)/sweep.log 2>&1 \
+	        || { tail -n 5 $(RATES_DIR)/sweep.log; exit 1; }; \
+	    grep -c '^RATE ' $(RATES_DIR)/sweep.log > /dev/null || { echo "FAIL  rate-sweep: no RATE line for $$args"; exit 1; }; \
+	    grep -E '^(RATE|GAPS) ' $(RATES_DIR)/sweep.log; \
+	done

@@ -50,7 +50,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
 | `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off), with the SPEF of a sign-off run of the parasitics and slack checks (about 18 minutes at 4 cores) |
 | `make signoff` | everything from the sources, the sign-off command with `--record`, then the hand-off views from that run's parasitics and the project's own checks |
-| `make release-compare` | the abstract's outline and pins against those of release 1.2, which the SoC uses, and the timing views' port arcs with their largest shifts; the base views are rebuilt from commit d1f7bc0 in a worktree unless `RELEASE_BASE` names their folder |
+| `make release-compare` | the abstract's outline and pins against those of release 1.3, which the SoC uses, and the timing views' port arcs with their largest shifts; the base views are rebuilt from commit ba260e8 in a worktree unless `RELEASE_BASE` names their folder |
 
 The project's own checks in `make signoff`, for what the sign-off command does not measure:
 
