@@ -259,7 +259,7 @@ Every PDU starts on a new beat, with its header in byte 0 onward and the payload
      - reserved
      - 0
 
-Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited takes one cycle from the builders, at most once in any 8 cycles), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose last PDU is a retransmission when nothing else of the grant follows because every retransmission entry behind it turns out stale (its SN was acknowledged after the entry was posted), or because the bearer's next live entry, or its new data when that needs an SO field, does not fit the bytes left (a grant of 19 bytes, a retransmission of 15, 4 bytes left and a next entry that needs 6). That PDU then carries no ``grant_end``: its first beat leaves before the next entry is read, to keep the 12-cycle bound, so it cannot know that the entries behind it will be dropped. For the same reason a grant whose first PDU is a single beat may end the same way: when the bytes that beat leaves fit a later bearer's next PDU only if that PDU needs no SO field, or only if that bearer's retransmission entries are live, the beat leaves without ``grant_end``, and the empty beat ends the grant if no later bearer sends.
+Every grant is answered, in the order taken, and its last beat has ``grant_end`` set. ``out_tvalid`` may fall between any two beats, even inside a PDU (a bank write that has waited takes one cycle from the builders, at most once in any 8 cycles), and the other output pins are undefined while it is low. A grant that produces no PDU (no bearer with data, or too few bytes for any header) is answered by one beat with ``out_tkeep`` all zero, ``out_tlast`` and ``grant_end`` set, and ``first`` and ``bearer`` zero. The same empty beat also ends a grant whose first PDU is a retransmission of a single beat, when at least 3 bytes of the grant are left after it and nothing else of the grant follows. That beat carries no ``grant_end``, because it leaves before the bearer's next entry is read, to keep the 12-cycle bound. This happens when the bearer still holds retransmission entries behind that PDU and they turn out stale (their SN was acknowledged after they were posted) or the first live one does not fit the bytes left (a grant of 19 bytes for an 18-bit bearer, a retransmission of 15 bytes, 4 bytes left and a next entry that needs 6). It also happens when that PDU was the bearer's last entry and the bytes left fit the bearer's header without an SO field and one byte, but its next new data continues a partly sent SDU and needs the SO field. A beat can also leave without ``grant_end`` because a later bearer of the grant, not yet read, is to send. When a CONFIG that re-establishes that bearer, or a status PDU of it, takes effect before the grant reads it (see Ordering where requests meet) and the bearer then sends nothing, the empty beat ends the grant after a PDU of either kind. The last beat of every other PDU that ends a grant carries ``grant_end``.
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 

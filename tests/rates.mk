@@ -134,10 +134,11 @@ grant-hold-fails: build/sim/files.f
 	    { echo "NOT CAUGHT: no error on the waiting grant"; exit 1; }
 	@echo "CAUGHT: grant_hold"
 
-# The scheduler holds a grant's first beat until it knows whether a later bearer sends, as before
-# commit 8186e30. The one-beat PDU ahead of a retransmission with an SO field then carries grant_end.
+# The scheduler holds a grant's first beat until it knows whether the grant goes on, as before
+# commit 8186e30. A one-beat retransmission whose bearer's next header does not fit then carries
+# grant_end, where the empty beat must end the grant.
 first-held-fails: build/sim/files.f
-	$(call patched_run,first_held,grant_scheduler.sv,tests/cases/sched_first_beat_held.sed,+test=grants,ahead of a retransmission with SO.*beats)
+	$(call patched_run,first_held,grant_scheduler.sv,tests/cases/sched_first_beat_held.sed,+test=grants,one-beat retransmission ahead of .*: 1 beats)
 
 # The FIFO's clock switch leaves reset with its ul_clk gate set to close. After a core reset with
 # ul_clk stopped, the gate closes at the first ul_clk edges and opens only after a round trip
