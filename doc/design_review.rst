@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W. The mends of release 1.4 had a review of the same kind; its findings are the cases marked X.
 
 .. list-table::
    :header-rows: 1
@@ -222,6 +222,21 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - Plan text corrected. Making a gap at the take would cost a cycle on the retransmission path against the 12-cycle bound, so the RTL is unchanged, and status processing for such a bearer waits for the chain of grants to end.
      - none (a scratch run of the review, not committed)
+   * - X1
+     - With the pending code exact (row bit 127), the scheduler knows that bearer 126's next header needs the SO field, and the one-beat first PDU of bearer 124 ends the grant with ``grant_end`` where the testbench's table and the Output section still expected the empty beat: ``test=grants`` failed four rounds with ``1 beats, expected 2`` at seeds 1 to 3.
+     - high
+     - The Output section now states exactly when the empty beat ends a grant (after a single-beat first retransmission whose next entry is stale or too long, or whose bearer's next new data needs the SO field, and after any PDU when a later bearer is changed before the grant reads it), and the table, the monitor and ``make first-held-fails`` follow it.
+     - ``test=grants`` (one-beat first PDU ahead of a retransmission with SO, one-beat first retransmission), ``make first-held-fails``
+   * - X2
+     - A CONFIG re-establishes bearer 117 0 to 15 cycles before a grant of bearers 117 and 48 whose flags still show 117 with data, and bearer 48 holds a retransmission: the row read finds 117 empty, which costs a read, and the first beat comes 13 cycles after the take (grants 15, 45 and 47 of a probe; 15 and 16 on release 1.3). A NACK posted onto bearer 150's empty queue just before a 3-byte grant of bearers 150 and 151 does the same at one offset of 90.
+     - high
+     - A re-establishing CONFIG and a POST are refused while a grant opens, as a TXACK of a bearer with entries is, and no grant is taken from the request of a CONFIG, POST, TXACK or DROP until its pending flags are written.
+     - ``test=grants`` (leading bearers that send nothing: the re-establishment ahead of a retransmission, and a NACK posted 0 to 63 cycles before a 3-byte grant)
+   * - X3
+     - The purge's last DROP or mark ends ``status_purge`` at its response, one edge before its flags are written, so a grant taken at once could judge a bearer on its old flags.
+     - low
+     - Not shown by a probe. The DROP's flag update now keeps ``gnt_ready`` low until it is written (the same rule as X2).
+     - reading of the RTL
 
 Blocks freed against their readers
 ----------------------------------
