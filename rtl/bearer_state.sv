@@ -494,9 +494,10 @@ module bearer_state (
   // Operations that can leave a bearer less to send
   // A grant's first bearers are judged from the flags, and the row read a few cycles later must
   // agree, or a bearer that can no longer send costs a read and the first beat its bound. A
-  // re-establishment, a POST, a TXACK or a DROP is therefore refused while a grant opens, and no
-  // grant is taken from the request of such an operation until its flags are written. The request
-  // is seen a cycle late, which the refusal covers.
+  // re-establishment, a POST and a TXACK of a bearer with entries are therefore refused while a
+  // grant opens (a DROP comes only in the parser's purge, which holds grants off), and no grant is
+  // taken from the request of any of them until its flags are written. The request is seen a
+  // cycle late, which the refusal covers.
   function automatic logic shrinks(logic [2:0] code);
     return code == OP_CONFIG || code == OP_POST || code == OP_TXACK || code == OP_DROP;
   endfunction

@@ -1344,7 +1344,8 @@ module grant_scheduler (
   // even for the same bearer (review T5). That bearer's pending flags settle after the
   // response, so ready waits for it too unless the operation leaves the bearer pending.
   // It also stays low while the parser acknowledges and purges a bearer with retransmission
-  // entries. A grant taken then could find a stale entry at the head of its first bearer.
+  // entries, and while an operation that can leave a bearer less to send is on its way to the
+  // pending flags. A grant taken then could be judged on flags that its row reads contradict.
   logic op_safe;
   logic ready_now;
   logic ready_next;
