@@ -1,18 +1,20 @@
 Protocol models
 ===============
 
-We model-check the ARQ rules and the state row pipeline in Murphi with the rumur checker before the scheduler, parser and state RTL are written. ``make model`` (model/model.mk) generates both verifiers into build/model/, compiles them with ``-O2 -mcx16``, runs each with 2 threads under a 5-minute time-out, and fails on any error, a missing ``rumur`` (``apt-get install rumur``) or a time-out. Each model has switches named ``FIX_...``. Set to false, a switch gives the behaviour of the specification text, and the counterexample below comes back.
+We model-check the ARQ rules and the state row pipeline in Murphi with the rumur checker before the scheduler, parser and state RTL are written. ``make model`` (model/model.mk) generates both verifiers into build/model/, compiles them with ``-O2 -mcx16``, runs each with 2 threads under a 5-minute time-out, and fails on any error, a missing ``rumur`` (``apt-get install rumur``) or a time-out. Each model has switches named ``FIX_...``. A switch adds one rule, and set to false it gives back the counterexample below.
 
 Message model
 -------------
 
-model/arq_messages.m runs the transmit queues of two bearers against a peer receiver. Bearer 0 has the full protocol: SDU, REFILL and CONFIG packets through one ingress slot (a full pool stalls it), pieces with SN and SO, head, next-new and tail, TX_NEXT, TX_NEXT_ACK, the retransmission queue with ``nack_pending``, the free pool, re-establishment, and a peer that loses or receives each PDU and builds TS 38.322 status reports (ACK_SN, NACK_SN with SO ranges, NACK range, cut at two NACK fields). Reports travel through a channel that delays, repeats or loses them. Bearer 1 stores one-piece SDUs, sends them and has them acknowledged, so that it takes every block that bearer 0 frees.
+model/arq_messages.m runs the transmit queues of two bearers against a peer receiver. Bearer 0 has the full protocol: SDU, REFILL and CONFIG packets through one ingress slot (a full pool stalls it), pieces with SN and SO, head, next-new and tail, TX_NEXT, TX_NEXT_ACK, the retransmission queue with ``nack_pending`` and each entry's shared bit, the free pool, re-establishment, and a peer that loses or receives each PDU and builds TS 38.322 status reports (ACK_SN, NACK_SN with SO ranges, NACK range, cut at two NACK fields). The peer may list its two NACK fields in either order. Reports travel through a channel that delays, repeats or loses them. Bearer 1 stores one-piece SDUs, sends them and has them acknowledged, so that it takes every block that bearer 0 frees.
+
+A grant that sends an entry whole clears the ``nack_pending`` mark of the piece where the entry's remaining range starts. A grant that cuts an entry so that its remainder starts in the next piece marks that piece and clears the mark of the piece it left. When the next piece is already marked, another entry of the same SN starts there and is served later, so the moved entry is marked shared and leaves that mark alone when it moves on or is sent whole.
 
 Size: 3 blocks, 2 retransmission entries, SN space 4 with a window of 2, SDUs of 3 units in two pieces (a unit is 16 bytes, a piece 2 units), one report in flight, two NACK fields per report. The packer takes no SDU whose SN would leave the window. This stands in for the real sizes, where 512 blocks never fill a window of 2048 SNs.
 
-Checked in every state: each block is on exactly one queue or free, owned by that queue's bearer; each retransmission entry is on one queue or free; next-new names a piece of SDU TX_NEXT; TX_NEXT_ACK never passes TX_NEXT; a set ``nack_pending`` has an entry starting in its piece. Checked on each action: every PDU reads blocks that are stored, owned by its bearer and hold the SN and SO of its header; new data leaves in SN and SO order; a served entry is either below TX_NEXT_ACK (dropped) or names sent bytes of a live piece; no release frees a piece with unsent bytes; the parser reads each NACK field as the peer meant it. Deadlock is checked as stuttering.
+Checked in every state: each block is on exactly one queue or free, owned by that queue's bearer; each retransmission entry is on one queue or free; next-new names a piece of SDU TX_NEXT; TX_NEXT_ACK never passes TX_NEXT; TX_NEXT_ACK never passes the peer's RX_NEXT, so no SDU counts as acknowledged before the peer has all of it; a set ``nack_pending`` has an entry starting in its piece. Checked on each action: every PDU reads blocks that are stored, owned by its bearer and hold the SN and SO of its header; new data leaves in SN and SO order; a served entry is either below TX_NEXT_ACK (dropped) or names sent bytes of a live piece; no release frees a piece with unsent bytes; the parser reads each NACK field as the peer meant it; a NACK is posted exactly when no entry of its SN starts in the piece of its first byte. Deadlock is checked as stuttering. With ``FIX_PENDING_MOVE`` off the invariant on ``nack_pending`` fails first, so the half of the last check that catches a skipped NACK was seen to fail on a copy without that invariant (7,980 states).
 
-Left out: poll bits and counters (the peer reports at any time), reordering between two reports in flight (a repeated report stands for an old one arriving late), malformed and framing errors, SDUs of one piece on bearer 0, re-establishment of bearer 1, and the liveness property "every byte is eventually acknowledged". With that property the run explored its 3.2 million states and then proved liveness constraints at about 8,000 per second, far past 5 minutes, so we replaced it by the ``nack_pending`` invariant above, which is the one liveness gap we found.
+Left out: poll bits and counters (the peer reports at any time), reordering between two reports in flight (a repeated report stands for an old one arriving late), malformed and framing errors, the parser's cycles between its test of a mark and its POST (a grant can move an entry in that time, and a malformed PDU or a full list clears the mark again), SDUs of one piece on bearer 0, re-establishment of bearer 1, and the liveness property "every byte is eventually acknowledged". With that property the run explored its 3.2 million states and then proved liveness constraints at about 8,000 per second, far past 5 minutes, so we replaced it by the ``nack_pending`` invariant above, which is the one liveness gap we found.
 
 Pipeline model
 --------------
@@ -132,7 +134,7 @@ The plan rule has a cover run of its own (runs of 2026-12-21 on copies of the mo
 Last run
 --------
 
-Run of 2026-12-21 07:10 UTC, the commands of ``make model`` with a separate output folder, with rumur 2025.02.02 on commit 0c38c3c and the plan rule (2 threads each, 5 min 11 s in all with generation and compile):
+Run of 2026-12-21 18:55 UTC, ``make model`` with rumur 2025.02.02 on commit 771cb90 and the message model as described here (2 threads each, 6 min 0 s in all with generation and compile). Other jobs shared the machine's 15 cores, with a load average between 2 and 11 during the run.
 
 .. list-table::
    :header-rows: 1
@@ -143,28 +145,32 @@ Run of 2026-12-21 07:10 UTC, the commands of ``make model`` with a separate outp
      - time
      - result
    * - arq_messages
-     - 3,189,368
-     - 22,707,032
-     - 134 s
+     - 3,670,072
+     - 28,263,188
+     - 177 s
      - no error
    * - state_pipeline
      - 692,486
      - 28,888,971
-     - 164 s
+     - 162 s
      - no error
 
-Each model runs under its own 5-minute time-out. The message model takes 134 s of it, so any growth of its size must be paid for by a cut elsewhere. Read-ahead, relock and the walk during a RELEASE took the pipeline model from 129,681 states in 9 s to 325,187 states in 46 s, and the linker's lock from its packet's last store to its append brought it to 316,931 states in 45 s. The plan rule took it to 692,486 states in 164 s, more than half of its time-out. The output's choice doubles the rules tried in every state with a waiting plan, and each take adds a state with the plan taken and not yet read. The trial with 5 pieces instead of 4 (40 s for 473,403 states) was run before read-ahead and relock and has not been repeated. From the growth seen then, we expect it to run past the time-out with the plan rule.
+Each model runs under its own 5-minute time-out. The message model takes 177 s of it (185 s in a run under heavier load), so any growth of its size must be paid for by a cut elsewhere. The peer's choice of NACK order costs 16 % of its states, since a copy whose peer keeps increasing order explores 3,166,392 states in 142 s. Read-ahead, relock and the walk during a RELEASE took the pipeline model from 129,681 states in 9 s to 325,187 states in 46 s, and the linker's lock from its packet's last store to its append brought it to 316,931 states in 45 s. The plan rule took it to 692,486 states in 164 s, more than half of its time-out. The output's choice doubles the rules tried in every state with a waiting plan, and each take adds a state with the plan taken and not yet read. The trial with 5 pieces instead of 4 (40 s for 473,403 states) was run before read-ahead and relock and has not been repeated. From the growth seen then, we expect it to run past the time-out with the plan rule.
 
 Counterexamples
 ---------------
 
-Each one was found with the switch off and is gone with it on. ``FIX_EMPTY_FINAL`` is the exception, because the RTL still has the behaviour of the switch off.
+Each one was found with the switch off and is gone with it on. ``FIX_EMPTY_FINAL`` is the exception, because the RTL still has the behaviour of the switch off. The figures given for the message model are of runs of 2026-12-21 on copies with the named switches off and 1 thread, whose breadth-first search gives the shortest trace. A step is one rule fired.
 
 ``FIX_NACK_RANGE`` (message model). SDU 0 (48 bytes) is lost whole, and of SDU 1 only bytes 16-31 arrive. The peer reports NACK_SN 0 with NACK range 2, SOstart 0 and SOend 15 (all of SN 0, the first 16 bytes of SN 1). The specification applies SOstart and SOend to every SN of the range, so it posts bytes 0-15 of SN 0 only, and bytes 16-47 of SN 0 are never resent while the peer keeps this encoding. Rule: SOstart belongs to the first SN of a NACK range and SOend to its last; the SNs between are whole.
 
-``FIX_ACK_CAP`` with ``FIX_FLUSH_STATUS`` (message model). Bearer 0 sends SDU 0 whole, the peer reports ACK_SN 1, and a CONFIG re-establishes the bearer while that report is still on its way. The new SDU 0 is sent in part (TX_NEXT 0, partial), then the old report arrives: ACK_SN 1 lies within TX_NEXT_ACK to the highest sent SN plus one, so the pieces of the new SDU 0 are freed while next-new still names one of them. This is the second review's case reached without any posted unsent range. Rules: TX_NEXT_ACK never passes a partly sent TX_NEXT (the new TX_NEXT_ACK is capped at TX_NEXT); and the system must not deliver a status PDU made before a re-establishment of its bearer. The cap keeps the block's memory safe without the second rule, but a stale acknowledgement still loses the new SDU 0 at the protocol level.
+``FIX_ACK_CAP`` with ``FIX_FLUSH_STATUS`` (message model). Bearer 0 sends SDU 0 whole, the peer reports ACK_SN 1, and a CONFIG re-establishes the bearer while that report is still on its way. The new SDU 0 is sent in part (TX_NEXT 0, partial), then the old report arrives: ACK_SN 1 lies within TX_NEXT_ACK to the highest sent SN plus one, so the pieces of the new SDU 0 are freed while next-new still names one of them. This is the second review's case reached without any posted unsent range. Rules: TX_NEXT_ACK never passes a partly sent TX_NEXT (the new TX_NEXT_ACK is capped at TX_NEXT); and the system must not deliver a status PDU made before a re-establishment of its bearer ("release of a piece with unsent bytes", 15,757 states, 10 steps). With only ``FIX_FLUSH_STATUS`` off, the cap keeps the block's memory safe, but the new SDU 0 is still lost. It is sent whole and lost, and the old report then moves TX_NEXT_ACK to 1 and releases it ("TX_NEXT_ACK never passes the peer's RX_NEXT", 15,795 states, 10 steps). With only ``FIX_ACK_CAP`` off the run finds no error (3,670,072 states), because only a report made before a re-establishment can acknowledge past a partly sent TX_NEXT.
 
-``FIX_PENDING_MOVE`` (message model). A 48-byte SDU is sent, bytes 16-47 are lost, and the NACK posts one entry for SO 16 to 47 and marks piece 0. The grant resends bytes 16-31 only, so the remainder of the entry starts in piece 1, and piece 0 keeps its mark with no entry starting in it. If that resend is lost too, every later NACK of bytes 16-31 is skipped as a duplicate, and the SDU is never acknowledged. Rule: when an entry's remainder moves to the next piece, the mark of the piece it left is cleared.
+``FIX_PENDING_MOVE`` (message model). A 48-byte SDU is sent, bytes 16-47 are lost, and the NACK posts one entry for SO 16 to 47 and marks piece 0. The grant resends bytes 16-31 only, so the remainder of the entry starts in piece 1, and piece 0 keeps its mark with no entry starting in it. If that resend is lost too, every later NACK of bytes 16-31 is skipped as a duplicate, and the SDU is never acknowledged ("nack_pending marks a pending entry", 2,584 states, 7 steps). Rule: when an entry's remainder moves to the next piece, that piece is marked and the mark of the piece it left is cleared.
+
+``FIX_SHARED_FLAG`` (message model). SDU 0 (48 bytes) is stored. Bytes 0-15 arrive, and the peer's report (NACK_SN 0, SO 16 to 0xFFFF) waits in the channel while bytes 16-31 arrive and bytes 32-47 are lost. The report then posts entry A (SO 16-47), which marks piece 0. A second report (NACK_SN 0, SO 32 to 0xFFFF) posts entry B, which marks piece 1, and stays in the channel. The grant resends bytes 16-31 of A, so the remainder of A moves into piece 1, and then sends A's bytes 32-47 whole and clears the mark of piece 1, although B still starts there. The second report arrives again, and its NACK is posted a second time ("NACK posted while an entry of its piece is pending", 35,396 states, 12 steps). Bytes 32-47 are then queued twice. Rule: an entry whose remainder moves into a piece that is already marked is shared, and a shared entry leaves the mark alone when it moves on or is sent whole.
+
+``FIX_LOWEST_NACK`` (message model). SDU 0 (48 bytes) and the first piece of SDU 1 are stored. SDU 0 is sent whole and lost, and bytes 0-15 of SDU 1 arrive. The peer reports ACK_SN 2 with NACK_SN 1 (SO 16 to 0xFFFF) ahead of NACK_SN 0 (all of it). The range of SN 1 is empty after the cut, and SN 0 gets an entry. Taken from the first NACK in the window, TX_NEXT_ACK becomes 1, and the pieces of SDU 0 are released although the peer has none of it ("TX_NEXT_ACK never passes the peer's RX_NEXT", 3,973 states, 8 steps). Rule: TX_NEXT_ACK becomes the NACKed SN of least distance from TX_NEXT_ACK, whatever the order of the fields. With the fields in increasing order, as TS 38.322 lists them, the two rules agree.
 
 ``FIX_FINAL_MASK`` (pipeline model). The parser releases the last piece while a stale entry keeps ``retx_pending`` set. A grant reads the empty row, drops the entry, and the packer appends a new piece to the empty queue (head, next-new, tail) before the grant's final operation. That operation writes next-new from its read, which named nothing. Rule: the final operation writes next-new and new_so only when the grant sent new data. Since the release engine came in, the parser drops stale entries before it posts its request, and with re-establishment left out this path no longer occurs in the model (run of 2026-12-20 on a copy with ``FIX_FINAL_MASK`` off and no CONFIG, 59,138 states, no error). The counterexample now comes from a re-establishment. A CONFIG clears the row in the cycle after a grant picked the bearer on ``new_pending``, the grant reads the empty row and sends nothing, and its final operation writes next-new from that read.
 
@@ -183,6 +189,8 @@ Decisions
 - TX_NEXT_ACK is capped at TX_NEXT while the SDU at TX_NEXT is partly sent.
 - Status PDUs made before a re-establishment are the system's to discard; the block does not tell them apart.
 - ``nack_pending`` follows the start of an entry's remainder.
+- An entry whose remainder moves into a piece already marked for another entry leaves that mark to the other entry, which is served after it.
+- TX_NEXT_ACK is taken from the NACKed SN of least distance from TX_NEXT_ACK, in whatever order the NACK fields come.
 - The scheduler's final operation leaves next-new and new_so alone when it sent no new data.
 - A release of the piece that next-new names moves next-new to its successor.
 - A plan that reads blocks holds its bearer until the output stage takes it.
@@ -197,6 +205,8 @@ The top-level testbench must test each of these:
 - a NACK with NACK range 2, SOstart in the first SDU and SOend in the second, both partly received;
 - an ACK_SN of TX_NEXT plus one with no NACK while the SDU at TX_NEXT is partly sent (a stale report after a re-establishment);
 - a retransmission cut inside its entry so that the remainder starts in the next piece, the retransmission lost, and the same range NACKed again;
+- two entries of one SDU, the first cut by a grant so that its remainder starts in the piece where the second starts, the first then sent whole, and the second's range NACKed again (``FIX_SHARED_FLAG``);
+- a STATUS PDU with two NACKs in the window in decreasing SN order, the higher one's range empty after the cut (``FIX_LOWEST_NACK``);
 - a release of the last piece while a stale entry is pending, then an SDU stored while the next grant drops that entry;
 - a grant that ends at the end of the tail piece while a new piece is appended, then an acknowledgement of that piece before the next grant;
 - a re-establishment of a bearer with unsent data in each of the cycles around the scheduler's pick of that bearer, with an SDU stored before the grant's final operation;

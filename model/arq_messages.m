@@ -16,12 +16,14 @@ const
   FFFF: 3;                        -- SOend 0xFFFF
 
 -- RULE SWITCHES
--- False models the text of the specification. True adds the rule that the
--- counterexample of the same name asked for.
+-- Each adds one rule. Set to false, it gives back the counterexample of the
+-- same name.
   FIX_NACK_RANGE: true;           -- SOstart/SOend of a NACK range as in TS 38.322
   FIX_ACK_CAP: true;              -- TX_NEXT_ACK never passes a partly sent TX_NEXT
   FIX_PENDING_MOVE: true;         -- nack_pending follows the remainder of an entry
   FIX_FLUSH_STATUS: true;         -- reports made before a re-establishment never arrive
+  FIX_SHARED_FLAG: true;          -- an entry moved into a marked piece leaves that mark to its owner
+  FIX_LOWEST_NACK: true;          -- TX_NEXT_ACK from the lowest NACK in the window, in any order
 
 type
   Bearer: 0..NB-1;
@@ -69,6 +71,7 @@ type
     off: 0..1;
     so_end: Unit;
     next: Rid;
+    shared: boolean;              -- another entry starting in the piece owns its mark
   end;
 
   Nack: record
@@ -344,10 +347,16 @@ end;
 
 -- PARSE ONE REPORT
 procedure post(b: Bearer; sn: SN; lo: Unit; hi: Unit);
-var p: Blk; e: Rid; found: boolean;
+var p: Blk; e: Rid; found: boolean; pending: boolean;
 begin
   p := find_piece(b, sn, lo);
+
+  -- duplicate rule
+  pending := exists x: Rid do retx[x].used & retx[x].sn = sn & retx[x].desc = p end;
+  if blk[p].pend & !pending then error "NACK skipped with no entry pending in its piece"; endif;
+  if !blk[p].pend & pending then error "NACK posted while an entry of its piece is pending"; endif;
   if blk[p].pend then return; endif;
+
   found := false;
   for f: Rid do
     if !found & !retx[f].used then
@@ -361,6 +370,7 @@ begin
   retx[e].desc := p;
   retx[e].off := lo % 2;
   retx[e].so_end := hi;
+  retx[e].shared := false;
   undefine retx[e].next;
   if row[b].r_valid then
     retx[row[b].r_tail].next := e;
@@ -403,7 +413,7 @@ begin
           endif;
 
           if dist(base, s) < cnt then
-            if !have_first then
+            if !have_first | (FIX_LOWEST_NACK & dist(base, s) < dist(base, first)) then
               have_first := true;
               first := s;
             endif;
@@ -636,13 +646,19 @@ ruleset b: 0..0; size: 1..3; lost: boolean do
     endif;
     send_units(b, p, retx[e].sn, lo, hi, lost);
     if hi = retx[e].so_end then
-      blk[p].pend := false;
+      if !(FIX_SHARED_FLAG & retx[e].shared) then blk[p].pend := false; endif;
       pop_entry(b);
     else
       rest := hi + 1;
       q := p;
       if rest / 2 != blk[p].piece then q := blk[p].next; endif;
-      if FIX_PENDING_MOVE & q != p then blk[p].pend := false; endif;
+
+      -- move the mark with the remainder
+      if q != p then
+        if FIX_PENDING_MOVE & !(FIX_SHARED_FLAG & retx[e].shared) then blk[p].pend := false; endif;
+        if FIX_SHARED_FLAG then retx[e].shared := blk[q].pend; endif;
+        blk[q].pend := true;
+      endif;
       retx[e].desc := q;
       retx[e].off := rest % 2;
     endif;
@@ -689,13 +705,19 @@ ruleset b: Bearer; size: 1..3; lost: boolean do
 end;
 
 -- PEER AND CHANNEL
-ruleset b: 0..0; c: Slot do
+-- The peer may list its two NACK fields in either order.
+ruleset b: 0..0; c: Slot; swap: boolean do
   rule "peer sends status"
     !chan[c].valid
   ==>
-  var r: Report;
+  var r: Report; x: Nack;
   begin
     peer_report(b, peer[b].rx_high, r);
+    if swap & r.nack[NN - 1].valid then
+      x := r.nack[0];
+      r.nack[0] := r.nack[NN - 1];
+      r.nack[NN - 1] := x;
+    endif;
     chan[c] := r;
   end;
 end;
@@ -809,6 +831,9 @@ invariant "TX_NEXT_ACK never passes TX_NEXT"
   forall b: Bearer do
     dist(row[b].tx_next_ack, row[b].tx_next) <= W
   end;
+
+invariant "TX_NEXT_ACK never passes the peer's RX_NEXT"
+  dist(row[0].tx_next_ack, peer[0].rx_next) <= dist(row[0].tx_next_ack, row[0].tx_next);
 
 
 -- A mark with no entry starting in its piece blocks every later NACK of
