@@ -13,7 +13,7 @@ RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach na
 RATE_SWEEP = $(foreach grant,1024 2048 4096 8192,$(foreach sdu,256 512 1024 4000,+grant=$(grant):+sdu=$(sdu))) \
 	+grant=4096:+sdu=1024:+bearers=4 +grant=4096:+sdu=1024:+bearers=4:+alternate +grant=9002:+sdu=9000:+sdus=1
 
-.PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails
+.PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails stalled-release-fails drain-hold-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -145,6 +145,11 @@ first-held-fails: build/sim/files.f
 # through clk, so the uplink's first words never reach the FIFO.
 switch-reset-fails: build/sim/files.f
 	$(call patched_run,switch_reset,clock_switch.sv,tests/cases/switch_reset_on_clk.sed,+test=resets,core reset with ul_clk stopped: DIAG)
+
+# The ingress counts its bounded wait while a release runs or waits, so an SDU that waits behind a
+# release that a grant holds under backpressure is rejected after 2^16 cycles.
+stalled-release-fails: build/sim/files.f
+	$(call patched_run,status_idle_no_release,bellbird.sv,tests/cases/status_idle_no_release.sed,+test=stalled_release,that a grant holds: DIAG 00000001)
 
 # Hold slots 3 and 4 of the scheduler are tied off, so a bearer's last plan that waits in the plan
 # register under backpressure no longer holds the bearer. Both directed cases of the drain run must
