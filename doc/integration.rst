@@ -8,75 +8,93 @@ SoC's south-west clock spine, an uplink clock for status PDUs from the north, an
 interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
 plan).
 
-The measured figures in these notes come from the release run release-1.3, ``make signoff`` from a
-clean checkout of commit ba260e8. They are taken from the routed DEF of the run, the sign-off
+The measured figures in these notes come from the release run release-1.4, ``make signoff`` from a
+clean checkout of commit a4cd82a. They are taken from the routed DEF of the run, the sign-off
 report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
-from the run's routed database, and they stand in the tables marked release-1.3 (commit ba260e8).
+from the run's routed database, and they stand in the tables marked release-1.4 (commit a4cd82a).
 The few figures that were measured once outside sign-off, or were not measured again on this
 layout, name their own run. The budgets in the text are the specification's and do not change with
-a run. Release 1.3 is a functional ECO of release 1.2 (commit d1f7bc0) with the same outline and
-pins, and its changes are listed below. The layouts of release 1.2 and of release-1.0 and
-release-1.1 (commits 95d9d88 and e452b1f) are named only where a figure was not measured again or
-is kept as history.
+a run. Release 1.4 is a functional ECO of release 1.3 (commit ba260e8) with the same outline and
+pins, and its changes are listed below. The layouts of release 1.3, release 1.2 (commit d1f7bc0)
+and release-1.1 (commit e452b1f) are named only where a figure was not measured again or is kept as
+history.
 
-Changes from release 1.2
+Changes from release 1.3
 ------------------------
 
-Release 1.3 is a functional ECO of release 1.2 in the same outline, with every pin where it was.
+Release 1.4 is a functional ECO of release 1.3 in the same outline, with every pin where it was.
 
-* Function. While ``out_tready`` is low, a bearer's last planned beat could wait after the bearer's
-  hold had ended, so a CONFIG that re-established the bearer, or an acknowledgement of it (of a
-  retransmitted piece, for example), could free the beat's block, and a new SDU written into it
-  was then sent under the old PDU's header (design review, U2). The scheduler now holds the bearer
-  until the output stage has taken every beat that reads one of its blocks. At the ports, a
-  re-establishment or a release of a bearer now comes no earlier than the cycle in which at most
-  six beats of the grants serving it remain unsent, and every PDU carries the bytes stored when its
-  grant read the bearer (interface specification, Configuration word and Handling). A status PDU
-  or CONFIG of a bearer can therefore wait as long as the MAC holds ``out_tready`` low.
-* Specification text only, with no change of the design. Beats not yet sent when MBIST starts are
-  lost as at a core reset, and ``ul_clk`` must run for two of its cycles during a core reset, or an
-  uplink reset must come first (see Resets).
-* Abstract. The outline and all 475 pins (layer and rectangle) equal those of release 1.2, as
-  ``make release-compare`` shows against release 1.2's abstract rebuilt from its commit. The
-  blockages follow the new routing.
+* Function. Nine faults seen at the ports of release 1.3 are mended:
+
+  * A grant that reached an open SDU whose missing tail would end 1 to 15 bytes into the next block
+    was never answered, and the output stopped for every bearer. It is now answered with the stored
+    bytes.
+  * An SDU waiting for blocks could hold the ingress for ever, with the CONFIG that would free the
+    blocks behind it. An SDU that has waited 65,536 cycles with the status path idle is now rejected
+    (``INGRESS_REJECT``) and the packets behind it go ahead. The SoC sees such a loss only in DIAG.
+  * A STATUS PDU that arrived while a grant served its bearer was judged on the state from before
+    the grant, so an acknowledgement could be dropped as stale and a NACK as a duplicate.
+  * The first beat of a grant came 13 to 39 cycles after the take when leading bearers sent nothing.
+  * A STATUS PDU of 65,529 bytes or more lost its framing.
+  * NACK_SNs below the first NACK_SN of a report did not hold TX_NEXT_ACK.
+  * A NACK that repeated a pending retransmission could be posted again after a grant cut another
+    entry of the same SN into its piece, and the bytes were sent twice.
+  * An SDU appended while a grant served its bearer could make later short grants end with the empty
+    beat instead of sending it.
+  * An uplink reset could clear ``STATUS_MALFORMED``.
+
+* ``gnt_ready`` is now also low for a few cycles while an acknowledgement, a posted NACK or a
+  re-establishment reaches the block's pending flags, and from the acknowledgement of a bearer with
+  retransmission entries until its stale entries are removed. The 12-cycle bound from the take is
+  unchanged.
+* Specification text with no change of the design: the output rate against the traffic, the time
+  to visibility of stored data and to the effect of a STATUS PDU (neither has a fixed bound), the
+  order of a status update against a grant that reads the bearer during it, when the empty beat
+  ends a grant, and the rules of the Grant, Ingress, Poll bit and Handling sections that the
+  testbench notes alone held before (interface specification).
+* Abstract. ``bellbird.lef`` is identical to that of release 1.3. ``make release-compare`` finds
+  its outline and all 475 pins (layer and rectangle) equal to those of release 1.3's abstract.
 * Timing views. The same 915 arcs, with no arc added or removed. The values moved with the new
   placement. The table gives the largest shift of each functional port group, as
   ``make release-compare`` reads each table at transitions of 10 and 40 ps and loads of 2 and
   20 fF. Every port still meets the specification's budget in sign-off, which times the ports
   with those budgets.
 
-.. list-table:: Largest arc shifts against release 1.2, release-1.3 (commit ba260e8)
+.. list-table:: Largest arc shifts against release 1.3, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - ports
      - at SS (ps)
      - at FF (ps)
    * - ingress (``in_*``)
-     - -41.7 (``in_tdata[110]`` setup)
-     - +18.6 (``in_tdata[0]`` setup)
+     - +37.3 (``in_tdata[15]`` hold)
+     - -16.1 (``in_tdata[93]`` setup)
    * - grant (``gnt_*``)
-     - -48.4 (``gnt_bytes[10]`` setup)
-     - -22.4 (``gnt_bytes[12]`` hold)
+     - +65.5 (``gnt_bytes[10]`` setup)
+     - +26.8 (``gnt_bytes[10]`` setup)
    * - output (``out_*``)
-     - -38.6 (``out_tready`` hold)
-     - -16.9 (``out_tready`` hold)
+     - +80.9 (``out_tdata[62]`` clock to output)
+     - +32.3 (``out_tdata[62]`` clock to output)
    * - status (``st_*``)
-     - +107.4 (``st_tvalid`` setup)
-     - +52.0 (``st_tvalid`` setup)
+     - -53.4 (``st_tdata[22]`` setup)
+     - -38.0 (``st_tdata[22]`` setup)
    * - resets
-     - +16.9 (``rst_n`` setup)
-     - +15.4 (``rst_n`` setup)
+     - +35.1 (``rst_n`` setup to ``clk``)
+     - +13.9 (``rst_n`` setup to ``ul_clk``)
    * - TAP (``tdi``, ``tdo``, ``tms``, ``trst_n``)
-     - +44.6 (``tdi`` setup)
-     - +27.9 (``tdi`` setup)
+     - -74.0 (``tdi`` setup)
+     - -34.9 (``tdi`` setup)
    * - scan (``scan_in``, ``scan_out``)
-     - -89.2 (``scan_out[6]`` clock to output)
-     - -50.9 (``scan_out[6]`` clock to output)
+     - -117.8 (``scan_out[13]`` clock to output)
+     - -47.4 (``scan_out[13]`` clock to output)
 
-* Test. The chains keep 16 lengths of 848 and 849 flip-flops and their 4 lockup latches, but the
-  placement changed, so the order of cells in every chain is new. The test group must reload
-  ``bellbird_chains.stil`` and ``bellbird_chains.txt`` and regenerate any capture patterns. The TAP
-  and MBIST patterns (``idcode.svf``, ``mbist.svf``) are unchanged and need no reload.
+* Test. There are still 16 chains and 4 lockup latches, but the lengths, the inversion of chains 2
+  to 8 and the order of cells in every chain are new. The chains hold 13,602 flip-flops in lengths
+  of 850 and 851 (848 and 849 in release 1.3), only chains 0 and 1 invert ``scan_out``, and the
+  lockup latches stand in chains 6, 10 and 15 at new positions (see Scan chains). The test group
+  must reload ``bellbird_chains.stil`` and ``bellbird_chains.txt``, shift to the new lengths and
+  regenerate any capture patterns. The TAP and MBIST patterns (``idcode.svf``, ``mbist.svf``) are
+  unchanged and need no reload.
 
 Outline and pins
 ----------------
@@ -85,7 +103,7 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline, release-1.3 (commit ba260e8)
+.. list-table:: Outline, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - item
@@ -95,9 +113,9 @@ the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.0
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 65,608, 10,546 um2, 9,714 um2
+     - 69,351, 10,809 um2, 9,714 um2
    * - utilization
-     - 55.16% at the floorplan, 57.6% routed
+     - 55.84% at the floorplan, 58.3% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -105,7 +123,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0) and release-1.3 (commit ba260e8), which keeps every pin
+.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0) to release-1.4 (commit a4cd82a), which keep every pin
    :header-rows: 1
 
    * - edge, layer
@@ -215,7 +233,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report, release-1.3 (commit ba260e8)
+.. list-table:: Clock tree on extracted wires, own clock report, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - clock
@@ -228,52 +246,52 @@ table below, not against the pin.
      - worst port register from the mean (ps)
    * - ``clk``
      - SS
-     - 13,461
-     - 327.3
-     - 276.2, 303.4
-     - 27.2
+     - 13,486
+     - 330.0
+     - 270.6, 305.1
+     - 34.5
      - 290.0
-     - +12.2
+     - -12.3
    * - ``clk``
      - FF
-     - 13,461
-     - 212.8
-     - 177.7, 197.9
-     - 20.3
-     - 188.2
-     - -7.2
+     - 13,486
+     - 213.9
+     - 177.4, 198.8
+     - 21.4
+     - 189.2
+     - -8.5
    * - ``ul_clk``
      - SS
      - 126
-     - 106.4
-     - 94.6, 97.7
-     - 3.1
-     - 96.9
-     - +0.7
+     - 107.4
+     - 97.9, 99.0
+     - 1.1
+     - 98.5
+     - -0.6
    * - ``ul_clk``
      - FF
      - 126
-     - 67.9
-     - 60.5, 62.7
-     - 2.3
-     - 61.9
-     - -1.2
+     - 64.8
+     - 58.3, 60.2
+     - 1.9
+     - 59.4
+     - -1.0
    * - ``tck``
      - SS
      - 85
-     - 135.0
-     - 120.9, 126.0
-     - 5.1
-     - 121.5
-     - +0.9
+     - 129.2
+     - 115.0, 120.0
+     - 5.0
+     - 119.1
+     - +0.3
    * - ``tck``
      - FF
      - 85
-     - 88.9
-     - 76.0, 83.2
-     - 7.2
-     - 77.5
-     - +2.7
+     - 86.0
+     - 77.4, 80.3
+     - 2.9
+     - 78.2
+     - +2.1
 
 Resets
 ------
@@ -321,7 +339,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.3 (commit ba260e8)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - figure
@@ -427,9 +445,24 @@ sections Grant and Ingress). The block relies on both.
   fields change while it waits can be served with the old ones.
 * The sender must not start an SDU that needs more than 512 blocks of 32 bytes less those reserved
   by the SDUs still open at its header. An SDU reserves ``ceil(length/32)`` blocks at its header, and
-  the blocks of an open SDU are freed only after its REFILLs are stored and acknowledged. Two open
-  SDUs of 9,000 bytes (282 blocks each) therefore break the rule and can hold the ingress in a
-  deadlock with ``in_tready`` low.
+  the blocks of an open SDU are freed only after its REFILLs are stored and acknowledged. Two SDUs
+  of 9,000 bytes (282 blocks each) open at once therefore break the rule. The second waits for
+  blocks with ``in_tready`` low and holds back the REFILLs of the first, without which the first
+  SDU's blocks are never freed.
+
+An SDU that waits for blocks is rejected (``INGRESS_REJECT``) once it has waited 65,536 cycles of
+``clk`` in a row (77 us) with the status path idle, and the packets behind it then go ahead
+(interface specification, section Ingress). The status path is busy while a status word waits in
+the status FIFO on the core side, a STATUS PDU is read, or a release runs or is queued, and every
+busy cycle starts the count again. The SoC must therefore expect the loss of an SDU when its peer
+reports rarely and the pool is full.
+
+The wait of the two open SDUs above ends the same way. An open SDU never waits for blocks,
+because its REFILLs use its own reservation, so the SDU behind it is the one rejected, and that
+SDU's REFILLs are rejected too because they find no open SDU. The REFILLs of the first SDU are
+then stored. No status PDU can free enough blocks for the second SDU, since at most 230 are left
+beside the first one's reservation. While status PDUs keep arriving less than 65,536 cycles apart,
+the count therefore never completes, and ``in_tready`` stays low for as long as they come.
 
 Test pins by mode
 -----------------
@@ -540,7 +573,7 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In release-1.3 (commit ba260e8) the own check ``mbist-sim`` played patterns/idcode.svf and then
+In release-1.4 (commit a4cd82a) the own check ``mbist-sim`` played patterns/idcode.svf and then
 mbist.svf on the routed netlist, without delays, and passed with 140 TDO bits checked in 2,020
 ``tck`` cycles.
 
@@ -553,25 +586,25 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains, release-1.3 (commit ba260e8)
+.. list-table:: Chains, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - chains
      - length
      - ``scan_out`` against ``scan_in``
      - lockup latches (after the cell at the position given, 0 next to ``scan_in``)
-   * - 0 to 8
-     - 849
+   * - 0 and 1
+     - 851
      - inverted
-     - chain 6: one after cell 365, between ``clk`` branches
-   * - 9 to 15
-     - 848
+     - none
+   * - 2 to 15
+     - 850
      - not inverted
-     - chain 11: one after cell 65, between ``clk`` branches. Chain 15: one after cell 720, into ``ul_clk``, and one after cell 846, back to ``clk``.
+     - chain 6: one after cell 780, and chain 10: one after cell 788, each between ``clk`` branches. Chain 15: one after cell 722, into ``ul_clk``, and one after cell 848, back to ``clk``.
 
-The chains hold 13,577 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
-``ul_clk`` flops are cells 721 to 846 of chain 15, and every chain ends on a ``clk`` flop. In
-release-1.3 (commit ba260e8) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
+The chains hold 13,602 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
+``ul_clk`` flops are cells 723 to 848 of chain 15, and every chain ends on a ``clk`` flop. In
+release-1.4 (commit a4cd82a) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
 the routed netlist and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
@@ -589,21 +622,21 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop, release-1.3 (commit ba260e8)
+.. list-table:: Power and IR drop, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 65.1 mW
+     - 65.6 mW
    * - of which the macros, at the specification's full-load figures
      - 51.0 mW
    * - of which registers, clock tree, other logic
-     - 6.5, 5.0 and 2.7 mW
+     - 6.6, 5.2 and 2.8 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
-     - 1.58% (11.0 mV) on VDD and 1.57% (11.0 mV) on VSS
+     - 1.58% (11.1 mV) on VDD and 1.58% (11.0 mV) on VSS
    * - share of the 2.4% limit
-     - 66% (VDD) and 65% (VSS)
+     - 66% (VDD) and 66% (VSS)
 
 The macros' views are typical only, so their power, and the drop that rests on it, are estimates.
 
@@ -627,10 +660,10 @@ Hand-off views
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the sign-off run, with that run's parasitics, and nothing in build/handoff is
 committed. The figures in this section come from ``make handoff`` and ``make pin-access`` on the
-routed database of run release-1.3 (commit ba260e8), with that run's parasitics and report. The few
+routed database of run release-1.4 (commit a4cd82a), with that run's parasitics and report. The few
 that were not measured again name their own run.
 
-.. list-table:: Views, release-1.3 (commit ba260e8)
+.. list-table:: Views, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - file
@@ -642,11 +675,11 @@ that were not measured again name their own run.
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 65,608 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 69,351 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 498,612 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 490,435 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -692,7 +725,7 @@ least common multiple of the M2 to M7 pitches.
 ``make pin-access``, one of ``make signoff``'s own checks, places the abstract at (57.6, 48.96) um in
 a top of its own, puts a kit buffer outside every signal pin and routes the top on M2 to M7 in
 OpenROAD (scripts/pin_access.tcl). It passes when the router leaves no violation and every pin's net
-has metal on the pin. On the layout of release-1.3 (commit ba260e8) all 473 pins were reached with
+has metal on the pin. On the layout of release-1.4 (commit a4cd82a) all 473 pins were reached with
 no violation: 148 on the west edge and 216 on the east on M4, 40 on the south and 69 on the north
 on M5. The route took under a minute on the layout of release-1.1 (commit e452b1f), and its time
 was not measured again. With the block at (60, 40) um, off that grid, the check must fail, and it
@@ -708,7 +741,7 @@ SPEF as handed off, which is sign-off's own extraction. They leave out the excep
 clock (the crossings' bounds and their hold false paths), so a view is tighter than the block, never
 looser.
 
-.. list-table:: Arcs of the timing views, release-1.3 (commit ba260e8)
+.. list-table:: Arcs of the timing views, release-1.4 (commit a4cd82a)
    :header-rows: 1
 
    * - related pin
@@ -736,8 +769,8 @@ rules and via resistances, and grounds couplings under 0.1 fF. ``make signoff`` 
 its own run. ``make handoff`` on its own runs the sign-off command's parasitics and slack checks for
 them, which took about 18 minutes at 4 cores on the layout of release-1.1 (commit e452b1f), nearly
 all of it spent timing every mode and corner. That time was not measured again. The kit has one RC
-model, so the three files hold the same values. On the layout of release-1.3 (commit ba260e8) they
-total 92.5 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
+model, so the three files hold the same values. On the layout of release-1.4 (commit a4cd82a) they
+total 99.8 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
 
 Up to release-1.1 the files came from the router's own extractor, which is not the one sign-off
 runs. On the layout of release-1.1 (commit e452b1f) it gave 113.2 pF against sign-off's 103.3 pF,
@@ -796,7 +829,7 @@ or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 ``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
 names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
 the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (1,970 cycles in release-1.3, commit ba260e8). The
+pseudo-random pattern through all 16 chains (1,974 cycles in release-1.4, commit a4cd82a). The
 capture pins are read and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
@@ -825,7 +858,7 @@ build/readback only when the read-back passes.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
      - no warning but the kit's STA-1212 (the full adder's arcs from its own output, which the timer
-       drops), no fill or tap cell, and every net with a load annotated. The 63 drivers without
+       drops), no fill or tap cell, and every net with a load annotated. The 84 drivers without
        parasitics drive nets with no load, such as unused adder outputs and ``in_tkeep``.
    * - timing agreement, func mode at SS
      - OpenROAD times ``bellbird.v`` with ``bellbird_ss.spef``, ``bellbird_func.sdc`` (with its
@@ -833,7 +866,7 @@ build/readback only when the read-back passes.
        checks on
      - the worst setup slack within 2 ps of ``setup_slack_func_SS_ns`` in the report.json of the
        sign-off run whose parasitics were handed off, and that report names the routed DEF's
-       SHA-256. On the layout of release-1.3 (commit ba260e8), 56.0 ps against 56.0 ps.
+       SHA-256. On the layout of release-1.4 (commit a4cd82a), 51.8 ps against 51.8 ps.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
      - no warning but STA-1212, and ``clk``, ``ul_clk`` and ``tck`` defined
@@ -851,7 +884,7 @@ cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without 
 (tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), a SPEF
 that names a net the netlist lacks, which raises a warning that is not allowed
 (tests/cases/spef_stray_net.sed), a SPEF with every capacitance 10% higher, which moved the slack
-by 8.9 ps on the layout of release-1.3 (tests/cases/spef_heavier.awk), a sign-off report of another
+by 8.3 ps on the layout of release-1.4 (tests/cases/spef_heavier.awk), a sign-off report of another
 layout, one without the slack figure and a missing one (tests/cases/report_*.sed), an SDC that
 names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs the
 views of a routed database, so ``make signoff`` runs it among its own checks and ``make ci`` does
@@ -872,28 +905,34 @@ Not checked
 Open items
 ----------
 
-* The block is signed off by release-1.3 (commit ba260e8): SIGNOFF PASS with 28 checks. It caught
-  27 of 30 mutants (the bar is 26) and 18 of 20 in control. Survivors 1 and 7 move only timing that
-  the specification leaves free (a final state operation one state later, one bit of the release
-  engine's compare against the scheduler's holds), 24 inverts a budget flag that no decision reads
-  after a grant's take (the release bars' run proved it equivalent), and the control survivors are 99 and 109 (testbench notes, section Mutants).
-* Two listed misses of the testbench are open and outside the sign-off bench (testbench notes). An
-  acknowledgement of an SN that the grant serving the bearer has already sent can be judged stale
-  (``STATUS_STALE``) and dropped, and the peer's next report repeats it. With one seed, a NACK of a
-  bearer that already holds retransmission entries makes the design and the model disagree on
-  where the retransmission starts.
-* The utilization at the floorplan is 55.16%, against the specification's 54%. Three attempts to
+* The block is signed off by release-1.4 (commit a4cd82a): SIGNOFF PASS with 28 checks. Its mutant
+  check caught 28 of 30 (the bar is 26 of 30) and 18 of 20 in control (the bar is 14), and the testbench notes give the survivors and their
+  reasons (section Mutants).
+* An uplink reset that cuts a STATUS PDU short while the parser waits for a grant can still let
+  that PDU take effect, although the interface specification (section Resets) has the core side
+  drop it with no effect on any bearer. A probe outside the testbench found this, and release 1.4
+  does not mend it.
+* Two rare paths lose the flag by which a NACK of a pending retransmission is found to be a
+  duplicate (interface specification, section Handling). One is a malformed STATUS PDU aborted
+  after a grant moved an entry into the piece of one of the PDU's chain entries. The other is a
+  NACK dropped on a full retransmission list after a grant moved an entry into its piece. The worst
+  outcome is one more retransmission of a range that the peer NACKs again.
+* The block keeps no t-PollRetransmit timer (interface specification, section Poll bit). A lone
+  polled PDU that is lost with no status report after it is therefore never sent again, and its
+  blocks stay stored until a status PDU or a re-establishment of the bearer.
+* The utilization at the floorplan is 55.84%, against the specification's 54%. Three attempts to
   recover area (two builders, synthesis at high effort, smaller output-rate buffers) brought it from
-  57.3% on the same count at release-1.1 to 55.1% at release-1.2, and 54% was not reached
-  (runs/area-recovery.rst). The fix of release 1.3 added 13 um2 of comparators and no register.
+  57.3% on the same count at release-1.1 to 55.1% at release-1.2, and 54% was not reached (Area
+  recovery). The mends of release 1.4 add 25 registers, for 13,687 after synthesis.
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 648 of chain 9 in release-1.3, for example),
-  which the interface specification leaves off, so ATPG will have to mask them in capture.
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 646 of chain 9 in release-1.4,
+  for example), which the interface specification leaves off, so ATPG will have to mask them in
+  capture.
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
   once, outside sign-off, on the layout of signoff-16.
 * The IDCODE value is a placeholder until the specification fixes it.
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 72,466 markers in 16 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 74,053 markers in 17 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.

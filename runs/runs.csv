@@ -68,3 +68,10 @@ ci-ba26,2026-12-21,ba260e8,placed,,,,,,,,,CI dry run on a clean clone with an em
 release-1.3,2026-12-21,ba260e8,sign-off,56.0,0.0,8.5,0,0,10546,65608,57.6,make signoff from a clean checkout (57 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 27 of 30 and 18 of 20; every own check passed (floorplan 55.16%; insertion 327.3 ps skew 27.2 ps at SS; IR 1.58% at 65.1 mW; SLVT 1.4%; chains 848-849; hand-off slack agreement 56.0 against 56.0 ps; pin access 473 pins); abstract equal to release 1.2's by make release-compare; runs/signoff.csv renewed
 release-1.3-bars,2026-12-21,ba260e8,sign-off,56.0,0.0,8.5,0,0,10546,65608,57.6,signoff run --release on the checkout and build of release-1.3 (44 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutant 24 proved equivalent this time: 28 of 30 and 18 of 20
 ci-ebc3,2026-12-21,ebc3637,placed,,,,,,,,,CI dry run on a clean clone with an empty environment after the release record: ci: 7 passed in 7.8 min
+route-14a,2026-12-21,771cb90,global route,,,,1,,,57386,,first flow of the release 1.4 RTL (57386 cells by synthesis's count): global route stopped with one M4 gcell at (148.2 105.5) um one track over (capacity 12 usage 13) in the hub of the state unit and scheduler; placement density 0.62
+route-14b,2026-12-21,771cb90 with placement density 0.60,global route,32.8,,,0,,,57386,,no congested gcell; setup on global routes +32.8 ps at SS
+route-14c,2026-12-21,a3f0cf6 with placement density 0.60,routed,40.3,,9.7,0,0,10809,69351,58.3,flow's own extraction: setup +40.3 ps at SS and hold +9.7 ps at FF; synthesis 60022 cells by its own count (60012 by sign-off's); no router violation
+bench-ci-14,2026-12-21,10d6f8a,RTL,,,,,,,,,signoff run of lock design bench mutants coverage: bench 17 of 17; out_beats 956; mutants 27 of 30 (survivors 1 7 17) and 18 of 20 in control (98 108); coverage 97.5% lines 96.5% branches
+signoff-14t,2026-12-21,d52d6e3,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make signoff in the working tree (61 min): SIGNOFF PASS with 28 checks; mutants 27 of 30 (1 7 17) and 18 of 20 with the bench before the stalled-release case; every own check passed; layout byte for byte that of release-1.4
+release-1.4,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make signoff from a clean checkout (59 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 956 of 950; die 37100.85 um2); mutants 28 of 30 and 18 of 20; every own check passed (floorplan 55.84%; insertion 330.0 ps skew 34.5 ps at SS; IR 1.58% at 65.6 mW; SLVT 1.5%; chains 850-851; hand-off slack agreement 51.8 against 51.8 ps; pin access 473 pins); abstract equal to release 1.3's by make release-compare; runs/signoff.csv renewed
+release-1.4-bars,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,signoff run --release on the checkout and build of release-1.4 (33 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutants 28 of 30 and 18 of 20

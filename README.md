@@ -4,31 +4,31 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of release run release-1.3 (commit ba260e8; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of release run release-1.4 (commit a4cd82a; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: signed off.** Release run release-1.3 (`make signoff` from a clean checkout of commit ba260e8, with the hand-off views; runs/release-1.3.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate is 958 beats per 1,000 cycles against 950), the mutant bars are met (27 of 30, 18 of 20 in control), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.3 is a functional ECO of release 1.2 (commit d1f7bc0, runs/release-1.2.rst): a bearer now stays held until the output has taken every beat that reads its blocks, so a re-establishment or an acknowledgement can no longer free a block that a beat waiting on `out_tready` still reads (design review, U2). The outline and every pin are those of release 1.2. The specification's 54% utilization at the floorplan is still not reached (55.16%, runs/area-recovery.rst).
+**Status: signed off.** Release run release-1.4 (`make signoff` from a clean checkout of commit a4cd82a, with the hand-off views; runs/release-1.4.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate of the testbench's workload is 956 beats per 1,000 cycles against 950), the mutant bars are met (28 of 30, 18 of 20 in control), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.4 is a functional ECO of release 1.3 (commit ba260e8, runs/release-1.3.rst) that mends nine faults seen at the ports of release 1.3 (runs/release-1.4.rst): two hangs (a grant at an open SDU's short tail, and an SDU waiting for blocks ahead of the CONFIG that would free them), status PDUs judged on the state from before a grant, late first beats behind bearers that send nothing, and five smaller faults of the status path, the NACK flags and the SO field. The outline and every pin are those of release 1.3. The specification's 54% utilization at the floorplan is still not reached (55.84%, runs/area-recovery.rst).
 
 ## Targets and results
 
-Figures from release run release-1.3 (commit ba260e8) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures from release run release-1.4 (commit a4cd82a) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +56.0 ps in func, capture and MBIST at SS (+3008.1 ps in shift); hold WNS +8.5 ps at FF, every mode | release-1.3 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.3 |
-| sustained output | at least 950 beats per 1,000 cycles | 958 (ingress bound of the run 988) | `test=workload`, release-1.3 |
-| insertion delay, skew | 350 ps, 80 ps | 327.3 ps and 27.2 ps at SS, 212.8 and 20.3 ps at FF | own clock report, release-1.3 |
-| port registers | within 25 ps of the mean arrival | within 12.2 ps at SS and FF | own clock report, release-1.3 |
-| SLVT share | at most 25% of cells | 1.4% (10.6% LVT) | own layout check, release-1.3 |
-| static IR drop | 2.4% at the workload's power | 1.58% (65.1 mW at TT) | release-1.3 |
-| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); outline and pins equal to release 1.2's abstract | release-1.3, `make release-compare` |
-| utilization at the floorplan | 54% | 55.16% (55.15% at release-1.2, 57.3% at release-1.1); 57.6% routed | own layout check, release-1.3 |
-| scan chains | 16, within 1% | 848 to 849 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.3 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.3 |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.6% of branches | release-1.3 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | release-1.3 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +51.8 ps in func, capture and MBIST at SS (+3029.4 ps in shift); hold WNS +8.5 ps at FF, every mode | release-1.4 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.4 |
+| sustained output | at least 950 beats per 1,000 cycles on the testbench's workload (24 bearers, SDUs of 40 to 1,500 bytes, grants of 1,000 to 9,000 bytes over one to four bearers; interface specification, Output, for other traffic) | 956 (ingress bound of the run 986) | `test=workload`, release-1.4 |
+| insertion delay, skew | 350 ps, 80 ps | 330.0 ps and 34.5 ps at SS, 213.9 and 21.4 ps at FF | own clock report, release-1.4 |
+| port registers | within 25 ps of the mean arrival | within 12.3 ps at SS and FF | own clock report, release-1.4 |
+| SLVT share | at most 25% of cells | 1.5% (7.5% LVT) | own layout check, release-1.4 |
+| static IR drop | 2.4% at the workload's power | 1.58% (65.6 mW at TT) | release-1.4 |
+| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); outline and pins equal to release 1.3's abstract | release-1.4, `make release-compare` |
+| utilization at the floorplan | 54% | 55.84% (55.16% at release-1.3, 57.3% at release-1.1); 58.3% routed | own layout check, release-1.4 |
+| scan chains | 16, within 1% | 850 to 851 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.4 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.4 |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches | release-1.4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-1.4 |
 
-The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst), and release 1.3 has 56,564 cells and the same registers.
+The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst), release 1.3 has 56,564 cells and the same registers, and release 1.4 has 60,012 cells and 13,687 registers.
 
 ## RTL freeze
 
@@ -44,6 +44,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make bench` | the testbench runs under sign-off |
 | `make sim TEST=retx SEED=1` | one bench run in the four-state simulator |
 | `make rates` | the workload, small and backpressure runs in the simulator with the stall accounting (where each window cycle goes) |
+| `make rate-sweep` | the output rate and the idle cycles at grants, bearer changes and PDUs for stored SDUs of one size under grants of one size (interface specification, Output) |
 | `make mbist-faults` | the twenty MBIST fault cases on the RTL: a stuck-at and a transition fault in each macro, each setting its own flag alone |
 | `make model` | the protocol models (outside CI) |
 | `make synth-units`, `make area-classes` | synthesis again with each unit kept whole, for a table of cells, area, registers and clock gates per unit, and the cell area at the floorplan by class (runs/area-recovery.rst) |
@@ -96,7 +97,10 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 ## Open
 
-- Utilization at the floorplan is 55.16%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 409 um2 of cells would be needed at release 1.3, whose fix added 13 um2 of comparators and no register. Flip-flops are half of the 9,684 um2 of cells (4,949 um2 of scan flip-flops), control logic 3,488 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
-- Two listed misses of the testbench, found while the drain sequence for U2 was written, are outside the sign-off bench (tests/README.rst): an acknowledgement of an SN that its serving grant has already sent is judged stale (`+test=status_in_grant`), and with seed 1 a NACK of a bearer that already holds retransmission entries makes the RTL and the model disagree on the SO of a retransmission (`+test=drain +nack_with_entries`).
-- Mutants 1, 7 and 24 of the draw survive, which the bar of 26 of 30 allows: two move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds), and one inverts a budget flag that no decision reads after a grant's take, which the mutant check of the release bars' run proved equivalent. Control mutants 99 and 109 survive too (tests/README.rst, Mutants).
+- Utilization at the floorplan is 55.84%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 651 um2 of cells would be needed at release 1.4, whose mends added 25 flip-flops and left synthesis with 242 um2 more cells than release 1.3, 154 um2 of them in control logic. Flip-flops are half of the 9,926 um2 of cells (4,958 um2 of scan flip-flops), control logic 3,642 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
+- An uplink reset that cuts a STATUS PDU short while the parser waits for a grant on its bearer can still let the PDU take effect, where the interface specification (Resets) has it dropped with no effect on any bearer. A probe showed an acknowledgement applied after such a reset. It is not mended in release 1.4.
+- Two rare paths lose a pending-NACK flag: a malformed STATUS PDU aborted after a grant moved an entry into the piece of one of its new entries, and a NACK dropped on a full retransmission list after a grant moved an entry into its piece. A later NACK of that range is then posted although the entry is pending, so those bytes can be sent once more than needed. No run reaches either path, and the message model leaves the parser's cycles between its test and its POST out (doc/protocol_models.rst).
+- The block keeps no t-PollRetransmit timer (interface specification, Poll bit). A lone polled PDU that is lost with no status report after it is never sent again, and its blocks stay stored until a status PDU or a re-establishment of the bearer.
+- The testbench's monitor does not allow the empty beat after a PDU when a later bearer of the grant is changed before the grant reads it, which the interface specification (Output) allows. No run reaches that case (tests/README.rst).
+- Mutants 1 and 7 of the draw survive, which the bar of 26 of 30 allows: both move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds). Control mutants 98 and 108 survive too: each changes a register only where both designs hold the same value when it is read (tests/README.rst, Mutants).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
