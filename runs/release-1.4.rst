@@ -344,3 +344,6 @@ Not run or open
   reaches that case.
 * Hold slot 4 alone is not exercised at the ports.
 
+The CI dry run ci-a4cd (``.ci/run`` on a clean clone of commit a4cd82a with an empty HOME) passed all
+seven steps in 5.8 minutes after the release runs.
+

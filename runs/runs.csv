@@ -75,3 +75,4 @@ bench-ci-14,2026-12-21,10d6f8a,RTL,,,,,,,,,signoff run of lock design bench muta
 signoff-14t,2026-12-21,d52d6e3,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make signoff in the working tree (61 min): SIGNOFF PASS with 28 checks; mutants 27 of 30 (1 7 17) and 18 of 20 with the bench before the stalled-release case; every own check passed; layout byte for byte that of release-1.4
 release-1.4,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make signoff from a clean checkout (59 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 956 of 950; die 37100.85 um2); mutants 28 of 30 and 18 of 20; every own check passed (floorplan 55.84%; insertion 330.0 ps skew 34.5 ps at SS; IR 1.58% at 65.6 mW; SLVT 1.5%; chains 850-851; hand-off slack agreement 51.8 against 51.8 ps; pin access 473 pins); abstract equal to release 1.3's by make release-compare; runs/signoff.csv renewed
 release-1.4-bars,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,signoff run --release on the checkout and build of release-1.4 (33 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutants 28 of 30 and 18 of 20
+ci-a4cd,2026-12-21,a4cd82a,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 5.8 min
