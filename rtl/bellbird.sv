@@ -13,6 +13,7 @@ module bellbird #(
   input  logic [127:0] in_tdata,
   input  logic [15:0]  in_tkeep,
   input  logic         in_tlast,
+  output logic         in_credit,
 
   // Grant
   input  logic         gnt_valid,
@@ -413,7 +414,6 @@ module bellbird #(
   logic [7:0]   status_bearer;
   logic         release_busy;
   logic [7:0]   release_bearer;
-  logic         status_idle;
 
   assign op_flags[1]   = 4'd0;
   assign rx_op_code[2] = 2'd0;
@@ -429,6 +429,7 @@ module bellbird #(
     .in_tready           (in_tready),
     .in_tdata            (in_tdata),
     .in_tlast            (in_tlast),
+    .in_credit           (in_credit),
     .wr_valid            (wr_valid),
     .wr_ready            (wr_ready),
     .wr_beat             (wr_beat),
@@ -475,7 +476,6 @@ module bellbird #(
     .release_busy        (release_busy),
     .release_bearer      (release_bearer),
     .status_bearer       (status_bearer),
-    .status_idle         (status_idle),
     .diag_ingress_reject (diag_ingress_reject)
   );
 
@@ -489,7 +489,6 @@ module bellbird #(
   logic        fifo_ready;
   logic [63:0] fifo_data;
   logic        fifo_flush;
-  logic        parser_idle;
 
   status_ingress u_status_in (
     .clk          (ul_clk),
@@ -588,7 +587,6 @@ module bellbird #(
     .release_pending       (release_pending),
     .status_busy           (status_busy),
     .status_bearer         (status_bearer),
-    .parser_idle           (parser_idle),
     .status_purge          (status_purge),
     .config_lock           (config_lock),
     .config_bearer         (config_bearer),
@@ -642,9 +640,6 @@ module bellbird #(
     .hold_valid     (hold_valid),
     .hold_bearer    (hold_bearer)
   );
-
-  // No status word, STATUS PDU or release request that could still free a block
-  assign status_idle = !fifo_valid && parser_idle && !release_engine_busy;
 
   // PAYLOAD STORE, BUILDERS AND OUTPUT
   logic                            write_hold;

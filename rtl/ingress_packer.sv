@@ -11,6 +11,7 @@ module ingress_packer (
   output logic                 in_tready,
   input  logic [127:0]         in_tdata,
   input  logic                 in_tlast,
+  output logic                 in_credit,         // one block handed to the sender
 
   // Payload store
   output logic                 wr_valid,
@@ -67,7 +68,6 @@ module ingress_packer (
   input  logic [7:0]           status_bearer,
   input  logic                 release_busy,      // the release engine works on release_bearer
   input  logic [7:0]           release_bearer,
-  input  logic                 status_idle,       // nothing in the status path can free a block
 
   output logic                 diag_ingress_reject
 );
@@ -84,8 +84,6 @@ module ingress_packer (
   localparam int CACHE = 32;
   localparam int WAY   = $clog2(CACHE);
   localparam int QUEUE = 4;
-
-  localparam int WAIT_BITS = 16;        // a waiting SDU is rejected after 2^16 idle cycles
 
   // ROW FIELDS
   typedef struct packed {
@@ -511,11 +509,8 @@ module ingress_packer (
   logic [9:0]   head_need;
   logic         head_fits;
   logic         head_wait;
-  logic         pool_wait;
-  logic         wait_over;
   logic         sdu_ok;
   logic         refill_ok;
-  logic [WAIT_BITS-1:0] wait_cycles;
 
   assign hd_check = buf_tag[head_rd];
   assign hd_view  = buf_tag[view_rd];
@@ -538,26 +533,6 @@ module ingress_packer (
 
   assign head_wait   = head_stores && (!hd_check.hit || (head_sdu && sdu_ok && !hd_last && !head_fits));
   assign reserve_now = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && head_fits;
-  assign pool_wait   = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && !head_fits;
-
-  // Bounded pool wait
-  // With the status path idle, only a packet behind the waiting SDU can free blocks (a
-  // re-establishment, for one). An SDU that has waited 2^16 cycles in a row with the status path
-  // idle is therefore rejected like any other packet. Its header stays at the head until
-  // K_DISCARD takes it with the payload beats, which keeps the reject off hd_ready and in_tready.
-  // A busy status path or a cycle without the wait starts the count again, and the count wraps
-  // to 0 at the reject.
-  assign wait_over = (wait_cycles == '1) && status_idle;
-
-  always_ff @(posedge gclk) begin
-    if (!rst_n) begin
-      wait_cycles <= '0;
-    end else if (pool_wait && status_idle) begin
-      wait_cycles <= wait_cycles + 1'b1;
-    end else begin
-      wait_cycles <= '0;
-    end
-  end
 
   // Tag corrections
   always_comb begin
@@ -873,6 +848,33 @@ module ingress_packer (
     end
   end
 
+  // CREDIT
+  // The sender may start an SDU only with a credit for each of its blocks in hand, so an SDU
+  // never waits for blocks and no packet behind it is held. A credit goes out, one a cycle, for
+  // every unreserved free block that is not yet promised. Every SDU header with a legal length
+  // takes its blocks' credits back as it leaves the buffer, reserved or rejected, and a rejected
+  // SDU's blocks come back as unreserved ones. The count is taken from registers alone: only a
+  // credit sent lowers the difference, so none is sent twice.
+  logic [9:0] promised;         // credits sent and not yet taken back
+  logic       credit_take;
+  logic       credit_give;
+  logic [9:0] promised_after;
+
+  assign credit_take    = (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && !head_wait
+                          && head_length != 16'd0 && head_length <= 16'd9000;
+  assign credit_give    = ports_open && !unreserved[10] && (unreserved[9:0] > promised);
+  assign promised_after = !credit_take ? promised : (promised > head_need) ? promised - head_need : 10'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      promised  <= 10'd0;
+      in_credit <= 1'b0;
+    end else begin
+      promised  <= promised_after + 10'(credit_give);
+      in_credit <= credit_give;
+    end
+  end
+
   // DESCRIPTOR WRITES
   logic                    desc_push;
   logic [QUEUE-1:0]        desc_after;    // slots still full after this cycle's write
@@ -1041,9 +1043,6 @@ module ingress_packer (
               end else if (!head_sdu || head_fits) begin
                 packet_tag <= packet_tag + 2'd1;
                 state      <= K_DATA;
-              end else if (wait_over) begin
-                diag_ingress_reject <= 1'b1;
-                state               <= K_DISCARD;
               end
             end else begin
               diag_ingress_reject <= 1'b1;
@@ -1351,7 +1350,5 @@ module ingress_packer (
     (link_op || link_pool) |-> link_lock);
   a_victim_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_valid && ((link_busy && victim == link_way) || (slot_valid && victim == slot_way))));
-  a_wait_on_sdu: assert property (@(posedge clk) disable iff (!rst_n)
-    (wait_cycles != '0) |-> (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last);
 
 endmodule

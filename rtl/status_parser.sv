@@ -61,7 +61,6 @@ module status_parser (
   // Bearer locks shared with the packer
   output logic                 status_busy,
   output logic [7:0]           status_bearer,
-  output logic                 parser_idle,       // waits for a header word
   input  logic                 config_lock,
   input  logic [7:0]           config_bearer,
 
@@ -451,7 +450,6 @@ module status_parser (
 
   // LOCK AND RELEASE REQUEST
   assign status_bearer = bearer;
-  assign parser_idle   = (state == T_HEADER);
   assign release_valid = (state == T_RELEASE);
   assign release_ack   = new_ack;
   assign release_sn18  = sn18;

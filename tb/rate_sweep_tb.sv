@@ -29,6 +29,7 @@ module rate_sweep_tb;
   logic [127:0] in_tdata = 0;
   logic [15:0]  in_tkeep = 0;
   logic         in_tlast = 0;
+  logic         in_credit;
   logic         gnt_valid = 0;
   logic         gnt_ready;
   logic [15:0]  gnt_bytes = 0;
@@ -76,9 +77,16 @@ module rate_sweep_tb;
     beat(header, 16'hffff, 1'b1);
   endtask
 
+  // Blocks the sender may still fill, one for each in_credit pulse
+  int credits = 0;
+
+  always @(posedge clk) if (in_credit === 1'b1) credits++;
+
   task send_sdu(int bearer, int length);
     logic [127:0] header;
     int           beats;
+    wait (credits >= (length + 31) / 32);
+    credits -= (length + 31) / 32;
     header        = '0;
     header[15:8]  = 8'(bearer);
     header[31:16] = 16'(length);
