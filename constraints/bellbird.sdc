@@ -53,7 +53,7 @@ set tap [at_mean_arrival tck]
 # INGRESS, GRANT AND OUTPUT PORTS
 set ingress_in [get_ports {in_tvalid in_tdata[*] in_tkeep[*] in_tlast}]
 set mac_in [get_ports {gnt_valid gnt_bytes[*] gnt_bearer[*] gnt_count[*] out_tready}]
-set core_out [get_ports {in_tready gnt_ready out_tvalid out_tdata[*] out_tkeep[*] out_tlast out_tuser[*]}]
+set core_out [get_ports {in_tready in_credit gnt_ready out_tvalid out_tdata[*] out_tkeep[*] out_tlast out_tuser[*]}]
 if {$shift} {
     set_input_delay {*}$core -max [expr {0.3 * $clk_period}] [concat $ingress_in $mac_in]
     set_output_delay {*}$core -max [expr {0.3 * $clk_period}] $core_out

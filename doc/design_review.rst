@@ -130,8 +130,8 @@ The plan was reviewed against the requirements before design work began, by revi
    * - T4
      - An open 9,000-byte SDU holds 282 blocks; a second 9,000-byte SDU then waits at the head for ever, and the first one's REFILL waits behind it (the claim of M6 fails here too).
      - high
-     - The interface specification now gives the sender's rule: no SDU may need more than 512 blocks less those reserved by the SDUs still open at its header.
-     - none (a rule for the sender; no run breaks it)
+     - The block hands the sender a credit for every free unreserved block (``in_credit``), and the sender starts an SDU only with credits for all its blocks, so the second SDU waits at the sender while the first one's REFILLs go in.
+     - ``test=ingress`` (the pool-deadlock cases with the sender's credits)
    * - T5
      - With grant overlap, a grant for the bearer that ended the previous grant reads its row before that grant's last state write lands, and sends its last bytes again.
      - high

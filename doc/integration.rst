@@ -144,12 +144,12 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
    * -
      - 62.412 to 62.988
      - ``trst_n``, ``tms``, ``test_mode``, ``tdo``, ``tdi``, ``tck``, ``scan_en``, in that order
-   * - west, M4 (148)
+   * - west, M4 (149)
      - 2.028 to 3.084
      - ``in_tkeep`` bits 1 to 9 and 13 to 15
    * -
      - 70.764 to 91.596
-     - ``in_tdata[127:0]`` with ``in_tlast`` (80.172), ``in_tvalid`` (88.620) and ``in_tready`` (90.636) among its bits
+     - ``in_tdata[127:0]`` with ``in_tlast`` (80.172), ``in_tvalid`` (88.620), ``in_tready`` (90.636) and ``in_credit`` (90.732) among its bits
    * -
      - 102.540
      - ``rst_n``
@@ -310,7 +310,7 @@ synchronously through two-stage reset synchronizers, so their clocks must run wh
    * - ``rst_n`` (west)
      - ``clk``
      - low for at least 2 ``clk`` cycles
-     - logic leaves reset 2 cycles after the pin rises, then sweeps its memories for at most 300 cycles. ``in_tready`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too.
+     - logic leaves reset 2 cycles after the pin rises, then sweeps its memories for at most 300 cycles. ``in_tready``, ``in_credit`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too. The 512 credits of the empty pool follow, one a cycle.
    * - ``ul_rst_n`` (north)
      - ``ul_clk``
      - low for at least 2 ``ul_clk`` cycles
@@ -330,7 +330,8 @@ The order is:
    before the core reset with no status word offered in between.
 #. Release them in any order. Keep ``trst_n`` low in operation, so that no TAP sequence can start
    MBIST and close the functional ports.
-#. Wait for ``gnt_ready``. ``in_tready`` rises with it when a packet is waiting. The status stream
+#. Set the sender's credit count to 0 and wait for ``gnt_ready``. ``in_tready`` rises with it when
+   a packet is waiting, and the credits follow. The status stream
    discards words up to the next ``st_tlast`` after either reset, so the first status PDU after a
    reset is lost.
 
@@ -375,7 +376,7 @@ less the budget, before the setup uncertainty and the derates.
      - 530
      -
      - 646
-   * - ``in_tready``, ``gnt_ready``, ``out_tvalid``, ``out_tdata``, ``out_tkeep``, ``out_tlast``, ``out_tuser``
+   * - ``in_tready``, ``in_credit``, ``gnt_ready``, ``out_tvalid``, ``out_tdata``, ``out_tkeep``, ``out_tlast``, ``out_tuser``
      - ``clk``
      -
      - 590
@@ -443,26 +444,21 @@ sections Grant and Ingress). The block relies on both.
 * While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count``
   must hold their values. The block may read a waiting grant before it takes it, so a grant whose
   fields change while it waits can be served with the old ones.
-* The sender must not start an SDU that needs more than 512 blocks of 32 bytes less those reserved
-  by the SDUs still open at its header. An SDU reserves ``ceil(length/32)`` blocks at its header, and
-  the blocks of an open SDU are freed only after its REFILLs are stored and acknowledged. Two SDUs
-  of 9,000 bytes (282 blocks each) open at once therefore break the rule. The second waits for
-  blocks with ``in_tready`` low and holds back the REFILLs of the first, without which the first
-  SDU's blocks are never freed.
+* The sender must keep the block credit (interface specification, section Block credit). It
+  counts the cycles with ``in_credit`` high from 0 at each core reset, sends an SDU header only
+  while it holds ``ceil(length/32)`` credits and spends them with that header. The block hands out
+  512 credits after each core reset's sweep, one a cycle, and one more for every block that becomes
+  free and unreserved, so the SoC's count never exceeds 512. REFILLs and CONFIGs need no credit.
 
-An SDU that waits for blocks is rejected (``INGRESS_REJECT``) once it has waited 65,536 cycles of
-``clk`` in a row (77 us) with the status path idle, and the packets behind it then go ahead
-(interface specification, section Ingress). The status path is busy while a status word waits in
-the status FIFO on the core side, a STATUS PDU is read, or a release runs or is queued, and every
-busy cycle starts the count again. The SoC must therefore expect the loss of an SDU when its peer
-reports rarely and the pool is full.
+An SDU that waits at the sender for credits must not hold back the packets behind it: REFILLs and
+CONFIGs may pass it, and a re-establishment of its own bearer discards it. The block then never
+waits for blocks, the ingress moves whenever the SoC offers a packet, and no SDU that the block
+takes is lost for lack of room. An SDU sent without its credits waits at the head of the ingress
+with ``in_tready`` low until blocks are released, and nothing behind it moves. The block does not reject it.
 
-The wait of the two open SDUs above ends the same way. An open SDU never waits for blocks,
-because its REFILLs use its own reservation, so the SDU behind it is the one rejected, and that
-SDU's REFILLs are rejected too because they find no open SDU. The REFILLs of the first SDU are
-then stored. No status PDU can free enough blocks for the second SDU, since at most 230 are left
-beside the first one's reservation. While status PDUs keep arriving less than 65,536 cycles apart,
-the count therefore never completes, and ``in_tready`` stays low for as long as they come.
+A credit follows its block's release by a cycle or two, and the block hands out one a cycle, twice
+the rate at which the ingress can fill blocks. ``in_credit`` is a pulse in every cycle it is high,
+so a sender on another clock must count it on ``clk`` before crossing.
 
 Test pins by mode
 -----------------

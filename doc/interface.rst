@@ -46,6 +46,11 @@ Ports
      - 128, 16
      - clk
      - ingress beat and byte enables
+   * - ``in_credit``
+     - out
+     - 1
+     - clk
+     - one block credit for the sender in each cycle it is high (see Block credit); a register output
    * - ``gnt_valid``, ``gnt_ready``
      - in, out
      - 1
@@ -150,12 +155,24 @@ A packet is rejected when any of these holds. A rejected packet is consumed up t
 * SDU or REFILL for a disabled bearer;
 * SDU with ``length`` of 0 or over 9000, ``count`` of 0, ``count`` over ``length``, or ``count`` below ``length`` and not a multiple of 32;
 * SDU while the bearer already has an open SDU;
-* SDU that has waited for its blocks for 65,536 cycles with the status path idle (see below);
 * REFILL with no open SDU, ``count`` of 0, ``count`` over the bytes still missing, or ``count`` below the bytes still missing and not a multiple of 32;
 * SDU or REFILL whose beat count disagrees with ``count`` (``in_tlast`` early or late); such a packet is consumed to its ``in_tlast`` and any pieces it had already stored are returned to the free list;
 * CONFIG without ``in_tlast`` on its header beat.
 
-Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. While fewer unreserved blocks are free than the SDU needs, it waits: at most four beats after its header are taken, its own or those of the packets behind it, and ``in_tready`` then stays low until enough blocks are released. The wait is bounded, so that a packet behind the SDU that would free blocks (a re-establishment, for one) can always act. The status path is busy while a status word waits in the status FIFO on the core side, a STATUS PDU is being read or a release runs or is queued. Once the SDU has waited 65,536 consecutive cycles of ``clk`` with the status path idle, it is rejected, and any cycle with the status path busy starts the count again. A full pool therefore stalls the stream and drops nothing while a status PDU can still free blocks. The SoC sees such a loss only in ``INGRESS_REJECT``. An SDU that waits also holds back the REFILLs behind it, and the blocks reserved by open SDUs (those still waiting for a REFILL) are freed only once those REFILLs are stored and acknowledged. The sender must therefore not start an SDU that needs more than 512 blocks less those reserved by the SDUs still open at its header (two open SDUs of 9,000 bytes, 282 blocks each, cannot be). Within that rule open SDUs can never hold the pool in a deadlock. A rejected SDU or a re-establishment returns its unused reservation. A packet's pieces become visible to grants together, once its last beat has been taken, its bank writes have landed and its queue append is done. That is 11 cycles after the edge that took the last beat in an idle block, and the block gives no fixed bound. The append waits for the appends of the packets before it, for a re-establishment before it that waits for a grant, for a release of the same bearer that is running (its batch in progress and that batch's release, which waits while a grant serves the bearer), and for the state and descriptor ports, on which grants go first.
+Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus one, modulo the SN space; 0 for the first SDU after the bearer is established). Payload occupies one 32-byte block per piece. The block pool holds 512 blocks (16 KiB). A header beat is taken without a look at the pool, so it can follow the last beat of the packet before it in the next cycle. An SDU packet reserves blocks for the whole SDU (``ceil(length/32)``) before its first payload beat is stored, so its REFILLs always find blocks. The sender starts an SDU only with credits for its blocks (see Block credit), so an SDU always finds its blocks, and a full pool holds back no packet and drops nothing. A rejected SDU or a re-establishment returns its unused reservation. A packet's pieces become visible to grants together, once its last beat has been taken, its bank writes have landed and its queue append is done. That is 11 cycles after the edge that took the last beat in an idle block, and the block gives no fixed bound. The append waits for the appends of the packets before it, for a re-establishment before it that waits for a grant, for a release of the same bearer that is running (its batch in progress and that batch's release, which waits while a grant serves the bearer), and for the state and descriptor ports, on which grants go first.
+
+Block credit
+~~~~~~~~~~~~
+
+The sender sees the pool through credits. In each cycle with ``in_credit`` high the block hands it one credit, the right to fill one block, and the sender keeps the count. It may send the header of an SDU packet only while it holds ``ceil(length/32)`` credits, and it spends them with that header. REFILL and CONFIG packets need none, because an SDU's first packet reserves the blocks of all its REFILLs.
+
+* The sender's count is 0 while ``rst_n`` is low. ``in_credit`` is low during the core reset and its sweep, and from MBIST start to the next core reset. After each sweep the block hands out 512 credits, one a cycle.
+* Credits come back as blocks become free and unreserved: blocks released after a STATUS PDU or by a re-establishment, the unused reservation of an open SDU that a re-establishment ends, and every block of a rejected SDU. An SDU packet whose header is rejected (a disabled bearer, an open SDU, a bad count) gives its ``ceil(length/32)`` credits back. An SDU header with ``length`` 0 or over 9000 costs no credit.
+* The block hands out at most one credit a cycle, a few cycles after a block becomes free. It counts an SDU's credits as spent when the SDU's header leaves the block's input buffer, and never hands out a credit for which the SDUs sent before it leave no free and unreserved block. An SDU sent with its credits is therefore never held for blocks.
+* While an SDU waits at the sender for credits, packets that need none (REFILLs and CONFIGs) may go ahead of it. Packets of one bearer act in the order received, so a bearer's re-establishing CONFIG must not wait behind that bearer's SDU when only the CONFIG can free blocks. A re-establishment discards the bearer's SDUs (TS 38.322, section 5.1.2), so the sender drops such an SDU instead.
+* An SDU sent without its credits waits for blocks at the head of the ingress. At most four beats after its header are taken, and ``in_tready`` then stays low until enough blocks are released. Nothing behind it moves meanwhile. It is not rejected.
+
+Within this rule no sequence of packets holds the ingress for ever. Open SDUs cannot hold the pool either, since their REFILLs need no credit and fill the blocks already reserved for them.
 
 Configuration word
 ~~~~~~~~~~~~~~~~~~
@@ -335,7 +352,7 @@ Each clock domain has its own reset. A reset held low for at least two cycles of
    * - reset
      - effect
    * - ``rst_n`` (core)
-     - Clears every core register. The block then sweeps its state and configuration memories and builds its free lists, which takes at most 300 cycles of ``clk``. ``in_tready`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too (synchronized to ``ul_clk``). Every bearer is disabled and every byte stored before the reset is lost. Output beats not yet sent are lost. The status FIFO is emptied on both sides, and the uplink side discards words up to the next ``st_tlast``. The uplink side is emptied through a synchronizer on ``ul_clk``, so ``ul_clk`` must run for at least two of its cycles while ``rst_n`` is low. A core reset during which ``ul_clk`` is stopped throughout leaves the uplink side as it was, and is allowed only when an uplink reset came before it with no status word offered since.
+     - Clears every core register. The block then sweeps its state and configuration memories and builds its free lists, which takes at most 300 cycles of ``clk``. ``in_tready``, ``in_credit`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too (synchronized to ``ul_clk``). The sender's credit count starts again from 0. Every bearer is disabled and every byte stored before the reset is lost. Output beats not yet sent are lost. The status FIFO is emptied on both sides, and the uplink side discards words up to the next ``st_tlast``. The uplink side is emptied through a synchronizer on ``ul_clk``, so ``ul_clk`` must run for at least two of its cycles while ``rst_n`` is low. A core reset during which ``ul_clk`` is stopped throughout leaves the uplink side as it was, and is allowed only when an uplink reset came before it with no status word offered since.
    * - ``ul_rst_n`` (uplink)
      - Empties the status FIFO on both sides. The core side drops the STATUS PDU it was reading, with no effect on any bearer. ``st_tready`` is low during the reset and for 4 cycles of ``ul_clk`` after it. The uplink side then discards words up to the next ``st_tlast``, so framing restarts on a header.
    * - ``trst_n`` (TAP)
@@ -409,7 +426,7 @@ The TAP follows IEEE 1149.1 on ``tck`` with a 4-bit instruction register. Captur
 
 In the netlist each macro is the instance ``u_macro`` inside its wrapper, for example ``u_store.u_bank0.u_macro``.
 
-MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. MBIST is meant for an idle block. Output beats that are not yet sent when MBIST starts are lost as in a core reset: they may still be presented, but their data is undefined, since they can be built from the banks after the March elements have written them. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
+MBIST runs March C- on all ten macros at the core clock. Starting it closes every functional port (``in_tready``, ``in_credit``, ``gnt_ready``, ``st_tready`` low) until the next core reset sweep is done, because the test leaves March data in every macro. MBIST is meant for an idle block. Output beats that are not yet sent when MBIST starts are lost as in a core reset: they may still be presented, but their data is undefined, since they can be built from the banks after the March elements have written them. ``ul_clk`` must run during MBIST, since the status FIFO is written on ``clk`` through a clock switch that needs both clocks; the FIFO's March elements start once the switch reports ``clk``. Done and the fail flags stay until the next core reset or the next start. A start while MBIST runs is ignored.
 
 Diagnostic register
 ~~~~~~~~~~~~~~~~~~~

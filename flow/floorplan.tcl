@@ -111,6 +111,10 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R -
 # the south-west corner.
 source flow/pins.tcl
 
+# in_credit came after release 1.2 and stands on the next M4 track above in_tready, with the
+# ingress registers it shares the west edge with.
+place_pin -pin_name {in_credit} -layer M4 -location {0.0420 90.7320} -pin_size {0.0840 0.0240}
+
 # POWER GRID
 source flow/pdn.tcl
 

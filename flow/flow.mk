@@ -362,15 +362,18 @@ pin-access: $(HANDOFF_DIR)/bellbird.lef scripts/pin_access.tcl tests/cases/pin_a
 	@echo "pin access caught the block at ($(PIN_ACCESS_BAD_OFFSET)) um: $$(grep -m1 '^PIN ACCESS FAIL' $(PIN_ACCESS_DIR)/off_grid.log)"
 
 # AGAINST THE RELEASE IN USE
-# The abstract's outline and pins must equal those of release 1.3 (commit ba260e8), which the SoC's
-# floorplan uses, and the timing views' port arcs are listed with their largest shifts. The base views
-# are rebuilt from that commit in a worktree of their own unless RELEASE_BASE names a folder that holds
-# them. A moved pin and a view with the TAP's arcs on clk must each fail the comparison.
-RELEASE_BASE_COMMIT = ba260e8
+# The abstract's outline and pins must equal those of release 1.4 (commit a4cd82a), which the SoC's
+# floorplan uses, but for the pins that this release adds, and the timing views' port arcs are listed
+# with their largest shifts. The base views are rebuilt from that commit in a worktree of their own
+# unless RELEASE_BASE names a folder that holds them. A moved pin, an expected new pin that is absent
+# and a view with the TAP's arcs on clk must each fail the comparison.
+RELEASE_BASE_COMMIT = a4cd82a
+RELEASE_NEW_PINS = in_credit
 RELEASE_BASE_TREE = build/release-base
 RELEASE_BASE ?= $(RELEASE_BASE_TREE)/build/handoff
 RELEASE_BASE_VIEWS = $(RELEASE_BASE)/bellbird.lef $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_BASE)/bellbird_ff.lib
 RELEASE_CASES = build/release-compare
+RELEASE_NEW_PIN_ARGS = $(foreach pin,$(RELEASE_NEW_PINS),--new-pin $(pin))
 
 $(RELEASE_BASE_TREE)/build/handoff/bellbird.lef $(RELEASE_BASE_TREE)/build/handoff/bellbird_ss.lib \
 	$(RELEASE_BASE_TREE)/build/handoff/bellbird_ff.lib &:
@@ -378,9 +381,9 @@ $(RELEASE_BASE_TREE)/build/handoff/bellbird.lef $(RELEASE_BASE_TREE)/build/hando
 	$(MAKE) -C $(RELEASE_BASE_TREE) build/handoff/bellbird.lef build/handoff/bellbird_ss.lib build/handoff/bellbird_ff.lib
 
 release-compare: $(RELEASE_BASE_VIEWS) $(HANDOFF_DIR)/bellbird.lef $(HANDOFF_DIR)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ff.lib
-	python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(HANDOFF_DIR)/bellbird.lef
-	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ss.lib
-	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ff.lib $(HANDOFF_DIR)/bellbird_ff.lib
+	python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(HANDOFF_DIR)/bellbird.lef $(RELEASE_NEW_PIN_ARGS)
+	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(HANDOFF_DIR)/bellbird_ss.lib $(RELEASE_NEW_PIN_ARGS)
+	python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ff.lib $(HANDOFF_DIR)/bellbird_ff.lib $(RELEASE_NEW_PIN_ARGS)
 
 release-compare-fails: $(RELEASE_BASE_VIEWS)
 	@mkdir -p $(RELEASE_CASES)
@@ -389,7 +392,13 @@ release-compare-fails: $(RELEASE_BASE_VIEWS)
 	@if python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(RELEASE_CASES)/pin_moved.lef \
 	    > $(RELEASE_CASES)/pin_moved.log; then cat $(RELEASE_CASES)/pin_moved.log; echo "NOT CAUGHT: moved pin"; exit 1; fi
 	@grep '^ABSTRACT DIFFERS pin gnt_valid' $(RELEASE_CASES)/pin_moved.log || { echo "NOT CAUGHT: moved pin"; exit 1; }
+	@if python3 scripts/compare_abstracts.py $(RELEASE_BASE)/bellbird.lef $(RELEASE_BASE)/bellbird.lef $(RELEASE_NEW_PIN_ARGS) \
+	    > $(RELEASE_CASES)/pin_absent.log; then cat $(RELEASE_CASES)/pin_absent.log; echo "NOT CAUGHT: absent new pin"; exit 1; fi
+	@grep '^ABSTRACT DIFFERS expected new pin' $(RELEASE_CASES)/pin_absent.log || { echo "NOT CAUGHT: absent new pin"; exit 1; }
+	@if python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_NEW_PIN_ARGS) \
+	    > $(RELEASE_CASES)/arc_absent.log; then tail -3 $(RELEASE_CASES)/arc_absent.log; echo "NOT CAUGHT: absent new arcs"; exit 1; fi
+	@grep '^LIBERTY PIN .* has no arc' $(RELEASE_CASES)/arc_absent.log || { echo "NOT CAUGHT: absent new arcs"; exit 1; }
 	@if python3 scripts/compare_liberty.py $(RELEASE_BASE)/bellbird_ss.lib $(RELEASE_CASES)/no_tck.lib \
 	    > $(RELEASE_CASES)/no_tck.log; then tail -3 $(RELEASE_CASES)/no_tck.log; echo "NOT CAUGHT: TAP arcs on clk"; exit 1; fi
 	@grep '^LIBERTY FAIL' $(RELEASE_CASES)/no_tck.log || { echo "NOT CAUGHT: TAP arcs on clk"; exit 1; }
-	@echo "CAUGHT: a moved pin and a timing view with the TAP's arcs on clk"
+	@echo "CAUGHT: a moved pin, a new pin and its arcs absent, and a timing view with the TAP's arcs on clk"

@@ -20,7 +20,7 @@ SLVT_SHARE = 0.25
 
 # Interface ports and the die edge each must stand on
 SIDES = [
-    (r"in_t\w+|rst_n", "west"),
+    (r"in_t\w+|in_credit|rst_n", "west"),
     (r"gnt_\w+|out_t\w+", "east"),
     (r"st_t\w+|ul_clk|ul_rst_n", "north"),
     (r"tck|tms|tdi|tdo|trst_n|scan_en|test_mode|scan_in|scan_out|clk", "south"),

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Compares the outline and every pin of two block abstracts (LEF): name, direction, use, and each
-shape's layer and rectangle. Blockages are not compared. Any difference fails."""
+shape's layer and rectangle. Blockages are not compared. Any difference fails, but for pins that the
+new abstract is expected to add (--new-pin), each of which it must have."""
 import argparse
 import re
 import sys
@@ -48,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="abstract of the release the SoC uses")
     parser.add_argument("new", help="abstract of this build")
+    parser.add_argument("--new-pin", action="append", default=[], help="a pin that this build adds")
     args = parser.parse_args()
     base_name, base_outline, base_pins = read_abstract(args.base)
     new_name, new_outline, new_pins = read_abstract(args.new)
@@ -61,9 +63,17 @@ def main():
         if name not in new_pins:
             differences.append(f"pin {name} is missing")
         elif name not in base_pins:
-            differences.append(f"pin {name} is new")
+            if name not in args.new_pin:
+                differences.append(f"pin {name} is new")
+            else:
+                print(f"ABSTRACT NEW pin {name} (expected): {new_pins[name]}")
         elif base_pins[name] != new_pins[name]:
             differences.append(f"pin {name}: {base_pins[name]} became {new_pins[name]}")
+    for name in args.new_pin:
+        if name in base_pins:
+            differences.append(f"expected new pin {name} is already in the base")
+        elif name not in new_pins:
+            differences.append(f"expected new pin {name} is absent")
     for line in differences[:40]:
         print(f"ABSTRACT DIFFERS {line}")
     if differences:
@@ -71,7 +81,8 @@ def main():
         return 1
     shapes = sum(len(pin[2]) for pin in new_pins.values())
     size = " x ".join(new_outline["SIZE"][::2])
-    print(f"ABSTRACT SAME outline {size} um, {len(new_pins)} pins with {shapes} shapes, layers and rectangles equal")
+    added = f", {len(args.new_pin)} of them new as expected" if args.new_pin else ""
+    print(f"ABSTRACT SAME outline {size} um, {len(new_pins)} pins with {shapes} shapes{added}, layers and rectangles equal")
     return 0
 
 

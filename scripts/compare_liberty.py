@@ -151,11 +151,23 @@ def main():
     parser.add_argument("base", help="timing view of the release the SoC uses")
     parser.add_argument("new", help="timing view of this build")
     parser.add_argument("--top", type=int, default=10, help="arcs listed, largest shift first")
+    parser.add_argument("--new-pin", action="append", default=[], help="a pin whose arcs this build adds")
     args = parser.parse_args()
     base = read_view(args.base)
     new = read_view(args.new)
     missing = sorted(set(base) - set(new))
     added = sorted(set(new) - set(base))
+    expected = [key for key in added if key[0] in args.new_pin]
+    added = [key for key in added if key[0] not in args.new_pin]
+    for key in expected:
+        print(f"LIBERTY ARC NEW {' '.join(str(part) for part in key if part != '')} (expected)")
+    for name in args.new_pin:
+        if any(key[0] == name for key in base):
+            print(f"LIBERTY PIN {name} expected new has arcs in the base")
+            missing.append((name,))
+        elif not any(key[0] == name for key in expected):
+            print(f"LIBERTY PIN {name} expected new has no arc")
+            missing.append((name,))
     for key in missing:
         print(f"LIBERTY ARC MISSING {' '.join(str(part) for part in key if part != '')}")
     for key in added:
@@ -183,7 +195,7 @@ def main():
         print(f"LIBERTY FAIL {len(missing)} arcs missing, {len(added)} new")
         return 1
     largest = shifts[0] if shifts else (0.0, 0.0, ("none",) * 3, "none")
-    print(f"LIBERTY SAME ARCS {len(base)} arcs, largest shift {largest[1]:+.2f} ps ({largest[2][0]} {largest[2][2]} "
+    print(f"LIBERTY SAME ARCS {len(base)} arcs and {len(expected)} new as expected, largest shift {largest[1]:+.2f} ps ({largest[2][0]} {largest[2][2]} "
           f"{largest[3]})")
     return 0
 
