@@ -760,6 +760,16 @@ module ingress_packer (
     end
   end
 
+  logic freed_last;             // a free left in the cycle before
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_last <= 1'b0;
+    end else begin
+      freed_last <= free_valid;
+    end
+  end
+
   // LOCKS
   // A re-establishment excludes every status operation on the bearer; an append excludes
   // only its releases, since it moves the tail that a release may empty.
@@ -1225,8 +1235,15 @@ module ingress_packer (
           end
         end
 
+        // A free reaches the unreserved count two cycles after it leaves, so the next header
+        // waits for the last one. A rejected REFILL's blocks go back to its SDU's reservation at
+        // once, and the count is then never short at a header. The held block is freed in the
+        // first cycle only.
         K_UNLOCK: begin
-          state <= K_HEADER;
+          have_block <= 1'b0;
+          if (!free_valid && !freed_last) begin
+            state <= K_HEADER;
+          end
         end
 
         default: begin
