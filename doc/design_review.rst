@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W. The mends of release 1.4 had a review of the same kind; its findings are the cases marked X.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W. The mends of release 1.4 had a review of the same kind; its findings are the cases marked X. The block credit of release 1.5 had one too, with a probe sender in the simulator (not committed); its findings are the cases marked Y.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,46 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - Not shown by a probe. The DROP's flag update now keeps ``gnt_ready`` low until it is written (the same rule as X2).
      - reading of the RTL
+   * - Y1
+     - An in-order sender: an open SDU of 9,000 bytes holds 282 blocks, a second one waits at the sender for credits (230 held), and the first one's REFILLs wait behind it, so the pool and the sender stop for ever.
+     - high
+     - The interface specification (Block credit) and the integration notes now make it the sender's duty to send the packets that need no credit past an SDU waiting for credits, and say that a queue kept in order can hold the pool.
+     - ``test=ingress``, whose sender lets REFILLs and CONFIGs pass a waiting SDU; the duty itself is the SoC's
+   * - Y2
+     - A re-establishing CONFIG behind its own bearer's SDU that waits for credits, where the rule let it wait unless only the CONFIG could free blocks, which the sender cannot see.
+     - medium
+     - Stated without the condition: the sender drops that bearer's waiting SDU and sends the CONFIG (TS 38.322, section 5.1.2); a CONFIG of poll fields only waits.
+     - the testbench's sender drops held packets ahead of such a CONFIG
+   * - Y3
+     - An SDU header of length 9,001 spent 282 credits by the rule's first sentence and none by the block, so 282 credits were lost and a 9,000-byte SDU could never be sent.
+     - medium
+     - The rule's first paragraph now says that such a header must not be sent and costs nothing.
+     - probe sender (``illegal``)
+   * - Y4
+     - An SDU with ``in_tlast`` missing takes the next SDU header as payload, and that header's credits never come back.
+     - medium
+     - Not mendable in the block, which never sees the header. The specification and the integration notes now say that such credits, and those a sender lacked when it broke the rule, are lost until the next core reset.
+     - probe sender (``swallowed``)
+   * - Y5
+     - A REFILL rejected after it stored pieces gives them back to its SDU's reservation before they reach the free count, so a 9,000-byte SDU sent with its last credits waited one or two cycles for blocks.
+     - low
+     - The front waits in K_UNLOCK until its last free has reached the unreserved count.
+     - probe sender (``refill_late``, ``refill_early``): 1 and 2 waits before, none after
+   * - Y6
+     - A silent peer: the PDU that carried P is lost, no status PDU comes, and no credit returns, so the sender's SDUs wait for ever.
+     - medium
+     - Stated: credits return only through status PDUs, rejects, re-establishments and core resets, and the sender needs its own timer (the block keeps no t-PollRetransmit).
+     - none (a rule for the SoC)
+   * - Y7
+     - The lag of a credit behind its free was given as a cycle or two, and the ingress was said to move whenever the SoC offers a packet.
+     - low
+     - The lag is given as 3 cycles after a release and 4 after a packer free, one a cycle, and the waits that remain (a re-establishment's own frees, a grant holding its bearer, a recent-bearer miss) are listed.
+     - reading of the RTL
+   * - Y8
+     - The sender's count width, a credit sampled at the edge of the header, ``in_credit`` in the cycles after ``rst_n`` falls, and the count after MBIST were not stated.
+     - low
+     - All four are now in the Block credit section.
+     - ``test=resets`` and ``test=mbist`` check ``in_credit`` low in reset, sweep and MBIST
 
 Blocks freed against their readers
 ----------------------------------

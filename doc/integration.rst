@@ -450,15 +450,23 @@ sections Grant and Ingress). The block relies on both.
   512 credits after each core reset's sweep, one a cycle, and one more for every block that becomes
   free and unreserved, so the SoC's count never exceeds 512. REFILLs and CONFIGs need no credit.
 
-An SDU that waits at the sender for credits must not hold back the packets behind it: REFILLs and
-CONFIGs may pass it, and a re-establishment of its own bearer discards it. The block then never
-waits for blocks, the ingress moves whenever the SoC offers a packet, and no SDU that the block
-takes is lost for lack of room. An SDU sent without its credits waits at the head of the ingress
-with ``in_tready`` low until blocks are released, and nothing behind it moves. The block does not reject it.
+An SDU that waits at the sender for credits must not hold back the packets behind it that need
+none. REFILLs and CONFIGs of other bearers pass it, and a re-establishment of its own bearer
+discards it. A sender that keeps one queue in order can hold the pool for ever, for example with a
+second 9,000-byte SDU waiting for credits ahead of the REFILLs of the first. Within the rule the
+block never waits for blocks and no SDU that it takes is lost for lack of room. An SDU sent without
+its credits waits at the head of the ingress with ``in_tready`` low until blocks are released, and
+nothing behind it moves. The block does not reject it.
 
-A credit follows its block's release by a cycle or two, and the block hands out one a cycle, twice
-the rate at which the ingress can fill blocks. ``in_credit`` is a pulse in every cycle it is high,
-so a sender on another clock must count it on ``clk`` before crossing.
+Credits are lost until the next core reset when the sender breaks the rule (by the credits it
+lacked) or frames a packet wrongly so that the block takes the next SDU header as payload. The
+block keeps no poll timer, so while the peer sends no status PDU the stored blocks and their
+credits stay out. The SoC's sender needs its own timer for an SDU that waits for credits, and
+re-establishes the bearer whose poll went unanswered.
+
+A credit leaves 3 cycles after its block is released (4 after a rejected packet frees it), one a
+cycle, which is twice the rate at which the ingress can fill blocks. ``in_credit`` is high for one
+``clk`` cycle per credit, so a sender on another clock must count it on ``clk`` before crossing.
 
 Test pins by mode
 -----------------
