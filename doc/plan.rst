@@ -208,7 +208,7 @@ The next SN to assign is the tail descriptor's SN plus one, which the packer kno
 
 Per-bearer "retransmission pending" and "new data pending" bits, a combined "anything pending" bit and a two-bit code of the header of the bearer's next PDU (SN length, and the SO field, which a retransmission head starting past SO 0 and new data in a partly sent SDU carry) live in flip-flops, so the scheduler skips an empty bearer, or one whose next PDU cannot fit the remaining budget, without reading its state. The flags follow an operation two cycles after its read stage, so a row read can still find a bearer emptied meanwhile (by a re-establishment, for one); such a row is passed over like a bearer that cannot fit.
 
-A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting. The bit belongs to the entry that set it. The parser tests and sets it in one cycle when it decides to post a range, and clears it again when the range is dropped on a full list. When a grant cuts an entry so that its remaining range starts in another piece, the scheduler tests that piece on the same port (its test goes first, and the parser waits a cycle), clears the old piece's bit if the entry owns it, and sets the new one. If the new piece's bit is already set, another pending entry of the SN starts there, so the cut entry is marked (bit 57) and leaves the bit alone when it is sent whole or moves on. Both tests read the bit with the updates still on their way to it.
+A per-piece "NACK pending" bit (512) stops the parser from posting a range that is already waiting. The bit belongs to the entry that set it. The parser tests and sets it in one cycle when it posts a range, and only with a list entry already in hand, so a NACK dropped on a full list leaves the bit alone. When a grant cuts an entry so that its remaining range starts in another piece, the scheduler tests that piece on the same port (its test goes first, and the parser waits a cycle), clears the old piece's bit if the entry owns it, and sets the new one. If the new piece's bit is already set, another pending entry of the SN starts there, so the cut entry is marked (bit 57) and leaves the bit alone when it is sent whole or moves on. Both tests read the bit with the updates still on their way to it. The entries of an aborted STATUS PDU give their bits back, but a grant may have cut the bearer's retransmission head into one of those pieces meanwhile and marked it. The scheduler records such a head while the PDU is open and keeps its bit. The head then owns the bit, so the scheduler clears its mark in its own registers and with an update of the entry.
 
 Atomic updates
 ~~~~~~~~~~~~~~

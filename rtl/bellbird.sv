@@ -217,6 +217,7 @@ module bellbird #(
   logic [8:0]           sch_nack_clear_idx;
   logic                 ps_nack_clear;
   logic [8:0]           ps_nack_clear_idx;
+  logic                 ps_nack_keep;
   logic                 nack_move_valid;
   logic [8:0]           nack_move_idx;
   logic                 nack_test_valid;
@@ -269,7 +270,7 @@ module bellbird #(
     .nack_set_idx        (nack_set_idx),
     .nack_clear_valid    (sch_nack_clear),
     .nack_clear_idx      (sch_nack_clear_idx),
-    .ps_nack_clear_valid (ps_nack_clear),
+    .ps_nack_clear_valid (ps_nack_clear && !ps_nack_keep),
     .ps_nack_clear_idx   (ps_nack_clear_idx),
     .nack_move_valid     (nack_move_valid),
     .nack_move_idx       (nack_move_idx),
@@ -298,6 +299,8 @@ module bellbird #(
   logic                 list_full;
   logic                 sch_entry_free;
   logic [7:0]           sch_entry_free_idx;
+  logic                 status_busy;
+  logic [7:0]           status_bearer;
   logic                 pk_entry_free;
   logic [7:0]           pk_entry_free_idx;
   logic                 ps_entry_free;
@@ -394,6 +397,11 @@ module bellbird #(
     .nack_move_idx    (nack_move_idx),
     .nack_test_valid  (nack_test_valid),
     .nack_query       (nack_query),
+    .status_busy      (status_busy),
+    .status_bearer    (status_bearer),
+    .drop_valid       (ps_nack_clear),
+    .drop_idx         (ps_nack_clear_idx),
+    .drop_keep        (ps_nack_keep),
     .plan_valid       (plan_valid),
     .plan_ready       (plan_ready),
     .plan             (plan)
@@ -410,8 +418,6 @@ module bellbird #(
   logic         link_lock;
   logic [7:0]   config_bearer;
   logic [7:0]   link_bearer;
-  logic         status_busy;
-  logic [7:0]   status_bearer;
   logic         release_busy;
   logic [7:0]   release_bearer;
 

@@ -62,6 +62,13 @@ module grant_scheduler (
   output logic                       nack_test_valid,
   input  logic                       nack_query,
 
+  // Flags given back by the parser's open status PDU
+  input  logic                       status_busy,
+  input  logic [7:0]                 status_bearer,
+  input  logic                       drop_valid,
+  input  logic [8:0]                 drop_idx,
+  output logic                       drop_keep,       // the flag stays with the head cut into the piece
+
   // Beat plans
   output logic                       plan_valid,
   input  logic                       plan_ready,
@@ -1233,6 +1240,82 @@ module grant_scheduler (
     endcase
   end
 
+  // Remaining range of a partly sent entry
+  logic [8:0] after_piece_q;
+
+  // FLAGS OF THE PARSER'S OPEN PDU
+  // A grant can cut the head of the parser's bearer into a piece flagged by an entry of the
+  // open PDU, and mark it shared. When that PDU is aborted, the flag must stay and the head
+  // must own it. Only a head is ever cut, so one record is enough.
+  logic       share_valid;      // the head of the parser's bearer shares a flag of the open PDU
+  logic [7:0] share_idx;
+  logic [8:0] share_piece;
+  logic       share_new;        // it has just been cut into that piece
+  logic       cut_moved;        // the entry in S_UPDATE starts in a new piece
+  logic       drop_hit_new;
+  logic [7:0] keep_idx;
+  logic       keep_leaves;      // the head leaves the piece in the cycle of the keep
+  logic       own_valid;        // entry own_idx owns its flag although its shared bit is set
+  logic [7:0] own_idx;
+  logic       own_sent;
+  logic       own_pending;      // its update is in the list's pipeline
+  logic       own_hit;
+  logic       shared_now;       // entry_shared with the hand-over applied
+
+  assign share_new    = (state == S_UPDATE) && cut_moved && entry_shared && status_busy && bearer == status_bearer;
+  assign drop_hit_new = share_new && drop_idx == after_piece_q;
+  assign drop_keep    = drop_valid && ((share_valid && drop_idx == share_piece) || drop_hit_new);
+  assign keep_idx     = drop_hit_new ? entry_idx : share_idx;
+  assign keep_leaves  = (state == S_AFTER) && pdu_retx && entry_idx == keep_idx && (pdu_whole || nack_move_valid);
+  assign own_hit      = own_valid && entry_idx == own_idx;
+  assign shared_now   = entry_shared && !own_hit && !(drop_keep && keep_idx == entry_idx);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !status_busy) begin
+      share_valid <= 1'b0;
+    end else if (share_new && !drop_keep) begin
+      share_valid <= 1'b1;
+      share_idx   <= entry_idx;
+      share_piece <= after_piece_q;
+    end else if (drop_keep || ((state == S_AFTER) && pdu_retx && entry_idx == share_idx
+                               && (pdu_whole || nack_move_valid))) begin
+      share_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == S_AFTER) begin
+      cut_moved <= nack_move_valid;
+    end
+  end
+
+  // Hand-over, until the list holds the cleared bit or the entry leaves its piece
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      own_valid   <= 1'b0;
+      own_sent    <= 1'b0;
+      own_pending <= 1'b0;
+    end else begin
+      if (rx_op_ready && state != S_UPDATE) begin
+        own_sent    <= 1'b1;
+        own_pending <= 1'b1;
+      end else if (rx_resp_valid && own_pending) begin
+        own_pending <= 1'b0;
+        if (own_sent) begin
+          own_valid <= 1'b0;
+        end
+      end
+      if (drop_keep && !keep_leaves) begin
+        own_valid <= 1'b1;
+        own_idx   <= keep_idx;
+        own_sent  <= 1'b0;
+      end else if (own_valid && ((rx_free_valid && rx_free_idx == own_idx)
+                                 || (state == S_AFTER && pdu_retx && own_hit && nack_move_valid))) begin
+        own_valid <= 1'b0;
+      end
+    end
+  end
+
   // NACK flags follow the entry that starts in the piece. An entry whose remainder moves into
   // a piece that is already flagged shares the flag with the entry that set it, which is served
   // after it, so it leaves the flag alone when it is sent whole or moves on. The test of a cut
@@ -1246,20 +1329,20 @@ module grant_scheduler (
     nack_move_idx    = after_piece;
     if (state == S_AFTER && pdu_retx) begin
       if (pdu_whole) begin
-        nack_clear_valid = !entry_shared;
+        nack_clear_valid = !shared_now;
       end else if (after_piece != entry_desc) begin
-        nack_clear_valid = !entry_shared;
+        nack_clear_valid = !shared_now;
         nack_move_valid  = 1'b1;
       end
     end
   end
 
-  // Remaining range of a partly sent entry
-  logic [8:0] after_piece_q;
-
-  assign rx_op_valid = (state == S_UPDATE);
-  assign rx_op_idx   = entry_idx;
-  assign rx_op_data  = {6'd0, entry_shared, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
+  // Entry update of the grant, or the hand-over's. Only one is in flight at a time, so that
+  // each answer is known by its order.
+  assign rx_op_valid = (state == S_UPDATE) ? !own_pending
+                                           : (own_valid && !own_sent && !own_pending && !rx_update_pending);
+  assign rx_op_idx   = (state == S_UPDATE) ? entry_idx : own_idx;
+  assign rx_op_data  = {5'd0, state != S_UPDATE, shared_now, 1'b1, 24'd0, pdu_so[4:0], after_piece_q, 18'd0};
 
   // Final state operation
   // A PDU of new data that runs to the bearer's stored end is the bearer's last in the
@@ -1439,6 +1522,11 @@ module grant_scheduler (
 
       gnt_ready <= 1'b0;
 
+      // Hand-over of a flag to the entry in hand
+      if (own_hit || (drop_keep && keep_idx == entry_idx)) begin
+        entry_shared <= 1'b0;
+      end
+
       // The poll counters follow a cut one cycle later; the next cut is two cycles away.
       bc_add   <= 1'b0;
       bc_clear <= 1'b0;
@@ -1606,7 +1694,7 @@ module grant_scheduler (
             entry_end  <= rx_rd_data[47:32] + 16'd1;
             entry_next <= rx_rd_data[55:48];
             entry_last <= (r_head == r_tail);
-            entry_shared <= rx_rd_data[57];
+            entry_shared <= rx_rd_data[57] && !(own_valid && r_head == own_idx);
             pdu_retx   <= 1'b1;
             if (entry_stale) begin
               retx_moved <= 1'b1;
@@ -1785,7 +1873,7 @@ module grant_scheduler (
       rx_update_pending <= 1'b0;
     end else if (state == S_UPDATE && rx_op_ready) begin
       rx_update_pending <= 1'b1;
-    end else if (rx_resp_valid) begin
+    end else if (rx_resp_valid && !own_pending) begin
       rx_update_pending <= 1'b0;
     end
   end

@@ -181,9 +181,14 @@ module retx_list (
       OP_LINK: begin
         new_entry[55:48] = p2_data[55:48];
       end
+      // Bit 58 of the data clears the shared bit alone
       OP_UPDATE: begin
-        new_entry[31:18] = p2_data[31:18];
-        new_entry[57:56] = p2_data[57:56];
+        if (p2_data[58]) begin
+          new_entry[57] = 1'b0;
+        end else begin
+          new_entry[31:18] = p2_data[31:18];
+          new_entry[57:56] = p2_data[57:56];
+        end
       end
       OP_READ: begin
         writes = 1'b0;

@@ -235,6 +235,8 @@ module status_fifo #(
     end
   end
 
-  assign rd_flush = rd_flush_q;
+  // The flush stands from the reset's arrival on, so that a PDU waiting in the parser is dropped
+  // before a grant's hold can end during the reset.
+  assign rd_flush = flush_pending_q || rd_flush_q;
 
 endmodule

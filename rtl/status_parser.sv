@@ -125,7 +125,6 @@ module status_parser (
     T_WALK_WAIT,
     T_WALK_EVAL,
     T_CLIP,
-    T_ALLOC,
     T_WRITE_PREV,
     T_SET,
     T_POST_NEXT,
@@ -178,6 +177,7 @@ module status_parser (
   logic         word_valid;
   logic [2:0]   byte_pos;
   logic         cut_short;     // the FIFO was flushed under this PDU
+  logic         posted;        // the POST is applied, so a flush no longer drops the PDU
 
   // BEARER VIEW
   row_t         row;
@@ -211,6 +211,8 @@ module status_parser (
   logic [63:0]  cursor_desc;
   logic [15:0]  clip_end;
   logic [7:0]   new_idx;
+  logic         spare_valid;    // an entry taken from the free list ahead of its NACK
+  logic [7:0]   spare_idx;
 
   // CHAIN OF NEW ENTRIES, LINKED TO THE BEARER'S QUEUE AT THE END
   logic         chain_valid;
@@ -222,6 +224,9 @@ module status_parser (
   logic         parked_valid;
   logic [7:0]   parked_idx;
   logic [7:0]   abort_cursor;
+  logic [1:0]   rx_outstanding; // list operations still to answer
+  logic         drop_valid;     // NACK flag of a given-back entry
+  logic [8:0]   drop_idx;
 
   // STALE ENTRIES AT THE QUEUE HEAD
   logic [7:0]   purge_head;
@@ -240,21 +245,23 @@ module status_parser (
   logic         byte_state;
   logic         byte_take;
   logic         draining;
+  logic         pdu_read;         // every word of the PDU is read
   logic         posting;
   logic         prefetch;
   logic         ack_take;
 
   assign byte_data  = word_q[8 * byte_pos +: 8];
-  assign byte_ready = word_valid && bytes_read < pdu_bytes;
-  assign bytes_gone = !word_valid && (bytes_read >= pdu_bytes || words_read == words_total);
+  assign byte_ready = word_valid && bytes_read < pdu_bytes && !cut_short;
+  assign bytes_gone = cut_short || (!word_valid && (bytes_read >= pdu_bytes || words_read == words_total));
   assign byte_state = (state >= T_ACK0) && (state <= T_RANGE);
   assign byte_take  = byte_state && byte_ready;
   assign posting    = (state >= T_POST_START) && (state <= T_NEXT_NACK);
   assign prefetch   = (state == T_LOCK) || (state == T_PEEK) || (state == T_PEEK_WAIT);
   assign draining   = !byte_state && state != T_HEADER && !prefetch && !posting;
+  assign pdu_read   = (words_read == words_total);
 
   // The three bytes of D/C, CPT, ACK_SN and E1 are taken together when the first word holds them.
-  assign ack_take   = (state == T_ACK0) && word_valid && pdu_bytes >= 16'd3;
+  assign ack_take   = (state == T_ACK0) && word_valid && pdu_bytes >= 16'd3 && !cut_short;
 
   // The first word is read while the row is fetched.
   always_comb begin
@@ -333,17 +340,17 @@ module status_parser (
     op_flags  = 4'd0;
     case (state)
       T_PEEK: begin
-        op_valid = 1'b1;
+        op_valid = !cut_short;
       end
       T_POST: begin
-        op_valid      = 1'b1;
+        op_valid      = !cut_short;
         op_code       = OP_POST;
         op_row.r_head = chain_head;
         op_row.r_tail = pend_idx;
         op_row.r_so   = chain_so;
       end
       T_TXACK: begin
-        op_valid           = 1'b1;
+        op_valid           = !(cut_short && !posted) && (posted || pdu_read);
         op_code            = OP_TXACK;
         op_flags           = {3'd0, row.r_valid};
         op_row.tx_next_ack = new_ack;
@@ -375,11 +382,13 @@ module status_parser (
   assign pool_idx = cursor;
 
   // The flag is tested and set in the same cycle, so that a scheduler move into the piece
-  // comes either before the test or after the set.
+  // comes either before the test or after the set. It is set only with an entry in hand,
+  // so that a full list never makes the parser give a flag back.
+  logic clip_range;
   logic clip_post;
 
-  assign clip_post      = (state == T_CLIP) && !nack_query_busy && (sent_end != 16'd0) && (start_so <= clip_end)
-                          && !nack_query;
+  assign clip_range     = (sent_end != 16'd0) && (start_so <= clip_end);
+  assign clip_post      = (state == T_CLIP) && !nack_query_busy && clip_range && spare_valid && !nack_query;
   assign nack_query_idx = cursor;
   assign nack_set_valid = clip_post;
   assign nack_set_idx   = cursor;
@@ -392,23 +401,16 @@ module status_parser (
     rx_op_data       = {pend_entry[63:56], new_idx, pend_entry[47:0]};
     rx_free_valid    = 1'b0;
     rx_free_idx      = parked_idx;
-    nack_clear_valid = 1'b0;
-    nack_clear_idx   = pend_entry[26:18];
     case (state)
-      // A NACK dropped on a full list gives back the flag that its test set
-      T_ALLOC: begin
-        nack_clear_valid = rx_list_full;
-        nack_clear_idx   = cursor;
-      end
       T_WRITE_PREV: begin
         rx_op_valid = pend_valid;
       end
       T_COMMIT: begin
-        rx_op_valid = pend_valid;
+        rx_op_valid = pend_valid && !cut_short;
         rx_op_data  = pend_entry;
       end
       T_LINK: begin
-        rx_op_valid = chain_valid && row.r_valid;
+        rx_op_valid = chain_valid && row.r_valid && !cut_short;
         rx_op_code  = RX_LINK;
         rx_op_idx   = row.r_tail;
         rx_op_data  = {8'd0, chain_head, 48'd0};
@@ -431,22 +433,56 @@ module status_parser (
         rx_op_idx   = abort_cursor;
       end
       T_ABORT_WAIT: begin
-        rx_free_valid    = rx_resp_valid;
-        rx_free_idx      = abort_cursor;
-        nack_clear_valid = rx_resp_valid;
-        nack_clear_idx   = rx_resp_data[26:18];
+        rx_free_valid = rx_resp_valid;
+        rx_free_idx   = abort_cursor;
       end
       T_ABORT_LAST: begin
-        rx_free_valid    = pend_valid || parked_valid;
-        rx_free_idx      = pend_valid ? pend_idx : parked_idx;
-        nack_clear_valid = pend_valid;
+        rx_free_valid = pend_valid || parked_valid;
+        rx_free_idx   = pend_valid ? pend_idx : parked_idx;
       end
       default: begin
       end
     endcase
   end
 
-  assign rx_alloc_take = (state == T_ALLOC) && !rx_list_full && rx_alloc_valid;
+  // Flags of an aborted PDU's entries go back from a register. The scheduler keeps one that a
+  // grant has meanwhile left to the entry given back.
+  assign nack_clear_valid = drop_valid;
+  assign nack_clear_idx   = drop_idx;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_valid <= 1'b0;
+    end else begin
+      drop_valid <= (state == T_ABORT_WAIT && rx_resp_valid) || (state == T_ABORT_LAST && pend_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == T_ABORT_WAIT || state == T_ABORT_LAST) begin
+      drop_idx <= (state == T_ABORT_WAIT) ? rx_resp_data[26:18] : pend_entry[26:18];
+    end
+  end
+
+  // SPARE ENTRY
+  // An entry is taken before the flag test, from registers alone, and kept for a later NACK
+  // when the range is empty or already pending. The old queue tail may be freed by a grant meanwhile. It is parked so that its
+  // late link can never land on an entry of this chain.
+  logic spare_take;
+  logic spare_park;
+
+  assign spare_take    = (state == T_CLIP) && !spare_valid && rx_alloc_valid;
+  assign spare_park    = row.r_valid && rx_alloc_idx == row.r_tail && !parked_valid;
+  assign rx_alloc_take = spare_take;
+
+  // List operations in flight, so that a walk of the chain reads only its own answers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_outstanding <= 2'd0;
+    end else begin
+      rx_outstanding <= rx_outstanding + 2'(rx_op_valid && rx_op_ready) - 2'(rx_resp_valid);
+    end
+  end
 
   // LOCK AND RELEASE REQUEST
   assign status_bearer = bearer;
@@ -463,6 +499,8 @@ module status_parser (
       words_read            <= 14'd0;
       words_total           <= 14'd0;
       cut_short             <= 1'b0;
+      spare_valid           <= 1'b0;
+      parked_valid          <= 1'b0;
       diag_status_malformed <= 1'b0;
       diag_status_stale     <= 1'b0;
       diag_retx_full        <= 1'b0;
@@ -487,12 +525,21 @@ module status_parser (
         end
       end
 
-      // A flush empties the FIFO under a PDU that is still arriving.
+      // A flush drops the PDU until its first write to the row (the POST, or the TXACK of a PDU
+      // without entries), even when every word of it has been read.
       if (fifo_flush && state != T_HEADER) begin
-        if (words_read != words_total) begin
-          cut_short <= 1'b1;
-        end
+        cut_short  <= 1'b1;
         words_read <= words_total;
+      end
+
+      if (spare_take) begin
+        if (spare_park) begin
+          parked_valid <= 1'b1;
+          parked_idx   <= rx_alloc_idx;
+        end else begin
+          spare_valid <= 1'b1;
+          spare_idx   <= rx_alloc_idx;
+        end
       end
 
       case (state)
@@ -505,6 +552,7 @@ module status_parser (
             bytes_read   <= 16'd0;
             word_valid   <= 1'b0;
             cut_short    <= 1'b0;
+            posted       <= 1'b0;
             first_valid  <= 1'b0;
             chain_valid  <= 1'b0;
             pend_valid   <= 1'b0;
@@ -516,14 +564,18 @@ module status_parser (
 
         // A bearer with a release queued or running waits, since its pieces are still being freed.
         T_LOCK: begin
-          if (!(config_lock && config_bearer == bearer) && !release_pending) begin
+          if (cut_short) begin
+            state <= T_DONE;
+          end else if (!(config_lock && config_bearer == bearer) && !release_pending) begin
             status_busy <= 1'b1;
             state       <= T_PEEK;
           end
         end
 
         T_PEEK: begin
-          if (op_ready) begin
+          if (cut_short) begin
+            state <= T_DONE;
+          end else if (op_ready) begin
             state <= T_PEEK_WAIT;
           end
         end
@@ -531,7 +583,9 @@ module status_parser (
         // A read refused for a grant's hold is asked again, so the PDU is judged on the row the
         // grant leaves.
         T_PEEK_WAIT: begin
-          if (resp_valid && !resp_ok) begin
+          if (resp_valid && cut_short) begin
+            state <= T_DONE;
+          end else if (resp_valid && !resp_ok) begin
             state <= T_PEEK;
           end else if (resp_valid) begin
             row       <= resp_row;
@@ -604,7 +658,9 @@ module status_parser (
         T_ACK_CHECK: begin
           ack_cap <= ack_past;
           new_ack <= (row.partial && ack_past) ? row.tx_next : ack_sn;
-          if (ack_stale) begin
+          if (cut_short) begin
+            state <= T_ABORT;
+          end else if (ack_stale) begin
             diag_status_stale <= 1'b1;
             state             <= T_DONE;
           end else begin
@@ -759,27 +815,18 @@ module status_parser (
           end
         end
 
+        // Without an entry in hand the NACK waits for one, unless the list is full
         T_CLIP: begin
-          if (clip_post) begin
-            state <= T_ALLOC;
-          end else if (!nack_query_busy) begin
-            state <= T_POST_NEXT;
-          end
-        end
-
-        T_ALLOC: begin
-          if (rx_list_full) begin
-            diag_retx_full <= 1'b1;
-            state          <= T_POST_NEXT;
-          end else if (rx_alloc_valid) begin
-            // The old queue tail may be freed by a grant meanwhile; it is parked so that
-            // its late link can never land on an entry of this chain.
-            if (row.r_valid && rx_alloc_idx == row.r_tail && !parked_valid) begin
-              parked_valid <= 1'b1;
-              parked_idx   <= rx_alloc_idx;
-            end else begin
-              new_idx <= rx_alloc_idx;
-              state   <= T_WRITE_PREV;
+          if (!nack_query_busy) begin
+            if (!clip_range || nack_query) begin
+              state <= T_POST_NEXT;
+            end else if (spare_valid) begin
+              new_idx     <= spare_idx;
+              spare_valid <= 1'b0;
+              state       <= T_WRITE_PREV;
+            end else if (rx_list_full) begin
+              diag_retx_full <= 1'b1;
+              state          <= T_POST_NEXT;
             end
           end
         end
@@ -818,21 +865,31 @@ module status_parser (
         // Without new entries the commit goes straight to TX_NEXT_ACK.
         T_NEXT_NACK: begin
           new_ack <= ack_capped;
-          if (e1) begin
+          if (cut_short) begin
+            state <= T_ABORT;
+          end else if (e1) begin
             state <= T_NACK0;
           end else begin
             state <= chain_valid ? T_COMMIT : T_TXACK;
           end
         end
 
+        // The PDU takes effect only once its last word is read, bytes after its last field
+        // included, so an uplink reset until then drops it whole. The word that held the last
+        // field is let go, so that the rest can be read.
         T_COMMIT: begin
-          if (!pend_valid || rx_op_ready) begin
+          word_valid <= 1'b0;
+          if (cut_short) begin
+            state <= T_ABORT;
+          end else if (pdu_read && (!pend_valid || rx_op_ready)) begin
             state <= T_LINK;
           end
         end
 
         T_LINK: begin
-          if (!chain_valid) begin
+          if (cut_short) begin
+            state <= T_ABORT;
+          end else if (!chain_valid) begin
             state <= T_TXACK;
           end else if (!row.r_valid) begin
             state <= T_POST;
@@ -848,19 +905,25 @@ module status_parser (
         end
 
         T_POST: begin
-          if (op_ready) begin
+          if (cut_short) begin
+            state <= T_ABORT;
+          end else if (op_ready) begin
             state <= T_POST_WAIT;
           end
         end
 
         T_POST_WAIT: begin
           if (resp_valid) begin
-            state <= resp_ok ? T_TXACK : T_POST;
+            posted <= resp_ok;
+            state  <= resp_ok ? T_TXACK : T_POST;
           end
         end
 
         T_TXACK: begin
-          if (op_ready) begin
+          word_valid <= 1'b0;
+          if (cut_short && !posted) begin
+            state <= T_ABORT;
+          end else if (op_ready && (posted || pdu_read)) begin
             state <= T_TXACK_WAIT;
           end
         end
@@ -980,7 +1043,9 @@ module status_parser (
             diag_status_malformed <= 1'b1;
           end
           abort_cursor <= chain_head;
-          state        <= (chain_valid && chain_head != pend_idx) ? T_ABORT_READ : T_ABORT_LAST;
+          if (rx_outstanding == 2'd0) begin
+            state <= (chain_valid && chain_head != pend_idx) ? T_ABORT_READ : T_ABORT_LAST;
+          end
         end
 
         T_ABORT_READ: begin
