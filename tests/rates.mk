@@ -13,7 +13,8 @@ RATES_FIGURES = ingress_bound_beats_per_kcycle grant_latency_cycles $(foreach na
 RATE_SWEEP = $(foreach grant,1024 2048 4096 8192,$(foreach sdu,256 512 1024 4000,+grant=$(grant):+sdu=$(sdu))) \
 	+grant=4096:+sdu=1024:+bearers=4 +grant=4096:+sdu=1024:+bearers=4:+alternate +grant=9002:+sdu=9000:+sdus=1
 
-.PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails stalled-release-fails drain-hold-fails
+.PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails \
+	credit-sweep-fails credit-take-fails credit-closed-fails credit-handout-fails sender-discard-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -146,11 +147,6 @@ first-held-fails: build/sim/files.f
 switch-reset-fails: build/sim/files.f
 	$(call patched_run,switch_reset,clock_switch.sv,tests/cases/switch_reset_on_clk.sed,+test=resets,core reset with ul_clk stopped: DIAG)
 
-# The ingress counts its bounded wait while a release runs or waits, so an SDU that waits behind a
-# release that a grant holds under backpressure is rejected after 2^16 cycles.
-stalled-release-fails: build/sim/files.f
-	$(call patched_run,status_idle_no_release,bellbird.sv,tests/cases/status_idle_no_release.sed,+test=stalled_release,that a grant holds: DIAG 00000001)
-
 # Hold slots 3 and 4 of the scheduler are tied off, so a bearer's last plan that waits in the plan
 # register under backpressure no longer holds the bearer. Both directed cases of the drain run must
 # then report failed rounds, and the top level's a_plan_block_live assertion must fire. The run goes past
@@ -173,6 +169,42 @@ drain-hold-fails: build/sim/files.f
 	@grep -q 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log || \
 	    { echo "NOT CAUGHT: the design's a_plan_block_live assertion did not fire"; exit 1; }
 	@echo "CAUGHT: plan_hold_off, with a_plan_block_live failing $$(grep -c 'a_plan_block_live' $(RATES_CASES)/plan_hold_off.log) times"
+
+# CREDIT CHECKS
+# The packer hands out credits from the core reset's release on, during the sweep.
+credit-sweep-fails: build/sim/files.f
+	$(call patched_run,credit_in_sweep,ingress_packer.sv,tests/cases/packer_credit_in_sweep.sed,+test=nack_order,in_credit high before the sweep ended)
+
+# Each SDU header takes back one credit less than its blocks, so the block owes the sender a credit
+# for every SDU and the count at quiescence is short.
+credit-take-fails: build/sim/files.f
+	$(call patched_run,credit_take_short,ingress_packer.sv,tests/cases/packer_credit_take_short.sed,+test=nack_order,sender holds [0-9]* credits. [0-9]* unreserved blocks free)
+
+# The packer goes on handing out credits once MBIST has closed the ports. MBIST starts inside the
+# hand-out after a core reset, so credits are still owed then.
+credit-closed-fails: build/sim/files.f
+	$(call patched_run,credit_when_closed,ingress_packer.sv,tests/cases/packer_credit_when_closed.sed,+test=mbist,in_credit high with the ports closed by MBIST)
+
+# in_credit is high in every other cycle only, while the count behind it goes up in every cycle.
+credit-handout-fails: build/sim/files.f
+	$(call patched_run,credit_every_other,ingress_packer.sv,tests/cases/packer_credit_every_other.sed,+test=nack_order,in_credit fell after 1 credits of the hand-out)
+
+# The sender holds a re-establishing CONFIG behind its bearer's SDU that waits for credits, in
+# place of dropping that SDU. Only the CONFIG could free the blocks, so the stream stops and the
+# run ends on the watchdog.
+sender-discard-fails: build/sim/files.f
+	@mkdir -p $(RATES_CASES)/sender_holds_config
+	cp tb/bellbird_ref.sv tb/bellbird_tests.svh $(RATES_CASES)/sender_holds_config/
+	sed -f tests/cases/sender_holds_config.sed tb/bellbird_tb.sv > $(RATES_CASES)/sender_holds_config/bellbird_tb.sv
+	@if cmp -s tb/bellbird_tb.sv $(RATES_CASES)/sender_holds_config/bellbird_tb.sv; then echo "the case changed nothing"; exit 1; fi
+	@sed 's#^tb/\(bellbird_[a-z]*\.sv\)$$#$(RATES_CASES)/sender_holds_config/\1#' build/sim/files.f > $(RATES_CASES)/sender_holds_config.f
+	@if $(call run_simulation,$(RATES_CASES)/sender_holds_config.f,bellbird_tb,1) +test=discard_before_config +seed=1 \
+	    +timeout_us=150 > $(RATES_CASES)/sender_holds_config.log 2>&1 && grep -qx 'BENCH PASS' $(RATES_CASES)/sender_holds_config.log; then \
+	    echo "NOT CAUGHT: +test=discard_before_config passed with a sender that holds the CONFIG"; exit 1; fi
+	@grep -E 'ERROR|BENCH' $(RATES_CASES)/sender_holds_config.log | head -n 12
+	@grep -q 'CONFIG of bearer 20 behind its held SDU: ingress still held' $(RATES_CASES)/sender_holds_config.log || \
+	    { echo "NOT CAUGHT: no error on the held CONFIG"; exit 1; }
+	@echo "CAUGHT: sender_holds_config"
 
 # OUTPUT RATE AGAINST GRANT AND SDU SIZE
 # tb/rate_sweep_tb.sv stores SDUs of one size and serves them with grants of one size, out_tready

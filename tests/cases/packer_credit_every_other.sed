@@ -1,0 +1,1 @@
+s/^\(      in_credit <= \)credit_give;/\1credit_give \&\& !in_credit;/

@@ -1,0 +1,1 @@
+s/^\(  assign credit_give    = \)ports_open && /\1!mbist_lock \&\& /
