@@ -102,6 +102,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$last < 0} { error "scan: chain $chain has no core flop to end on" }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
 
+    # A lockup latch may not follow a synchronizer's first stage, which must feed flops of its own
+    # clock alone: the flop before each change of clock or branch swaps with the nearest earlier
+    # flop of its run that no synchronizer stage is.
+    for {set index 1} {$index < [llength $members]} {incr index} {
+        set before [lindex $members [expr {$index - 1}]]
+        set flop [lindex $members $index]
+        if {[lrange $before 1 2] eq [lrange $flop 1 2] || ![first_stage $before]} continue
+        set swap -1
+        for {set earlier [expr {$index - 2}]} {$earlier >= 0} {incr earlier -1} {
+            set candidate [lindex $members $earlier]
+            if {[lrange $candidate 1 2] ne [lrange $before 1 2]} break
+            if {![first_stage $candidate]} {
+                set swap $earlier
+                break
+            }
+        }
+        if {$swap < 0} { error "scan: chain $chain has a synchronizer stage [[lindex $before 0] getName] ahead of a lockup latch" }
+        set moved [lindex $members $swap]
+        set members [lreplace $members $swap $swap $before]
+        set members [lreplace $members [expr {$index - 1}] [expr {$index - 1}] $moved]
+    }
+
     set source [[$block findBTerm scan_in\[$chain\]] getNet]
     if {$source eq "NULL"} {
         set source [odb::dbNet_create $block scan_in_$chain]
