@@ -1367,5 +1367,9 @@ module ingress_packer (
     (link_op || link_pool) |-> link_lock);
   a_victim_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(fill_valid && ((link_busy && victim == link_way) || (slot_valid && victim == slot_way))));
+  // An SDU whose blocks the credits sent cover finds them at its header
+  a_credited_fits: assert property (@(posedge clk) disable iff (!rst_n)
+    (state == K_HEADER) && hd_valid && head_sdu && hd_check.hit && sdu_ok && !hd_last && (promised >= head_need)
+    |-> head_fits);
 
 endmodule
