@@ -6,8 +6,9 @@ if {$step eq "global"} {
     # The netlist of the output-rate change fills the frozen outline to 56%, and its first global
     # route left two gcells of the east region one track over, so placement also spreads for routing.
     # The larger state unit and scheduler of release 1.4 left one M4 gcell of the hub between them
-    # one track over at a density of 0.62, so the target is 0.60.
-    global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+    # one track over at a density of 0.62, and the status-path registers of release 1.5 left one more
+    # there at 0.60, under the retransmission RAM's south edge, so the target is 0.58.
+    global_placement -timing_driven -routability_driven -density 0.58 -pad_left 1 -pad_right 1
     write_db $flow_dir/3_global.odb
 }
 
