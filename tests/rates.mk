@@ -14,7 +14,7 @@ RATE_SWEEP = $(foreach grant,1024 2048 4096 8192,$(foreach sdu,256 512 1024 4000
 	+grant=4096:+sdu=1024:+bearers=4 +grant=4096:+sdu=1024:+bearers=4:+alternate +grant=9002:+sdu=9000:+sdus=1
 
 .PHONY: rate-sweep rates rates-fails ingress-hold-fails stale-mark-fails stale-tail-fails tail-fill-fails tail-read-fails least-so-fails grant-hold-fails first-held-fails switch-reset-fails drain-hold-fails \
-	credit-sweep-fails credit-take-fails credit-closed-fails credit-handout-fails sender-discard-fails
+	credit-sweep-fails credit-take-fails credit-closed-fails credit-handout-fails sender-discard-fails unlock-wait-fails
 
 $(RATES_DIR)/files.f: build/sim/files.f FORCE
 	@mkdir -p $(@D)
@@ -188,6 +188,13 @@ credit-closed-fails: build/sim/files.f
 # in_credit is high in every other cycle only, while the count behind it goes up in every cycle.
 credit-handout-fails: build/sim/files.f
 	$(call patched_run,credit_every_other,ingress_packer.sv,tests/cases/packer_credit_every_other.sed,+test=nack_order,in_credit fell after 1 credits of the hand-out)
+
+# K_UNLOCK goes back to K_HEADER while the last frees of a rejected REFILL are still on their way
+# to the unreserved count, so an SDU header right behind it that spends the last credits finds one
+# or two blocks too few and waits. The ports cannot tell that wait from the packer's other stalls,
+# so only the packer's a_credited_fits assertion sees it.
+unlock-wait-fails: build/sim/files.f
+	$(call patched_run,unlock_no_wait,ingress_packer.sv,tests/cases/packer_unlock_no_wait.sed,+test=last_credits_behind_refill,a_credited_fits)
 
 # The sender holds a re-establishing CONFIG behind its bearer's SDU that waits for credits, in
 # place of dropping that SDU. Only the CONFIG could free the blocks, so the stream stops and the
