@@ -354,7 +354,7 @@ Each clock domain has its own reset. A reset held low for at least two cycles of
    * - ``rst_n`` (core)
      - Clears every core register. The block then sweeps its state and configuration memories and builds its free lists, which takes at most 300 cycles of ``clk``. ``in_tready``, ``in_credit`` and ``gnt_ready`` stay low until the sweep is done, and ``st_tready`` too (synchronized to ``ul_clk``). The sender's credit count starts again from 0. Every bearer is disabled and every byte stored before the reset is lost. Output beats not yet sent are lost. The status FIFO is emptied on both sides, and the uplink side discards words up to the next ``st_tlast``. The uplink side is emptied through a synchronizer on ``ul_clk``, so ``ul_clk`` must run for at least two of its cycles while ``rst_n`` is low. A core reset during which ``ul_clk`` is stopped throughout leaves the uplink side as it was, and is allowed only when an uplink reset came before it with no status word offered since.
    * - ``ul_rst_n`` (uplink)
-     - Empties the status FIFO on both sides. The core side drops the STATUS PDU it was reading, with no effect on any bearer. ``st_tready`` is low during the reset and for 4 cycles of ``ul_clk`` after it. The uplink side then discards words up to the next ``st_tlast``, so framing restarts on a header.
+     - Empties the status FIFO on both sides. The core side drops every STATUS PDU that has not taken effect when the reset reaches it, a few cycles of ``clk`` after ``ul_rst_n`` falls, with no effect on any bearer: the one it was reading, and one read whole that waits while a grant serves its bearer. A PDU takes effect only once its last word is read. ``st_tready`` is low during the reset and for 4 cycles of ``ul_clk`` after it. The uplink side then discards words up to the next ``st_tlast``, so framing restarts on a header.
    * - ``trst_n`` (TAP)
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. A running MBIST stops, and the functional ports stay closed until the next core reset.
 

@@ -292,6 +292,8 @@ The parser reads a header word and the PDU's words from the FIFO and parses its 
 
 The parser reads the row once, after the PDU's header word, and judges the whole PDU on that read. A grant taken after that read and before the parser's writes sees the row without the update, and the writes then wait for that grant's hold to end (interface specification, Ordering where requests meet). Holding such grants off instead would tie the grant port to the uplink stream, which can pause inside a PDU for any time.
 
+The parser's first write to the row (its POST, or the TXACK of a PDU without entries) waits until the PDU's last word is read, bytes after its last field included. Up to that write an uplink reset drops the PDU: its entries go back with their NACK flags and no row changes. The status FIFO's read side holds the flush from the start of its reset, so a grant's hold that ends during a long reset cannot let the PDU write first. When an aborted PDU gives a flag back that a grant's cut head has come to share, the flag stays and the head becomes its owner.
+
 The parser starts no status PDU for a bearer that has a release request queued or running, because its NACK walk reads the pieces that a release frees. A retransmission entry whose SN has fallen below TX_NEXT_ACK is dropped when served, so an entry never names a released piece that it then sends (R5). Between the release of a piece and any new use of that block, the entry cannot alias either: a bearer holds at most 512 SDUs, far less than half the SN space, and the scheduler drains every retransmission entry before it sends new data.
 
 Release engine

@@ -14,7 +14,7 @@ Size: 3 blocks, 2 retransmission entries, SN space 4 with a window of 2, SDUs of
 
 Checked in every state: each block is on exactly one queue or free, owned by that queue's bearer; each retransmission entry is on one queue or free; next-new names a piece of SDU TX_NEXT; TX_NEXT_ACK never passes TX_NEXT; TX_NEXT_ACK never passes the peer's RX_NEXT, so no SDU counts as acknowledged before the peer has all of it; a set ``nack_pending`` has an entry starting in its piece. Checked on each action: every PDU reads blocks that are stored, owned by its bearer and hold the SN and SO of its header; new data leaves in SN and SO order; a served entry is either below TX_NEXT_ACK (dropped) or names sent bytes of a live piece; no release frees a piece with unsent bytes; the parser reads each NACK field as the peer meant it; a NACK is posted exactly when no entry of its SN starts in the piece of its first byte. Deadlock is checked as stuttering. With ``FIX_PENDING_MOVE`` off the invariant on ``nack_pending`` fails first, so the half of the last check that catches a skipped NACK was seen to fail on a copy without that invariant (7,980 states).
 
-Left out: poll bits and counters (the peer reports at any time), reordering between two reports in flight (a repeated report stands for an old one arriving late), malformed and framing errors, the parser's cycles between its test of a mark and its POST (a grant can move an entry in that time, and a malformed PDU or a full list clears the mark again), SDUs of one piece on bearer 0, re-establishment of bearer 1, and the liveness property "every byte is eventually acknowledged". With that property the run explored its 3.2 million states and then proved liveness constraints at about 8,000 per second, far past 5 minutes, so we replaced it by the ``nack_pending`` invariant above, which is the one liveness gap we found.
+Left out: poll bits and counters (the peer reports at any time), reordering between two reports in flight (a repeated report stands for an old one arriving late), malformed and framing errors, the parser's cycles between its test of a mark and its POST (a grant can move an entry in that time, and a malformed PDU then hands the mark to the entry that shares it), SDUs of one piece on bearer 0, re-establishment of bearer 1, and the liveness property "every byte is eventually acknowledged". With that property the run explored its 3.2 million states and then proved liveness constraints at about 8,000 per second, far past 5 minutes, so we replaced it by the ``nack_pending`` invariant above, which is the one liveness gap we found.
 
 Pipeline model
 --------------
