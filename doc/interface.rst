@@ -280,7 +280,7 @@ Every grant is answered, in the order taken, and its last beat has ``grant_end``
 
 ``out_tvalid`` and the beat hold while ``out_tready`` is low. With ``out_tready`` high, the first beat of a grant is presented within 12 cycles of the edge that took the grant.
 
-Inside a PDU the output sends a beat in every cycle. With the data stored, ``out_tready`` high and a grant always waiting, it is idle for 1 cycle between two PDUs of one bearer, up to 5 cycles at a change of bearer inside a grant, and about 7 cycles between the last beat of a grant and the first beat of the next (4 to 6 when the next grant starts with another bearer). The output rate therefore follows the traffic. It reaches 950 beats per 1,000 cycles for grants of 4 KiB of PDUs of 512 bytes or more, and for grants of 2 KiB only with PDUs of about 4 KB (``make rate-sweep``, in the simulator on the RTL of release 1.4: 951 and 964 for 4 KiB grants of 512- and 1,024-byte SDUs, 891 for 1 KiB grants of 1,024-byte SDUs, 998 for one PDU of 9,002 bytes).
+Inside a PDU the output sends a beat in every cycle. With the data stored, ``out_tready`` high and a grant always waiting, it is idle for 1 cycle between two PDUs of one bearer, up to 5 cycles at a change of bearer inside a grant, and about 7 cycles between the last beat of a grant and the first beat of the next (4 to 6 when the next grant starts with another bearer). The output rate therefore follows the traffic. Taken as output beats accepted per 1,000 cycles from the first output beat to the last, with the SDUs stored before the first grant, ``out_tready`` high and the next grant always waiting, it reaches 950 for grants of 4 KiB or more that each name one bearer and carry SDUs of 1,024 bytes or more, and for a grant that carries one SDU of 9,000 bytes whole. Shorter SDUs, smaller grants and grants that name several bearers can leave it below 950 (``make rate-sweep``, about 15 KB of SDUs of one size, in the simulator on the RTL of release 1.5: 964 and 976 for 4 and 8 KiB grants of 1,024-byte SDUs of one bearer, 975 with four bearers named in turn, 998 for the 9,000-byte SDU, and 926 for 4 KiB grants of 256-byte SDUs, 936 for 2 KiB grants of 1,024-byte SDUs and 891 for 1 KiB grants).
 
 Status stream
 -------------
