@@ -324,7 +324,7 @@ Ordering where requests meet
      - reads go first; a write waits at most 4 cycles. A piece joins its queue only after its writes, so a grant never reads a block ahead of its write.
    * - state row of a bearer
      - a grant's read and a packer append, status update or re-establishment of the same bearer
-     - every update is an atomic read-modify-write of the row. The grant's read goes first and sees every update already applied. An SDU stored after the grant's read is sent by a later grant; the order is then free. A status update waits until no grant holds the bearer, is judged on the row as the parser reads it after the PDU's header word, and is written after the PDU's last field. A grant that reads the bearer between the two does not see the update, and the update's window and cut to sent bytes do not see that grant's PDUs. Its duplicate test sees the pending entries as they stand when each NACK is read. The update's writes and releases wait until that grant has finished with the bearer.
+     - every update is an atomic read-modify-write of the row. The grant's read goes first and sees every update already applied. An SDU stored after the grant's read is sent by a later grant; the order is then free. A status update waits until no grant holds the bearer, is judged on the row as the parser reads it after the PDU's header word, and is written once the PDU's last word is read. A grant that reads the bearer between the two does not see the update, and the update's window and cut to sent bytes do not see that grant's PDUs. Its duplicate test sees the pending entries as they stand when each NACK is read. The update's writes and releases wait until that grant has finished with the bearer.
    * - descriptor pool
      - grant walk, packer allocate and link, parser walk and release
      - the grant's walk goes first. A released block can be allocated again at once, but never before its bearer's entries below TX_NEXT_ACK stop being served.

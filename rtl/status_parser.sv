@@ -326,7 +326,7 @@ module status_parser (
   logic ack_moves;
 
   assign ack_moves    = new_ack != row.tx_next_ack;
-  assign status_purge = row.r_valid && (state == T_TXACK || state == T_TXACK_WAIT
+  assign status_purge = row.r_valid && ((state == T_TXACK && (posted || pdu_read)) || state == T_TXACK_WAIT
                                         || (state >= T_PURGE_PEEK && state <= T_PURGE_MARK_WAIT));
 
   // BEARER STATE PORT
@@ -406,7 +406,7 @@ module status_parser (
         rx_op_valid = pend_valid;
       end
       T_COMMIT: begin
-        rx_op_valid = pend_valid && !cut_short;
+        rx_op_valid = pend_valid && !cut_short && pdu_read;
         rx_op_data  = pend_entry;
       end
       T_LINK: begin
