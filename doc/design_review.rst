@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W. The mends of release 1.4 had a review of the same kind; its findings are the cases marked X. The block credit of release 1.5 had one too, with a probe sender in the simulator (not committed); its findings are the cases marked Y.
+The plan was reviewed against the requirements before design work began, by reviewers who had no part in it and got only the requirements and the plan. Each finding below has a failing case, and the plan now carries its fix. Every high finding is covered by a run of the top-level testbench (named as its plusargs, see tests/README.rst) or by a layout run. A second reading of the plan added case S1, and sequences of the testbench added S2 and S3. The structural change for the output rate (release engine, packer front end, pool port order, grant overlap) had a review of its own by a reviewer who got the requirements, the plan and the change; its findings are the cases marked T. The protocol models (doc/protocol_models.rst) added the cases marked M, each found as a counterexample, and M6 was found by reasoning about the same model. The area recovery of release 1.2 (two builders, a two-entry payload write buffer, four queued descriptor writes) was reviewed in the same way from the requirements and the changed plan; its findings are the cases marked U. None comes from the builder count itself. The fix of U2 in release 1.3 (hold slots for plans that wait on the output) had a review of its own by a reviewer who got the specification and the change; its findings are the cases marked W. The mends of release 1.4 had a review of the same kind; its findings are the cases marked X. The block credit of release 1.5 had one too, with a probe sender in the simulator (not committed), and so did its status-path mends; their findings are the cases marked Y.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +277,21 @@ The plan was reviewed against the requirements before design work began, by revi
      - low
      - All four are now in the Block credit section.
      - ``test=resets`` and ``test=mbist`` check ``in_credit`` low in reset, sweep and MBIST
+   * - Y9
+     - A STATUS PDU without entries, for a bearer that holds retransmission entries, pauses on the uplink after its last field. The parser waits for its last word in T_TXACK with ``status_purge`` high, so ``gnt_ready`` stays low for every bearer for as long as the uplink pauses (a grant of bearer 43 not taken in 5,000 cycles).
+     - high
+     - ``status_purge`` rises in T_TXACK only once the TXACK is offered.
+     - ``test=status`` (``grant_under_paused_status``)
+   * - Y10
+     - A STATUS PDU with entries pauses after its last field, and a CONFIG re-establishes another bearer. The parser offers its last entry's write in T_COMMIT all the while, the list takes it every other cycle ahead of the packer, and the re-establishment and the ingress behind it wait for the uplink (an SDU beat held 2,345 cycles with its credits in hand).
+     - high
+     - The T_COMMIT write is offered only once the PDU's last word is read.
+     - ``test=status`` (``reestablish_under_paused_status``)
+   * - Y11
+     - The order table still said that a status update is written after the PDU's last field.
+     - low
+     - It now says once the PDU's last word is read.
+     - reading of the specification
 
 Blocks freed against their readers
 ----------------------------------

@@ -204,7 +204,7 @@ After a core reset every bearer is disabled with all fields 0. A CONFIG that cha
 Grant
 -----
 
-A grant is taken on a rising edge with ``gnt_valid`` and ``gnt_ready`` both high. While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count`` hold their values, as in any valid/ready handshake, so the block may read a waiting grant before it takes it. ``gnt_ready`` is low during reset, during the reset sweep, from MBIST start to the next core reset, and while the block cannot promise the first output beat of a new grant within 12 cycles. It may be low at other times too, and an idle block takes at most one grant in any two cycles.
+A grant is taken on a rising edge with ``gnt_valid`` and ``gnt_ready`` both high. While ``gnt_valid`` is high and ``gnt_ready`` low, ``gnt_bytes``, ``gnt_bearer`` and ``gnt_count`` hold their values, as in any valid/ready handshake, so the block may read a waiting grant before it takes it. ``gnt_ready`` is low during reset, during the reset sweep, from MBIST start to the next core reset, and while the block cannot promise the first output beat of a new grant within 12 cycles. It may be low at other times too, and an idle block takes at most one grant in any two cycles. A pause of the status stream, even inside a STATUS PDU, never holds it low.
 
 The grant's bearers are served in order, each until the remaining budget ``R`` (starting at ``gnt_bytes``) is too small for its next PDU or it has nothing left to send. A bearer that is disabled or has nothing to send is skipped. A bearer may appear more than once in a grant; a later appearance finds what is left.
 
