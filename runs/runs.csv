@@ -76,3 +76,13 @@ signoff-14t,2026-12-21,d52d6e3,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make s
 release-1.4,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,make signoff from a clean checkout (59 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 956 of 950; die 37100.85 um2); mutants 28 of 30 and 18 of 20; every own check passed (floorplan 55.84%; insertion 330.0 ps skew 34.5 ps at SS; IR 1.58% at 65.6 mW; SLVT 1.5%; chains 850-851; hand-off slack agreement 51.8 against 51.8 ps; pin access 473 pins); abstract equal to release 1.3's by make release-compare; runs/signoff.csv renewed
 release-1.4-bars,2026-12-21,a4cd82a,sign-off,51.8,0.0,8.5,0,0,10809,69351,58.3,signoff run --release on the checkout and build of release-1.4 (33 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutants 28 of 30 and 18 of 20
 ci-a4cd,2026-12-21,a4cd82a,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 5.8 min
+route-15a,2026-12-21,2d758f5,routed,51.2,0.0,9.7,0,0,,,58.1,make route with the block credit alone (3.4 min at 8 threads): 57582 cells after synthesis; floorplan 55.6%; setup at SS and hold at FF from the flow's extraction
+signoff-15t,2026-12-21,2d758f5,sign-off,53.8,0.0,9.7,0,0,10677,,,make signoff in the working tree with the bench not yet given in_credit: SIGNOFF FAIL (bench coverage mutants gatesim power ir goals could not build the bench; crossings: a lockup latch right after u_status_fifo.u_open_sync.stage_q[0] in chain 15); slack 90 of 90
+route-15b,2026-12-21,6470518,global route,,,,1,,,,,make route with the status-path mends: one gcell one track over under the retransmission RAM's south edge at density 0.60; the stage stops
+route-15c,2026-12-21,32bd763,routed,46.5,0.0,9.2,0,0,,,,make route at density 0.58: no overflow and 0 routing violations
+bench-ci-15,2026-12-21,05d1193,RTL,,,,,,,,,signoff run of lock design bench mutants coverage (4.1 min at 12 jobs): bench 17 of 17; out_beats 958; mutants 27 of 30 (1 3 6) and 17 of 20 (98 101 109); coverage 97.1% lines 96.0% branches
+signoff-15u,2026-12-22,bc67aad,sign-off,55.7,0.0,8.9,0,0,10684,67459,58.0,make signoff in the working tree: SIGNOFF PASS with 28 checks and every own check passing; mutants 27 of 30 and 17 of 20; floorplan 55.42%; SLVT 1.3%
+route-15d,2026-12-22,db8f9f0,routed,64.1,0.0,8.7,0,0,,,,make route after the review's mend of the parser's wait for a PDU's last word
+signoff-15v,2026-12-22,db8f9f0,sign-off,,,,,,,,,make signoff in the working tree: stopped after rtl (all passing) to start the release run on the commit with the last cases
+release-1.5,2026-12-22,16d0859,sign-off,71.6,0.0,8.8,0,0,10721,67912,58.1,make signoff from a clean checkout (36 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 28 of 30 and 18 of 20; every own check passed (floorplan 55.45%; insertion 346.9 ps skew 34.8 ps at SS; IR 1.58% at 65.8 mW; SLVT 1.5%; chains 853-854; hand-off slack agreement 71.6 against 71.6 ps; pin access 474 pins); abstract equal to release 1.4's but in_credit by make release-compare; runs/signoff.csv renewed
+release-1.5-bars,2026-12-22,16d0859,sign-off,71.6,0.0,8.8,0,0,10721,67912,58.1,signoff run --release on the checkout and build of release-1.5 (28 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutants 28 of 30 and 18 of 20
