@@ -8,93 +8,81 @@ SoC's south-west clock spine, an uplink clock for status PDUs from the north, an
 interface specification (Bellbird-RLC interface), and its construction in the plan (Bellbird-RLC
 plan).
 
-The measured figures in these notes come from the release run release-1.4, ``make signoff`` from a
-clean checkout of commit a4cd82a. They are taken from the routed DEF of the run, the sign-off
+The measured figures in these notes come from the release run release-1.5, ``make signoff`` from a
+clean checkout of commit 16d0859. They are taken from the routed DEF of the run, the sign-off
 report, the project's own checks that ``make signoff`` ran after it, and the hand-off views made
-from the run's routed database, and they stand in the tables marked release-1.4 (commit a4cd82a).
+from the run's routed database, and they stand in the tables marked release-1.5 (commit 16d0859).
 The few figures that were measured once outside sign-off, or were not measured again on this
 layout, name their own run. The budgets in the text are the specification's and do not change with
-a run. Release 1.4 is a functional ECO of release 1.3 (commit ba260e8) with the same outline and
-pins, and its changes are listed below. The layouts of release 1.3, release 1.2 (commit d1f7bc0)
+a run. Release 1.5 is a new layout in the outline of release 1.4 (commit a4cd82a) with one pin
+added, and its changes are listed below. The layouts of release 1.4, release 1.2 (commit d1f7bc0)
 and release-1.1 (commit e452b1f) are named only where a figure was not measured again or is kept as
 history.
 
-Changes from release 1.3
+Changes from release 1.4
 ------------------------
 
-Release 1.4 is a functional ECO of release 1.3 in the same outline, with every pin where it was.
+Release 1.5 is a new layout in the outline of release 1.4, with one pin added, ``in_credit``, and
+every other pin where it was.
 
-* Function. Nine faults seen at the ports of release 1.3 are mended:
+* Ingress. The block hands the sender a credit for every free unreserved block on ``in_credit``,
+  and the sender must start an SDU only with ``ceil(length/32)`` credits in hand and let the packets
+  that need none pass an SDU that waits for credits (Grant and ingress rules below; interface
+  specification, Block credit). The SoC's sender must count the credits. In return no SDU waits
+  for blocks and no SDU is dropped for the pool: release 1.4's rejection of an SDU that had waited
+  65,536 idle cycles is gone, and with it the loss of SDUs whose acknowledgement came late and the
+  deadlock behind a waiting SDU while status PDUs kept coming.
+* Status path. A malformed STATUS PDU aborted after a grant moved an entry into one of its pieces no
+  longer loses that piece's pending-NACK flag, so a repeated NACK is not sent twice, and a NACK
+  dropped on a full list clears no flag. An uplink reset drops every STATUS PDU that has not taken
+  effect, including one read whole that waits for a grant, and a PDU takes effect only once its
+  last word is read. A pause of the status stream never holds ``gnt_ready`` low.
+* Abstract. ``bellbird.lef`` holds 476 pins, ``in_credit`` and the 475 of release 1.4.
+  ``make release-compare`` finds the outline (241.92 x 153.36 um) and those 475 pins (layer and
+  rectangle) equal to release 1.4's abstract, and ``in_credit`` new on M4 at the west edge, from
+  y = 90.720 to 90.744 um. The SoC must route to ``in_credit``, and its routes to the other pins
+  stand.
+* Timing views. Release 1.4's 915 arcs are all there, none removed, and the 2 new ones are the
+  clock-to-output arcs from ``clk`` to ``in_credit``. The values moved with the new placement. The
+  table gives the largest shift of each port group, as ``make release-compare`` reads each table
+  at transitions of 10 and 40 ps and loads of 2 and 20 fF. Every port still meets the
+  specification's budget in sign-off, which times the ports with those budgets.
 
-  * A grant that reached an open SDU whose missing tail would end 1 to 15 bytes into the next block
-    was never answered, and the output stopped for every bearer. It is now answered with the stored
-    bytes.
-  * An SDU waiting for blocks could hold the ingress for ever, with the CONFIG that would free the
-    blocks behind it. An SDU that has waited 65,536 cycles with the status path idle is now rejected
-    (``INGRESS_REJECT``) and the packets behind it go ahead. The SoC sees such a loss only in DIAG.
-  * A STATUS PDU that arrived while a grant served its bearer was judged on the state from before
-    the grant, so an acknowledgement could be dropped as stale and a NACK as a duplicate.
-  * The first beat of a grant came 13 to 39 cycles after the take when leading bearers sent nothing.
-  * A STATUS PDU of 65,529 bytes or more lost its framing.
-  * NACK_SNs below the first NACK_SN of a report did not hold TX_NEXT_ACK.
-  * A NACK that repeated a pending retransmission could be posted again after a grant cut another
-    entry of the same SN into its piece, and the bytes were sent twice.
-  * An SDU appended while a grant served its bearer could make later short grants end with the empty
-    beat instead of sending it.
-  * An uplink reset could clear ``STATUS_MALFORMED``.
-
-* ``gnt_ready`` is now also low for a few cycles while an acknowledgement, a posted NACK or a
-  re-establishment reaches the block's pending flags, and from the acknowledgement of a bearer with
-  retransmission entries until its stale entries are removed. The 12-cycle bound from the take is
-  unchanged.
-* Specification text with no change of the design: the output rate against the traffic, the time
-  to visibility of stored data and to the effect of a STATUS PDU (neither has a fixed bound), the
-  order of a status update against a grant that reads the bearer during it, when the empty beat
-  ends a grant, and the rules of the Grant, Ingress, Poll bit and Handling sections that the
-  testbench notes alone held before (interface specification).
-* Abstract. ``bellbird.lef`` is identical to that of release 1.3. ``make release-compare`` finds
-  its outline and all 475 pins (layer and rectangle) equal to those of release 1.3's abstract.
-* Timing views. The same 915 arcs, with no arc added or removed. The values moved with the new
-  placement. The table gives the largest shift of each functional port group, as
-  ``make release-compare`` reads each table at transitions of 10 and 40 ps and loads of 2 and
-  20 fF. Every port still meets the specification's budget in sign-off, which times the ports
-  with those budgets.
-
-.. list-table:: Largest arc shifts against release 1.3, release-1.4 (commit a4cd82a)
+.. list-table:: Largest arc shifts against release 1.4, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - ports
      - at SS (ps)
      - at FF (ps)
    * - ingress (``in_*``)
-     - +37.3 (``in_tdata[15]`` hold)
-     - -16.1 (``in_tdata[93]`` setup)
+     - +47.86 (``in_tdata[11]`` hold)
+     - +17.52 (``in_tready`` clock to output)
    * - grant (``gnt_*``)
-     - +65.5 (``gnt_bytes[10]`` setup)
-     - +26.8 (``gnt_bytes[10]`` setup)
+     - -71.87 (``gnt_bytes[0]`` setup)
+     - -35.04 (``gnt_bearer[30]`` setup)
    * - output (``out_*``)
-     - +80.9 (``out_tdata[62]`` clock to output)
-     - +32.3 (``out_tdata[62]`` clock to output)
+     - +69.77 (``out_tdata[88]`` clock to output)
+     - +30.02 (``out_tdata[88]`` clock to output)
    * - status (``st_*``)
-     - -53.4 (``st_tdata[22]`` setup)
-     - -38.0 (``st_tdata[22]`` setup)
+     - +62.17 (``st_tdata[22]`` setup)
+     - +42.07 (``st_tdata[22]`` setup)
    * - resets
-     - +35.1 (``rst_n`` setup to ``clk``)
-     - +13.9 (``rst_n`` setup to ``ul_clk``)
+     - -56.86 (``rst_n`` setup to ``clk``)
+     - -29.54 (``rst_n`` setup to ``clk``)
    * - TAP (``tdi``, ``tdo``, ``tms``, ``trst_n``)
-     - -74.0 (``tdi`` setup)
-     - -34.9 (``tdi`` setup)
+     - +63.27 (``tms`` setup)
+     - +21.45 (``tms`` setup)
    * - scan (``scan_in``, ``scan_out``)
-     - -117.8 (``scan_out[13]`` clock to output)
-     - -47.4 (``scan_out[13]`` clock to output)
+     - +154.50 (``scan_out[15]`` clock to output)
+     - +60.99 (``scan_out[10]`` clock to output)
 
-* Test. There are still 16 chains and 4 lockup latches, but the lengths, the inversion of chains 2
-  to 8 and the order of cells in every chain are new. The chains hold 13,602 flip-flops in lengths
-  of 850 and 851 (848 and 849 in release 1.3), only chains 0 and 1 invert ``scan_out``, and the
-  lockup latches stand in chains 6, 10 and 15 at new positions (see Scan chains). The test group
-  must reload ``bellbird_chains.stil`` and ``bellbird_chains.txt``, shift to the new lengths and
-  regenerate any capture patterns. The TAP and MBIST patterns (``idcode.svf``, ``mbist.svf``) are
-  unchanged and need no reload.
+* Test. There are still 16 chains and 4 lockup latches, but the lengths, the inversions and the
+  order of cells in every chain are new. The chains hold 13,650 flip-flops in lengths of 853 and
+  854 (850 and 851 in release 1.4). Chains 2 to 15 now invert ``scan_out`` and chains 0 and 1 do
+  not, the reverse of release 1.4, and the lockup latches stand in chains 6, 10 and 15 at new
+  positions (see Scan chains). The test group must reload ``bellbird_chains.stil`` and
+  ``bellbird_chains.txt``, shift to the new lengths and regenerate any capture patterns. The TAP
+  and MBIST patterns (``idcode.svf``, ``mbist.svf``) are unchanged and need no reload.
 
 Outline and pins
 ----------------
@@ -103,19 +91,19 @@ The origin is the die's south-west corner. The core is inset by 2.16 um on every
 no cell outside it. Signal pins sit on the die edge, on M4 on the west and east edges and on M5 on
 the north and south edges, each 0.024 um wide and 0.084 um deep and at least 0.096 um apart.
 
-.. list-table:: Outline, release-1.4 (commit a4cd82a)
+.. list-table:: Outline, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - item
      - value
    * - die
-     - 241.92 x 153.36 um (37,101 um2), 1.59:1
+     - 241.92 x 153.36 um (37,101 um2), 1.58:1
    * - core
      - 237.60 x 149.04 um, from (2.16, 2.16)
    * - cells placed, cell area, macro area
-     - 69,351, 10,809 um2, 9,714 um2
+     - 67,912, 10,721 um2, 9,714 um2
    * - utilization
-     - 55.84% at the floorplan, 58.3% routed
+     - 55.45% at the floorplan, 58.1% routed
    * - signal layers, supply layers
      - M2 to M7; rails on M1 and M2, straps on M5 to M7, mesh on M8 and M9
 
@@ -123,7 +111,7 @@ Positions below run from the south-west corner: x along the south and north edge
 west and east edges. The placer ordered bus bits by the cells they serve, not by index, so a range
 gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rectangle.
 
-.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0) to release-1.4 (commit a4cd82a), which keep every pin
+.. list-table:: Pins by edge, release-1.2 (commit d1f7bc0) to release-1.5 (commit 16d0859), which keep every pin, with ``in_credit`` added in release-1.5
    :header-rows: 1
 
    * - edge, layer
@@ -149,7 +137,7 @@ gives the span of a group. The abstract (``bellbird.lef``) holds every pin's rec
      - ``in_tkeep`` bits 1 to 9 and 13 to 15
    * -
      - 70.764 to 91.596
-     - ``in_tdata[127:0]`` with ``in_tlast`` (80.172), ``in_tvalid`` (88.620), ``in_tready`` (90.636) and ``in_credit`` (90.732) among its bits
+     - ``in_tdata[127:0]`` with ``in_tlast`` (80.172), ``in_tvalid`` (88.620), ``in_tready`` (90.636) and ``in_credit`` (90.732, new in release 1.5) among its bits
    * -
      - 102.540
      - ``rst_n``
@@ -233,7 +221,7 @@ register on a port path within 25 ps of its clock's mean arrival. Port budgets c
 arrival, so the SoC must balance its own port registers against the block's mean arrival in the
 table below, not against the pin.
 
-.. list-table:: Clock tree on extracted wires, own clock report, release-1.4 (commit a4cd82a)
+.. list-table:: Clock tree on extracted wires, own clock report, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - clock
@@ -246,51 +234,51 @@ table below, not against the pin.
      - worst port register from the mean (ps)
    * - ``clk``
      - SS
-     - 13,486
-     - 330.0
-     - 270.6, 305.1
-     - 34.5
-     - 290.0
-     - -12.3
+     - 13,534
+     - 346.9
+     - 287.8, 322.6
+     - 34.8
+     - 302.0
+     - +17.1
    * - ``clk``
      - FF
-     - 13,486
-     - 213.9
-     - 177.4, 198.8
-     - 21.4
-     - 189.2
-     - -8.5
+     - 13,534
+     - 224.6
+     - 185.1, 209.1
+     - 24.0
+     - 196.0
+     - +8.0
    * - ``ul_clk``
      - SS
      - 126
-     - 107.4
-     - 97.9, 99.0
-     - 1.1
-     - 98.5
-     - -0.6
+     - 106.2
+     - 96.4, 97.9
+     - 1.5
+     - 97.3
+     - -0.9
    * - ``ul_clk``
      - FF
      - 126
-     - 64.8
-     - 58.3, 60.2
-     - 1.9
-     - 59.4
-     - -1.0
+     - 64.1
+     - 58.1, 59.6
+     - 1.4
+     - 59.0
+     - -0.8
    * - ``tck``
      - SS
      - 85
-     - 129.2
-     - 115.0, 120.0
-     - 5.0
-     - 119.1
-     - +0.3
+     - 131.0
+     - 117.5, 121.9
+     - 4.4
+     - 120.2
+     - +1.7
    * - ``tck``
      - FF
      - 85
-     - 86.0
-     - 77.4, 80.3
-     - 2.9
-     - 78.2
+     - 87.0
+     - 76.0, 81.2
+     - 5.2
+     - 79.1
      - +2.1
 
 Resets
@@ -340,7 +328,7 @@ a kit AND-OR cell with no consensus term, so a change of ``test_mode`` with a re
 pulse the reset of the whole domain. After MBIST a core reset must follow before any traffic,
 because the macros hold March data.
 
-.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.4 (commit a4cd82a)
+.. list-table:: Release from unknown state, ``reset-x`` on the routed netlist, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - figure
@@ -577,7 +565,7 @@ running, and bits 2 to 11 the fail flags of ``u_bank0`` to ``u_bank3``, ``u_desc
 wait was too short. The expected IDCODE, 0x00000001, is the design's parameter, which the
 specification leaves open.
 
-In release-1.4 (commit a4cd82a) the own check ``mbist-sim`` played patterns/idcode.svf and then
+In release-1.5 (commit 16d0859) the own check ``mbist-sim`` played patterns/idcode.svf and then
 mbist.svf on the routed netlist, without delays, and passed with 140 TDO bits checked in 2,020
 ``tck`` cycles.
 
@@ -590,7 +578,7 @@ the TAP are on ``tck`` and on no chain. The chain files (``bellbird_chains.stil`
 ``bellbird_chains.txt`` and ``bellbird_chains_summary.txt``) are traced from the handed-off
 netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
 
-.. list-table:: Chains, release-1.4 (commit a4cd82a)
+.. list-table:: Chains, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - chains
@@ -598,17 +586,17 @@ netlist, ``bellbird.v``, by ``make scan-chains`` (see Hand-off views).
      - ``scan_out`` against ``scan_in``
      - lockup latches (after the cell at the position given, 0 next to ``scan_in``)
    * - 0 and 1
-     - 851
-     - inverted
+     - 854
+     - not inverted
      - none
    * - 2 to 15
-     - 850
-     - not inverted
-     - chain 6: one after cell 780, and chain 10: one after cell 788, each between ``clk`` branches. Chain 15: one after cell 722, into ``ul_clk``, and one after cell 848, back to ``clk``.
+     - 853
+     - inverted
+     - chain 6: one after cell 745, and chain 10: one after cell 659, each between ``clk`` branches. Chain 15: one after cell 725, into ``ul_clk``, and one after cell 851, back to ``clk``.
 
-The chains hold 13,602 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
-``ul_clk`` flops are cells 723 to 848 of chain 15, and every chain ends on a ``clk`` flop. In
-release-1.4 (commit a4cd82a) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
+The chains hold 13,650 flops, spread 0.12% in length, with 4 DLLx1 lockup latches. The 126
+``ul_clk`` flops are cells 726 to 851 of chain 15, and every chain ends on a ``clk`` flop. In
+release-1.5 (commit 16d0859) ``scan-sim`` shifted a flush and a pattern through all 16 chains on
 the routed netlist and passed.
 
 Capture patterns from an ATPG tool are not produced. The STIL file defines the chains and the scan
@@ -626,19 +614,19 @@ net. The M9 straps run north-south and the M8 straps east-west, 1.8 um wide ever
 The specification limits static IR drop to 3% of the supply per rail at 1.25 times the sustained
 full-load power, which is 2.4% at the workload's own power.
 
-.. list-table:: Power and IR drop, release-1.4 (commit a4cd82a)
+.. list-table:: Power and IR drop, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - figure
      - value
    * - power of the workload run, TT, func
-     - 65.6 mW
+     - 65.8 mW
    * - of which the macros, at the specification's full-load figures
      - 51.0 mW
    * - of which registers, clock tree, other logic
-     - 6.6, 5.2 and 2.8 mW
+     - 6.7, 5.1 and 3.0 mW
    * - static drop, VDD and VSS, worst at ``u_status_fifo.u_fifo_ram.u_macro`` (195.8, 137.1 um)
-     - 1.58% (11.1 mV) on VDD and 1.58% (11.0 mV) on VSS
+     - 1.58% (11.1 mV) on VDD and 1.58% (11.1 mV) on VSS
    * - share of the 2.4% limit
      - 66% (VDD) and 66% (VSS)
 
@@ -664,10 +652,10 @@ Hand-off views
 back with an open tool. A view that is missing or cannot be read fails the target. ``make signoff``
 runs it after the sign-off run, with that run's parasitics, and nothing in build/handoff is
 committed. The figures in this section come from ``make handoff`` and ``make pin-access`` on the
-routed database of run release-1.4 (commit a4cd82a), with that run's parasitics and report. The few
+routed database of run release-1.5 (commit 16d0859), with that run's parasitics and report. The few
 that were not measured again name their own run.
 
-.. list-table:: Views, release-1.4 (commit a4cd82a)
+.. list-table:: Views, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - file
@@ -679,11 +667,11 @@ that were not measured again name their own run.
      - the GDS merge of the route step (flow/gds_merge.py), copied
      - KLayout (scripts/readback_gds.py)
    * - ``bellbird.v``
-     - the routed netlist without fill, tap and decap cells: 69,351 cells and the 10 macros
+     - the routed netlist without fill, tap and decap cells: 67,912 cells and the 10 macros
      - flow/netlist.tcl, copied
      - OpenROAD on the kit's SS views, with each SPEF and each SDC
    * - ``bellbird_physical.v``
-     - the routed netlist with every cell and its VDD and VSS pins, which adds 490,435 fill and
+     - the routed netlist with every cell and its VDD and VSS pins, which adds 493,349 fill and
        4,574 tap cells
      - flow/netlist.tcl with ``NETLIST_PHYSICAL``
      - OpenROAD on the kit's LEF cells
@@ -715,7 +703,7 @@ that were not measured again name their own run.
 Abstract
 ~~~~~~~~
 
-The abstract is a CLASS BLOCK macro, ``bellbird``, of the die's size. Its 473 signal pins are those
+The abstract is a CLASS BLOCK macro, ``bellbird``, of the die's size. Its 474 signal pins are those
 of Outline and pins, and ``clk``, ``ul_clk`` and ``tck`` are USE CLOCK. M1 to M7 are blocked over
 the whole outline, pins included, so the SoC reaches each pin from outside the outline. VDD and VSS
 are pins on every strap of the M8 and M9 mesh (see Power), so the SoC's grid can land on either
@@ -729,8 +717,8 @@ least common multiple of the M2 to M7 pitches.
 ``make pin-access``, one of ``make signoff``'s own checks, places the abstract at (57.6, 48.96) um in
 a top of its own, puts a kit buffer outside every signal pin and routes the top on M2 to M7 in
 OpenROAD (scripts/pin_access.tcl). It passes when the router leaves no violation and every pin's net
-has metal on the pin. On the layout of release-1.4 (commit a4cd82a) all 473 pins were reached with
-no violation: 148 on the west edge and 216 on the east on M4, 40 on the south and 69 on the north
+has metal on the pin. On the layout of release-1.5 (commit 16d0859) all 474 pins were reached with
+no violation: 149 on the west edge and 216 on the east on M4, 40 on the south and 69 on the north
 on M5. The route took under a minute on the layout of release-1.1 (commit e452b1f), and its time
 was not measured again. With the block at (60, 40) um, off that grid, the check must fail, and it
 does, because the router finds no access point for the pins (DRT-0073).
@@ -745,7 +733,7 @@ SPEF as handed off, which is sign-off's own extraction. They leave out the excep
 clock (the crossings' bounds and their hold false paths), so a view is tighter than the block, never
 looser.
 
-.. list-table:: Arcs of the timing views, release-1.4 (commit a4cd82a)
+.. list-table:: Arcs of the timing views, release-1.5 (commit 16d0859)
    :header-rows: 1
 
    * - related pin
@@ -753,7 +741,7 @@ looser.
      - outputs with clock-to-output arcs
    * - ``clk``
      - 201 (ingress, grant, ``out_tready``, ``scan_in``, both resets)
-     - 180 (``in_tready``, ``gnt_ready``, output, ``scan_out``)
+     - 181 (``in_tready``, ``in_credit``, ``gnt_ready``, output, ``scan_out``)
    * - ``ul_clk``
      - 68 (status, both resets)
      - 1 (``st_tready``)
@@ -773,8 +761,8 @@ rules and via resistances, and grounds couplings under 0.1 fF. ``make signoff`` 
 its own run. ``make handoff`` on its own runs the sign-off command's parasitics and slack checks for
 them, which took about 18 minutes at 4 cores on the layout of release-1.1 (commit e452b1f), nearly
 all of it spent timing every mode and corner. That time was not measured again. The kit has one RC
-model, so the three files hold the same values. On the layout of release-1.4 (commit a4cd82a) they
-total 99.8 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
+model, so the three files hold the same values. On the layout of release-1.5 (commit 16d0859) they
+total 94.6 pF, the figure of sign-off's report, and they equal sign-off's files net for net.
 
 Up to release-1.1 the files came from the router's own extractor, which is not the one sign-off
 runs. On the layout of release-1.1 (commit e452b1f) it gave 113.2 pF against sign-off's 103.3 pF,
@@ -833,7 +821,7 @@ or capture.sdc hold ``scan_en`` or ``test_mode`` at other values.
 ``make scan-sim`` simulates ``bellbird.v`` with these files themselves. It checks that the STIL
 names the netlist's SHA-256, takes the chains, their ports, the shift period and the shift pins from
 the STIL, and checks that the summary and the cell table agree with it. It then shifts a flush and a
-pseudo-random pattern through all 16 chains (1,974 cycles in release-1.4, commit a4cd82a). The
+pseudo-random pattern through all 16 chains (1,980 cycles in release-1.5, commit 16d0859). The
 capture pins are read and checked against the summary but not simulated.
 
 Capture patterns from an ATPG tool are not produced here. The STIL defines the chains and the scan
@@ -862,7 +850,7 @@ build/readback only when the read-back passes.
    * - logic netlist with each SPEF
      - OpenROAD links ``bellbird.v`` to the kit's SS views and reads the SPEF
      - no warning but the kit's STA-1212 (the full adder's arcs from its own output, which the timer
-       drops), no fill or tap cell, and every net with a load annotated. The 84 drivers without
+       drops), no fill or tap cell, and every net with a load annotated. The 65 drivers without
        parasitics drive nets with no load, such as unused adder outputs and ``in_tkeep``.
    * - timing agreement, func mode at SS
      - OpenROAD times ``bellbird.v`` with ``bellbird_ss.spef``, ``bellbird_func.sdc`` (with its
@@ -870,7 +858,7 @@ build/readback only when the read-back passes.
        checks on
      - the worst setup slack within 2 ps of ``setup_slack_func_SS_ns`` in the report.json of the
        sign-off run whose parasitics were handed off, and that report names the routed DEF's
-       SHA-256. On the layout of release-1.4 (commit a4cd82a), 51.8 ps against 51.8 ps.
+       SHA-256. On the layout of release-1.5 (commit 16d0859), 71.6 ps against 71.6 ps.
    * - logic netlist with each SDC
      - OpenROAD links ``bellbird.v`` and reads the SDC
      - no warning but STA-1212, and ``clk``, ``ul_clk`` and ``tck`` defined
@@ -888,7 +876,7 @@ cut off inside a pin (tests/cases/bellbird_truncated.lef), the abstract without 
 (tests/cases/timing_view_no_tck.sed), a SPEF cut off inside a net (tests/cases/spef_cut.sed), a SPEF
 that names a net the netlist lacks, which raises a warning that is not allowed
 (tests/cases/spef_stray_net.sed), a SPEF with every capacitance 10% higher, which moved the slack
-by 8.3 ps on the layout of release-1.4 (tests/cases/spef_heavier.awk), a sign-off report of another
+by 5.0 ps on the layout of release-1.5 (tests/cases/spef_heavier.awk), a sign-off report of another
 layout, one without the slack figure and a missing one (tests/cases/report_*.sed), an SDC that
 names a pin the netlist lacks (tests/cases/unmatched.sdc) and a missing GDS. The target needs the
 views of a routed database, so ``make signoff`` runs it among its own checks and ``make ci`` does
@@ -909,27 +897,19 @@ Not checked
 Open items
 ----------
 
-* The block is signed off by release-1.4 (commit a4cd82a): SIGNOFF PASS with 28 checks. Its mutant
-  check caught 28 of 30 (the bar is 26 of 30) and 18 of 20 in control (the bar is 14), and the testbench notes give the survivors and their
-  reasons (section Mutants).
-* An uplink reset that cuts a STATUS PDU short while the parser waits for a grant can still let
-  that PDU take effect, although the interface specification (section Resets) has the core side
-  drop it with no effect on any bearer. A probe outside the testbench found this, and release 1.4
-  does not mend it.
-* Two rare paths lose the flag by which a NACK of a pending retransmission is found to be a
-  duplicate (interface specification, section Handling). One is a malformed STATUS PDU aborted
-  after a grant moved an entry into the piece of one of the PDU's chain entries. The other is a
-  NACK dropped on a full retransmission list after a grant moved an entry into its piece. The worst
-  outcome is one more retransmission of a range that the peer NACKs again.
+* The block is signed off by release-1.5 (commit 16d0859): SIGNOFF PASS with 28 checks. Its mutant
+  check caught 28 of 30 (the bar is 26 of 30) and 18 of 20 in control (the bar is 14), and the
+  testbench notes give the survivors and their reasons (section Mutants).
 * The block keeps no t-PollRetransmit timer (interface specification, section Poll bit). A lone
   polled PDU that is lost with no status report after it is therefore never sent again, and its
-  blocks stay stored until a status PDU or a re-establishment of the bearer.
-* The utilization at the floorplan is 55.84%, against the specification's 54%. Three attempts to
-  recover area (two builders, synthesis at high effort, smaller output-rate buffers) brought it from
-  57.3% on the same count at release-1.1 to 55.1% at release-1.2, and 54% was not reached (Area
-  recovery). The mends of release 1.4 add 25 registers, for 13,687 after synthesis.
+  blocks stay stored, with their credits, until a status PDU or a re-establishment of the bearer.
+* The utilization at the floorplan is 55.45% in release-1.5 (55.84% in release-1.4), against the
+  specification's 54%. Three attempts to recover area (two builders, synthesis at high effort,
+  smaller output-rate buffers) brought it from 57.3% on the same count at release-1.1 to 55.1% at
+  release-1.2, and 54% was not reached (Area recovery). Release 1.5 has 13,735 registers after
+  synthesis (13,687 in release 1.4).
 * Capture patterns from an ATPG tool are not produced. The flow stitches the synchronizers' first
-  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 646 of chain 9 in release-1.4,
+  stages into the chains (``u_mbist.u_start_sync.stage_q[0]`` at cell 560 of chain 9 in release-1.5,
   for example), which the interface specification leaves off, so ATPG will have to mask them in
   capture.
 * ``scan_en`` and ``test_mode`` are timed in no mode, and the settling times above were measured
@@ -938,5 +918,5 @@ Open items
 * The SRAM views are typical only. Macro paths carry a 10% derate, and macro power and IR drop are
   estimates.
 * The netlist simulations (scan shift, MBIST, reset from unknown state) run without cell delays.
-* The DRC deck ran on 80 of the die's 400 windows, and 74,053 markers in 17 rules that stock blocks
+* The DRC deck ran on 80 of the die's 400 windows, and 70,734 markers in 17 rules that stock blocks
   break too are not judged. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells' pins.

@@ -446,7 +446,7 @@ The die is about 1.6:1, long east-west, sized for 54% utilization (cells, taps a
    * - south
      - TAP, scan, ``clk`` at the southwest corner
 
-Since release 1.2 the outline and every pin are frozen for the SoC. The floorplan places each signal pin at the layer and position of release 1.2's abstract (flow/pins.tcl, generated from that abstract), and ``make release-compare`` checks a new abstract against it.
+Since release 1.2 the outline and every pin are frozen for the SoC. The floorplan places each signal pin at the layer and position of release 1.2's abstract (flow/pins.tcl, generated from that abstract), and the one pin added since, ``in_credit`` of release 1.5, on the next M4 track above ``in_tready``. ``make release-compare`` checks a new abstract against the release in use and allows only the pins that the release adds.
 
 Clock tree
 ----------

@@ -4,31 +4,31 @@ Bellbird-RLC is the transmit side of 5G NR RLC acknowledged mode for one cell gr
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed design of release run release-1.4 (commit a4cd82a; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
+The picture is the routed design of release run release-1.5 (commit 16d0859; the supply mesh left out): the four payload banks in two back-to-back pairs on the south edge with the builders between them, the descriptor, retransmission and configuration RAMs on the north edge, and the state RAM in the east.
 
-**Status: signed off.** Release run release-1.4 (`make signoff` from a clean checkout of commit a4cd82a, with the hand-off views; runs/release-1.4.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate of the testbench's workload is 956 beats per 1,000 cycles against 950), the mutant bars are met (28 of 30, 18 of 20 in control), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.4 is a functional ECO of release 1.3 (commit ba260e8, runs/release-1.3.rst) that mends nine faults seen at the ports of release 1.3 (runs/release-1.4.rst): two hangs (a grant at an open SDU's short tail, and an SDU waiting for blocks ahead of the CONFIG that would free them), status PDUs judged on the state from before a grant, late first beats behind bearers that send nothing, and five smaller faults of the status path, the NACK flags and the SO field. The outline and every pin are those of release 1.3. The specification's 54% utilization at the floorplan is still not reached (55.84%, runs/area-recovery.rst).
+**Status: signed off.** Release run release-1.5 (`make signoff` from a clean checkout of commit 16d0859, with the hand-off views; runs/release-1.5.rst) ends SIGNOFF PASS: 28 checks pass in every mode and corner, all three goals pass (the sustained output rate of the testbench's workload is 958 beats per 1,000 cycles against 950), the mutant bars are met (28 of 30, 18 of 20 in control), and every project check passes. `signoff run --release` on the same checkout and build ends SIGNOFF PASS as well (29 checks, the record of figures included). Release 1.5 is a new layout in the outline of release 1.4 (commit a4cd82a, runs/release-1.4.rst) with one pin added, `in_credit`, and mends three faults seen at the ports of release 1.4: the ingress hands the sender a credit for every free block, so an SDU never waits for blocks, where release 1.4's bounded wait lost SDUs that a late acknowledgement would have let in and still deadlocked while status PDUs kept coming; a NACK flag lost when a malformed STATUS PDU was aborted after a grant moved an entry into one of its pieces; and an uplink reset that did not drop a STATUS PDU waiting for a grant. The SoC's sender must keep the credit rule (interface specification, Block credit; doc/integration.rst). The specification's 54% utilization at the floorplan is still not reached (55.45%, runs/area-recovery.rst).
 
 ## Targets and results
 
-Figures from release run release-1.4 (commit a4cd82a) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
+Figures from release run release-1.5 (commit 16d0859) unless the run column says otherwise. Figures that touch the SRAMs rest on their typical-only views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +51.8 ps in func, capture and MBIST at SS (+3029.4 ps in shift); hold WNS +8.5 ps at FF, every mode | release-1.4 |
-| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.4 |
-| sustained output | at least 950 beats per 1,000 cycles on the testbench's workload (24 bearers, SDUs of 40 to 1,500 bytes, grants of 1,000 to 9,000 bytes over one to four bearers; interface specification, Output, for other traffic) | 956 (ingress bound of the run 986) | `test=workload`, release-1.4 |
-| insertion delay, skew | 350 ps, 80 ps | 330.0 ps and 34.5 ps at SS, 213.9 and 21.4 ps at FF | own clock report, release-1.4 |
-| port registers | within 25 ps of the mean arrival | within 12.3 ps at SS and FF | own clock report, release-1.4 |
-| SLVT share | at most 25% of cells | 1.5% (7.5% LVT) | own layout check, release-1.4 |
-| static IR drop | 2.4% at the workload's power | 1.58% (65.6 mW at TT) | release-1.4 |
-| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); outline and pins equal to release 1.3's abstract | release-1.4, `make release-compare` |
-| utilization at the floorplan | 54% | 55.84% (55.16% at release-1.3, 57.3% at release-1.1); 58.3% routed | own layout check, release-1.4 |
-| scan chains | 16, within 1% | 850 to 851 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.4 |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.4 |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches | release-1.4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-1.4 |
+| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns) | setup WNS +71.6 ps in func, capture and MBIST at SS (+3093.8 ps in shift); hold WNS +8.8 ps at FF, every mode | release-1.5 |
+| grant to first output beat | at most 12 cycles | 12 in every bench run | release-1.5 |
+| sustained output | at least 950 beats per 1,000 cycles on the testbench's workload (24 bearers, SDUs of 40 to 1,500 bytes, grants of 1,000 to 9,000 bytes over one to four bearers; interface specification, Output, for other traffic) | 958 (ingress bound of the run 982) | `test=workload`, release-1.5 |
+| insertion delay, skew | 350 ps, 80 ps | 346.9 ps and 34.8 ps at SS, 224.6 and 24.0 ps at FF | own clock report, release-1.5 |
+| port registers | within 25 ps of the mean arrival | within 17.1 ps at SS and FF | own clock report, release-1.5 |
+| SLVT share | at most 25% of cells | 1.5% (10.7% LVT) | own layout check, release-1.5 |
+| static IR drop | 2.4% at the workload's power | 1.58% (65.8 mW at TT) | release-1.5 |
+| outline | the outline of the RTL freeze (die 37,101 um2) | core 237.60 x 149.04 um, die 241.92 x 153.36 um (37,100.85 um2); outline and pins equal to release 1.4's abstract but the new `in_credit` | release-1.5, `make release-compare` |
+| utilization at the floorplan | 54% | 55.45% (55.84% at release-1.4, 57.3% at release-1.1); 58.1% routed | own layout check, release-1.5 |
+| scan chains | 16, within 1% | 853 to 854 flip-flops (0.12%), 4 lockup latches | own chain check, release-1.5 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations; LVS clean | release-1.5 |
+| coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | release-1.5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | release-1.5 |
 
-The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst), release 1.3 has 56,564 cells and the same registers, and release 1.4 has 60,012 cells and 13,687 registers.
+The restructuring for the output rate (runs/output-rate.rst) brought synthesis from 56,606 cells (12,622 registers) at the RTL freeze to 62,845 cells (14,475 registers) in the same outline. Release 1.2 brought it back to 56,855 cells (13,662 registers) with two builders (runs/sizing.rst, runs/area-recovery.rst), release 1.3 has 56,564 cells and the same registers, release 1.4 has 60,012 cells and 13,687 registers, and release 1.5 has 57,519 cells and 13,735 registers.
 
 ## RTL freeze
 
@@ -51,7 +51,7 @@ The flow needs the tools installed on the build machine: the synthesis, layout, 
 | `make place`, `make clock`, `make route` | synthesis through placement, the clock tree, and routing to the GDS and the routed netlist |
 | `make handoff` | the hand-off views in build/handoff, each read back by an open tool (see Hand-off), with the SPEF of a sign-off run of the parasitics and slack checks (about 18 minutes at 4 cores) |
 | `make signoff` | everything from the sources, the sign-off command with `--record`, then the hand-off views from that run's parasitics and the project's own checks |
-| `make release-compare` | the abstract's outline and pins against those of release 1.3, which the SoC uses, and the timing views' port arcs with their largest shifts; the base views are rebuilt from commit ba260e8 in a worktree unless `RELEASE_BASE` names their folder |
+| `make release-compare` | the abstract's outline and pins against those of release 1.4, which the SoC uses, but the pins this release adds (`in_credit`), and the timing views' port arcs with their largest shifts; the base views are rebuilt from commit a4cd82a in a worktree unless `RELEASE_BASE` names their folder |
 
 The project's own checks in `make signoff`, for what the sign-off command does not measure:
 
@@ -97,10 +97,10 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 
 ## Open
 
-- Utilization at the floorplan is 55.84%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 651 um2 of cells would be needed at release 1.4, whose mends added 25 flip-flops and left synthesis with 242 um2 more cells than release 1.3, 154 um2 of them in control logic. Flip-flops are half of the 9,926 um2 of cells (4,958 um2 of scan flip-flops), control logic 3,642 um2, and the largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
-- An uplink reset that cuts a STATUS PDU short while the parser waits for a grant on its bearer can still let the PDU take effect, where the interface specification (Resets) has it dropped with no effect on any bearer. A probe showed an acknowledgement applied after such a reset. It is not mended in release 1.4.
-- Two rare paths lose a pending-NACK flag: a malformed STATUS PDU aborted after a grant moved an entry into the piece of one of its new entries, and a NACK dropped on a full retransmission list after a grant moved an entry into its piece. A later NACK of that range is then posted although the entry is pending, so those bytes can be sent once more than needed. No run reaches either path, and the message model leaves the parser's cycles between its test and its POST out (doc/protocol_models.rst).
-- The block keeps no t-PollRetransmit timer (interface specification, Poll bit). A lone polled PDU that is lost with no status report after it is never sent again, and its blocks stay stored until a status PDU or a re-establishment of the bearer.
+- Utilization at the floorplan is 55.45%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 512 um2 of cells would be needed at release 1.5. Its cells at the floorplan take 9,787 um2: 4,976 um2 of scan flip-flops, 3,555 um2 of control logic, 567 um2 of payload logic and 689 um2 of clock gates, inverters and the rest (`make area-classes`). The largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
+- The block keeps no t-PollRetransmit timer (interface specification, Poll bit). A lone polled PDU that is lost with no status report after it is never sent again, and its blocks stay stored, with their credits, until a status PDU or a re-establishment of the bearer. The SoC's sender needs its own timer for an SDU that waits for credits (interface specification, Block credit).
+- Credits are lost until the next core reset when the sender breaks the credit rule or frames a packet so that the block takes the next SDU header as payload. The block cannot see such a header, and no register gives the count back (interface specification, Block credit).
+- No directed case reaches a NACK dropped on a full retransmission list after a grant moved an entry into its piece. The parser now takes a list entry before it tests a flag, so that path clears no flag, but only reading of the RTL shows it.
 - The testbench's monitor does not allow the empty beat after a PDU when a later bearer of the grant is changed before the grant reads it, which the interface specification (Output) allows. No run reaches that case (tests/README.rst).
-- Mutants 1 and 7 of the draw survive, which the bar of 26 of 30 allows: both move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds). Control mutants 98 and 108 survive too: each changes a register only where both designs hold the same value when it is read (tests/README.rst, Mutants).
+- Mutants 1 and 6 of the draw survive, which the bar of 26 of 30 allows: both move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds). Control mutant 109 survives too: it changes a register only where both designs hold the same value when it is read. Control mutant 101 survives the check and was proved equivalent by a k-induction of the parser alone outside the tree (tests/README.rst, Mutants).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
