@@ -3,6 +3,7 @@ module bellbird (clk,
     gnt_valid,
     in_tlast,
     in_tready,
+    in_credit,
     in_tvalid,
     out_tlast,
     out_tready,
@@ -36,6 +37,7 @@ module bellbird (clk,
  input gnt_valid;
  input in_tlast;
  output in_tready;
+ output in_credit;
  input in_tvalid;
  output out_tlast;
  input out_tready;
