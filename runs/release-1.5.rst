@@ -340,3 +340,9 @@ Not run or open
   reaches that case.
 * Hold slot 4 alone is not exercised at the ports.
 
+
+The CI dry run ci-90e6 (``.ci/run`` on a clean clone of commit 90e6a61 with an empty HOME, after the
+release runs) failed one step of seven: ``make scan-sim-fails`` stopped on its good case, because
+the small netlists in tests/cases that stand for the block had no ``in_credit`` for the scan shift
+testbench. The release run does not run that target. With the port declared in those netlists
+(9407feb), the dry run ci-9407 passed all seven steps in 5.5 minutes.

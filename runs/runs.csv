@@ -86,3 +86,5 @@ route-15d,2026-12-22,db8f9f0,routed,64.1,0.0,8.7,0,0,,,,make route after the rev
 signoff-15v,2026-12-22,db8f9f0,sign-off,,,,,,,,,make signoff in the working tree: stopped after rtl (all passing) to start the release run on the commit with the last cases
 release-1.5,2026-12-22,16d0859,sign-off,71.6,0.0,8.8,0,0,10721,67912,58.1,make signoff from a clean checkout (36 min): SIGNOFF PASS with 28 checks and the three goals met (out_beats 958 of 950; die 37100.85 um2); mutants 28 of 30 and 18 of 20; every own check passed (floorplan 55.45%; insertion 346.9 ps skew 34.8 ps at SS; IR 1.58% at 65.8 mW; SLVT 1.5%; chains 853-854; hand-off slack agreement 71.6 against 71.6 ps; pin access 474 pins); abstract equal to release 1.4's but in_credit by make release-compare; runs/signoff.csv renewed
 release-1.5-bars,2026-12-22,16d0859,sign-off,71.6,0.0,8.8,0,0,10721,67912,58.1,signoff run --release on the checkout and build of release-1.5 (28 min): SIGNOFF PASS with 29 checks (record: 20 of 20 figures within their bands of the renewed runs/signoff.csv); mutants 28 of 30 and 18 of 20
+ci-90e6,2026-12-22,90e6a61,placed,,,,,,,,,CI dry run on a clean clone with an empty environment (5.4 min): 6 passed and scan-sim-fails failed (its small case netlists had no in_credit for the scan shift testbench)
+ci-9407,2026-12-22,9407feb,placed,,,,,,,,,CI dry run on a clean clone with an empty environment: ci: 7 passed in 5.5 min
