@@ -255,7 +255,7 @@ The plan was reviewed against the requirements before design work began, by revi
    * - Y4
      - An SDU with ``in_tlast`` missing takes the next SDU header as payload, and that header's credits never come back.
      - medium
-     - Not mendable in the block, which never sees the header. The specification and the integration notes now say that such credits, and those a sender lacked when it broke the rule, are lost until the next core reset.
+     - Not mendable in the block, which never sees the header. The specification and the integration notes now say that such credits are lost until the next core reset, and what the count becomes when a sender breaks the rule.
      - probe sender (``swallowed``)
    * - Y5
      - A REFILL rejected after it stored pieces gives them back to its SDU's reservation before they reach the free count, so a 9,000-byte SDU sent with its last credits waited one or two cycles for blocks.

@@ -436,7 +436,8 @@ sections Grant and Ingress). The block relies on both.
   counts the cycles with ``in_credit`` high from 0 at each core reset, sends an SDU header only
   while it holds ``ceil(length/32)`` credits and spends them with that header. The block hands out
   512 credits after each core reset's sweep, one a cycle, and one more for every block that becomes
-  free and unreserved, so the SoC's count never exceeds 512. REFILLs and CONFIGs need no credit.
+  free and unreserved, so the SoC's count never exceeds 512 while it keeps the rule. REFILLs and
+  CONFIGs need no credit.
 
 An SDU that waits at the sender for credits must not hold back the packets behind it that need
 none. REFILLs and CONFIGs of other bearers pass it, and a re-establishment of its own bearer
@@ -446,11 +447,12 @@ block never waits for blocks and no SDU that it takes is lost for lack of room. 
 its credits waits at the head of the ingress with ``in_tready`` low until blocks are released, and
 nothing behind it moves. The block does not reject it.
 
-Credits are lost until the next core reset when the sender breaks the rule (by the credits it
-lacked) or frames a packet wrongly so that the block takes the next SDU header as payload. The
-block keeps no poll timer, so while the peer sends no status PDU the stored blocks and their
-credits stay out. The SoC's sender needs its own timer for an SDU that waits for credits, and
-re-establishes the bearer whose poll went unanswered.
+Credits are lost until the next core reset when the sender frames a packet wrongly so that the
+block takes the next SDU header as payload. A sender that breaks the rule can end with more credits
+than free blocks until the next core reset, and its SDUs sent with their credits can then wait for
+blocks (interface specification, Block credit). The block keeps no poll timer, so while the peer
+sends no status PDU the stored blocks and their credits stay out. The SoC's sender needs its own
+timer for an SDU that waits for credits, and re-establishes the bearer whose poll went unanswered.
 
 A credit leaves 3 cycles after its block is released (4 after a rejected packet frees it), one a
 cycle, which is twice the rate at which the ingress can fill blocks. ``in_credit`` is high for one

@@ -164,13 +164,14 @@ Each accepted SDU takes the bearer's next SN (the SN of its previous SDU plus on
 Block credit
 ~~~~~~~~~~~~
 
-The sender sees the pool through credits. In each cycle with ``in_credit`` high at the rising edge of ``clk``, the block hands it one credit, the right to fill one block, and the sender keeps the count (0 to 512, 10 bits). It may send the header of an SDU packet only while it holds ``ceil(length/32)`` credits, and it spends them with that header. A credit counts from the edge at which it is sampled, so it may be spent on a header presented at that edge. REFILL and CONFIG packets need none, because an SDU's first packet reserves the blocks of all its REFILLs. The sender must never send an SDU header with ``length`` 0 or over 9000, and such a header costs no credit if it is sent.
+The sender sees the pool through credits. In each cycle with ``in_credit`` high at the rising edge of ``clk``, the block hands it one credit, the right to fill one block, and the sender keeps the count (0 to 512 while it keeps the rule, 10 bits). It may send the header of an SDU packet only while it holds ``ceil(length/32)`` credits, and it spends them with that header. A credit counts from the edge at which it is sampled, so it may be spent on a header presented at that edge. REFILL and CONFIG packets need none, because an SDU's first packet reserves the blocks of all its REFILLs. The sender must never send an SDU header with ``length`` 0 or over 9000, and such a header costs no credit if it is sent.
 
 * The sender holds its count at 0 while ``rst_n`` is low, and counts no credit then. ``in_credit`` is low from the third edge of ``clk`` with ``rst_n`` low, through the sweep and from MBIST start to the next core reset, which must follow MBIST and a TAP reset during it. After each sweep the block hands out 512 credits, one a cycle.
 * Credits come back only as blocks become free and unreserved: blocks released after a STATUS PDU or by a re-establishment, the unused reservation of an open SDU that a re-establishment ends, and every block of a rejected SDU. An SDU packet whose header is rejected (a disabled bearer, an open SDU, a bad count) gives its ``ceil(length/32)`` credits back. The block keeps no poll timer, so while the peer sends no status PDU the stored blocks and their credits stay out until a re-establishment of their bearer or a core reset. A sender that waits for credits needs its own timer for that case.
 * The block hands out at most one credit a cycle, 3 cycles after a block is released and 4 after a rejected packet frees one. A return of many blocks at once (a rejected header or an open SDU's reservation) leaves one a cycle. The block counts an SDU's credits as spent when the SDU's header leaves its input buffer, and never hands out a credit for which the SDUs sent before it leave no free and unreserved block. An SDU sent with its credits is therefore never held for blocks.
 * While an SDU waits at the sender for credits, the sender must go on sending the packets behind it that need none (REFILLs and CONFIGs of other bearers), since the REFILLs of open SDUs and the CONFIGs that free blocks may be the only way to get the credits back. A sender that keeps one queue in order can hold the pool for ever (an open SDU of 9,000 bytes holds 282 blocks, and a second one waits for credits ahead of the first one's REFILLs). Packets of one bearer act in the order received. A CONFIG that re-establishes a bearer discards the bearer's SDUs (TS 38.322, section 5.1.2), so the sender drops that bearer's SDU waiting for credits and sends the CONFIG. A CONFIG that changes only the poll fields waits behind its bearer's SDU.
-* A packet that the block takes as the payload of the packet before it (an ``in_tlast`` late or missing) costs the credits spent on its SDU header until the next core reset, since the block never sees that header. A sender that sends an SDU without its credits is short by the credits it lacked, also until the next core reset. An SDU sent without its credits waits for blocks at the head of the ingress. At most four beats after its header are taken, and ``in_tready`` then stays low until enough blocks are released. Nothing behind it moves meanwhile. It is not rejected.
+* A packet that the block takes as the payload of the packet before it (an ``in_tlast`` late or missing) costs the credits spent on its SDU header until the next core reset, since the block never sees that header. An SDU sent without its credits waits for blocks at the head of the ingress. At most four beats after its header are taken, and ``in_tready`` then stays low until enough blocks are released. Nothing behind it moves meanwhile. It is not rejected.
+* The block takes an SDU's credits back only out of those it has handed out and not yet taken back. While an SDU sent without its credits waits, the block hands out credits for the blocks that the SDU then reserves. A sender that spends only the credits it holds on such an SDU therefore receives up to the credits it lacked too many. Until the next core reset its count can exceed the free blocks and 512, and an SDU sent with its credits can then wait for blocks. A sender whose count goes below 0 by the SDU's whole cost ends short instead, by up to the credits it lacked.
 
 Within this rule no packet waits for blocks, and open SDUs cannot hold the pool, since their REFILLs need no credit and fill the blocks already reserved for them. The ingress still waits for the block's own work: a re-establishment frees its bearer's pieces and retransmission entries itself, about 3 cycles each, and waits while a grant serves the bearer (see Configuration word), and a packet of a bearer that the block has not seen recently takes about 6 cycles to look up. Packets behind them wait with their credits in hand.
 

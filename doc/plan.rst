@@ -222,7 +222,7 @@ Packer front end
 
 The ingress inputs go into registers at the pins and then into a four-beat buffer, so ``in_tready`` comes from a register and the stream still moves a beat every cycle. The header beat of the next packet is taken in the cycle after the last beat of the packet before it, with no look at the pool: ``in_tready`` stays high across the packet's end while the buffer has room. The front decodes the header at the buffer's head in one cycle (kind, bearer, counts, the recent-bearer lookup and every header check) and, for an SDU, reserves its blocks at the same edge when the unreserved free count covers them. That count (free blocks less reserved ones) is held in flip-flops. A reservation or a returned one can move it by up to 282 blocks in a cycle, and frees reach it a cycle late, so it never shows more blocks than there are and the decision never looks into the pool. A sender that follows the credit rule never sends an SDU that does not fit. One sent without its credits waits at the buffer's head, the buffer fills, and ``in_tready`` falls until releases make room. The input register and the buffer hold four beats, so at most three payload beats of a waiting SDU are taken (the interface specification allows four).
 
-The credits come from the same count. A 10-bit register holds the credits handed out and not yet taken back. While the unreserved free count exceeds it, ``in_credit`` is set for a cycle and the register counts up, and every SDU header of legal length that leaves the buffer, stored or rejected, takes its ``ceil(length/32)`` back. The decision reads only registers: a reservation lowers both counts alike, a reject, a free or a returned reservation raises the difference, and only a credit handed out lowers it, so no credit is handed out twice and an SDU sent with its credits always fits at the header. A credit therefore leaves 3 cycles after a release frees its block and 4 after the packer does, one a cycle, which is twice the rate at which the ingress can fill blocks. A rejected packet's front waits until its last free has reached the unreserved count before it takes the next header, because a rejected REFILL gives its pieces back to its SDU's reservation at once and the count would otherwise be short for those cycles. The sender thus sees the pool, so no SDU waits for blocks ahead of the packet that would free them (review cases M6 and T4).
+The credits come from the same count. A 10-bit register holds the credits handed out and not yet taken back. While the unreserved free count exceeds it, ``in_credit`` is set for a cycle and the register counts up, and every SDU header of legal length that leaves the buffer, stored or rejected, takes its ``ceil(length/32)`` back, or as many as the register holds. The decision reads only registers: a reservation lowers both counts alike, a reject, a free or a returned reservation raises the difference, and only a credit handed out lowers it, so no credit is handed out twice and an SDU sent with its credits always fits at the header. A credit therefore leaves 3 cycles after a release frees its block and 4 after the packer does, one a cycle, which is twice the rate at which the ingress can fill blocks. A rejected packet's front waits until its last free has reached the unreserved count before it takes the next header, because a rejected REFILL gives its pieces back to its SDU's reservation at once and the count would otherwise be short for those cycles. The sender thus sees the pool, so no SDU waits for blocks ahead of the packet that would free them (review cases M6 and T4).
 
 The first payload beat follows the header in the next cycle, so a packet costs its header beat and nothing more.
 

@@ -100,9 +100,9 @@ The project's own checks in `make signoff`, for what the sign-off command does n
 - Utilization at the floorplan is 55.45%, not the specification's 54%, after three attempts (two builders, synthesis for area, the output-rate buffers). Another 512 um2 of cells would be needed at release 1.5. Its cells at the floorplan take 9,787 um2: 4,976 um2 of scan flip-flops, 3,555 um2 of control logic, 567 um2 of payload logic and 689 um2 of clock gates, inverters and the rest (`make area-classes`). The largest register groups are the packer's 32-way bearer cache, the output stage's beat, skid and output registers, and the per-bearer and per-piece bit maps, which the rate or the specification's rules need (runs/area-recovery.rst).
 - The clock tree's insertion at SS is 346.9 ps, 3.1 ps inside the specification's 350 ps (16.9 ps more than at release 1.4 with the same trunk and settings), so the next layout change should look at the tree first (runs/release-1.5.rst).
 - The block keeps no t-PollRetransmit timer (interface specification, Poll bit). A lone polled PDU that is lost with no status report after it is never sent again, and its blocks stay stored, with their credits, until a status PDU or a re-establishment of the bearer. The SoC's sender needs its own timer for an SDU that waits for credits (interface specification, Block credit).
-- Credits are lost until the next core reset when the sender breaks the credit rule or frames a packet so that the block takes the next SDU header as payload. The block cannot see such a header, and no register gives the count back (interface specification, Block credit).
+- Credits are lost until the next core reset when the sender frames a packet so that the block takes the next SDU header as payload. The block cannot see such a header, and no register gives the count back. A sender that breaks the credit rule can hold more credits than free blocks until the next core reset, and its SDUs sent with their credits can then wait for blocks (interface specification, Block credit).
 - No directed case reaches a NACK dropped on a full retransmission list after a grant moved an entry into its piece. The parser now takes a list entry before it tests a flag, so that path clears no flag, but only reading of the RTL shows it.
 - The testbench's monitor does not allow the empty beat after a PDU when a later bearer of the grant is changed before the grant reads it, which the interface specification (Output) allows. No run reaches that case (tests/README.rst).
 - Mutants 1 and 6 of the draw survive, which the bar of 26 of 30 allows: both move only timing that the specification leaves free (a final state operation one state later, one bit of the release engine's compare against the scheduler's holds). Control mutant 109 survives too: it changes a register only where both designs hold the same value when it is read. Control mutant 101 survives the check and was proved equivalent by a k-induction of the parser alone outside the tree (tests/README.rst, Mutants).
-- The testbench's other known gaps are listed in tests/README.rst (Not covered), among them the recount after a rule break, which has not been seen to fail. The exact credit count is checked only when the block is quiet, and the upper bound not while an event waits behind a grant (tests/README.rst, Sender and block credits).
+- The testbench's other known gaps are listed in tests/README.rst (Not covered), among them a rule break by a sender that spends only the credits it holds, and the recount after a rule break, which has not been seen to fail. The exact credit count is checked only when the block is quiet, and the upper bound not while an event waits behind a grant (tests/README.rst, Sender and block credits).
 - Not run: timing with cell delays in the netlist simulations (scan shift and MBIST are checked for function; their timing is the sign-off's static timing), capture patterns from an ATPG tool, and the IDCODE value, which the specification leaves to a parameter.
